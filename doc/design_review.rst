@@ -1,0 +1,111 @@
+.. ==========================================================================
+.. design_review.rst  Review findings of the Augershell-HDISP plan
+.. ==========================================================================
+
+===================================
+Augershell-HDISP Design Review
+===================================
+
+1 Review of the Plan
+====================
+
+The architecture plan of Augershell-HDISP was reviewed before design work,
+with only the requirements beside it. Concrete cases were worked through the
+plan step by step, and its budgets were recomputed. A finding stands only with a
+failing case. High marks a fault that loses or corrupts data or misses a
+target, and medium a fault of narrower effect. The plan was then fixed, and
+Augershell-HDISP Specification holds the fixed plan.
+
+The findings are listed below with the fix and the test or run that covers
+each. Test names are runs of the top-level testbench, and model names are
+the Murphi models of Augershell-HDISP Specification, section 3.3.
+
+===  ==============================================  ========  ============================================  ==============================
+ID   Failing case                                    Severity  Fix                                           Covered by
+===  ==============================================  ========  ============================================  ==============================
+R1   With new and recirculated vectors alternating   high      The merge arbiter issues at most one vector   test=workload, test=mixed
+     at one a cycle, each slice had to read a slot             every two cycles, new or recirculated, which
+     every cycle, so one re-read or one cycle of               leaves half of the read link and of the
+     me_rd_ready low could not be made up and the              write ports free.
+     slots filled.
+R2   With one bank full and write-backs aimed at     high      Spine vectors are at least two cycles apart,  test=collision,
+     the other bank in each spine cycle, a                     the allocator prefers the bank that no        model/hdisp_cycle.m
+     write-back waited up to 64 cycles, or a spine             write-back wants, promises go to the bank
+     vector found no bank with a promise.                      with more unpromised slots, and a colliding
+                                                               write-back waits one cycle.
+R3   A slot was queued for read in its write cycle,  high      A writing state keeps the slot off the read   test=collision,
+     so the read returned the previous row, and a              queue until after its macro write edge.       model/hdisp_cycle.m
+     write-back that lost the port was read again
+     stale.
+R4   Counted with the spine half registers and a     high      No register on the spine after the merge      test=latency, flat timing at
+     separate extraction step, the latency came to             register (250 um in one cycle, about 110 ps   SS and FF
+     12 cycles against the limit of 11.                        at SS) and the hop to the arbiter timed into
+                                                               its cycle give 10 cycles and one spare.
+R5   In revision B a flop sampling U[b] > 4 let a    high      The two flops sample the comparison of the    test=reserve,
+     second new credit through in the cycle after              next value of U[b].                           model/hdisp_msg.m
+     U[b] reached 4, which left a reserve of three
+     slots.
+R6   A core reset alone restored default tables,     high      Configuration registers have no reset. The    test=core_reset
+     and headers then flowed with wrong parse and              core reset clears run, and nothing is
+     class tables until the ring rewrote them.                 accepted until run is set again.
+R7   A node released in the middle of a frame took   high      Frames are separated by an idle cycle, all    test=ring_reset, test=ring
+     a data byte as the hop count, so the first                nodes leave reset on the same ring edge, and
+     write after a ring reset hit the wrong                    a node forwards nothing until it has seen an
+     register.                                                 idle cycle.
+R8   A ring access during a core reset could be      medium    The core side of the handshake is reset by    test=reset_access
+     answered busy and still take effect, because              the ring reset and answers busy while the
+     the busy flag was a synchronized reset that               core is in reset.
+     arrived 9 to 13 core cycles late.
+R9   Ten macros side by side left 5.7 um channels    high      Each column stacks macro k of both banks      first slice placement
+     that had to hold 192 flops, 64 muxes and 156              beside a 10 um channel that holds only the    (congestion map, channel
+     hold buffers each, at 55% before routing, with            read mux and hold buffers. The registers go   utilization)
+     all nets entering from the ends.                          to the bands, and the channel taps are
+                                                               placed by script.
+R10  A 25 fF macro clock pin on a leaf sized for 10  high      The 20 macro clock pins are sinks of the      slice clock tree stage
+     fF gave 66 to 110 ps of slew at TT against 60             register tree from the start, each on a leaf
+     ps, and a late macro clock doubled the hold               sized for it and balanced with its column.
+     buffers.
+R11  With the top's tree balanced to the slice       high      The top's registers are balanced to the       flat timing at SS and FF
+     clock pins, the top's registers saw about 250             slice pin arrival plus the slice's measured
+     ps of insertion and the slices' about 500 ps,             insertion at each corner.
+     a flat skew of 250 ps against 100 that failed
+     hold on the spine and link inputs.
+R12  Port buffers (about 6,400) and registers        medium    NUM_CONTAINERS is set against the block's     cell counts at first synthesis
+     (about 7,400) took 81% of the top's estimate              177,000 cells, the spine half registers are
+     of 17,000 cells before any parse logic.                   removed, and the estimates are corrected
+                                                               from the first synthesis without padding or
+                                                               cutting function.
+===  ==============================================  ========  ============================================  ==============================
+
+2 Second Reading
+================
+
+A second reading of the fixed plan worked the reset, parse, scan and power
+cases through it again. The cases below were found and fixed in the
+specification. The status is set when the covering test or run has passed.
+
+===  ========================================  ========  ======================================  ======================  ========
+ID   Failing case                              Severity  Fix                                     Covered by              Status
+===  ========================================  ========  ======================================  ======================  ========
+S1   A match engine that runs on through a     high      The match engines and the               test=core_reset         open
+     core reset of the block returns a                   recirculation source share the core
+     write-back for an old slot after the                reset, so no write-back is owed after
+     reset, which overwrites or frees the                it.
+     slot of a new vector.
+S2   A core reset between the two beats of a   high      hdr_side[63] marks the first beat, and  test=core_reset         open
+     packet leaves the second beat to arrive             after a core reset the parser discards
+     alone, and the parser takes it as a                 beats until one carries the mark.
+     whole header.
+S3   A one-beat header whose parse reads       high      Words beyond the received beats read    test=protocol           open
+     words 16 to 31 sees the second beat of              as zero, and a parse past the end sets
+     the previous packet still held in the               meta bit 8.
+     beat register.
+S4   Shift mode defines one scan clock on clk  medium    Scan chains are built per clock         chain check script of   open
+     and ring_clk, so a scan hop between a               domain, so no hop crosses between clk   the flow
+     clk flop and a ring_clk flop is timed               and ring_clk.
+     without the skew between the two ports.
+S5   The top's IR-drop check had no load for   high      Each slice is loaded with the workload  top sign-off ir check   open
+     the slices, so the drop across the top's            power of its cells plus 20 mW for its
+     grid to the slices, which carry most of             ten SRAMs, at its M5 supply pins.
+     the current, was not computed.
+===  ========================================  ========  ======================================  ======================  ========

@@ -1,0 +1,200 @@
+.. ==========================================================================
+.. integration.rst  Chip integration notes for Augershell-HDISP
+.. ==========================================================================
+
+=======================================
+Augershell-HDISP Integration Notes
+=======================================
+
+1 Design
+========
+
+Augershell-HDISP is the header dispatcher of one match-action pipeline. The
+chip places four copies, one for each pipeline. Each copy takes headers from
+the packet buffer on its west edge, takes recirculated vectors from stage
+eight on its east edge, and serves match-action stages 0 to 3 on its north
+edge and 4 to 7 on its south edge. It is delivered as one hardened top level,
+``hdisp_top``, that contains eight placed copies of the partition
+``hdisp_slice``. Ports and registers are specified in Augershell-HDISP
+Interface, and sizes, floorplan and clocking in Augershell-HDISP
+Specification.
+
+No part of the design is built yet. The interface, the sizes package, the
+sign-off limits of both levels and the slice's sign-off configuration exist.
+Each section below says what is built now, and its figures are plan values
+until the runs give them.
+
+2 Clocks and Resets
+===================
+
+The clock and reset pins are listed below. All are on the west edge.
+
+==============  ======  =================================================
+Pin             Domain  Requirement
+==============  ======  =================================================
+``clk``         core    943 ps, insertion at most 595 ps (plan 500 ps) and
+                        skew at most 100 ps
+``ring_clk``    ring    4.0 ns, asynchronous to ``clk``
+``rst_n``       core    active low, asynchronous, at least 8 ``clk``
+                        cycles low with the clock running
+``ring_rst_n``  ring    active low, asynchronous, at least 8 ``ring_clk``
+                        cycles low with the clock running
+==============  ======  =================================================
+
+The clock periods and uncertainties are in the sign-off limits of both
+levels. The clock trees and reset synchronizers are not built yet.
+
+The match engines balance their clock trees against the block's insertion, so
+the measured flat insertion at SS and FF is handed over with the views. In
+shift mode the test clock controller drives both clock ports at 100 MHz. The
+two ports need no alignment in shift, because no scan chain crosses between
+the domains.
+
+Each reset is synchronized once at the top. The release latencies at the pins
+are given in Augershell-HDISP Interface, section 9.2. The first ring frame
+after a ring reset may start in the cycle after the sixth ``ring_clk`` edge
+that samples ``ring_rst_n`` high.
+
+The match engines and the recirculation source of the pipeline must share
+``rst_n`` with the block. An engine drops the slots it holds when ``rst_n``
+is asserted and sends no write-back for them afterwards.
+
+3 Ring
+======
+
+The ring enters at ``ring_in`` and leaves at ``ring_out``, both on the west
+edge. A frame sent with hop count k is executed by node k. The nodes are
+listed below.
+
+====  ===============  ============  ===========================
+Node  Instance         Stage served  Position
+====  ===============  ============  ===========================
+0     ``hdisp_top``    none          west region
+1     ``u_slice0``     0             north row, first from west
+2     ``u_slice1``     1             north row, second
+3     ``u_slice2``     2             north row, third
+4     ``u_slice3``     3             north row, east end
+5     ``u_slice4``     4             south row, first from west
+6     ``u_slice5``     5             south row, second
+7     ``u_slice6``     6             south row, third
+8     ``u_slice7``     7             south row, east end
+====  ===============  ============  ===========================
+
+Node 0 holds ``run``, the top status and the parse table, and each slice node
+its class table, status and ``reserve_en``. The ring nodes are designed but
+not built yet.
+
+A frame leaves ``ring_out`` with its hop count reduced by 9. Where the chip
+chains several dispatchers on one ring, a node of a later dispatcher is
+addressed by adding 9 for each dispatcher ahead of it.
+
+4 Programming Order
+===================
+
+Configuration registers have no reset and hold unknown values after power-up.
+They must be written before ``run`` is set. The order is:
+
+1. Release ``ring_rst_n`` and ``rst_n`` and wait out their release latencies.
+2. Write the 16 parse-table states of node 0.
+3. Write the 16 class tables of nodes 1 to 8.
+4. On revision B, write ``reserve_en`` of nodes 1 to 8 as required.
+5. Read back, and clear the status registers of all nodes.
+6. Set ``run`` in node 0.
+
+Check the status byte of each frame. A frame answered busy had no effect and
+is sent again. After a core reset alone the configuration is kept, and only
+step 6 is repeated. Tables are best rewritten with ``run`` clear and the
+pipeline drained, because a write takes effect at one edge and vectors in
+flight on either side of it use the old and the new values.
+
+5 Port Budgets
+==============
+
+The port budgets at the top are listed below. Budgets count from the mean
+clock arrival at the port registers, with a minimum of 0 on every input and
+output.
+
+=============================  =====  ==========  =================  =====
+Ports                          Mode   In and out  Driver             Load
+=============================  =====  ==========  =================  =====
+``hdr_*``                      func   470 ps      BUFx2_ASAP7_75t_R  10 fF
+``recirc_*``                   func   500 ps      BUFx2_ASAP7_75t_R  10 fF
+``me0_*`` to ``me7_*``         func   380 ps      BUFx2_ASAP7_75t_R  5 fF
+``ring_in_*``, ``ring_out_*``  func   1.6 ns      BUFx2_ASAP7_75t_R  10 fF
+``scan_*``                     shift  4.0 ns      BUFx2_ASAP7_75t_R  10 fF
+other ports                    both   40% of      BUFx2_ASAP7_75t_R  10 fF
+                                      period
+=============================  =====  ==========  =================  =====
+
+The ring ports are timed against ``ring_clk`` and the others against ``clk``.
+Every switching port has a buffer at the top level. These budgets and the
+clock periods are already in the top's sign-off limits. The constraints that
+apply them are not written yet.
+
+6 Pins and Outline
+==================
+
+The outline is about 523 x 209 um (plan), and it joins the limits at RTL
+freeze. The pins are placed by edge as listed below.
+
+=====  ==================================================  =====
+Edge   Pins                                                Layer
+=====  ==================================================  =====
+west   ``hdr_*``, ``ring_*``, ``scan_*``, clocks, resets   M4
+east   ``recirc_*``                                        M4
+north  ``me0_*`` to ``me3_*``, over slices 0 to 3          M5
+south  ``me4_*`` to ``me7_*``, over slices 4 to 7          M5
+=====  ==================================================  =====
+
+The pins of ``meS_`` stand over slice S in the slice's order, with a stage
+pitch of 124 um. The pin order will be written by the floorplan script and
+delivered with the LEF. Pins and outline are planned, not placed.
+
+7 Power
+=======
+
+The block has one supply net pair, ``VDD`` and ``VSS``. The top has M6 and M7 straps
+between the spine tracks and M8 and M9 straps, and its supply pins are the M9
+straps. Signals route on M1 to M7. The IR-drop limit of 3% per rail is shared
+as 1.0% inside the slices and 2.0% at the top. The top's drop is computed
+from an assumed flip-chip bump array with a 100 um pitch for each net, so the
+chip's bump plan must give at least that density over the block. The plan
+power is about 250 mW at 0.70 V, of which 160 mW are the 80 SRAM macros. None
+of these figures is measured yet.
+
+8 Revisions
+===========
+
+Two revisions ship, with the same pins, macros, clock tree and top. Revision
+A stores ``reserve_en`` (register 0x0000, bit 0 of each slice) and reads it
+back with no effect. Revision B reserves four slots of each bank for
+recirculated vectors while ``reserve_en`` is set, so new headers cannot
+starve a packet on a later pass. The top's new-vector rate falls only when a
+bank runs low on free slots. With ``reserve_en`` clear, revision B behaves as
+revision A. Revision B is an ECO of the routed revision A slice and is
+delivered as a second set of slice and top views. Neither revision is built
+yet.
+
+9 Hand-off Views
+================
+
+The views are built by the Makefile from the routed databases, for each
+revision. They are listed below.
+
+==============  ================================================  ==============
+View            Content                                           Status
+==============  ================================================  ==============
+GDS             top with the eight slices merged                  not built yet
+LEF             top abstract with pins and supply straps          not built yet
+Liberty         timing model of the top at SS and FF, TT for      not built yet
+                power
+Netlist         Verilog of the top and the slice                  not built yet
+SPEF            parasitics of each level at SS and FF             not built yet
+SDC             functional and shift modes of the top             not built yet
+==============  ================================================  ==============
+
+The Liberty views are written one corner per session, from an SDC with no
+driving cell on the clock port, so no view carries the slow clock-to-output
+of another corner or the clock driver's delay. SRAM timing in all views rests
+on the typical-only model of ``fakeregfile_64x64``, so it is an estimate. The
+views' make targets are not written yet.

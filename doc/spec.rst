@@ -1,0 +1,664 @@
+.. ==========================================================================
+.. spec.rst  Specification, floorplan and clocking of Augershell-HDISP
+.. ==========================================================================
+
+==================================
+Augershell-HDISP Specification
+==================================
+
+1 Design
+========
+
+1.1 Block
+---------
+
+Augershell-HDISP is the header dispatcher of one match-action pipeline. It
+takes packet headers from the packet buffer, cuts each header into a header
+vector, merges new vectors with vectors recirculated from the last stage and
+delivers each vector to eight slices, one for each match-action stage. A
+slice keeps its stage's part of a vector in a slot and serves its match
+engine over a read link and a write-back link. Configuration reaches all
+units over a byte-wide register ring.
+
+The block is built in ASAP7 in two levels. The top level ``hdisp_top`` holds
+the parser, the merge arbiter, the spine and ring node 0. The partition
+``hdisp_slice`` is hardened once and placed eight times, as ``u_slice0`` to
+``u_slice7``. Ports, formats, registers and the outcome wherever requests
+meet are specified in Augershell-HDISP Interface. This document gives the
+design behind them, its budgets and its physical plan.
+
+The sizing parameter is ``NUM_CONTAINERS`` (NC), 16 in this release, with 12
+to 20 accepted. It is set after the first synthesis to come nearest the
+whole block's 177,000 cells. The planned sizes are listed below.
+
+================  =========  ================  ===========  ============
+Level             Instances  Cells (plan)      SRAM macros  Cell ceiling
+================  =========  ================  ===========  ============
+``hdisp_slice``   8          20,000 each       10 each      40,000
+``hdisp_top``     1          17,000            none         34,000
+Whole block                  177,000           80
+================  =========  ================  ===========  ============
+
+The top's figure counts its cells outside the slices. It holds about 6,470
+port buffers (579 header, 578 recirculation, 5,272 match-engine and 39 ring
+and scan ports) and about 6,000 registers before any parse logic. The top is
+therefore expected above its estimate and the slices below theirs. The
+estimates are corrected from the first synthesis, not met by padding or by
+cutting function.
+
+1.2 Pipeline
+------------
+
+A header beat is registered at the west pins and assembled with its second
+beat, if any. The parser walks its table for up to four steps and writes the
+containers and metadata into its extraction register. The vector crosses to
+the merge arbiter at the die center, which issues it into the spine register.
+The spine broadcasts the vector to the input register of all eight slices. In
+each slice the class table and crossbar build the slot word, the allocator
+picks a slot, and the word is written into one row of a bank. The slot is
+then queued for the read link. The edge-by-edge timing is given in
+Augershell-HDISP Interface, section 4.1, and its physical budget in
+section 5 below.
+
+1.3 Parser
+----------
+
+The parser sits at the west end beside the buffer pins. It holds a header of
+32 words, words 0 to 15 from the first beat and words 16 to 31 from the
+second, and walks the 16-state parse table one step a cycle. The walk takes
+at most four steps, and two headers are in the walk at once, so one header is
+accepted every two cycles and headers leave in arrival order. The last stage
+extracts the NC containers from 32-bit aligned words and builds the 64-bit
+metadata. The parse table is written over the ring.
+
+``hdr_side[63]`` marks the first beat of a packet. After a core reset the
+parser discards beats until one carries the mark, so the tail of a packet
+that the reset cut is not parsed as a header (Augershell-HDISP Interface,
+section 2.1). Each beat register carries a valid flag. Words beyond the
+received beats and containers that no step fills read as zero, so a one-beat
+header cannot see the second beat of the previous packet. A key or container
+read past the received words sets meta bit 8.
+
+1.4 Merge Arbiter and Credits
+-----------------------------
+
+The merge arbiter sits at the die center in the middle channel. New vectors
+arrive from the parser's extraction register and recirculated vectors from a
+two-entry skid buffer at the east edge. Each path is a repeated wire of about
+250 um that is timed into the arbiter's cycle. The arbiter keeps a new and a
+recirculated credit counter for each slice. A vector is issued only when the
+eight counters of its class are non-zero, and issuing decrements all eight.
+The arbiter issues at most one vector every two cycles and alternates between
+the classes when both are eligible, so new headers alone run at the full rate
+and recirculation takes its share of it. A recirculated vector leaves with
+its pass count incremented. While ``run`` is clear nothing is accepted.
+
+Credits are granted by the slices as one-cycle pulses (``crd_new``,
+``crd_rec``), and the top only counts them. The top's credit for new vectors
+therefore follows the slice's rule, which lets revision B change the reserve
+inside the partition alone.
+
+1.5 Spine
+---------
+
+The spine carries ``sp_valid``, ``sp_recirc`` and ``sp_vec`` from the spine
+register to the eight slices in one cycle, with no back-pressure and no
+further register. It runs east and west along the middle channel on M6 and
+M7, spills over the slices' spine edges on those layers, and has its
+repeaters in the middle channel. The credit pulses return along the same
+channel over registered hops.
+
+1.6 Slice Data Path
+-------------------
+
+A slice registers the spine vector at its spine edge. The vector's class
+indexes a table of eight container selects for each of 16 classes, and a
+crossbar of eight NC-to-1 muxes of 32 bits builds the 320-bit slot word. The
+word fills one row of five 64x64 macros (``fakeregfile_64x64``, 1R1W). Bank 0
+and bank 1 hold 64 slots each. Each bank has separate write registers, so a
+spine vector and a write-back can write different banks in the same cycle.
+The write masks of the macros are tied high because a slot word always fills
+a whole row.
+
+1.7 Allocator and Scoreboard
+----------------------------
+
+The scoreboard holds a 128-bit free map, a state for each slot and the read
+queue of slot ids in the order the slots were queued. The allocator is one
+cycle by architecture and sits in the band along the spine edge. For an
+arriving vector it picks a bank that holds a promise, preferring the one
+whose write port no write-back wants, takes the lowest free row, marks the
+slot writing and loads the bank's write registers. The spine has priority on
+a write port because it cannot stall.
+
+The slot states are listed below. The writing state keeps a slot off the
+read queue until its write edge has passed, for spine vectors and write-backs
+alike.
+
+==============  ===================================  ==============================
+State           Entered on                           Left on
+==============  ===================================  ==============================
+free            reset, or a write-back with release  allocation to a spine vector
+writing         allocation, or a write-back that     the macro write edge
+                writes data
+queued          the cycle after the write edge       transfer on the read link
+at engine       transfer on the read link            a write-back to the slot
+==============  ===================================  ==============================
+
+1.8 Read and Write-Back Links
+-----------------------------
+
+The read link pops the read queue, reads the row, selects the bank in the
+pin channel next to the macros and passes the word to a two-entry skid buffer
+at the north pins. The write-back link has a two-entry skid buffer at the same
+edge. A write-back to a slot at the engine either writes its data and queues
+the slot again, or with release frees the slot. A write-back to a slot in
+any other state is dropped and sets the sticky error bit. Both readies are
+register outputs.
+
+1.9 Ring
+--------
+
+The ring is byte wide and clocked by ``ring_clk``. Each node adds one
+register stage, in the order top, slices 0 to 3, slices 4 to 7, top, so the
+ring runs back west twice along the middle channel. A frame is addressed by a
+hop count that each node decrements. A node performs its frame as a request
+to the core domain, qualified by a two-flop synchronizer, and the core
+acknowledges with done, busy or error. The core side of the handshake is
+reset by the ring reset and answers busy while the core is in reset, so each
+request gets one answer. Each slice has one spare control bit,
+``reserve_en``, which revision A stores and reads back without using it.
+
+2 Formats
+=========
+
+A header vector is 32 x NC + 64 bits (576 for NC = 16): NC containers of 32
+bits and 64 bits of metadata on top. A slot word is 320 bits: the eight
+containers that the class table selects and the metadata. Macro m of a bank
+holds bits 64m+63 to 64m, and a slot id is 7 bits (bank, row). A ring frame
+is 16 bytes with a hop count, a command, a 16-bit register address, 32 bits
+of write data, 32 bits of read data and a status byte. The bit-level formats
+are given in Augershell-HDISP Interface, sections 2 and 9.1.
+
+3 Protocol
+==========
+
+3.1 Credits and Slots
+---------------------
+
+Credits are promised per bank. U[b] counts the free, unpromised slots of bank
+b, and P[b] its promised slots. A slice grants at most one credit a cycle. A
+recirculated credit needs some U[b] > 0, a new credit some U[b] > T_new, and
+each class may have at most 16 credits outstanding. Each credit is promised
+in the bank with more unpromised slots. T_new is 0 in revision A. A vector on
+the spine consumes one promise in the bank it is written to, and a release
+returns its slot to U[b]. The full rules, with the order where a grant and a
+release meet, are given in Augershell-HDISP Interface, section 7.
+
+Because spine vectors are at least two cycles apart, a write-back that
+collides with a spine write on one bank's port waits one cycle and then goes
+ahead. Promising in the bank with more unpromised slots keeps both banks
+open to the allocator in most cycles, so collisions stay rare.
+
+3.2 Read and Write-Back
+-----------------------
+
+A slot reaches the match engine through the read link in queue order and
+stays there until the engine writes it back. The engine may write back the
+data, which queues the slot again behind the slots already queued, or release
+it. The engine owns the slot from the read transfer to its write-back, and
+the slice touches no slot while the engine owns it.
+
+3.3 Model Checking
+------------------
+
+The protocol between the merge arbiter, the credits and slots of the slices,
+the match engine and recirculation is model-checked in Murphi before its RTL
+is written. The two models and their sizes are listed below. Each is the
+smallest size at which requests collide.
+
+=======================  ==========================================  ==============================
+Model                    Size (plan)                                 Checks
+=======================  ==========================================  ==============================
+``model/hdisp_msg.m``    two slices, two banks of three slots, a     slot ownership, credit counts,
+                         credit cap of 2 and a reserve of 1, one     no starvation of recirculated
+                         match engine each, recirculation            vectors with and without the
+                                                                     reserve, deadlock
+``model/hdisp_cycle.m``  one slice, two banks of two rows, skid      data (a read returns the last
+                         buffers of two, read queue, allocator and   write), queue order, the wait
+                         scoreboard cycle by cycle                   of one cycle for a write-back,
+                                                                     deadlock
+=======================  ==========================================  ==============================
+
+Data is modelled as a 2-bit tag. The models leave out the parser, the ring
+and the 64-row depth. A message that a state does not expect is an error in
+the message model. Neither model has run yet. Their findings, and the choices
+made in writing them, are added here when they have run, and each
+counterexample becomes a directed testbench run.
+
+4 Clocks, Resets and Modes
+==========================
+
+4.1 Clocks
+----------
+
+The block has two functional clocks, ``clk`` at 943 ps and ``ring_clk`` at
+4.0 ns, asynchronous to each other. In shift mode the test clock controller
+drives both clock ports at 100 MHz (``scan_clk``), so the block has no clock
+mux. Every crossing between ``clk`` and ``ring_clk`` is a two-flop
+synchronizer, or data qualified by one, behind the synchronizer wrapper.
+
+4.2 Resets
+----------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
+active low and asynchronous at the pins. Each is synchronized once at the top
+and sent to the slices as a registered synchronous reset of equal depth, so
+all nodes of a domain leave reset on the same edge. ASAP7 scan flops have no
+asynchronous reset, so control registers use a synchronous reset and data
+path registers have none. The release latencies at the pins are given in
+Augershell-HDISP Interface, section 9.2.
+
+A core reset alone clears slots, credits, counters, in-flight headers and
+vectors, status bits and ``run``. The parse table, the class tables and
+``reserve_en`` have no reset and keep their values, so they must be written
+before ``run`` is first set. While the core is in reset no header,
+recirculated vector or write-back is accepted and no read is offered. Each
+slice grants credits only after its reset has ended, and traffic resumes when
+``run`` is set again over the ring.
+
+The match engines and the recirculation source share the core reset. A match
+engine drops the slots it holds when ``rst_n`` is asserted, so no write-back
+is owed after a core reset. A write-back from before the reset would
+otherwise land on a slot that a new vector now holds, and write or free it.
+
+A ring reset alone clears the ring nodes and the handshakes between ring and
+core, and leaves traffic and configuration untouched. A frame in flight is
+lost. A node out of reset forwards nothing until its input has been idle for
+one cycle, so a frame cut by the reset is dropped whole.
+
+4.3 Modes
+---------
+
+The modes are ``func`` and ``shift``. In ``func``, ``scan_en`` is held at 0
+by case analysis. In ``shift``, ``scan_en`` is free and timed against
+``scan_clk``.
+
+5 Latency and Throughput
+========================
+
+5.1 Latency
+-----------
+
+The specification's limit is 11 cycles from the last header beat at the pins
+to the containers written in the farthest slice's SRAM, without contention.
+The budget places each cycle as listed below, with the longest path of the
+cycle. Its delays come from the flat timing run.
+
+=====  =========================================  ==================  =============
+Cycle  Work                                       Place               Longest path
+=====  =========================================  ==================  =============
+1      last beat into the pin register            west edge           port budget
+2-5    parse steps 0 to 3                         parser              key compare
+6      container extraction                       parser              32:1 word mux
+7      hop to the center, merge grant, spine      middle channel      250 um wire
+       register
+8      spine broadcast to the slice input         middle channel,     250 um wire
+       register                                   spine edge
+9      class table, crossbar, allocator, write    slice spine band    crossbar
+       registers
+10     macro write edge                           macro columns       macro setup
+11     spare
+=====  =========================================  ==================  =============
+
+The spine broadcast of cycle 8 has no register between the die center and
+the slices (Augershell-HDISP Design Review, R4), so its budget is derived
+below. The spine register sits at the die center, and the farthest spine
+pins are at the outer ends of slices 0, 3, 4 and 7, about 250 um away. The
+items of the path at SS are listed below against the 943 ps period.
+
+=========================================  ============
+Item                                       Plan (ps)
+=========================================  ============
+setup uncertainty                          28
+spine register clock to output             60
+repeated wire, 250 um on M6 and M7         110
+drop from M6 to the slice pin on M5        30
+OCV, 5% of the data path                   10
+skew, spine register to slice register     100
+slice pin to input register, with setup    90
+total                                      428
+margin to the period                       515
+=========================================  ============
+
+Outside the slice, clock to output, wire, drop, OCV and skew come to 310 ps
+against the slice's spine input budget of 550 ps (section 9). The top thus
+has 240 ps to spare for detours around its straps, and the slice needs 90 ps
+of the 365 ps left to it.
+
+5.2 Throughput
+--------------
+
+The sustained rate is one vector every two cycles. The merge arbiter issues at
+most one vector every two cycles, new or recirculated, so the rate is shared
+between the classes. In each slice a vector costs one cycle on one bank's
+write port and one transfer on the read link. The spine therefore takes at
+most half of the read link and half of the write-port cycles of a bank, and
+the other half serves write-backs, re-reads and the recovery from
+``me_rd_ready`` low. Each write-back costs at most one write-port cycle and
+one later re-read, so a match engine that writes back each vector once
+before it releases it still fits.
+
+The credit loop is about 8 cycles (grant, two return hops, counter, issue,
+spine, slice input, allocation). At one vector every two cycles a slice needs
+4 credits of a class in flight, against 16 allowed, so credits do not limit
+the rate. The workload run measures the rate with new headers only as
+``bench_cycles_per_vector`` (limit 2.0).
+
+6 Floorplan
+===========
+
+6.1 Slice Area
+--------------
+
+The slice area is derived from its cell count. The slice holds about 4,400
+flops: spine input register 578, write registers 654, class table 512, slot
+states 256, read queue 896, link skid buffers 1,312 and about 200 for the
+ring node and the counters. The derivation is listed below.
+
+===================================  ========  ==============  ===========
+Item                                 Count     um2 each        um2
+===================================  ========  ==============  ===========
+scan flops (SDFHx1, 1.35 x 0.27)     4,400     0.36            1,600
+other cells                          15,600    0.10            1,560
+taps                                                           90
+macros (8.36 x 28.0)                 10        234             2,341
+total placed                                                   5,591
+core at 52% utilization                                        10,752
+===================================  ========  ==============  ===========
+
+Utilization counts cells, taps and macros over the core. An outline of
+112 x 96 um (10,752 um2) meets it. The figures are plan values until the
+first synthesis gives the cell count.
+
+6.2 Slice Macro Columns
+-----------------------
+
+The slice is described as placed in the north row. The ``fakeregfile_64x64``
+macro is 8.36 x 28.0 um and has its 209 signal pins on its left edge on M4,
+at a 96 nm pitch over 25.8 um, with its supply stripes on M4 across its
+width. Column k stacks macro k of bank 0 on macro k of bank 1 in R0, so the
+column is 56 um tall and all 418 pins face one channel on the column's left.
+Column k carries bits 64k+63 to 64k.
+
+The channel holds only the bank read mux, the hold buffers of the macro
+inputs and the tie cells of the write masks. About 220 nets leave it
+vertically: 142 write data, address and enable nets to the spine band, 14
+read address and enable nets from it, and 64 read data nets to the
+match-engine band. A 10 um channel gives 277 M3 and 208 M5 tracks. Counting
+half of the M3 tracks, since the channel's cells use the rest, and 60% of M5
+between the straps, that is 263 tracks for 220 nets. The 5.7 um channel of the first plan gave
+about 150 (Augershell-HDISP Design Review, R9).
+
+The regions of the slice are listed below.
+
+=====================  =================  =========  ============  ===============
+Region                 Size (um)          um2        Cells (um2)   Density (plan)
+=====================  =================  =========  ============  ===============
+spine band             112 x 26           2,912      1,900         65%
+match-engine band      112 x 14           1,568      750           48%
+pin channels           5 x 10 x 56        2,800      200           7%
+side strips            2 x 10.1 x 56      1,131      400           35%
+macro columns          5 x 8.36 x 56      2,341
+=====================  =================  =========  ============  ===============
+
+The spine band holds the input register, write registers, class table,
+crossbar, allocator, scoreboard and read queue. The match-engine band holds
+the read-link and write-back registers. The side strips take the ring node,
+the scan chain ends and what the spine band spills. M5 crosses the macros,
+which block M1 to M4, and carries the 328 write-back nets from the
+match-engine band to the write registers.
+
+The five columns and their channels take 5 x 18.36 = 91.8 um, which leaves
+about 10 um on each side. The channel of column k starts 10 + 18.36k um from
+the west edge of the core, and its macros stand 10 um further east, with
+bank 1 at the bottom. The spine band is 26 um and the match-engine band
+14 um, so the stack starts 26 um above the south edge of the core. Macro
+origins are snapped to the M4 track grid and to whole rows, so the pins line
+up with their tracks. Rows in channels under 14 um get no taps from
+``tapcell``, so the taps in the pin channels are placed by script.
+The slice may grow taller than 96 um if the spine band needs it.
+
+6.3 Slice Pins
+--------------
+
+The slice's pins are placed by edge as listed below. The partition routes on
+M1 to M5, so pins on the north and south edges are on M5 and pins on the
+west and east edges on M4.
+
+=====  =============================================================  =====
+Edge   Pins                                                           Count
+=====  =============================================================  =====
+south  ``sp_*``, ``crd_new``, ``crd_rec``, ``clk``, ``rst_n``         582
+north  ``me_rd_*``, ``me_wb_*``                                       659
+west   ``ring_in_*``, ``ring_clk``, ``ring_rst_n``, ``scan_en``,      17
+       ``scan_in``
+east   ``ring_out_*``, ``scan_out``                                   14
+=====  =============================================================  =====
+
+At a 96 nm pin pitch the 659 match-engine pins take 63 um of the 112 um
+edge, and each pin stands over the bits of its macro column where possible.
+
+6.4 Top
+-------
+
+The die follows the stage pitch. The north row holds slices 0 to 3 in R0 and
+the south row slices 4 to 7 mirrored about the x axis (MX), so each slice's
+match-engine edge faces the die edge, its spine edge faces the middle
+channel, and the spine's bit order is the same for both rows. Slice S and
+slice S + 4 share a column. The die size is derived below.
+
+===========  ======================================  ===========
+Direction    Parts (um)                              Total (um)
+===========  ======================================  ===========
+width        30 west + 4 x 112 + 3 x 12 + 9 east     523
+height       2.5 + 96 + 12 + 96 + 2.5                209
+===========  ======================================  ===========
+
+The outline is 523 x 209 um, 2.50:1, with a stage pitch of 124 um. The west
+region holds the parser, ring node 0 and the buffers of the header, ring,
+scan, clock and reset pins. The east region holds the recirculation skid
+buffer and its port buffers. The 2.5 um strips along the north and south
+edges hold the match-engine port buffers, about 2,640 for each edge at 16%
+density. The 12 um middle channel holds the merge arbiter at the die center,
+the spine repeaters, the credit hops, the clock trunk and the ring's return.
+
+The 578 spine wires need 37 um of M6 at full pitch, against 187 tracks in the
+12 um middle channel. At half density between the straps the spine spreads
+over about 30 um of each row's spine edge on M6 and M7, which the slices
+leave free. The sizes are plan values, and the outline joins the limits at
+RTL freeze.
+
+6.5 Top Pins
+------------
+
+The top's pins follow the data flow. The header, ring, scan, clock and reset
+pins are on the west edge, the recirculation pins on the east edge, the
+match-engine pins of slices 0 to 3 on the north edge and of slices 4 to 7 on
+the south edge. The match-engine pins of slice S stand over its match-engine
+edge in the same order as the slice's pins. Pins on the north and south
+edges are on M5, and pins on the west and east edges on M4.
+
+7 Clocking
+==========
+
+7.1 Core Clock Tree
+-------------------
+
+``clk`` enters at the middle of the west edge. The top builds a scripted,
+balanced trunk along the middle channel to the eight slice clock pins and to
+the top's register clusters. The top's registers are balanced to the slice pin
+arrival plus the slice's measured insertion at each corner, not to the slice
+pins. The slice clock pin is at the middle of its spine edge, and each slice
+builds its own tree. The budget is listed below.
+
+==================================  =============  ===========
+Item                                Plan (ps)      Limit (ps)
+==================================  =============  ===========
+clk port to slice clock pin         250
+slice clock pin to register         250
+insertion, flat                     500            595
+skew, between slice clock pins      30
+skew, inside the slice              50
+skew, top registers to slice        20
+skew, flat                          100            100
+==================================  =============  ===========
+
+The 95 ps of insertion margin covers the slice growing taller and the
+difference between the SS and FF ratios of the two trees. Insertion and skew
+are measured flat over all registers and macro clock pins of both levels at
+SS and FF.
+
+7.2 Macro Clock Pins
+--------------------
+
+Each macro has two clock pins (``rclk``, ``wclk``) of 25 fF, near the top of
+its left edge. The 20 macro clock pins of a slice are sinks of the register
+tree from the start. Each is driven by a leaf sized for its load and balanced
+with its column's registers, not by a separate macro tree.
+
+7.3 Ring and Scan Clocks
+------------------------
+
+``ring_clk`` enters on the west edge and has a small separate tree in each
+level, which reaches the slices at their west edges through the channels
+between them. ``scan_clk`` uses the
+functional trees.
+
+Scan chains are built per clock domain. In a slice, chains 0 to 3 hold the
+``clk`` flops and chain 4 the ``ring_clk`` flops. At the top, chains 0 to 8
+hold the top's ``clk`` flops and the slices' chains 0 to 3, and chain 9 holds
+the ring node's flops and the slices' chain 4 in ring order. No scan hop runs
+between a ``clk`` flop and a ``ring_clk`` flop, so the skew between the two
+clock ports in shift does not enter any path. Chains are stitched after
+placement.
+
+8 Power
+=======
+
+Each slice has M1 and M2 followpins, M4 and M5 straps, and M5 straps over
+each macro to join the macro's M4 supply stripes. Its supply pins are on M5.
+The top has M6 and M7 straps between the spine's tracks and M8 and M9 straps,
+and feeds the slices through their M5 pins.
+
+The IR-drop limit of 3% per rail is shared between the levels because their
+drops add. At the 0.70 V typical supply the budget is as below.
+
+===========  =====  ======  ===============================================
+Level        Share  mV      Load
+===========  =====  ======  ===============================================
+slice        1.0%   7       workload power of its cells, 2 mW per macro
+top          2.0%   14      the top's cells, and each slice at its M5 pins
+===========  =====  ======  ===============================================
+
+The top's analysis loads each slice with the workload power of the slice's
+cells plus 20 mW for its ten SRAMs, applied at the slice's M5 supply pins.
+The SRAM power is counted once.
+
+The plan puts a slice at about 10 mW of logic and 20 mW of SRAM, and the top
+at about 10 mW, about 250 mW in all, or 0.36 A at 0.70 V. The top's supply is
+fed from an assumed flip-chip bump array with a 100 um pitch for each net,
+VSS offset 50 um in x from VDD. VDD is fed on M9 at x = 50, 150, 250, 350 and
+450 um and VSS at x = 100, 200, 300, 400 and 500 um, both at y = 50 and 150
+um, which is about 36 mA per bump. The pitch is an assumption of this plan,
+not a package figure.
+
+9 Partition Budgets
+===================
+
+The slice's port budgets are set by the project and written into the slice's
+constraints. They are listed below with their derivation.
+
+================  ============  =================================================
+Slice ports       Budget        Derivation
+================  ============  =================================================
+``me_*``          430 ps        the top's 380 ps plus its port buffer and wire
+``sp_*``          550 ps        spine register, 250 um wire and skew (section 5.1)
+``crd_*``         550 ps        registered output, 365 ps left to reach the pin
+``ring_*``        2.0 ns        half the 4.0 ns period, register to register hops
+``scan_*``        4.0 ns        shift mode, as at the top
+================  ============  =================================================
+
+10 Revision B
+=============
+
+Revision B reserves four slots of each bank for recirculated vectors, so new
+headers cannot starve a packet on its third pass. With ``reserve_en`` set,
+T_new becomes 4, and new credits are only promised while U[b] > 4. The top's
+new-vector credit loses the reserve with no change at the top.
+
+The two comparisons are registered in two new flops beside the allocator.
+Each flop samples the comparison of the next value of U[b], so a grant in one
+cycle is already counted in the next and the reserve stays at four, not
+three. The change is expected at 40 to 80 gates and two flops.
+
+The change is an ECO script on the routed revision A slice database. Fewer
+than 300 cells may be added or moved, the new flops join existing clock
+leaves and a ``clk`` scan chain, and macros, pins, clock tree and top stay
+frozen. The change itself is about 9 um2 of cells. Revision A keeps an area
+of 16.2 x 5.4 um next to the allocator at 30% density, which leaves about
+60 um2 free, room for the change and the cells it moves, and it leaves spare
+fanout on the nearest clock leaf. The ECO is proved equivalent to the changed RTL and
+signed off again with the same limits. Both revisions ship.
+
+When ``reserve_en`` is set in mid-traffic, credits already granted stand, and
+the next new credit waits until some U[b] exceeds 4.
+
+11 Verification and Sign-off
+============================
+
+11.1 Testbench
+--------------
+
+The specification and a reference model come before the RTL. The
+self-checking top-level testbench is written from this specification and
+Augershell-HDISP Interface, and tests all eight slices. Its runs are listed
+below.
+
+======================  ==============================================================
+Run                     Content
+======================  ==============================================================
+``test=workload``       new headers only, measures ``bench_cycles_per_vector`` and
+                        gives the activity for power
+``test=mixed``          recirculation, re-reads and ``me_rd_ready`` back-pressure,
+                        no credit lost
+``test=latency``        latency from the last beat to the farthest slice's write
+``test=collision``      write-backs aimed at the bank that the spine writes, one bank
+                        full, write-backs that lose the port
+``test=ring``           register access to all nodes
+``test=core_reset``     core reset alone in mid-traffic, resume after ``run``
+``test=ring_reset``     ring reset alone in mid-frame and mid-traffic
+``test=reset_access``   accesses before, during and in the first cycle after each reset
+``test=protocol``       beats without mark, second beat without ``hdr_last``, one-beat
+                        headers, parses past the end, write-backs to wrong slots
+``test=reserve``        revision B with ``reserve_en`` set and written mid-traffic
+======================  ==============================================================
+
+11.2 Sign-off
+-------------
+
+Sign-off uses the installed ``signoff`` command with one configuration per
+level, revision B as a variant of the slice's, and a configuration for the
+ECO with a ``[frozen]`` table. Short scripts of the project cover the scan
+shift simulation through each chain, the check that no scan hop crosses between
+``clk`` and ``ring_clk``, a four-state simulation in which no control output
+is unknown after reset, flat timing across both levels at SS and FF, and the
+targets that the command does not measure (insertion and skew flat, SLVT
+share, latency, outline and channel width). CI runs the lock, design and
+bench checks, the flow through global placement of the slice and the early
+checks of each level.
+
+Figures that rest on the ``fakeregfile_64x64`` model are estimates, because
+its Liberty is characterized at the typical corner only.
+
+RTL freeze is not declared yet.

@@ -1,0 +1,45 @@
+# ============================================================================
+# abstract.tcl  Slice abstract and timing view for the top
+# ============================================================================
+
+# One session writes the LEF, and one session a corner writes each Liberty
+# view, because with several corners loaded every view gets the slow corner's
+# clock-to-output.
+source [file dirname [file dirname [file normalize [info script]]]]/platform.tcl
+
+set slice_db  $::env(SLICE_DB)
+set views_dir $::env(VIEWS_DIR)
+set corner    $::env(CORNER)
+set threads   $::env(THREADS)
+file mkdir $views_dir
+
+set_thread_count $threads
+suppress_message STA 1212
+read_db $slice_db
+
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+# Every layer the slice uses is blocked whole, so the top crosses it on M6
+# and above only.
+if {$corner eq "lef"} {
+    write_abstract_lef -bloat_occupied_layers $views_dir/hdisp_slice.lef
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Timing view
+# ----------------------------------------------------------------------------
+foreach lib [concat [corner_libs $corner] $macro_libs] {
+    read_liberty $lib
+}
+source $platform_dir/setRC.tcl
+set_wire_rc -signal -layers {M2 M3 M4 M5}
+set_wire_rc -clock  -layer M5
+
+# The view is written without port drivers, which write_timing_model would
+# count into every arc.
+set timing_view 1
+read_sdc $::env(SLICE_SDC)
+
+write_timing_model -library_name hdisp_slice_$corner $views_dir/hdisp_slice_$corner.lib

@@ -1,0 +1,125 @@
+# ============================================================================
+# place.tcl  Port buffers, regions and global placement of the top
+# ============================================================================
+
+source [file dirname [file dirname [file normalize [info script]]]]/open.tcl
+source $level_dir/config.tcl
+
+open_stage $build_dir/3_pdn.odb
+set block [ord::get_db_block]
+set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
+
+# Slice timing views, then the constraints again so that they see them
+foreach corner {ss ff} {
+    read_liberty -corner $corner $::env(VIEWS_DIR)/hdisp_slice_$corner.lib
+}
+read_constraints
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+buffer_ports -inputs -outputs -buffer_cell $buffer_master
+
+# buffer_ports skips inputs under case analysis, so scan_en is buffered here
+insert_buffer -buffer_cell $buffer_master -net scan_en -buffer_name scan_en_buffer
+
+# ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+# Edges of the slice rows, from the placed slices
+set rows_xlo 1e9
+set rows_xhi 0
+set rows_ylo 1e9
+set rows_yhi 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $slice_master} continue
+    set box [$inst getBBox]
+    set rows_xlo [expr {min($rows_xlo, [$box xMin])}]
+    set rows_xhi [expr {max($rows_xhi, [$box xMax])}]
+    set rows_ylo [expr {min($rows_ylo, [$box yMin])}]
+    set rows_yhi [expr {max($rows_yhi, [$box yMax])}]
+}
+set core  [$block getCoreArea]
+set gap   [expr {round($slice_channel * $dbu)}]
+set halo  [expr {round($macro_halo * $dbu)}]
+
+set boxes [dict create \
+    west  [list [$core xMin] [$core yMin] [expr {$rows_xlo - $gap}] [$core yMax]] \
+    east  [list [expr {$rows_xhi + $gap}] [$core yMin] [$core xMax] [$core yMax]] \
+    north [list $rows_xlo [expr {$rows_yhi + $halo}] $rows_xhi [$core yMax]] \
+    south [list $rows_xlo [$core yMin] $rows_xhi [expr {$rows_ylo - $halo}]]]
+
+# Members by instance name, and port buffers by the port that they serve
+proc port_side {name} {
+    if {[regexp {^me(\d)_} $name -> index]} {
+        return [expr {$index < $::slices_per_row ? "north" : "south"}]
+    }
+    if {[string match recirc_* $name]} {
+        return east
+    }
+    return west
+}
+
+set members [dict create west {} east {} north {} south {}]
+foreach inst [$block getInsts] {
+    foreach side {west east} {
+        foreach pattern [set ${side}_pattern] {
+            if {[string match $pattern [$inst getName]]} {
+                dict lappend members $side $inst
+                break
+            }
+        }
+    }
+}
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq $buffer_master} {
+            dict lappend members [port_side [$term getName]] $inst
+        }
+    }
+}
+
+dict for {side box} $boxes {
+    set region [odb::dbRegion_create $block $side]
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region $side]
+    foreach inst [dict get $members $side] {
+        $group addInst $inst
+    }
+    puts [format "regions: %-5s %5d cells in %.1f x %.1f um" $side [llength [dict get $members $side]] \
+        [expr {([lindex $box 2] - [lindex $box 0]) / double($dbu)}] \
+        [expr {([lindex $box 3] - [lindex $box 1]) / double($dbu)}]]
+}
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+global_placement -density $place_density -pad_left 1 -pad_right 1
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+set counts [dict create logic 0 buffers 0 taps 0]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[$master getName] eq $tap_cell} {
+        dict incr counts taps
+    } elseif {[string match {input*} [$inst getName]] || [string match {output*} [$inst getName]]} {
+        dict incr counts buffers
+    } else {
+        dict incr counts logic
+    }
+}
+puts [format "cells: %d as placed (%d logic, %d port buffers, %d taps)" \
+    [expr {[dict get $counts logic] + [dict get $counts buffers] + [dict get $counts taps]}] \
+    [dict get $counts logic] [dict get $counts buffers] [dict get $counts taps]]
+
+estimate_parasitics -placement
+report_worst_slack -max -corner ss
+report_tns -corner ss
+report_checks -path_delay max -corner ss -format full_clock_expanded -fields {slew cap fanout}
+
+write_stage 4_place

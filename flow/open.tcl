@@ -1,0 +1,53 @@
+# ============================================================================
+# open.tcl  Views, parasitics and constraints for every OpenROAD stage
+# ============================================================================
+
+set flow_dir  [file dirname [file normalize [info script]]]
+set design    $::env(DESIGN)
+set build_dir $::env(BUILD_DIR)
+set level_dir $flow_dir/$design
+source $flow_dir/platform.tcl
+
+set_thread_count $::env(THREADS)
+suppress_message STA 1212
+suppress_message PPL 70
+
+proc read_physical_views {} {
+    read_lef $::tech_lef
+    foreach lef [concat $::cell_lefs $::macro_lefs] {
+        read_lef $lef
+    }
+}
+
+# Standard cells come first, so the constraints are read in ps and fF
+proc read_timing_views {} {
+    define_corners ss ff
+    foreach corner {ss ff} {
+        foreach lib [concat [corner_libs $corner] $::macro_libs] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+# Wire estimates before extraction: the platform's layer values, signal nets
+# as the average of M2 to M5, and clock nets on M5, where the tree is routed.
+proc set_wire_estimates {} {
+    source $::platform_dir/setRC.tcl
+    set_wire_rc -signal -layers {M2 M3 M4 M5}
+    set_wire_rc -clock -layer M5
+}
+
+proc read_constraints {} {
+    read_sdc $::env(SDC_FILE)
+}
+
+proc open_stage {odb} {
+    read_db $odb
+    read_timing_views
+    set_wire_estimates
+    read_constraints
+}
+
+proc write_stage {name} {
+    write_db $::build_dir/$name.odb
+}

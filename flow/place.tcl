@@ -1,0 +1,62 @@
+# ============================================================================
+# place.tcl  Global placement, scan chains, legalization and repair
+# ============================================================================
+
+source [file dirname [file normalize [info script]]]/open.tcl
+source $level_dir/config.tcl
+
+open_stage $build_dir/3_pdn.odb
+set_dont_use $dont_use_cells
+report_design_area
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+global_placement -timing_driven -routability_driven -density $place_density \
+    -pad_left 1 -pad_right 1
+write_stage 4_1_global
+
+# The legalizer takes a partial blockage for a hard one and fails on the taps
+# under it, so the room it kept free in global placement is released here.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+source $flow_dir/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Electrical repair and legalization
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+set reports $build_dir/reports
+report_checks -path_delay max -corner ss -group_path_count 5 -sort_by_slack \
+    -fields {slew cap input_pins fanout} -digits 1 > $reports/4_place_setup.rpt
+report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 > $reports/4_place_hold.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_place_drv.rpt
+write_stage 4_place

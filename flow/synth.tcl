@@ -1,0 +1,80 @@
+# ============================================================================
+# synth.tcl  RTL to ASAP7 gates with Yosys
+# ============================================================================
+
+yosys -import
+
+set design    $::env(DESIGN)
+set out_dir   $::env(BUILD_DIR)
+set flow_dir  [file dirname [file normalize [info script]]]
+source $flow_dir/platform.tcl
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+set liberty_args {}
+foreach lib [concat [corner_libs ss] $macro_libs] {
+    lappend liberty_args -liberty $lib
+}
+set dont_use_args {}
+foreach cell $dont_use_cells {
+    lappend dont_use_args -dont_use $cell
+}
+
+read_liberty -overwrite -setattr liberty_cell -lib {*}[concat [corner_libs ss] $macro_libs]
+
+# ----------------------------------------------------------------------------
+# Elaboration
+# ----------------------------------------------------------------------------
+# Hardened blocks and macros stay black boxes, known by their Liberty cells.
+set blackboxes $macro_names
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+    lappend blackboxes {*}$::env(SYNTH_BLACKBOXES)
+}
+set slang_args [list -D SYNTHESIS --top $design --ignore-assertions]
+foreach module $blackboxes {
+    lappend slang_args --blackboxed-module $module
+}
+read_slang {*}$slang_args {*}$::env(RTL_FILES)
+setattr -unset init
+hierarchy -check -top $design
+
+# ----------------------------------------------------------------------------
+# Generic synthesis
+# ----------------------------------------------------------------------------
+synth -top $design -flatten -noabc -run :fine
+synth -top $design -flatten -noabc -run fine:check
+opt -purge
+
+# Name every register after the signal it holds, before the flops are mapped
+# and their outputs inverted.
+splitnets
+yosys rename -wire -suffix _reg {t:$_*DFF*}
+
+# ----------------------------------------------------------------------------
+# Mapping
+# ----------------------------------------------------------------------------
+dfflibmap -liberty $flop_lib {*}$dont_use_args
+opt
+
+setundef -zero
+set constr $out_dir/abc.constr
+set handle [open $constr w]
+puts $handle "set_driving_cell [lindex $min_buf 0]"
+puts $handle "set_load 3.9"
+close $handle
+abc -script $flow_dir/abc.script -D $::env(CLOCK_PERIOD_PS) -constr $constr \
+    {*}$liberty_args {*}$dont_use_args
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+insbuf -buf {*}$min_buf
+
+# ----------------------------------------------------------------------------
+# Reports and netlist
+# ----------------------------------------------------------------------------
+tee -o $out_dir/reports/synth_check.txt check
+tee -o $out_dir/reports/synth_stat.txt stat {*}$liberty_args
+check -assert -mapped
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.v

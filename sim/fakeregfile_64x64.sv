@@ -1,0 +1,33 @@
+// ============================================================================
+// fakeregfile_64x64.sv  Behavioural model of the kit register file
+// ============================================================================
+
+module fakeregfile_64x64 (
+  input  logic        rclk,
+  input  logic        wclk,
+  output logic [63:0] rdata_out,
+  input  logic        wen_in,
+  input  logic        ren_in,
+  input  logic [5:0]  raddr_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] rows [64];
+
+  // Masked write
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      rows[waddr_in] <= (rows[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // Synchronous read
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= rows[raddr_in];
+    end
+  end
+
+endmodule

@@ -1,0 +1,1889 @@
+// ============================================================================
+// hdisp_tb.sv  Self-checking top-level testbench of hdisp_top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module hdisp_tb;
+
+  import hdisp_pkg::*;
+  import hdisp_model_pkg::*;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  // The core side may take this many edges to act on an asserted rst_n.
+  localparam int RESET_ACT       = 6;
+  localparam int CORE_RELEASE    = 5;
+  localparam int RING_RELEASE    = 6;
+  localparam int RESET_HOLD      = 12;
+  localparam int SLOT_FREE       = 0;
+  localparam int SLOT_HELD       = 1;
+  localparam int SLOT_REREAD     = 2;
+  localparam int KIND_NEW        = 0;
+  localparam int KIND_REC        = 1;
+  localparam int PENDING         = -1;
+  localparam int LOST            = -2;
+  localparam int MAX_ERRORS      = 30;
+  localparam int LATENCY_LIMIT   = 11;
+  localparam real RATE_LIMIT     = 2.0;
+  localparam logic [31:0] COUNT_AFTER_RESET_UNKNOWN = 32'hffff_ffff;
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  string test_name = "workload";
+  int    seed = 1;
+  real   clk_period_ns = 0.943;
+  real   ring_period_ns = 4.0;
+  int    watchdog_us = 400;
+  bit    verbose = 0;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic                      clk = 0;
+  logic                      ring_clk = 0;
+  logic                      rst_n = 0;
+  logic                      ring_rst_n = 0;
+
+  logic                      hdr_valid = 0;
+  logic                      hdr_ready;
+  logic                      hdr_last = 0;
+  logic [BEAT_BITS-1:0]      hdr_data = '0;
+  logic [SIDE_BITS-1:0]      hdr_side = '0;
+
+  logic                      recirc_valid = 0;
+  logic                      recirc_ready;
+  logic [VEC_BITS-1:0]       recirc_vec = '0;
+
+  logic [NUM_SLICES-1:0]     me_rd_valid;
+  logic [NUM_SLICES-1:0]     me_rd_ready = '0;
+  logic [SLOT_ID_BITS-1:0]   me_rd_slot [NUM_SLICES];
+  logic [SLOT_BITS-1:0]      me_rd_data [NUM_SLICES];
+  logic [NUM_SLICES-1:0]     me_wb_valid = '0;
+  logic [NUM_SLICES-1:0]     me_wb_ready;
+  logic [SLOT_ID_BITS-1:0]   me_wb_slot [NUM_SLICES];
+  logic [NUM_SLICES-1:0]     me_wb_release = '0;
+  logic [SLOT_BITS-1:0]      me_wb_data [NUM_SLICES];
+
+  logic                      ring_in_valid = 0;
+  logic [7:0]                ring_in_data = '0;
+  logic                      ring_out_valid;
+  logic [7:0]                ring_out_data;
+
+  logic                      scan_en = 0;
+  logic [TOP_SCAN_CHAINS-1:0] scan_in = '0;
+  logic [TOP_SCAN_CHAINS-1:0] scan_out;
+
+  initial begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      me_wb_slot[s] = '0;
+      me_wb_data[s] = '0;
+    end
+  end
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  hdisp_top dut (
+    .clk            (clk),
+    .ring_clk       (ring_clk),
+    .rst_n          (rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .hdr_valid      (hdr_valid),
+    .hdr_ready      (hdr_ready),
+    .hdr_last       (hdr_last),
+    .hdr_data       (hdr_data),
+    .hdr_side       (hdr_side),
+    .recirc_valid   (recirc_valid),
+    .recirc_ready   (recirc_ready),
+    .recirc_vec     (recirc_vec),
+    .me0_rd_valid   (me_rd_valid[0]),
+    .me0_rd_ready   (me_rd_ready[0]),
+    .me0_rd_slot    (me_rd_slot[0]),
+    .me0_rd_data    (me_rd_data[0]),
+    .me0_wb_valid   (me_wb_valid[0]),
+    .me0_wb_ready   (me_wb_ready[0]),
+    .me0_wb_slot    (me_wb_slot[0]),
+    .me0_wb_release (me_wb_release[0]),
+    .me0_wb_data    (me_wb_data[0]),
+    .me1_rd_valid   (me_rd_valid[1]),
+    .me1_rd_ready   (me_rd_ready[1]),
+    .me1_rd_slot    (me_rd_slot[1]),
+    .me1_rd_data    (me_rd_data[1]),
+    .me1_wb_valid   (me_wb_valid[1]),
+    .me1_wb_ready   (me_wb_ready[1]),
+    .me1_wb_slot    (me_wb_slot[1]),
+    .me1_wb_release (me_wb_release[1]),
+    .me1_wb_data    (me_wb_data[1]),
+    .me2_rd_valid   (me_rd_valid[2]),
+    .me2_rd_ready   (me_rd_ready[2]),
+    .me2_rd_slot    (me_rd_slot[2]),
+    .me2_rd_data    (me_rd_data[2]),
+    .me2_wb_valid   (me_wb_valid[2]),
+    .me2_wb_ready   (me_wb_ready[2]),
+    .me2_wb_slot    (me_wb_slot[2]),
+    .me2_wb_release (me_wb_release[2]),
+    .me2_wb_data    (me_wb_data[2]),
+    .me3_rd_valid   (me_rd_valid[3]),
+    .me3_rd_ready   (me_rd_ready[3]),
+    .me3_rd_slot    (me_rd_slot[3]),
+    .me3_rd_data    (me_rd_data[3]),
+    .me3_wb_valid   (me_wb_valid[3]),
+    .me3_wb_ready   (me_wb_ready[3]),
+    .me3_wb_slot    (me_wb_slot[3]),
+    .me3_wb_release (me_wb_release[3]),
+    .me3_wb_data    (me_wb_data[3]),
+    .me4_rd_valid   (me_rd_valid[4]),
+    .me4_rd_ready   (me_rd_ready[4]),
+    .me4_rd_slot    (me_rd_slot[4]),
+    .me4_rd_data    (me_rd_data[4]),
+    .me4_wb_valid   (me_wb_valid[4]),
+    .me4_wb_ready   (me_wb_ready[4]),
+    .me4_wb_slot    (me_wb_slot[4]),
+    .me4_wb_release (me_wb_release[4]),
+    .me4_wb_data    (me_wb_data[4]),
+    .me5_rd_valid   (me_rd_valid[5]),
+    .me5_rd_ready   (me_rd_ready[5]),
+    .me5_rd_slot    (me_rd_slot[5]),
+    .me5_rd_data    (me_rd_data[5]),
+    .me5_wb_valid   (me_wb_valid[5]),
+    .me5_wb_ready   (me_wb_ready[5]),
+    .me5_wb_slot    (me_wb_slot[5]),
+    .me5_wb_release (me_wb_release[5]),
+    .me5_wb_data    (me_wb_data[5]),
+    .me6_rd_valid   (me_rd_valid[6]),
+    .me6_rd_ready   (me_rd_ready[6]),
+    .me6_rd_slot    (me_rd_slot[6]),
+    .me6_rd_data    (me_rd_data[6]),
+    .me6_wb_valid   (me_wb_valid[6]),
+    .me6_wb_ready   (me_wb_ready[6]),
+    .me6_wb_slot    (me_wb_slot[6]),
+    .me6_wb_release (me_wb_release[6]),
+    .me6_wb_data    (me_wb_data[6]),
+    .me7_rd_valid   (me_rd_valid[7]),
+    .me7_rd_ready   (me_rd_ready[7]),
+    .me7_rd_slot    (me_rd_slot[7]),
+    .me7_rd_data    (me_rd_data[7]),
+    .me7_wb_valid   (me_wb_valid[7]),
+    .me7_wb_ready   (me_wb_ready[7]),
+    .me7_wb_slot    (me_wb_slot[7]),
+    .me7_wb_release (me_wb_release[7]),
+    .me7_wb_data    (me_wb_data[7]),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  int cycle = 0;
+  int ring_cycle = 0;
+
+  initial begin : core_clock
+    int period_ps;
+    int high_ps;
+    if ($value$plusargs("period_ns=%f", clk_period_ns)) ;
+    period_ps = int'(clk_period_ns * 1000.0);
+    high_ps = period_ps / 2;
+    forever begin
+      #(real'(period_ps - high_ps) / 1000.0) clk = 1;
+      #(real'(high_ps) / 1000.0) clk = 0;
+    end
+  end
+
+  initial begin : ring_clock
+    #1.3;
+    forever begin
+      ring_clk = 1;
+      #(ring_period_ns / 2.0) ring_clk = 0;
+      #(ring_period_ns / 2.0);
+    end
+  end
+
+  always @(posedge clk) cycle = cycle + 1;
+  always @(posedge ring_clk) ring_cycle = ring_cycle + 1;
+
+  // ==========================================================================
+  // Errors
+  // ==========================================================================
+
+  int errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR cycle %0d ring %0d: %s", cycle, ring_cycle, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL: %0d errors, stopped", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    if (verbose) $display("note cycle %0d: %s", cycle, message);
+  endfunction
+
+  // ==========================================================================
+  // Reference model state
+  // ==========================================================================
+
+  register_model regs = new();
+  header_stream  stream = new();
+  merge_model    merge = new();
+
+  // Vectors in issue order, by kind, and the spine order seen by the slices
+  vec_t issued_new [$];
+  vec_t issued_rec [$];
+  int   spine_kind [$];
+  int   spine_index [$];
+  int   spine_pos [NUM_SLICES];
+  int   spine_new_taken = 0;
+  int   spine_rec_taken = 0;
+
+  // Slot view of every match engine
+  int         slot_state [NUM_SLICES][NUM_SLOTS];
+  slot_word_t slot_data  [NUM_SLICES][NUM_SLOTS];
+  int         wb_due     [NUM_SLICES][NUM_SLOTS];
+  int         wb_cycle   [NUM_SLICES][NUM_SLOTS];
+  int         held_q     [NUM_SLICES][$];
+  bit         wb_isolated [NUM_SLICES][NUM_SLOTS];
+  int         last_wb_cycle [NUM_SLICES];
+
+  // Measurements
+  int first_read_cycle [NUM_SLICES][$];
+  int rd_rise_cycle [NUM_SLICES];
+  int reread_latency [$];
+  int hdr_last_accept_cycle = -1;
+  int reads_total = 0;
+  int rereads_total = 0;
+  int wb_total = 0;
+  int bad_wb_total = 0;
+  int releases_total = 0;
+  int beats_accepted = 0;
+  int recirc_accepted = 0;
+
+  // ==========================================================================
+  // Reset tracking
+  // ==========================================================================
+
+  int  core_assert_cycle = 0;
+  int  core_release_cycle = -1000;
+  bit  run_possible = 0;
+  int  run_off_cycle = 0;
+  real reset_certain_since_ns = 0.0;
+  bit  reset_certain_now = 1;
+
+  function automatic bit core_reset_certain();
+    if (!rst_n) return cycle >= core_assert_cycle + RESET_ACT;
+    return cycle <= core_release_cycle + CORE_RELEASE - 1;
+  endfunction
+
+  function automatic bit core_reset_possible();
+    return !rst_n || cycle <= core_release_cycle + CORE_RELEASE + 1;
+  endfunction
+
+  // ==========================================================================
+  // Traffic knobs
+  // ==========================================================================
+
+  typedef struct {
+    logic [BEAT_BITS-1:0] data;
+    logic [SIDE_BITS-1:0] side;
+    logic                 last;
+    bit                   hold;
+  } beat_t;
+
+  beat_t beat_q [$];
+  vec_t  recirc_q [$];
+  int    hdr_rate = 100;
+  int    recirc_rate = 100;
+  bit    hdr_busy = 0;
+  bit    recirc_busy = 0;
+
+  int    rd_ready_rate [NUM_SLICES];
+  int    release_rate [NUM_SLICES];
+  int    wb_delay_min [NUM_SLICES];
+  int    wb_delay_max [NUM_SLICES];
+  bit    hold_bank [NUM_SLICES][2];
+  bit    hold_all [NUM_SLICES];
+  bit    double_wb [NUM_SLICES];
+
+  typedef struct {
+    logic [SLOT_ID_BITS-1:0] slot;
+    bit                      release_flag;
+    slot_word_t              data;
+    bit                      bad;
+  } wb_t;
+
+  wb_t   bad_wb_q [NUM_SLICES][$];
+  wb_t   wb_now [NUM_SLICES];
+  bit    wb_busy [NUM_SLICES];
+  bit    rd_wait [NUM_SLICES];
+  logic [SLOT_ID_BITS-1:0] rd_wait_slot [NUM_SLICES];
+  slot_word_t rd_wait_data [NUM_SLICES];
+  bit    rd_valid_before [NUM_SLICES];
+
+  function automatic void me_defaults();
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      rd_ready_rate[s] = 100;
+      release_rate[s] = 100;
+      wb_delay_min[s] = 0;
+      wb_delay_max[s] = 3;
+      hold_bank[s][0] = 0;
+      hold_bank[s][1] = 0;
+      hold_all[s] = 0;
+      double_wb[s] = 0;
+    end
+  endfunction
+
+  function automatic void me_clear();
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int i = 0; i < NUM_SLOTS; i++) begin
+        slot_state[s][i] = SLOT_FREE;
+        slot_data[s][i] = '0;
+        wb_due[s][i] = 0;
+        wb_cycle[s][i] = 0;
+        wb_isolated[s][i] = 0;
+      end
+      last_wb_cycle[s] = -100;
+      held_q[s].delete();
+      bad_wb_q[s].delete();
+      wb_busy[s] = 0;
+      rd_wait[s] = 0;
+      rd_valid_before[s] = 0;
+      spine_pos[s] = 0;
+      rd_rise_cycle[s] = -1;
+    end
+    issued_new.delete();
+    issued_rec.delete();
+    spine_kind.delete();
+    spine_index.delete();
+    spine_new_taken = 0;
+    spine_rec_taken = 0;
+  endfunction
+
+  // ==========================================================================
+  // Random data
+  // ==========================================================================
+
+  function automatic logic [31:0] random32();
+    return $urandom();
+  endfunction
+
+  function automatic slot_word_t random_slot_word();
+    slot_word_t word;
+    for (int i = 0; i < SLOT_BITS / 32; i++) word[32*i +: 32] = $urandom();
+    return word;
+  endfunction
+
+  function automatic vec_t random_vector();
+    vec_t vector;
+    for (int i = 0; i < VW / 32; i++) vector[32*i +: 32] = $urandom();
+    return vector;
+  endfunction
+
+  // ==========================================================================
+  // Configuration
+  // ==========================================================================
+
+  // Wanted values, written over the ring; the model follows the answers
+  logic [31:0] want_parse [TOP_STATES][3];
+  logic [31:0] want_class [NUM_SLICES][2*NUM_CLASSES];
+
+  // Classes that parses and recirculated vectors use; only their tables are
+  // programmed, because a full programming pass costs 22,000 core cycles.
+  int          active_classes [$];
+  bit          all_classes = 0;
+
+
+  // ==========================================================================
+  // Headers
+  // ==========================================================================
+
+
+
+
+
+
+  // Model side of an accepted beat
+  function automatic void accept_beat(beat_t beat);
+    header_t done [2];
+    int      count;
+    beats_accepted++;
+    if (!rst_n) return;
+    count = stream.beat(beat.data, beat.side, beat.last, done);
+    regs.top_status |= stream.status_set;
+    for (int i = 0; i < count; i++) begin
+      walk_t walk;
+      vec_t  vector = parse(regs, done[i], walk);
+      issued_new.push_back(vector);
+    end
+    if (beat.last) hdr_last_accept_cycle = cycle;
+  endfunction
+
+  // ==========================================================================
+  // Read link
+  // ==========================================================================
+
+  function automatic void first_read(int s, int slot, slot_word_t data);
+    int pos = spine_pos[s];
+    if (pos < spine_kind.size()) begin
+      vec_t       vector = (spine_kind[pos] == KIND_NEW) ? issued_new[spine_index[pos]] : issued_rec[spine_index[pos]];
+      slot_word_t want = slot_word(regs, s, vector);
+      if (data !== want)
+        fail($sformatf("slice %0d slot %02h: vector %0d (%s) reads %h, expected %h", s, slot, pos,
+                       spine_kind[pos] == KIND_NEW ? "new" : "recirculated", data, want));
+    end else begin
+      bit new_ok = 0;
+      bit rec_ok = 0;
+      if (spine_new_taken < issued_new.size())
+        new_ok = (data === slot_word(regs, s, issued_new[spine_new_taken]));
+      if (spine_rec_taken < issued_rec.size())
+        rec_ok = (data === slot_word(regs, s, issued_rec[spine_rec_taken]));
+      if (new_ok) begin
+        spine_kind.push_back(KIND_NEW);
+        spine_index.push_back(spine_new_taken);
+        spine_new_taken++;
+      end else if (rec_ok) begin
+        spine_kind.push_back(KIND_REC);
+        spine_index.push_back(spine_rec_taken);
+        spine_rec_taken++;
+      end else begin
+        string text = $sformatf("slice %0d slot %02h: vector %0d reads %h, matching no waiting vector", s, slot, pos, data);
+        if (spine_new_taken < issued_new.size())
+          text = {text, $sformatf("; next new %h", slot_word(regs, s, issued_new[spine_new_taken]))};
+        if (spine_rec_taken < issued_rec.size())
+          text = {text, $sformatf("; next recirculated %h", slot_word(regs, s, issued_rec[spine_rec_taken]))};
+        fail(text);
+        spine_kind.push_back(KIND_NEW);
+        spine_index.push_back(spine_new_taken);
+        if (spine_new_taken < issued_new.size()) spine_new_taken++;
+      end
+    end
+    spine_pos[s]++;
+    first_read_cycle[s].push_back(cycle);
+  endfunction
+
+  function automatic void handle_read(int s, logic [SLOT_ID_BITS-1:0] slot, slot_word_t data);
+    reads_total++;
+    case (slot_state[s][slot])
+      SLOT_REREAD: begin
+        rereads_total++;
+        if (data !== slot_data[s][slot])
+          fail($sformatf("slice %0d slot %02h: re-read gives %h, written back %h", s, slot, data, slot_data[s][slot]));
+        if (wb_isolated[s][slot])
+          reread_latency.push_back(cycle - wb_cycle[s][slot]);
+      end
+      SLOT_HELD: begin
+        fail($sformatf("slice %0d slot %02h: read again while at the match engine", s, slot));
+      end
+      default: begin
+        first_read(s, slot, data);
+      end
+    endcase
+    slot_state[s][slot] = SLOT_HELD;
+    slot_data[s][slot] = data;
+    wb_due[s][slot] = cycle + $urandom_range(wb_delay_min[s], wb_delay_max[s]);
+    held_q[s].push_back(slot);
+  endfunction
+
+  // ==========================================================================
+  // Write-back link
+  // ==========================================================================
+
+  function automatic wb_t bad_wb(int slot, bit release_flag);
+    wb_t wb;
+    wb.slot = 7'(slot);
+    wb.release_flag = release_flag;
+    wb.data = random_slot_word();
+    wb.bad = 1;
+    return wb;
+  endfunction
+
+  function automatic void held_remove(int s, int slot);
+    for (int i = 0; i < held_q[s].size(); i++)
+      if (held_q[s][i] == slot) begin
+        held_q[s].delete(i);
+        return;
+      end
+  endfunction
+
+  function automatic int slot_not_held(int s, int slot);
+    if (slot_state[s][slot] != SLOT_HELD) return slot;
+    for (int i = 0; i < NUM_SLOTS; i++)
+      if (slot_state[s][(slot + i) % NUM_SLOTS] != SLOT_HELD) return (slot + i) % NUM_SLOTS;
+    return slot;
+  endfunction
+
+  // Injected write-backs go first and never name a slot at the match engine
+  function automatic bit pick_wb(int s, output wb_t wb);
+    int candidates [$];
+    wb = '{slot: '0, release_flag: 1'b0, data: '0, bad: 1'b0};
+    if (bad_wb_q[s].size() > 0) begin
+      wb = bad_wb_q[s].pop_front();
+      wb.slot = 7'(slot_not_held(s, wb.slot));
+      return 1;
+    end
+    if (hold_all[s]) return 0;
+    for (int i = 0; i < held_q[s].size() && candidates.size() < 4; i++) begin
+      int slot = held_q[s][i];
+      if (wb_due[s][slot] <= cycle && !hold_bank[s][slot / BANK_ROWS]) candidates.push_back(i);
+    end
+    if (candidates.size() == 0) return 0;
+    begin
+      int index = candidates[$urandom_range(0, candidates.size() - 1)];
+      int slot = held_q[s][index];
+      held_q[s].delete(index);
+      wb.slot = slot;
+      wb.release_flag = ($urandom_range(0, 99) < release_rate[s]);
+      wb.data = random_slot_word();
+      wb.bad = 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic void complete_wb(int s, wb_t wb);
+    wb_total++;
+    if (slot_state[s][wb.slot] != SLOT_HELD) begin
+      bad_wb_total++;
+      regs.slice_status[s][SLICE_WB_ERROR] = 1;
+      last_wb_cycle[s] = cycle;
+      return;
+    end
+    held_remove(s, wb.slot);
+    wb_cycle[s][wb.slot] = cycle;
+    wb_isolated[s][wb.slot] = (cycle - last_wb_cycle[s] >= 3);
+    last_wb_cycle[s] = cycle;
+    if (wb.release_flag) begin
+      releases_total++;
+      slot_state[s][wb.slot] = SLOT_FREE;
+    end else begin
+      slot_state[s][wb.slot] = SLOT_REREAD;
+      slot_data[s][wb.slot] = wb.data;
+      if (double_wb[s]) bad_wb_q[s].push_back(bad_wb(wb.slot, 0));
+    end
+  endfunction
+
+  // ==========================================================================
+  // Core-domain step, at every falling edge of clk
+  // ==========================================================================
+
+  // Every output changes only at a rising edge, so the values sampled here are
+  // the ones the next rising edge sees. Inputs are driven here as well, and a
+  // transfer is counted when valid and ready are both high after driving.
+  task automatic core_step();
+    logic                  ready_hdr = hdr_ready;
+    logic                  ready_recirc = recirc_ready;
+    logic [NUM_SLICES-1:0] ready_wb = me_wb_ready;
+    logic [NUM_SLICES-1:0] valid_rd = me_rd_valid;
+    bit                    certain = core_reset_certain();
+    bit                    judged = cycle >= RESET_ACT;
+
+    // Reset windows
+    if (certain && !reset_certain_now) reset_certain_since_ns = $realtime;
+    reset_certain_now = certain;
+
+    // Outputs known and quiet in reset
+    if (judged && !certain) begin
+      if ($isunknown({ready_hdr, ready_recirc, ready_wb, valid_rd}))
+        fail("control output unknown after reset");
+    end
+    if (certain) begin
+      if (ready_hdr)    fail("hdr_ready high in core reset");
+      if (ready_recirc) fail("recirc_ready high in core reset");
+      if (ready_wb != 0) fail($sformatf("me_wb_ready %b high in core reset", ready_wb));
+      if (valid_rd != 0) fail($sformatf("me_rd_valid %b high in core reset", valid_rd));
+    end
+    if (judged && !run_possible && cycle >= run_off_cycle && cycle >= core_assert_cycle + RESET_ACT) begin
+      if (ready_hdr)    fail("hdr_ready high while run is clear");
+      if (ready_recirc) fail("recirc_ready high while run is clear");
+    end
+
+    // Header source
+    if (!hdr_busy && beat_q.size() > 0 && !beat_q[0].hold && judged && $urandom_range(0, 99) < hdr_rate) begin
+      hdr_data = beat_q[0].data;
+      hdr_side = beat_q[0].side;
+      hdr_last = beat_q[0].last;
+      hdr_busy = 1;
+    end
+    hdr_valid = hdr_busy;
+    if (hdr_busy && ready_hdr) begin
+      accept_beat(beat_q.pop_front());
+      hdr_busy = 0;
+    end
+
+    // Recirculation source, which shares the core reset
+    if (!rst_n) recirc_busy = 0;
+    if (!recirc_busy && rst_n && recirc_q.size() > 0 && judged && $urandom_range(0, 99) < recirc_rate) begin
+      recirc_vec = recirc_q.pop_front();
+      recirc_busy = 1;
+    end
+    recirc_valid = recirc_busy;
+    if (recirc_busy && ready_recirc) begin
+      recirc_accepted++;
+      if (rst_n) issued_rec.push_back(recirculated(recirc_vec));
+      recirc_busy = 0;
+    end
+
+    // Match engines
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      logic                    valid = valid_rd[s];
+      logic [SLOT_ID_BITS-1:0] slot = me_rd_slot[s];
+      slot_word_t              data = me_rd_data[s];
+
+      if (valid && !rd_valid_before[s]) rd_rise_cycle[s] = cycle;
+      rd_valid_before[s] = valid;
+
+      // A read link holds its word until taken
+      if (rd_wait[s] && !core_reset_possible()) begin
+        if (!valid)
+          fail($sformatf("slice %0d: me_rd_valid fell before the transfer", s));
+        else if (slot !== rd_wait_slot[s] || data !== rd_wait_data[s])
+          fail($sformatf("slice %0d: read word changed before the transfer", s));
+      end
+
+      if (!rst_n) begin
+        me_rd_ready[s] = 0;
+        me_wb_valid[s] = 0;
+        wb_busy[s] = 0;
+        rd_wait[s] = 0;
+        continue;
+      end
+
+      me_rd_ready[s] = ($urandom_range(0, 99) < rd_ready_rate[s]);
+      if (valid && me_rd_ready[s] && judged) begin
+        if ($isunknown({slot, data})) fail($sformatf("slice %0d: read word unknown", s));
+        handle_read(s, slot, data);
+        rd_wait[s] = 0;
+      end else begin
+        rd_wait[s] = valid && judged;
+        rd_wait_slot[s] = slot;
+        rd_wait_data[s] = data;
+      end
+
+      if (!wb_busy[s] && judged && pick_wb(s, wb_now[s])) wb_busy[s] = 1;
+      me_wb_valid[s] = wb_busy[s];
+      me_wb_slot[s] = wb_now[s].slot;
+      me_wb_release[s] = wb_now[s].release_flag;
+      me_wb_data[s] = wb_now[s].data;
+      if (wb_busy[s] && ready_wb[s]) begin
+        complete_wb(s, wb_now[s]);
+        wb_busy[s] = 0;
+      end
+    end
+
+    // Every ready is a register output, so driving the inputs moves none
+    #0.02;
+    if (judged) begin
+      if (hdr_ready !== ready_hdr)       fail("hdr_ready follows an input in the same cycle");
+      if (recirc_ready !== ready_recirc) fail("recirc_ready follows an input in the same cycle");
+      if (me_wb_ready !== ready_wb)      fail("me_wb_ready follows an input in the same cycle");
+      if (me_rd_valid !== valid_rd)      fail("me_rd_valid follows an input in the same cycle");
+    end
+  endtask
+
+  always @(negedge clk) core_step();
+
+  // ==========================================================================
+  // Ring master and monitor, at every falling edge of ring_clk
+  // ==========================================================================
+
+  frame_t      ring_frame [int];
+  int          ring_start [int];
+  real         ring_start_ns [int];
+  int          ring_status [int];
+  logic [31:0] ring_rdata [int];
+  bit          ring_may_lose [int];
+  bit          ring_check_read [int];
+  int          ring_next_id = 0;
+  int          tx_q [$];
+  int          inflight_q [$];
+  int          tx_id = -1;
+  int          tx_index = 0;
+  int          tx_idle = 100;
+  int          ring_gap = 1;
+  int          ring_safe_cycle = 1 << 30;
+  bit          ring_stream_in_reset = 0;
+  int          ring_reset_cycle = -1000;
+  int          rx_id = -1;
+  int          rx_len = 0;
+  int          rx_start = 0;
+  bit          rx_ignore = 0;
+  frame_t      rx_frame = '0;
+  int          busy_answers = 0;
+  int          busy_outside_reset = 0;
+  int          frames_done = 0;
+  int          frames_lost = 0;
+
+
+  function automatic void frame_lost(int id);
+    frame_t sent = ring_frame[id];
+    int     node = frame_node(sent);
+    frames_lost++;
+    ring_status[id] = LOST;
+    if (node >= 0 && frame_byte(sent, 1) == CMD_WRITE && register_model::writable(node, frame_address(sent)))
+      regs.write_uncertain(node, frame_address(sent), frame_data(sent));
+    note($sformatf("frame %0d lost", id));
+  endfunction
+
+  // Check one frame at ring_out against what was sent
+  function automatic void frame_answered(int id, frame_t got);
+    frame_t      sent = ring_frame[id];
+    int          node = frame_node(sent);
+    logic [7:0]  command = frame_byte(sent, 1);
+    logic [15:0] address = frame_address(sent);
+    logic [7:0]  status = frame_byte(got, 15);
+    bit          known = (command == CMD_WRITE || command == CMD_READ) && node >= 0 && register_model::known(node, address);
+    bit          in_reset = reset_certain_now && reset_certain_since_ns <= ring_start_ns[id];
+    frame_t      want;
+
+    frames_done++;
+    ring_status[id] = status;
+    ring_rdata[id] = frame_read_data(got);
+
+    // Frames that address no node
+    if (node < 0) begin
+      want = frame_answer(sent, STATUS_SENT, '0, 0);
+      if (got !== want) fail($sformatf("frame %0d hop %0d: %h at ring_out, expected %h", id, frame_byte(sent, 0), got, want));
+      return;
+    end
+
+    // Bytes that pass unchanged
+    want = frame_answer(sent, status, frame_read_data(got), 1);
+    if (got !== want)
+      fail($sformatf("frame %0d: bytes changed, %h at ring_out, sent %h", id, got, sent));
+    if ((command != CMD_READ || status != STATUS_DONE) && frame_read_data(got) !== frame_read_data(sent) && command != CMD_READ)
+      fail($sformatf("frame %0d: read data bytes of a write changed", id));
+
+    // Status
+    if (!known) begin
+      if (!(status == STATUS_ERROR || (status == STATUS_BUSY && core_reset_possible())))
+        fail($sformatf("frame %0d node %0d command %02h address %04h: status %02h, expected error", id, node, command, address, status));
+      return;
+    end
+    if (command == CMD_WRITE && !register_model::writable(node, address)) begin
+      if (status != STATUS_ERROR && status != STATUS_DONE && status != STATUS_BUSY)
+        fail($sformatf("frame %0d: status %02h on a read-only register", id, status));
+      return;
+    end
+    if (status == STATUS_BUSY) begin
+      busy_answers++;
+      if (!core_reset_possible()) busy_outside_reset++;
+      return;
+    end
+    if (status != STATUS_DONE) begin
+      fail($sformatf("frame %0d node %0d command %02h address %04h: status %02h, expected done or busy", id, node, command, address, status));
+      return;
+    end
+    if (in_reset)
+      fail($sformatf("frame %0d node %0d address %04h: done while the core was in reset", id, node, address));
+
+    // Effect of a done access
+    if (command == CMD_WRITE) begin
+      regs.write(node, address, frame_data(sent));
+      if (node == 0 && address == TOP_RUN) begin
+        run_possible = frame_data(sent)[0] || run_possible && core_reset_possible();
+        if (!frame_data(sent)[0]) begin
+          run_possible = 0;
+          run_off_cycle = cycle + 4;
+        end
+      end
+    end else if (ring_check_read[id] && !(node != 0 && address == SLICE_COUNT)) begin
+      if (!regs.read_matches(node, address, frame_read_data(got)))
+        fail($sformatf("frame %0d node %0d address %04h: reads %h, expected %h", id, node, address,
+                       frame_read_data(got), regs.value(node, address)));
+    end
+  endfunction
+
+  task automatic ring_step();
+    logic       valid = ring_out_valid;
+    logic [7:0] data = ring_out_data;
+
+    // Monitor; bytes seen while ring_rst_n is low count as idle
+    if (valid && !ring_rst_n && ring_cycle > ring_reset_cycle + RING_RELEASE)
+      fail("ring_out_valid high in ring reset");
+    if (valid && ring_rst_n) begin
+      if (rx_len == 0) begin
+        rx_start = ring_cycle;
+        rx_ignore = 0;
+        rx_id = -1;
+        while (inflight_q.size() > 0 && ring_start[inflight_q[0]] + RING_LATENCY < ring_cycle && ring_may_lose[inflight_q[0]])
+          frame_lost(inflight_q.pop_front());
+        if (inflight_q.size() > 0 && ring_start[inflight_q[0]] + RING_LATENCY == ring_cycle) begin
+          rx_id = inflight_q.pop_front();
+        end else if (ring_cycle <= ring_reset_cycle + RING_LATENCY + 20) begin
+          rx_ignore = 1;
+        end else begin
+          fail($sformatf("frame at ring_out in ring cycle %0d matches no frame sent", ring_cycle));
+          rx_ignore = 1;
+        end
+      end
+      if (rx_len < FRAME_BYTES) rx_frame = frame_set(rx_frame, rx_len, data);
+      rx_len++;
+      if (rx_len == FRAME_BYTES && !rx_ignore) frame_answered(rx_id, rx_frame);
+      if (rx_len == FRAME_BYTES + 1) fail("frame at ring_out longer than 16 bytes");
+    end else begin
+      if (rx_len > 0 && rx_len < FRAME_BYTES && !rx_ignore) begin
+        if (ring_may_lose[rx_id]) frame_lost(rx_id);
+        else fail($sformatf("frame %0d cut after %0d bytes at ring_out", rx_id, rx_len));
+      end
+      rx_len = 0;
+      if (inflight_q.size() > 0 && ring_start[inflight_q[0]] + RING_LATENCY < ring_cycle) begin
+        int id = inflight_q.pop_front();
+        if (ring_may_lose[id]) frame_lost(id);
+        else begin
+          fail($sformatf("frame %0d sent in ring cycle %0d never reached ring_out", id, ring_start[id]));
+          ring_status[id] = LOST;
+        end
+      end
+    end
+
+    // Master
+    if (tx_id < 0 && tx_idle >= ring_gap && tx_q.size() > 0 &&
+        (ring_stream_in_reset || ring_cycle >= ring_safe_cycle)) begin
+      tx_id = tx_q.pop_front();
+      tx_index = 0;
+      ring_start[tx_id] = ring_cycle;
+      ring_start_ns[tx_id] = $realtime;
+      ring_may_lose[tx_id] = !ring_rst_n || ring_cycle < ring_safe_cycle;
+      inflight_q.push_back(tx_id);
+    end
+    if (tx_id >= 0) begin
+      ring_in_valid = 1;
+      ring_in_data = frame_byte(ring_frame[tx_id], tx_index);
+      tx_index++;
+      if (tx_index == FRAME_BYTES) begin
+        tx_id = -1;
+        tx_idle = 0;
+      end
+    end else begin
+      ring_in_valid = 0;
+      ring_in_data = $urandom();
+      tx_idle++;
+    end
+  endtask
+
+  always @(negedge ring_clk) ring_step();
+
+  // ==========================================================================
+  // Scenarios
+  // ==========================================================================
+
+  // Timed tasks live in a class because Verilator inlines every call of a
+  // module task into its process, which makes the build take many minutes.
+  class scenario;
+
+    function automatic void pick_classes(int count);
+      active_classes.delete();
+      while (active_classes.size() < count) begin
+        int c = $urandom_range(0, NUM_CLASSES - 1);
+        bit seen = 0;
+        foreach (active_classes[i]) if (active_classes[i] == c) seen = 1;
+        if (!seen) active_classes.push_back(c);
+      end
+    endfunction
+
+    function automatic void random_config();
+      for (int s = 0; s < TOP_STATES; s++) begin
+        parse_entry_t e;
+        e.key_off      = $urandom_range(0, 35);
+        e.key_mask     = ($urandom_range(0, 3) == 0) ? 16'h0fff : 16'hffff;
+        e.match0       = $urandom() & e.key_mask;
+        e.match1       = $urandom() & e.key_mask;
+        e.valid0       = ($urandom_range(0, 7) != 0);
+        e.valid1       = ($urandom_range(0, 3) != 0);
+        e.next0        = $urandom_range(1, 15);
+        e.next1        = $urandom_range(1, 15);
+        e.next_default = $urandom_range(0, 15);
+        e.adv          = $urandom_range(0, 14);
+        e.fill_word    = $urandom_range(0, 20);
+        e.fill_base    = $urandom_range(0, NUM_CONTAINERS - 1);
+        e.fill_count   = $urandom_range(0, 10);
+        e.class_id     = 4'(active_classes[$urandom_range(0, active_classes.size() - 1)]);
+        e.accept       = (s >= 8) ? ($urandom_range(0, 1) == 1) : ($urandom_range(0, 3) == 0);
+        if (s == 0) e.accept = 0;
+        for (int w = 0; w < 3; w++)
+          want_parse[s][w] = entry_word(e, w) | (w == 0 ? 32'h8000_0000 & random32() : 32'h0);
+      end
+      for (int n = 0; n < NUM_SLICES; n++)
+        for (int c = 0; c < 2*NUM_CLASSES; c++)
+          want_class[n][c] = random32();
+    endfunction
+
+    // A header whose keys take the table's branches often
+    function automatic header_t guided_header(int words);
+      header_t header;
+      int      state = 0;
+      int      base = 0;
+      header.received = words;
+      header.side = {random32(), random32()};
+      for (int w = 0; w < HEADER_WORDS; w++) header.words[w] = (w < words) ? random32() : '0;
+      for (int j = 0; j < PARSE_STEPS - 1; j++) begin
+        parse_entry_t e = regs.entry(state);
+        int half = 2*base + int'(e.key_off);
+        int pick = $urandom_range(0, 9);
+        logic [15:0] key;
+        if (e.accept) break;
+        if (pick < 4 && e.valid0)      key = e.match0;
+        else if (pick < 7 && e.valid1) key = e.match1;
+        else                           key = random32();
+        if (half / 2 < words) header.words[half / 2][16*(half % 2) +: 16] = key | (random32() & ~e.key_mask);
+        begin
+          word_t       word = (half / 2 < words) ? header.words[half / 2] : '0;
+          logic [15:0] seen = word[16*(half % 2) +: 16] & e.key_mask;
+          if (e.valid0 && seen == e.match0)      state = e.next0;
+          else if (e.valid1 && seen == e.match1) state = e.next1;
+          else                                   state = e.next_default;
+        end
+        base += int'(e.adv);
+      end
+      return header;
+    endfunction
+
+    function automatic beat_t make_beat(header_t header, int index, bit first, bit last);
+      beat_t beat;
+      for (int w = 0; w < 16; w++) beat.data[32*w +: 32] = header.words[16*index + w];
+      beat.side = {first, 15'($urandom()), first ? header.side : 48'($urandom())};
+      beat.last = last;
+      beat.hold = 0;
+      return beat;
+    endfunction
+
+    function automatic void queue_packet(int beats);
+      header_t header = guided_header(16 * beats);
+      if (beats == 1) begin
+        beat_q.push_back(make_beat(header, 0, 1, 1));
+      end else begin
+        beat_q.push_back(make_beat(header, 0, 1, 0));
+        beat_q.push_back(make_beat(header, 1, 0, 1));
+      end
+    endfunction
+
+    function automatic void queue_packets(int count, int two_beat_percent);
+      for (int i = 0; i < count; i++)
+        queue_packet(($urandom_range(0, 99) < two_beat_percent) ? 2 : 1);
+    endfunction
+
+    function automatic void queue_recirc(int count);
+      for (int i = 0; i < count; i++) begin
+        vec_t vector = random_vector();
+        vector[VW-64 +: 4] = 4'(active_classes[$urandom_range(0, active_classes.size() - 1)]);
+        recirc_q.push_back(vector);
+      end
+    endfunction
+
+
+    // ==========================================================================
+    // Ring accesses
+    // ==========================================================================
+
+    function automatic int ring_post(logic [7:0] hop, logic [7:0] command, logic [15:0] address,
+                                     logic [31:0] data, bit check_read = 1);
+      int id = ring_next_id++;
+      ring_frame[id] = make_frame(hop, command, address, data, 24'($urandom()), random32());
+      ring_status[id] = PENDING;
+      ring_rdata[id] = '0;
+      ring_may_lose[id] = 0;
+      ring_check_read[id] = check_read;
+      tx_q.push_back(id);
+      if (hop == 0 && command == CMD_WRITE && address == TOP_RUN && data[0]) run_possible = 1;
+      return id;
+    endfunction
+
+    task automatic ring_wait(int id);
+      while (ring_status[id] == PENDING) @(negedge ring_clk);
+    endtask
+
+    task automatic ring_wait_all();
+      while (tx_q.size() > 0 || inflight_q.size() > 0 || tx_id >= 0) @(negedge ring_clk);
+      @(negedge ring_clk);
+    endtask
+
+    task automatic ring_access(int node, logic [7:0] command, logic [15:0] address, logic [31:0] data,
+                               output int status, output logic [31:0] read_data, input bit check_read = 1);
+      int id;
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        id = ring_post(node, command, address, data, check_read);
+        ring_wait(id);
+        status = ring_status[id];
+        read_data = ring_rdata[id];
+        if (status != STATUS_BUSY) return;
+        repeat (4) @(negedge ring_clk);
+      end
+    endtask
+
+    task automatic ring_write(int node, logic [15:0] address, logic [31:0] data);
+      int          status;
+      logic [31:0] unused;
+      ring_access(node, CMD_WRITE, address, data, status, unused);
+      if (status != STATUS_DONE)
+        fail($sformatf("write of %h to node %0d address %04h: status %0d", data, node, address, status));
+    endtask
+
+    task automatic ring_read(int node, logic [15:0] address, output logic [31:0] data, input bit check_read = 1);
+      int status;
+      ring_access(node, CMD_READ, address, '0, status, data, check_read);
+      if (status != STATUS_DONE)
+        fail($sformatf("read of node %0d address %04h: status %0d", node, address, status));
+    endtask
+
+    task automatic ring_read_check(int node, logic [15:0] address);
+      logic [31:0] unused;
+      ring_read(node, address, unused);
+    endtask
+
+    // Writes posted back to back, then retried where the node was busy
+    task automatic ring_write_many(int nodes [$], logic [15:0] addresses [$], logic [31:0] values [$]);
+      int ids [$];
+      for (int attempt = 0; attempt < 6 && nodes.size() > 0; attempt++) begin
+        int          retry_nodes [$];
+        logic [15:0] retry_addresses [$];
+        logic [31:0] retry_values [$];
+        ids.delete();
+        foreach (nodes[i]) ids.push_back(ring_post(nodes[i], CMD_WRITE, addresses[i], values[i]));
+        foreach (ids[i]) ring_wait(ids[i]);
+        foreach (ids[i]) begin
+          if (ring_status[ids[i]] == STATUS_BUSY) begin
+            retry_nodes.push_back(nodes[i]);
+            retry_addresses.push_back(addresses[i]);
+            retry_values.push_back(values[i]);
+          end else if (ring_status[ids[i]] != STATUS_DONE) begin
+            fail($sformatf("write to node %0d address %04h: status %0d", nodes[i], addresses[i], ring_status[ids[i]]));
+          end
+        end
+        nodes = retry_nodes;
+        addresses = retry_addresses;
+        values = retry_values;
+      end
+      if (nodes.size() > 0) fail($sformatf("%0d writes still busy after six attempts", nodes.size()));
+    endtask
+
+    task automatic program_config();
+      int          nodes [$];
+      logic [15:0] addresses [$];
+      logic [31:0] values [$];
+      for (int s = 0; s < TOP_STATES; s++)
+        for (int w = 0; w < 3; w++) begin
+          nodes.push_back(0);
+          addresses.push_back(PARSE_BASE + 16'(4*s + w));
+          values.push_back(want_parse[s][w]);
+        end
+      for (int n = 0; n < NUM_SLICES; n++)
+        for (int c = 0; c < 2*NUM_CLASSES; c++) begin
+          bit active = all_classes;
+          foreach (active_classes[i]) if (active_classes[i] == c / 2) active = 1;
+          if (!active) continue;
+          nodes.push_back(n + 1);
+          addresses.push_back(CLASS_BASE + 16'(c));
+          values.push_back(want_class[n][c]);
+        end
+      ring_write_many(nodes, addresses, values);
+    endtask
+
+    task automatic read_back_config(bit with_classes);
+      int ids [$];
+      for (int s = 0; s < TOP_STATES; s++)
+        for (int w = 0; w < 3; w++) ids.push_back(ring_post(0, CMD_READ, PARSE_BASE + 16'(4*s + w), '0));
+      for (int n = 0; n < NUM_SLICES; n++) begin
+        ids.push_back(ring_post(n + 1, CMD_READ, SLICE_RESERVE, '0));
+        if (with_classes)
+          for (int c = 0; c < 2*NUM_CLASSES; c++) ids.push_back(ring_post(n + 1, CMD_READ, CLASS_BASE + 16'(c), '0));
+      end
+      ids.push_back(ring_post(0, CMD_READ, TOP_RUN, '0));
+      foreach (ids[i]) begin
+        ring_wait(ids[i]);
+        if (ring_status[ids[i]] != STATUS_DONE)
+          fail($sformatf("read-back frame %0d: status %0d", ids[i], ring_status[ids[i]]));
+      end
+    endtask
+
+    task automatic set_run(bit value);
+      ring_write(0, TOP_RUN, {31'd0, value});
+    endtask
+
+    // ==========================================================================
+    // Slot counts
+    // ==========================================================================
+
+    task automatic read_counts(int slice, output int u0, output int u1, output int p0, output int p1);
+      logic [31:0] word;
+      ring_read(slice + 1, SLICE_COUNT, word, 0);
+      u0 = word[6:0];
+      u1 = word[14:8];
+      p0 = word[22:16];
+      p1 = word[30:24];
+      note($sformatf("slice %0d counts U %0d %0d P %0d %0d", slice, u0, u1, p0, p1));
+    endtask
+
+    // After a core reset with no traffic every slice has granted its full credit
+    task automatic check_counts_after_reset();
+      merge_model  fresh = new();
+      logic [31:0] want;
+      for (int i = 0; i < 4 * CREDIT_MAX; i++) void'(fresh.slices[0].grant());
+      want = fresh.slices[0].count_word();
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        logic [31:0] word;
+        ring_read(s + 1, SLICE_COUNT, word, 0);
+        if (word !== want)
+          fail($sformatf("slice %0d: count register %h after reset, expected %h", s, word, want));
+      end
+    endtask
+
+    // Every slot free: each bank holds 64 free slots and the top every credit
+    task automatic check_counts_quiet();
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        int u0, u1, p0, p1;
+        read_counts(s, u0, u1, p0, p1);
+        if (u0 + p0 != BANK_ROWS || u1 + p1 != BANK_ROWS || p0 + p1 != 2 * CREDIT_MAX)
+          fail($sformatf("slice %0d: credits lost, U %0d %0d P %0d %0d", s, u0, u1, p0, p1));
+      end
+    endtask
+
+    task automatic check_status_registers();
+      ring_read_check(0, TOP_STATUS);
+      for (int s = 0; s < NUM_SLICES; s++) ring_read_check(s + 1, SLICE_STATUS);
+    endtask
+
+    // ==========================================================================
+    // Resets
+    // ==========================================================================
+
+    task automatic core_reset(int hold_cycles);
+      @(posedge clk);
+      #0.1;
+      rst_n = 0;
+      core_assert_cycle = cycle;
+      regs.core_reset();
+      stream.core_reset();
+      me_clear();
+      run_possible = 0;
+      note("core reset asserted");
+      repeat (hold_cycles) @(posedge clk);
+      #0.1;
+      rst_n = 1;
+      core_release_cycle = cycle;
+      me_clear();
+      stream.core_reset();
+      note("core reset released");
+    endtask
+
+    // The first ring cycle in which a frame may start is the one after the 6th edge
+    task automatic ring_reset(int hold_cycles);
+      @(posedge ring_clk);
+      #0.2;
+      ring_rst_n = 0;
+      ring_reset_cycle = ring_cycle;
+      ring_safe_cycle = 1 << 30;
+      foreach (inflight_q[i]) ring_may_lose[inflight_q[i]] = 1;
+      if (tx_id >= 0) ring_may_lose[tx_id] = 1;
+      repeat (hold_cycles) @(posedge ring_clk);
+      #0.2;
+      ring_rst_n = 1;
+      ring_safe_cycle = ring_cycle + RING_RELEASE;
+      ring_reset_cycle = ring_cycle;
+    endtask
+
+    task automatic wait_cycles(int count);
+      repeat (count) @(posedge clk);
+    endtask
+
+    // ==========================================================================
+    // Drain and quiescence
+    // ==========================================================================
+
+    function automatic int vectors_expected();
+      return issued_new.size() + issued_rec.size();
+    endfunction
+
+    function automatic bit all_read();
+      for (int s = 0; s < NUM_SLICES; s++)
+        if (spine_pos[s] < vectors_expected()) return 0;
+      return 1;
+    endfunction
+
+    function automatic bit all_free();
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        if (wb_busy[s] || bad_wb_q[s].size() > 0) return 0;
+        for (int i = 0; i < NUM_SLOTS; i++)
+          if (slot_state[s][i] != SLOT_FREE) return 0;
+      end
+      return 1;
+    endfunction
+
+    task automatic wait_sources_empty(int limit);
+      int start = cycle;
+      while ((beat_q.size() > 0 || hdr_busy || recirc_q.size() > 0 || recirc_busy) && cycle - start < limit) @(posedge clk);
+      if (cycle - start >= limit)
+        fail($sformatf("sources not drained: %0d beats and %0d recirculated vectors left", beat_q.size(), recirc_q.size()));
+    endtask
+
+    task automatic wait_all_read(int limit);
+      int start = cycle;
+      while (!all_read() && cycle - start < limit) @(posedge clk);
+      if (!all_read())
+        for (int s = 0; s < NUM_SLICES; s++)
+          if (spine_pos[s] < vectors_expected())
+            fail($sformatf("slice %0d delivered %0d of %0d vectors", s, spine_pos[s], vectors_expected()));
+    endtask
+
+    task automatic drain(int limit = 20000);
+      int start;
+      wait_sources_empty(limit);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        hold_all[s] = 0;
+        hold_bank[s][0] = 0;
+        hold_bank[s][1] = 0;
+        double_wb[s] = 0;
+        release_rate[s] = 100;
+        rd_ready_rate[s] = 100;
+        wb_delay_max[s] = 3;
+      end
+      wait_all_read(limit);
+      start = cycle;
+      while (!all_free() && cycle - start < limit) @(posedge clk);
+      if (!all_free()) fail("match engines still hold slots after the drain");
+      wait_cycles(200);
+    endtask
+
+    task automatic finish_run();
+      drain();
+      check_counts_quiet();
+      check_status_registers();
+      ring_wait_all();
+      $display("summary: %0d beats, %0d recirculated, %0d vectors, %0d reads, %0d re-reads, %0d write-backs (%0d bad), %0d frames (%0d busy, %0d lost)",
+               beats_accepted, recirc_accepted, vectors_expected(), reads_total, rereads_total, wb_total, bad_wb_total,
+               frames_done, busy_answers, frames_lost);
+    endtask
+
+    // ==========================================================================
+    // Tests
+    // ==========================================================================
+
+    // Sustained new headers; cycles per vector over the steady part of every slice
+    task automatic test_workload();
+      int  count = 400;
+      int  warm = 40;
+      real worst = 0.0;
+      queue_packets(count, 50);
+      wait_sources_empty(20000);
+      wait_all_read(5000);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        int  n = first_read_cycle[s].size();
+        real rate;
+        if (n < count) continue;
+        rate = real'(first_read_cycle[s][n-1] - first_read_cycle[s][warm]) / real'(n - 1 - warm);
+        if (rate > worst) worst = rate;
+      end
+      $display("FIGURE cycles_per_vector %0.3f", worst);
+      if (worst > RATE_LIMIT) fail($sformatf("cycles per vector %0.3f above %0.1f", worst, RATE_LIMIT));
+      finish_run();
+    endtask
+
+    task automatic mixed_traffic(int headers, int recircs);
+      hdr_rate = 70;
+      recirc_rate = 50;
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        rd_ready_rate[s] = 50 + 5 * s;
+        release_rate[s] = 60;
+        wb_delay_min[s] = 0;
+        wb_delay_max[s] = 12;
+      end
+      queue_packets(headers, 40);
+      queue_recirc(recircs);
+    endtask
+
+    task automatic test_mixed();
+      mixed_traffic(300, 160);
+      wait_sources_empty(30000);
+      finish_run();
+    endtask
+
+    // Write latency to every slice, from the edge that takes the last beat
+    task automatic test_latency();
+      int worst = 0;
+      int best = 1000;
+      wait_sources_empty(2000);
+      wait_all_read(2000);
+      wait_cycles(60);
+      for (int i = 0; i < 16; i++) begin
+        int accept;
+        queue_packet((i % 2) + 1);
+        wait_sources_empty(2000);
+        accept = hdr_last_accept_cycle;
+        wait_all_read(2000);
+        for (int s = 0; s < NUM_SLICES; s++) begin
+          int latency = rd_rise_cycle[s] - accept - 2;
+          if (rd_rise_cycle[s] <= accept) fail($sformatf("slice %0d: no read after the header", s));
+          if (latency > worst) worst = latency;
+          if (latency < best) best = latency;
+        end
+        wait_cycles(60);
+      end
+      $display("FIGURE latency_cycles %0d", worst);
+      $display("latency from %0d to %0d cycles over every slice", best, worst);
+      if (worst > LATENCY_LIMIT) fail($sformatf("write latency %0d cycles, above %0d", worst, LATENCY_LIMIT));
+      finish_run();
+    endtask
+
+    function automatic int held_in_bank(int s, int bank);
+      int count = 0;
+      for (int i = bank * BANK_ROWS; i < (bank + 1) * BANK_ROWS; i++)
+        if (slot_state[s][i] != SLOT_FREE) count++;
+      return count;
+    endfunction
+
+    // Bank 0 full, write-backs into bank 1 beside the spine writes
+    task automatic test_bank_collision();
+      int start;
+      int low = 1000;
+      int high = 0;
+      bit full;
+
+      // Hold every slot until credits run out, then free bank 1 alone
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        hold_all[s] = 1;
+        release_rate[s] = 100;
+        wb_delay_max[s] = 2;
+      end
+      queue_packets(200, 30);
+      start = cycle;
+      begin
+        int seen = -1;
+        while (spine_pos[0] != seen && cycle - start < 20000) begin
+          seen = spine_pos[0];
+          wait_cycles(300);
+        end
+      end
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        hold_all[s] = 0;
+        hold_bank[s][0] = 1;
+      end
+      start = cycle;
+      do begin
+        @(posedge clk);
+        full = 1;
+        for (int s = 0; s < NUM_SLICES; s++) if (held_in_bank(s, 0) < BANK_ROWS) full = 0;
+      end while (!full && cycle - start < 20000);
+      if (!full) fail("bank 0 never filled");
+      wait_sources_empty(20000);
+      wait_all_read(5000);
+      wait_cycles(100);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        int u0, u1, p0, p1;
+        read_counts(s, u0, u1, p0, p1);
+        if (u0 != 0 || p0 != 0)
+          fail($sformatf("slice %0d: bank 0 full but U0 %0d P0 %0d", s, u0, p0));
+        if (u1 + p1 != BANK_ROWS - held_in_bank(s, 1))
+          fail($sformatf("slice %0d: bank 1 counts U1 %0d P1 %0d with %0d slots held", s, u1, p1, held_in_bank(s, 1)));
+      end
+
+      // Sustained spine vectors into bank 1 with write-backs at every phase
+      reread_latency.delete();
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        release_rate[s] = 50;
+        wb_delay_min[s] = 0;
+        wb_delay_max[s] = 5;
+      end
+      queue_packets(200, 30);
+      wait_sources_empty(20000);
+      wait_all_read(5000);
+
+      // Sparse spine vectors, so the read queue is empty when a write-back waits
+      hdr_rate = 15;
+      queue_packets(120, 30);
+      wait_sources_empty(30000);
+      wait_all_read(5000);
+      hdr_rate = 100;
+
+      foreach (reread_latency[i]) begin
+        if (reread_latency[i] < low) low = reread_latency[i];
+        if (reread_latency[i] > high) high = reread_latency[i];
+      end
+      $display("re-read latency of isolated write-backs: %0d to %0d cycles over %0d re-reads", low, high, reread_latency.size());
+      if (reread_latency.size() == 0) fail("no isolated write-back was re-read");
+      else if (high > low + 1) fail($sformatf("a write-back waited %0d cycles for its write port", high - low));
+      else if (high == low) fail("no write-back met a spine write on its bank");
+      finish_run();
+    endtask
+
+    // Registers, errors, hop counts and a frame right after a ring reset
+    task automatic test_ring();
+      logic [15:0] top_bad [$] = '{16'h0002, 16'h0003, 16'h00ff, 16'h0103, 16'h0100 + 16'(4*TOP_STATES), 16'h8000, 16'hffff};
+      logic [15:0] slice_bad [$] = '{16'h0003, 16'h00ff, 16'h0100 + 16'(2*NUM_CLASSES), 16'h0200, 16'hffff};
+      logic [7:0]  bad_commands [$] = '{8'h00, 8'h03, 8'h80, 8'hff};
+      logic [7:0]  far_hops [$] = '{8'd9, 8'd10, 8'd100, 8'd200, 8'd255};
+      int          ids [$];
+      logic [31:0] word;
+
+      // Every register reads back
+      read_back_config(1);
+
+      // reserve_en
+      for (int n = 1; n <= NUM_SLICES; n++) ring_write(n, SLICE_RESERVE, random32() | 32'h1);
+      for (int n = 1; n <= NUM_SLICES; n++) ring_read_check(n, SLICE_RESERVE);
+      for (int n = 1; n <= NUM_SLICES; n++) ring_write(n, SLICE_RESERVE, 32'hffff_fffe);
+      for (int n = 1; n <= NUM_SLICES; n++) ring_read_check(n, SLICE_RESERVE);
+
+      // Status bits set by traffic, cleared by writing one
+      beat_q.push_back(make_beat(guided_header(16), 0, 0, 1));
+      bad_wb_q[2].push_back(bad_wb(7'h11, 0));
+      wait_sources_empty(1000);
+      wait_cycles(50);
+      ring_read_check(0, TOP_STATUS);
+      ring_read_check(3, SLICE_STATUS);
+      ring_write(0, TOP_STATUS, 32'h0);
+      ring_write(3, SLICE_STATUS, 32'h0);
+      ring_read_check(0, TOP_STATUS);
+      ring_read_check(3, SLICE_STATUS);
+      ring_write(0, TOP_STATUS, 32'hffff_ffff);
+      ring_write(3, SLICE_STATUS, 32'hffff_ffff);
+      check_status_registers();
+
+      // Read-only count register
+      begin
+        int          status;
+        logic [31:0] unused;
+        ring_access(4, CMD_WRITE, SLICE_COUNT, 32'h0, status, unused);
+        $display("write to the count register: status %0d", status);
+      end
+      check_counts_quiet();
+
+      // Unknown addresses and commands
+      foreach (top_bad[i]) begin
+        ids.push_back(ring_post(0, CMD_WRITE, top_bad[i], random32()));
+        ids.push_back(ring_post(0, CMD_READ, top_bad[i], '0));
+      end
+      for (int n = 1; n <= NUM_SLICES; n++)
+        foreach (slice_bad[i]) begin
+          ids.push_back(ring_post(n, CMD_WRITE, slice_bad[i], random32()));
+          ids.push_back(ring_post(n, CMD_READ, slice_bad[i], '0));
+        end
+      foreach (bad_commands[i]) begin
+        ids.push_back(ring_post(0, bad_commands[i], PARSE_BASE + 16'(4*i), random32()));
+        ids.push_back(ring_post(1 + i, bad_commands[i], CLASS_BASE + 16'(i), random32()));
+        ids.push_back(ring_post(0, bad_commands[i], TOP_RUN, 32'h0));
+      end
+      foreach (ids[i]) begin
+        ring_wait(ids[i]);
+        if (ring_status[ids[i]] != STATUS_ERROR) fail($sformatf("frame %0d: status %0d, expected error", ids[i], ring_status[ids[i]]));
+      end
+      ids.delete();
+
+      // Hop counts past the last node
+      foreach (far_hops[i]) ids.push_back(ring_post(far_hops[i], (i % 2) ? CMD_READ : CMD_WRITE, PARSE_BASE, random32()));
+      foreach (ids[i]) ring_wait(ids[i]);
+      ids.delete();
+
+      // Frames one idle cycle apart to one node
+      for (int i = 0; i < 12; i++) ids.push_back(ring_post(0, CMD_READ, PARSE_BASE + 16'(i), '0));
+      foreach (ids[i]) ring_wait(ids[i]);
+      ids.delete();
+      if (busy_outside_reset > 0) $display("%0d frames answered busy outside a reset", busy_outside_reset);
+
+      // Nothing above changed the configuration
+      read_back_config(0);
+      for (int n = 1; n <= NUM_SLICES; n++) ring_read_check(n, CLASS_BASE + 16'(n));
+
+      // Ring reset while idle, then a frame in the first cycle allowed
+      ring_reset(10);
+      ids.push_back(ring_post(0, CMD_READ, PARSE_BASE + 16'h5, '0));
+      ids.push_back(ring_post(NUM_SLICES, CMD_READ, CLASS_BASE + 16'h3, '0));
+      ring_wait(ids[0]);
+      if (ring_start[ids[0]] != ring_safe_cycle) fail("first frame after the ring reset did not start at the release latency");
+      foreach (ids[i]) begin
+        ring_wait(ids[i]);
+        if (ring_status[ids[i]] != STATUS_DONE) fail($sformatf("frame %0d after the ring reset: status %0d", ids[i], ring_status[ids[i]]));
+      end
+      ids.delete();
+
+      // Traffic still runs
+      queue_packets(60, 50);
+      queue_recirc(30);
+      finish_run();
+    endtask
+
+    // Core reset alone in mid-traffic
+    task automatic test_core_reset();
+      int start;
+      int accepted;
+      beat_t held;
+
+      mixed_traffic(150, 60);
+      wait_cycles(400);
+
+      // A two-beat packet whose second beat is held back over the reset
+      begin
+        header_t header = guided_header(32);
+        beat_t first = make_beat(header, 0, 1, 0);
+        held = make_beat(header, 1, 0, 1);
+        held.hold = 1;
+        beat_q.push_front(held);
+        beat_q.push_front(first);
+      end
+      start = cycle;
+      while (beat_q.size() > 0 && !beat_q[0].hold && cycle - start < 2000) @(posedge clk);
+      wait_cycles(3);
+      beat_q.delete();
+      beat_q.push_back(held);
+      recirc_q.delete();
+      core_reset(10);
+
+      // Write-back in the first cycle after reset
+      bad_wb_q[2].push_back(bad_wb(7'h05, 0));
+      wait_cycles(CORE_RELEASE + 3);
+      if (bad_wb_q[2].size() > 0 || wb_busy[2]) fail("write-back not taken in the cycles after the core reset");
+
+      // Configuration kept, run clear, credits fresh
+      beat_q[0].hold = 0;
+      wait_cycles(300);
+      if (!hdr_busy) fail("held second beat not presented");
+      ring_read_check(0, TOP_RUN);
+      ring_read_check(0, PARSE_BASE + 16'h1);
+      ring_read_check(0, PARSE_BASE + 16'h3e);
+      ring_read_check(NUM_SLICES, CLASS_BASE + 16'h7);
+      check_counts_after_reset();
+      check_status_registers();
+
+      // Traffic resumes once run is set
+      accepted = beats_accepted;
+      set_run(1);
+      start = cycle;
+      while (beats_accepted == accepted && cycle - start < 500) @(posedge clk);
+      if (beats_accepted == accepted) fail("second beat not taken after run was set");
+      mixed_traffic(150, 60);
+      wait_sources_empty(30000);
+      finish_run();
+    endtask
+
+    // Ring reset alone in mid-frame and mid-traffic
+    task automatic test_ring_reset();
+      int          ids [$];
+      logic [31:0] decoy;
+
+      mixed_traffic(250, 100);
+      wait_cycles(300);
+
+      // A frame stream whose data bytes look like frame heads
+      decoy = {8'h00, 8'h01, 8'h01, 8'h00};
+      ring_gap = 1;
+      ring_stream_in_reset = 1;
+      for (int i = 0; i < 24; i++) begin
+        int node = 1 + i % NUM_SLICES;
+        case (i % 3)
+          0: ids.push_back(ring_post(node, CMD_WRITE, SLICE_RESERVE, decoy | 32'(i % 2)));
+          1: ids.push_back(ring_post(0, CMD_READ, PARSE_BASE + 16'(i), '0));
+          default: ids.push_back(ring_post(node, CMD_READ, CLASS_BASE + 16'(i), '0));
+        endcase
+      end
+      wait (tx_id >= 0 && tx_index == 6);
+      ring_reset(8);
+      foreach (ids[i]) ring_wait(ids[i]);
+      ids.delete();
+
+      // Stream cut by the release, then a frame in the first cycle allowed
+      for (int i = 0; i < 6; i++) ids.push_back(ring_post(1 + i, CMD_WRITE, SLICE_RESERVE, decoy));
+      wait (tx_id >= 0 && tx_index == 3);
+      ring_stream_in_reset = 0;
+      ring_reset(9);
+      ids.push_back(ring_post(0, CMD_READ, PARSE_BASE, '0));
+      foreach (ids[i]) ring_wait(ids[i]);
+      begin
+        bit first_seen = 0;
+        foreach (ids[i])
+          if (ring_start.exists(ids[i]) && ring_start[ids[i]] == ring_safe_cycle) begin
+            first_seen = 1;
+            if (ring_status[ids[i]] != STATUS_DONE) fail("first frame after the ring reset not done");
+          end
+        if (!first_seen) fail("no frame started in the first cycle after the ring reset");
+      end
+      ids.delete();
+
+      // Registers a misread frame would hit
+      ring_read_check(0, TOP_RUN);
+      ring_read_check(0, PARSE_BASE);
+      ring_read_check(0, PARSE_BASE + 16'h1);
+      for (int n = 1; n <= NUM_SLICES; n++) ring_read_check(n, SLICE_RESERVE);
+      for (int n = 1; n <= NUM_SLICES; n++) ring_read_check(n, CLASS_BASE);
+      wait_sources_empty(30000);
+      finish_run();
+    endtask
+
+    // Ring accesses before, during and after a short and a long core reset
+    task automatic reset_under_frames(int hold_cycles);
+      int ids [$];
+      ring_gap = 1;
+      for (int i = 0; i < 40; i++) begin
+        logic [15:0] parse_address = PARSE_BASE + 16'(4*15 + (i % 3));
+        logic [15:0] class_address = CLASS_BASE + 16'(2*15 + (i % 2));
+        int          node = 1 + (i % NUM_SLICES);
+        case (i % 5)
+          0: ids.push_back(ring_post(0, CMD_WRITE, parse_address, random32()));
+          1: ids.push_back(ring_post(0, CMD_READ, parse_address, '0));
+          2: ids.push_back(ring_post(node, CMD_WRITE, class_address, random32()));
+          3: ids.push_back(ring_post(node, CMD_READ, class_address, '0));
+          default: ids.push_back(ring_post(0, CMD_READ, TOP_STATUS, '0, 0));
+        endcase
+      end
+      while (tx_q.size() > 28) @(negedge ring_clk);
+      core_reset(hold_cycles);
+      foreach (ids[i]) ring_wait(ids[i]);
+    endtask
+
+    task automatic test_reset_ring_access();
+      int busy_before;
+      mixed_traffic(100, 40);
+      wait_sources_empty(20000);
+      drain();
+
+      busy_before = busy_answers;
+      reset_under_frames(8);
+      $display("short core reset: %0d frames answered busy", busy_answers - busy_before);
+      wait_cycles(50);
+      set_run(1);
+
+      busy_before = busy_answers;
+      reset_under_frames(400);
+      $display("long core reset: %0d frames answered busy", busy_answers - busy_before);
+      if (busy_answers == busy_before) fail("no frame answered busy during a long core reset");
+      wait_cycles(50);
+
+      // Registers hold exactly the writes answered done
+      for (int w = 0; w < 3; w++) ring_read_check(0, PARSE_BASE + 16'(4*15 + w));
+      for (int n = 1; n <= NUM_SLICES; n++) begin
+        ring_read_check(n, CLASS_BASE + 16'(2*15));
+        ring_read_check(n, CLASS_BASE + 16'(2*15 + 1));
+      end
+      check_counts_after_reset();
+      set_run(1);
+      mixed_traffic(120, 50);
+      wait_sources_empty(30000);
+      finish_run();
+    endtask
+
+    // Protocol errors on the header port and the write-back links
+    task automatic test_protocol();
+      header_t header;
+      beat_t   beat;
+      int      index;
+
+      hdr_rate = 100;
+
+      // One-beat packet after a two-beat packet reads zeros past its beat
+      header = guided_header(32);
+      for (int w = 16; w < 32; w++) header.words[w] = random32() | 32'h1;
+      beat_q.push_back(make_beat(header, 0, 1, 0));
+      beat_q.push_back(make_beat(header, 1, 0, 1));
+      header = guided_header(16);
+      beat_q.push_back(make_beat(header, 0, 1, 1));
+
+      // Beat without the first-beat mark
+      beat_q.push_back(make_beat(guided_header(16), 0, 0, 1));
+      beat_q.push_back(make_beat(guided_header(16), 0, 0, 0));
+
+      // Second beat without hdr_last
+      header = guided_header(32);
+      beat_q.push_back(make_beat(header, 0, 1, 0));
+      beat_q.push_back(make_beat(header, 1, 0, 0));
+      queue_packet(1);
+
+      // First-beat mark where a second beat is expected
+      beat_q.push_back(make_beat(guided_header(16), 0, 1, 0));
+      beat_q.push_back(make_beat(guided_header(16), 0, 1, 1));
+      beat_q.push_back(make_beat(guided_header(16), 0, 1, 0));
+      beat_q.push_back(make_beat(guided_header(16), 0, 1, 0));
+      header = guided_header(32);
+      beat_q.push_back(make_beat(header, 1, 0, 1));
+
+      // Recirculated pass counts at and below saturation
+      for (int i = 0; i < 4; i++) begin
+        vec_t vector = random_vector();
+        vector[VW-64 + 4 +: 4] = 4'd14 + 4'(i % 2);
+        recirc_q.push_back(vector);
+      end
+      wait_sources_empty(5000);
+      wait_all_read(3000);
+      wait_cycles(50);
+      check_status_registers();
+      ring_write(0, TOP_STATUS, 32'h1);
+      ring_read_check(0, TOP_STATUS);
+
+      // Write-backs to slots not at the match engine
+      bad_wb_q[3].push_back(bad_wb(7'h45, 0));
+      bad_wb_q[5].push_back(bad_wb(7'h02, 1));
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        release_rate[s] = (s == 4) ? 0 : 100;
+        double_wb[s] = (s == 4);
+        wb_delay_max[s] = 6;
+      end
+      queue_packets(40, 30);
+      wait_sources_empty(5000);
+      wait_all_read(3000);
+      wait_cycles(100);
+
+      // A write-back to a slot just released
+      for (int s = 0; s < NUM_SLICES; s++) double_wb[s] = 0;
+      release_rate[4] = 100;
+      wait_cycles(200);
+      index = -1;
+      for (int i = 0; i < NUM_SLOTS; i++) if (slot_state[6][i] == SLOT_FREE) index = i;
+      bad_wb_q[6].push_back(bad_wb(index, 1));
+      wait_cycles(50);
+      check_status_registers();
+      for (int s = 0; s < NUM_SLICES; s++) ring_write(s + 1, SLICE_STATUS, 32'h3);
+      queue_packets(40, 30);
+      queue_recirc(20);
+      finish_run();
+    endtask
+
+    // reserve_en stored and read back; the credit rule stays T_new = 0
+    task automatic test_reserve();
+      int want;
+      int start;
+      int last_count;
+      for (int n = 1; n <= NUM_SLICES; n++) ring_write(n, SLICE_RESERVE, 32'h1);
+      for (int n = 1; n <= NUM_SLICES; n++) ring_read_check(n, SLICE_RESERVE);
+      wait_sources_empty(2000);
+      wait_all_read(2000);
+      while (!all_free()) @(posedge clk);
+      wait_cycles(100);
+
+      // Every slot stays at the match engine until new credits run out
+      want = merge.new_vectors_until_stall() + spine_pos[0];
+      for (int s = 0; s < NUM_SLICES; s++) hold_all[s] = 1;
+      queue_packets(want + 24, 30);
+      start = cycle;
+      last_count = 0;
+      while (cycle - start < 600) begin
+        wait_cycles(10);
+        if (spine_pos[0] != last_count) begin
+          last_count = spine_pos[0];
+          start = cycle;
+        end
+      end
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        int u0, u1, p0, p1;
+        if (spine_pos[s] != want)
+          fail($sformatf("slice %0d: %0d new vectors before credits ran out, expected %0d", s, spine_pos[s], want));
+        read_counts(s, u0, u1, p0, p1);
+        if (u0 != 0 || u1 != 0 || p0 + p1 != CREDIT_MAX)
+          fail($sformatf("slice %0d: U %0d %0d P %0d %0d with every slot held", s, u0, u1, p0, p1));
+      end
+      $display("vectors before new credits ran out: %0d (expected %0d)", spine_pos[0], want);
+
+      // reserve_en changed while traffic resumes
+      for (int n = 1; n <= NUM_SLICES; n++) ring_write(n, SLICE_RESERVE, 32'h0);
+      for (int s = 0; s < NUM_SLICES; s++) hold_all[s] = 0;
+      wait_cycles(40);
+      for (int n = 1; n <= NUM_SLICES; n++) ring_write(n, SLICE_RESERVE, 32'h1);
+      queue_packets(60, 30);
+      queue_recirc(20);
+      for (int n = 1; n <= NUM_SLICES; n++) ring_read_check(n, SLICE_RESERVE);
+      finish_run();
+    endtask
+
+  endclass
+
+  scenario run = new();
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  initial begin : watchdog
+    #1;
+    if ($value$plusargs("watchdog_us=%d", watchdog_us)) ;
+    #(real'(watchdog_us) * 1000.0);
+    $display("ERROR watchdog: run still going after %0d us", watchdog_us);
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+  initial begin : main
+    if ($value$plusargs("test=%s", test_name)) ;
+    if ($value$plusargs("seed=%d", seed)) ;
+    verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+    me_defaults();
+    me_clear();
+    $display("test %s, seed %0d, clk %0.3f ns, ring_clk %0.1f ns", test_name, seed, clk_period_ns, ring_period_ns);
+
+    // Power-up: both resets held, then released on their own clocks
+    fork
+      begin
+        repeat (RESET_HOLD) @(posedge ring_clk);
+        #0.2;
+        ring_rst_n = 1;
+        ring_safe_cycle = ring_cycle + RING_RELEASE;
+        ring_reset_cycle = ring_cycle;
+      end
+      begin
+        repeat (RESET_HOLD + 20) @(posedge clk);
+        #0.1;
+        rst_n = 1;
+        core_release_cycle = cycle;
+      end
+    join
+
+    // Configuration before run
+    all_classes = (test_name == "ring");
+    run.pick_classes(all_classes ? NUM_CLASSES : 4);
+    begin
+      int needed = (test_name == "reset_ring_access") ? 15 : 0;
+      bit found = 0;
+      foreach (active_classes[i]) if (active_classes[i] == needed) found = 1;
+      if (!found) active_classes[0] = needed;
+    end
+    run.random_config();
+    if (test_name == "protocol") begin
+      parse_entry_t e = '0;
+      e.fill_word = 12;
+      e.fill_count = 16;
+      e.accept = 1;
+      e.class_id = 0;
+      for (int w = 0; w < 3; w++) want_parse[0][w] = entry_word(e, w);
+      for (int n = 0; n < NUM_SLICES; n++) begin
+        want_class[n][0] = (n % 2) ? 32'h0b0a_0908 : 32'h0302_0100;
+        want_class[n][1] = (n % 2) ? 32'h0f0e_0d0c : 32'h0706_0504;
+      end
+    end
+    run.queue_packet(1);
+    run.program_config();
+    run.check_counts_after_reset();
+    run.check_status_registers();
+    run.ring_read_check(0, TOP_RUN);
+    run.set_run(1);
+
+    case (test_name)
+      "workload":          run.test_workload();
+      "mixed":             run.test_mixed();
+      "latency":           run.test_latency();
+      "bank_collision":    run.test_bank_collision();
+      "ring":              run.test_ring();
+      "core_reset":        run.test_core_reset();
+      "ring_reset":        run.test_ring_reset();
+      "reset_ring_access": run.test_reset_ring_access();
+      "protocol":          run.test_protocol();
+      "reserve":           run.test_reserve();
+      default:             fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,39 @@
+# ============================================================================
+# damage_slice.tcl  Placed slice with floorplan and scan faults
+# ============================================================================
+
+read_db $::env(ODB)
+set block [ord::get_db_block]
+
+# One register file mirrored
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+        $inst setOrient MY
+        break
+    }
+}
+
+# One read data pin moved from the north edge to the south edge
+set bterm [$block findBTerm {me_rd_data[0]}]
+set pin   [lindex [$bterm getBPins] 0]
+set box   [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+set x     [$box xMin]
+odb::dbBPin_destroy $pin
+set pin [odb::dbBPin_create $bterm]
+odb::dbBox_create $pin $layer $x 0 [expr {$x + 24}] 192
+$pin setPlacementStatus PLACED
+
+# One scan input cut, which breaks its chain and leaves flops off every chain
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        set input [$inst findITerm SI]
+        if {[$input getNet] ne "NULL"} {
+            $input disconnect
+            break
+        }
+    }
+}
+
+write_db $::env(DAMAGED)
