@@ -88,12 +88,15 @@ foreach inst $macros {
         verdict 0 macro_name "$name does not match $macro_pattern"
     }
 }
+# Both macros of a column sit on the M4 track grid, so bank 0 may stand up
+# to one track above bank 1.
+set stack_gap [expr {round(0.048 * $dbu)}]
 dict for {column banks} $columns {
     set ok [expr {[dict size $banks] == 2}]
     if {$ok} {
         lassign [dict get $banks 0] x0 y0
         lassign [dict get $banks 1] x1 y1 top1
-        set ok [expr {$x0 == $x1 && $y0 == $top1}]
+        set ok [expr {$x0 == $x1 && $y0 >= $top1 && $y0 - $top1 <= $stack_gap}]
     }
     verdict $ok macro_column "column $column stacks bank 0 on bank 1"
 }
@@ -179,7 +182,7 @@ foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             set layer [$box getTechLayer]
-            if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+            if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
                 lappend high "[$net getName] [$layer getName]"
             }
         }
@@ -189,7 +192,7 @@ foreach net [$block getNets] {
         foreach shape [$wire getShapes] {
             if {![$shape isVia]} {
                 set layer [$shape getTechLayer]
-                if {[$layer getRoutingLevel] > $top_level} {
+                if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
                     lappend high "[$net getName] [$layer getName]"
                 }
             }

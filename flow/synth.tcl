@@ -46,10 +46,12 @@ synth -top $design -flatten -noabc -run :fine
 synth -top $design -flatten -noabc -run fine:check
 opt -purge
 
-# Name every register after the signal it holds, before the flops are mapped
-# and their outputs inverted.
+# Name every register after the signal it holds. The kit's flops have no
+# enable or reset, so those become logic first, and the names are given
+# before mapping inverts the flop outputs.
+dfflegalize -cell {$_DFF_P_} 01 -cell {$_DFF_N_} 01
 splitnets
-yosys rename -wire -suffix _reg {t:$_*DFF*}
+yosys rename -wire -suffix _reg {t:$_DFF_*}
 
 # ----------------------------------------------------------------------------
 # Mapping

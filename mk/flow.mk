@@ -6,7 +6,8 @@ THREADS   ?= 8
 YOSYS     ?= yosys
 OPENROAD  ?= openroad
 
-SLICE_DIR := build/hdisp_slice
+BUILD     ?= build
+SLICE_DIR := $(BUILD)/hdisp_slice
 SLICE_SDC ?= constraints/hdisp_slice.func.sdc
 SLICE_RTL := rtl/hdisp_pkg.sv $(sort $(wildcard rtl/hdisp_slice*.sv)) \
              rtl/hdisp_ring_node.sv rtl/hdisp_skid.sv rtl/hdisp_sram_64x64.sv \

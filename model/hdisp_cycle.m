@@ -9,7 +9,7 @@
 const
   BANK_SLOTS  : 2;
   SLOTS       : 4;
-  CREDIT_MAX  : 1;
+  CREDIT_MAX  : 2;
   RESERVE     : 1;
   RESERVE_EN  : true;
   SAMPLE_NEXT : true;

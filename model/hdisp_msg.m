@@ -8,9 +8,9 @@
 
 const
   NUM_SLICES  : 1;
-  BANK_SLOTS  : 3;
-  SLOTS       : 6;
-  CREDIT_MAX  : 2;
+  BANK_SLOTS  : 2;
+  SLOTS       : 4;
+  CREDIT_MAX  : 1;
   RESERVE     : 1;
   RD_DEPTH    : 1;
   WB_DEPTH    : 1;

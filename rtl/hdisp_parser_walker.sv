@@ -116,8 +116,25 @@ module hdisp_parser_walker
 
   assign base_next = base + 7'(adv);
 
+  logic [2:0][3:0]       candidate_next0;
+  logic [2:0][3:0]       candidate_next1;
+  logic [2:0][3:0]       candidate_next_default;
+  logic [2:0][4:0]       candidate_adv;
+  logic [2:0]            candidate_accept;
+  logic [2:0][2:0]       candidate_key_top;
+  logic [2:0][2:0]       candidate_key_low;
+  logic [2:0][2:0]       candidate_key_high;
+
   for (genvar x = 0; x < 3; x++) begin : g_candidate
-    assign candidate[x]             = read_entry(entries, next_onehot[x]);
+    assign candidate[x]              = read_entry(entries, next_onehot[x]);
+    assign candidate_next0[x]        = candidate[x].next0;
+    assign candidate_next1[x]        = candidate[x].next1;
+    assign candidate_next_default[x] = candidate[x].next_default;
+    assign candidate_adv[x]          = candidate[x].adv;
+    assign candidate_accept[x]       = candidate[x].accept;
+    assign candidate_key_top[x]      = candidate_key_index[x][7:5];
+    assign candidate_key_low[x]      = candidate_key_index[x][2:0];
+    assign candidate_key_high[x]     = candidate_key_index[x][5:3];
     assign candidate_key_index[x]   = {base_next, 1'b0} + 8'(candidate[x].key_off);
     assign candidate_fill_offset[x] = 8'(base_next) + 8'(candidate[x].fill_delta);
   end
@@ -144,18 +161,18 @@ module hdisp_parser_walker
     for (int x = 0; x < 3; x++) begin
       chosen_state       = chosen_state | (next_onehot[x] & {16{choice[x]}});
       chosen_next[0]     = chosen_next[0] |
-                           (decode_state(candidate[x].next0) & {16{choice[x]}});
+                           (decode_state(candidate_next0[x]) & {16{choice[x]}});
       chosen_next[1]     = chosen_next[1] |
-                           (decode_state(candidate[x].next1) & {16{choice[x]}});
+                           (decode_state(candidate_next1[x]) & {16{choice[x]}});
       chosen_next[2]     = chosen_next[2] |
-                           (decode_state(candidate[x].next_default) & {16{choice[x]}});
-      chosen_adv         = chosen_adv | (candidate[x].adv & {5{choice[x]}});
-      chosen_accept      = chosen_accept | (candidate[x].accept & choice[x]);
-      chosen_key_top     = chosen_key_top | (candidate_key_index[x][7:5] & {3{choice[x]}});
+                           (decode_state(candidate_next_default[x]) & {16{choice[x]}});
+      chosen_adv         = chosen_adv | (candidate_adv[x] & {5{choice[x]}});
+      chosen_accept      = chosen_accept | (candidate_accept[x] & choice[x]);
+      chosen_key_top     = chosen_key_top | (candidate_key_top[x] & {3{choice[x]}});
       chosen_key_low     = chosen_key_low |
-                           (decode_octal(candidate_key_index[x][2:0]) & {8{choice[x]}});
+                           (decode_octal(candidate_key_low[x]) & {8{choice[x]}});
       chosen_key_high    = chosen_key_high |
-                           (decode_octal(candidate_key_index[x][5:3]) & {8{choice[x]}});
+                           (decode_octal(candidate_key_high[x]) & {8{choice[x]}});
       chosen_fill_offset = chosen_fill_offset | (candidate_fill_offset[x] & {8{choice[x]}});
     end
   end

@@ -175,15 +175,15 @@ module hdisp_top
   logic [NUM_SLICES:0]        ring_valid;
   logic [NUM_SLICES:0][7:0]   ring_data;
 
+  // The pin register has no reset, so the top node sees a frame that is
+  // still arriving when the ring reset ends and drops it whole.
   always_ff @(posedge ring_clk) begin
-    if (!node_ring_rst_n) begin
-      ring_pin_valid <= 1'b0;
+    if (!node_ring_rst_n)
       ring_out_valid <= 1'b0;
-    end else begin
-      ring_pin_valid <= ring_in_valid;
+    else
       ring_out_valid <= ring_valid[NUM_SLICES];
-    end
-    ring_pin_data <= ring_in_data;
+    ring_pin_valid <= ring_in_valid;
+    ring_pin_data  <= ring_in_data;
     ring_out_data <= ring_data[NUM_SLICES];
   end
 

@@ -28,7 +28,6 @@ module hdisp_tb;
   localparam int MAX_ERRORS      = 30;
   localparam int LATENCY_LIMIT   = 11;
   localparam real RATE_LIMIT     = 2.0;
-  localparam logic [31:0] COUNT_AFTER_RESET_UNKNOWN = 32'hffff_ffff;
 
   // ==========================================================================
   // Run settings
@@ -323,7 +322,6 @@ module hdisp_tb;
     logic [SLOT_ID_BITS-1:0] slot;
     bit                      release_flag;
     slot_word_t              data;
-    bit                      bad;
   } wb_t;
 
   wb_t   bad_wb_q [NUM_SLICES][$];
@@ -507,7 +505,6 @@ module hdisp_tb;
     wb.slot = 7'(slot);
     wb.release_flag = release_flag;
     wb.data = random_slot_word();
-    wb.bad = 1;
     return wb;
   endfunction
 
@@ -529,7 +526,7 @@ module hdisp_tb;
   // Injected write-backs go first and never name a slot at the match engine
   function automatic bit pick_wb(int s, output wb_t wb);
     int candidates [$];
-    wb = '{slot: '0, release_flag: 1'b0, data: '0, bad: 1'b0};
+    wb = '{slot: '0, release_flag: 1'b0, data: '0};
     if (bad_wb_q[s].size() > 0) begin
       wb = bad_wb_q[s].pop_front();
       wb.slot = 7'(slot_not_held(s, wb.slot));
@@ -548,7 +545,6 @@ module hdisp_tb;
       wb.slot = slot;
       wb.release_flag = ($urandom_range(0, 99) < release_rate[s]);
       wb.data = random_slot_word();
-      wb.bad = 0;
     end
     return 1;
   endfunction
@@ -715,10 +711,9 @@ module hdisp_tb;
   int          ring_gap = 1;
   int          ring_safe_cycle = 1 << 30;
   bit          ring_stream_in_reset = 0;
-  int          ring_reset_cycle = -1000;
+  int          ring_reset_cycle = 0;
   int          rx_id = -1;
   int          rx_len = 0;
-  int          rx_start = 0;
   bit          rx_ignore = 0;
   frame_t      rx_frame = '0;
   int          busy_answers = 0;
@@ -763,7 +758,7 @@ module hdisp_tb;
     want = frame_answer(sent, status, frame_read_data(got), 1);
     if (got !== want)
       fail($sformatf("frame %0d: bytes changed, %h at ring_out, sent %h", id, got, sent));
-    if ((command != CMD_READ || status != STATUS_DONE) && frame_read_data(got) !== frame_read_data(sent) && command != CMD_READ)
+    if (command != CMD_READ && frame_read_data(got) !== frame_read_data(sent))
       fail($sformatf("frame %0d: read data bytes of a write changed", id));
 
     // Status
@@ -815,7 +810,6 @@ module hdisp_tb;
       fail("ring_out_valid high in ring reset");
     if (valid && ring_rst_n) begin
       if (rx_len == 0) begin
-        rx_start = ring_cycle;
         rx_ignore = 0;
         rx_id = -1;
         while (inflight_q.size() > 0 && ring_start[inflight_q[0]] + RING_LATENCY < ring_cycle && ring_may_lose[inflight_q[0]])
@@ -1079,6 +1073,11 @@ module hdisp_tb;
           addresses.push_back(PARSE_BASE + 16'(4*s + w));
           values.push_back(want_parse[s][w]);
         end
+      for (int n = 0; n < NUM_SLICES; n++) begin
+        nodes.push_back(n + 1);
+        addresses.push_back(SLICE_RESERVE);
+        values.push_back(32'h0);
+      end
       for (int n = 0; n < NUM_SLICES; n++)
         for (int c = 0; c < 2*NUM_CLASSES; c++) begin
           bit active = all_classes;
@@ -1551,7 +1550,7 @@ module hdisp_tb;
       ring_read_check(0, TOP_RUN);
       ring_read_check(0, PARSE_BASE + 16'h1);
       ring_read_check(0, PARSE_BASE + 16'h3e);
-      ring_read_check(NUM_SLICES, CLASS_BASE + 16'h7);
+      ring_read_check(NUM_SLICES, CLASS_BASE + 16'(2*active_classes[0] + 1));
       check_counts_after_reset();
       check_status_registers();
 
@@ -1569,6 +1568,7 @@ module hdisp_tb;
     // Ring reset alone in mid-frame and mid-traffic
     task automatic test_ring_reset();
       int          ids [$];
+      int          errors_before;
       logic [31:0] decoy;
 
       mixed_traffic(250, 100);
@@ -1583,7 +1583,7 @@ module hdisp_tb;
         case (i % 3)
           0: ids.push_back(ring_post(node, CMD_WRITE, SLICE_RESERVE, decoy | 32'(i % 2)));
           1: ids.push_back(ring_post(0, CMD_READ, PARSE_BASE + 16'(i), '0));
-          default: ids.push_back(ring_post(node, CMD_READ, CLASS_BASE + 16'(i), '0));
+          default: ids.push_back(ring_post(node, CMD_READ, CLASS_BASE + 16'(2*active_classes[i % active_classes.size()] + i % 2), '0));
         endcase
       end
       wait (tx_id >= 0 && tx_index == 6);
@@ -1610,11 +1610,13 @@ module hdisp_tb;
       ids.delete();
 
       // Registers a misread frame would hit
+      errors_before = errors;
       ring_read_check(0, TOP_RUN);
       ring_read_check(0, PARSE_BASE);
       ring_read_check(0, PARSE_BASE + 16'h1);
       for (int n = 1; n <= NUM_SLICES; n++) ring_read_check(n, SLICE_RESERVE);
       for (int n = 1; n <= NUM_SLICES; n++) ring_read_check(n, CLASS_BASE);
+      if (errors != errors_before) fail("a frame cut by a ring reset was executed after the release");
       wait_sources_empty(30000);
       finish_run();
     endtask
@@ -1708,6 +1710,7 @@ module hdisp_tb;
       // Recirculated pass counts at and below saturation
       for (int i = 0; i < 4; i++) begin
         vec_t vector = random_vector();
+        vector[VW-64 +: 4] = 4'(active_classes[i % active_classes.size()]);
         vector[VW-64 + 4 +: 4] = 4'd14 + 4'(i % 2);
         recirc_q.push_back(vector);
       end
@@ -1839,8 +1842,10 @@ module hdisp_tb;
     all_classes = (test_name == "ring");
     run.pick_classes(all_classes ? NUM_CLASSES : 4);
     begin
-      int needed = (test_name == "reset_ring_access") ? 15 : 0;
-      bit found = 0;
+      int needed;
+      bit found;
+      needed = (test_name == "reset_ring_access") ? 15 : 0;
+      found = 0;
       foreach (active_classes[i]) if (active_classes[i] == needed) found = 1;
       if (!found) active_classes[0] = needed;
     end

@@ -10,7 +10,7 @@ set macro_height [expr {double([$macro_cell getHeight]) / $dbu}]
 set column_pitch [expr {$channel_width + $macro_width}]
 
 set grid_x      [expr {4 * $site_width}]
-set grid_y      [expr {8 * $row_height}]
+set grid_y      $row_height
 set core_width  [expr {$column_count * $column_pitch + 2 * $band_margin_x}]
 set core_width  [expr {ceil($core_width / $grid_x) * $grid_x}]
 set core_height [expr {ceil($core_area / $core_width / $grid_y) * $grid_y}]

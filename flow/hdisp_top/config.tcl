@@ -13,7 +13,7 @@ set core_margin      1.08
 # Region widths for the parser and ring node (west) and the recirculation
 # skid buffer (east), and the utilization their own logic is sized at
 set region_gap       2.16
-set edge_utilization 0.55
+set edge_utilization 0.50
 set strip_utilization 0.45
 
 # ----------------------------------------------------------------------------

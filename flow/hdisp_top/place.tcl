@@ -31,6 +31,8 @@ set rows_xlo 1e9
 set rows_xhi 0
 set rows_ylo 1e9
 set rows_yhi 0
+set north_ylo 1e9
+set south_yhi 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $slice_master} continue
     set box [$inst getBBox]
@@ -38,18 +40,24 @@ foreach inst [$block getInsts] {
     set rows_xhi [expr {max($rows_xhi, [$box xMax])}]
     set rows_ylo [expr {min($rows_ylo, [$box yMin])}]
     set rows_yhi [expr {max($rows_yhi, [$box yMax])}]
+    if {[$inst getOrient] eq "R0"} {
+        set north_ylo [expr {min($north_ylo, [$box yMin])}]
+    } else {
+        set south_yhi [expr {max($south_yhi, [$box yMax])}]
+    }
 }
-set core  [$block getCoreArea]
-set gap   [expr {round($slice_channel * $dbu)}]
-set halo  [expr {round($macro_halo * $dbu)}]
+set core [$block getCoreArea]
+set gap  [expr {round($slice_channel * $dbu)}]
+set halo [expr {round($macro_halo * $dbu)}]
 
 set boxes [dict create \
-    west  [list [$core xMin] [$core yMin] [expr {$rows_xlo - $gap}] [$core yMax]] \
-    east  [list [expr {$rows_xhi + $gap}] [$core yMin] [$core xMax] [$core yMax]] \
-    north [list $rows_xlo [expr {$rows_yhi + $halo}] $rows_xhi [$core yMax]] \
-    south [list $rows_xlo [$core yMin] $rows_xhi [expr {$rows_ylo - $halo}]]]
+    west   [list [$core xMin] [$core yMin] [expr {$rows_xlo - $gap}] [$core yMax]] \
+    middle [list $rows_xlo [expr {$south_yhi + $halo}] $rows_xhi [expr {$north_ylo - $halo}]] \
+    east   [list [expr {$rows_xhi + $gap}] [$core yMin] [$core xMax] [$core yMax]] \
+    north  [list $rows_xlo [expr {$rows_yhi + $halo}] $rows_xhi [$core yMax]] \
+    south  [list $rows_xlo [$core yMin] $rows_xhi [expr {$rows_ylo - $halo}]]]
 
-# Members by instance name, and port buffers by the port that they serve
+# Top logic by the registers it feeds, and port buffers by their port's edge
 proc port_side {name} {
     if {[regexp {^me(\d)_} $name -> index]} {
         return [expr {$index < $::slices_per_row ? "north" : "south"}]
@@ -60,25 +68,28 @@ proc port_side {name} {
     return west
 }
 
-set members [dict create west {} east {} north {} south {}]
-foreach inst [$block getInsts] {
-    foreach side {west east} {
-        foreach pattern [set ${side}_pattern] {
-            if {[string match $pattern [$inst getName]]} {
-                dict lappend members $side $inst
-                break
-            }
+array set port_buffer {}
+foreach term [$block getBTerms] {
+    foreach iterm [[$term getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq $buffer_master} {
+            set port_buffer([$inst getName]) [list [port_side [$term getName]] $inst]
         }
     }
 }
-foreach term [$block getBTerms] {
-    set net [$term getNet]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] eq $buffer_master} {
-            dict lappend members [port_side [$term getName]] $inst
+
+source $level_dir/regions.tcl
+set members [dict create north {} south {}]
+dict for {side insts} [sort_top_cells $block] {
+    dict set members $side {}
+    foreach inst $insts {
+        if {![info exists port_buffer([$inst getName])]} {
+            dict lappend members $side $inst
         }
     }
+}
+foreach {name entry} [array get port_buffer] {
+    dict lappend members {*}$entry
 }
 
 dict for {side box} $boxes {
@@ -117,9 +128,10 @@ puts [format "cells: %d as placed (%d logic, %d port buffers, %d taps)" \
     [expr {[dict get $counts logic] + [dict get $counts buffers] + [dict get $counts taps]}] \
     [dict get $counts logic] [dict get $counts buffers] [dict get $counts taps]]
 
+# Setup is worst at SS, so the worst slack over both corners is SS's
 estimate_parasitics -placement
-report_worst_slack -max -corner ss
-report_tns -corner ss
-report_checks -path_delay max -corner ss -format full_clock_expanded -fields {slew cap fanout}
+report_worst_slack -max
+report_tns -max
+report_checks -path_delay max -corner ss -fields {slew cap fanout}
 
 write_stage 4_place

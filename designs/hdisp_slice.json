@@ -1,0 +1,106 @@
+{
+  "top": "hdisp_slice",
+  "files": [
+    "rtl/hdisp_pkg.sv",
+    "rtl/hdisp_sync.sv",
+    "rtl/hdisp_ring_node.sv",
+    "rtl/hdisp_slice_first_free.sv",
+    "rtl/hdisp_slice_alloc.sv",
+    "rtl/hdisp_clock_gate.sv",
+    "rtl/hdisp_slice_class_table.sv",
+    "rtl/hdisp_slice_credit.sv",
+    "rtl/hdisp_slice_crossbar.sv",
+    "rtl/hdisp_slice_input.sv",
+    "rtl/hdisp_skid.sv",
+    "rtl/hdisp_slice_read_link.sv",
+    "rtl/hdisp_slice_read_queue.sv",
+    "rtl/hdisp_slice_regs.sv",
+    "rtl/hdisp_slice_reset.sv",
+    "rtl/hdisp_slice_scoreboard.sv",
+    "rtl/hdisp_slice_writeback.sv",
+    "rtl/hdisp_sram_64x64.sv",
+    "rtl/hdisp_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "hdisp_tb",
+    "files": [
+      "rtl/hdisp_parser_pkg.sv",
+      "rtl/hdisp_merge.sv",
+      "rtl/hdisp_parser_walker.sv",
+      "rtl/hdisp_parser.sv",
+      "rtl/hdisp_reset_sync.sv",
+      "rtl/hdisp_top_regs.sv",
+      "rtl/hdisp_top_skid.sv",
+      "rtl/hdisp_top.sv",
+      "tb/hdisp_model_pkg.sv",
+      "tb/hdisp_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 20,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=mixed",
+      "+test=latency",
+      "+test=bank_collision",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=reset_ring_access",
+      "+test=protocol",
+      "+test=reserve",
+      "+test=mixed +seed=2",
+      "+test=mixed +seed=3"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/hdisp_model_pkg.sv",
+  "macros": [
+    {
+      "name": "fakeregfile_64x64",
+      "model": [
+        "sim/fakeregfile_64x64.sv"
+      ]
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "mk/flow.mk",
+    "sdc": [
+      "constraints/hdisp_slice.func.sdc",
+      "constraints/hdisp_slice.shift.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,69 @@
+# ============================================================================
+# sim.mk  Testbench runs on Verilator and the four-state check on Icarus
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+SIM_DIR     := build/sim
+SIM_RTL     := rtl/hdisp_pkg.sv \
+               $(filter-out rtl/hdisp_pkg.sv,$(wildcard rtl/*_pkg.sv)) \
+               $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+SIM_MODELS  := sim/fakeregfile_64x64.sv tb/asap7_cells.sv
+SIM_BENCH   := tb/hdisp_model_pkg.sv tb/hdisp_tb.sv
+SIM_XBENCH  := tb/hdisp_xcheck_tb.sv
+SIM_THREADS := 4
+
+# Runs, as the signoff design file lists them
+SIM_TESTS   := workload mixed latency bank_collision ring core_reset \
+               ring_reset reset_ring_access protocol reserve
+SIM_SEEDS   := 2 3
+
+VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+                   --x-initial unique --x-assign unique \
+                   --build-jobs $(SIM_THREADS) -CFLAGS -O1
+
+# A run passes when its last line of its own is BENCH PASS and nothing failed
+SIM_VERDICT = grep -v -e '^- ' -e '^FIGURE ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' && \
+              ! grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' $(1)
+
+.PHONY: sim sim-x sim-build
+
+# ----------------------------------------------------------------------------
+# Verilator
+# ----------------------------------------------------------------------------
+
+sim-build: $(SIM_DIR)/obj/bench
+
+$(SIM_DIR)/obj/bench: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+	@mkdir -p $(SIM_DIR)
+	verilator $(VERILATOR_FLAGS) --top-module hdisp_tb --Mdir $(SIM_DIR)/obj -o bench \
+	  $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) > $(SIM_DIR)/build.log 2>&1 || \
+	  { tail -n 20 $(SIM_DIR)/build.log; exit 1; }
+
+sim: $(addprefix sim-,$(SIM_TESTS)) $(addprefix sim-mixed-seed,$(SIM_SEEDS))
+
+sim-mixed-seed%: $(SIM_DIR)/obj/bench
+	$< +test=mixed +seed=$* > $(SIM_DIR)/mixed-seed$*.log 2>&1; true
+	@$(call SIM_VERDICT,$(SIM_DIR)/mixed-seed$*.log) && echo "mixed seed $*: BENCH PASS" || \
+	  { grep -m 10 -e ERROR -e 'BENCH FAIL' $(SIM_DIR)/mixed-seed$*.log; echo "mixed seed $*: failed"; exit 1; }
+
+$(addprefix sim-,$(SIM_TESTS)): sim-%: $(SIM_DIR)/obj/bench
+	$< +test=$* > $(SIM_DIR)/$*.log 2>&1; true
+	@grep '^FIGURE' $(SIM_DIR)/$*.log || true
+	@$(call SIM_VERDICT,$(SIM_DIR)/$*.log) && echo "$*: BENCH PASS" || \
+	  { grep -m 10 -e ERROR -e 'BENCH FAIL' $(SIM_DIR)/$*.log; echo "$*: failed"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Icarus: no control output unknown after reset
+# ----------------------------------------------------------------------------
+
+sim-x: $(SIM_RTL) $(SIM_MODELS) $(SIM_XBENCH)
+	@mkdir -p $(SIM_DIR)/x
+	iverilog -g2012 -o $(SIM_DIR)/x/xcheck -s hdisp_xcheck_tb $(SIM_RTL) $(SIM_MODELS) $(SIM_XBENCH) \
+	  > $(SIM_DIR)/x/build.log 2>&1 || { tail -n 20 $(SIM_DIR)/x/build.log; exit 1; }
+	vvp -n $(SIM_DIR)/x/xcheck > $(SIM_DIR)/x/run.log 2>&1; true
+	@grep -qx 'XCHECK PASS' $(SIM_DIR)/x/run.log && echo "sim-x: XCHECK PASS" || \
+	  { grep -m 10 -e ERROR -e FAIL $(SIM_DIR)/x/run.log; echo "sim-x: failed"; exit 1; }
