@@ -87,6 +87,9 @@
       "model": [
         "sim/fakeregfile_64x64.sv"
       ]
+    },
+    {
+      "name": "hdisp_slice"
     }
   ],
   "platform": "asap7",

@@ -54,7 +54,8 @@ A beat without the first-beat mark that arrives while the parser expects a
 first beat is accepted and discarded, and sets the discard bit of the top
 status register. This drops the rest of a packet that a core reset cut. A
 beat with the first-beat mark that arrives where a second beat is expected
-ends the previous packet as a one-beat packet and starts a new one.
+ends the previous packet as a one-beat packet and starts a new one, and sets
+no status bit.
 
 2.2 Header vector
 -----------------
@@ -129,7 +130,12 @@ step j (j = 0 to 3), with state S and base B:
 
 A container that no step fills is zero. A key or container word whose index
 is 32 or more, or beyond the received beats, reads as zero and sets meta
-bit 8. The key is never compared against the mask of another step.
+bit 8, even when a later step overwrites that container. Containers of index
+NC or more are never read and never set meta bit 8. A key is read only when
+the walk goes on from that step.
+
+The walk always takes four cycles, also when it accepts in an earlier step,
+so the latency does not depend on the parse path.
 
 The walk is pipelined: one header is accepted every two cycles, and headers
 leave the parser in arrival order.
@@ -269,7 +275,8 @@ when some U[b] > 0 and fewer than 16 recirculated credits are outstanding, and
 a new credit when some U[b] > T_new and fewer than 16 new credits are
 outstanding. A credit is outstanding from its grant until a vector of its
 class arrives on the spine. When both kinds may be granted, the slice
-alternates between them, starting with recirculated. Each grant promises one
+prefers the kind that it did not grant last, starting with recirculated after
+reset. Each grant promises one
 slot in the bank with the larger U[b] (bank 0 on a tie), so U[b] falls by one
 and P[b] rises by one.
 
@@ -287,7 +294,8 @@ apart. A vector that arrives without an outstanding credit of its class is a
 protocol error: the slice drops it and sets its status error bit.
 
 The allocator chooses a bank with P[b] > 0, preferring one whose write port
-no write-back wants in that cycle, and bank 0 if both qualify alike. It takes
+no write-back wants in that cycle (the write-back at the head of the skid
+buffer without release wants its bank, even if its slot check will drop it), and bank 0 if both qualify alike. It takes
 the lowest free row of that bank, marks the slot writing, and writes the slot
 word at the next edge. P[b] falls by one. The slot is queued for read in the
 cycle after its write edge.
@@ -313,6 +321,9 @@ A write-back names a slot, gives 320 bits of data and a release flag.
 * A write-back to a slot that is not at the match engine is dropped, and sets
   the sticky write-back error bit of the slice status register.
 
+When a spine slot and a write-back slot are written at the same edge, the
+spine slot is queued for read first.
+
 The spine has priority on a bank's write port. A write-back that needs the
 same bank's write port in the same cycle as a spine vector waits exactly one
 cycle. Because spine vectors are at least two cycles apart, it then goes
@@ -332,7 +343,8 @@ two vectors for one free slot                       impossible: one spine vector
 write-back release and a grant in one cycle         the grant uses U[b] before the release;
                                                     the release counts from the next cycle
 write-back to a slot being written or queued        dropped, error bit set
-new and recirculated credit both possible           alternate, recirculated first after reset
+new and recirculated credit both possible           the kind not granted last, recirculated first
+status bit set and cleared by a write at once       the set wins
 credit counter at the top: grant and issue at once  both take effect, the count is exact
 ring write and core use of one register             the write takes effect at one edge; the core
                                                     sees the old value before it and the new after
@@ -346,7 +358,8 @@ slice, 16 counters of 0 to 16. A vector of a class is issued only when all
 eight counters of its class are non-zero, and issuing decrements all eight.
 The arbiter issues at most one vector every two cycles. When a new and a
 recirculated vector are both eligible, it alternates between them, starting
-with the recirculated one. While the ``run`` bit is clear nothing is
+with the recirculated one. The preference changes only in a cycle in which
+both were eligible. While the ``run`` bit is clear nothing is
 accepted: ``hdr_ready`` and ``recirc_ready`` stay low.
 
 The recirculation port has a two-entry skid buffer. A recirculated vector is
@@ -384,9 +397,15 @@ hop count reduced by 9.
 
 The status is done when the access took effect, busy when the core side of
 the node was in reset or still answering the previous frame (the access has
-no effect), and error for an unknown command or address (no effect). Each
-frame gets exactly one answer, and an access answered busy never takes effect
-later.
+no effect), and error for an unknown command or address (no effect). An
+unknown address during a core reset is answered busy, an unknown command
+always error. A write to a read-only register is answered done and has no
+effect. On a frame answered busy or error, bytes 11 to 14 pass unchanged.
+Each frame gets exactly one answer, and an access answered busy never takes
+effect later. The one exception needs a stopped ``clk``: an access still
+unanswered when byte 15 passes is answered busy and may take effect later.
+At the specified clocks the answer returns about four ring cycles after the
+request, so frames one idle cycle apart to one node are all answered.
 
 9.2 Latency and resets
 ----------------------
@@ -401,12 +420,13 @@ that is idle in its last reset cycle counts, so a frame that starts in the
 first cycle after the release latency is taken, and a frame cut by a reset is
 dropped whole.
 
-The ring domain leaves reset 4 ``ring_clk`` edges after the first edge that
-samples ``ring_rst_n`` high, and 1 edge later when the synchronizer resolves
-late. A frame may start at ``ring_in`` in the cycle after the 6th such edge.
-The core domain leaves reset 4 ``clk`` edges after the first edge that
-samples ``rst_n`` high, or 5. ``rst_n`` and ``ring_rst_n`` must be held low
-for at least 8 cycles of their clocks, with the clocks running.
+Count the first ``ring_clk`` edge that samples ``ring_rst_n`` high as edge
+1. The ring domain's reset is released after edge 4, or after edge 5 when
+the synchronizer resolves late, and a frame may start at ``ring_in`` in the
+cycle after edge 6. The core domain is released in the same way, counted in
+``clk`` edges from the first edge that samples ``rst_n`` high. A reset takes
+hold at most 5 edges after its pin falls. ``rst_n`` and ``ring_rst_n`` must
+be held low for at least 8 cycles of their clocks, with the clocks running.
 
 10 Resets
 =========

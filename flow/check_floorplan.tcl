@@ -116,6 +116,29 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {$intruders == 0}] macro_keepout "$intruders cells inside a [format %.1f $macro_halo] um halo"
 
+# Channel use, recorded for each column beside its macros
+set channel [expr {round($channel_width * $dbu)}]
+dict for {column banks} $columns {
+    lassign [dict get $banks 1] west low
+    lassign [dict get $banks 0] west_top low_top high
+    set xlo [expr {$west - $channel + $halo}]
+    set xhi [expr {$west - $halo}]
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$x > $xlo && $x < $xhi && $y > $low && $y < $high} {
+            set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+        }
+    }
+    puts [format "INFO channel %d: %.1f%% of %.1f x %.1f um used" $column \
+        [expr {100 * $area / (double($xhi - $xlo) * ($high - $low))}] \
+        [expr {double($xhi - $xlo) / $dbu}] [expr {double($high - $low) / $dbu}]]
+}
+
 # ----------------------------------------------------------------------------
 # Pins: sides, columns and layers
 # ----------------------------------------------------------------------------

@@ -37,8 +37,15 @@ proc set_wire_estimates {} {
     set_wire_rc -clock -layer M5
 }
 
+# The functional SDC holds the scan enable at 0, and the resizer leaves a
+# constant net alone, so the flow frees it again: the enable tree is then
+# buffered like any net, and the shift paths stay visible to repair.
 proc read_constraints {} {
     read_sdc $::env(SDC_FILE)
+    set enable [get_ports -quiet scan_en]
+    if {[llength $enable]} {
+        unset_case_analysis $enable
+    }
 }
 
 proc open_stage {odb} {

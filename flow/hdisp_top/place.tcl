@@ -108,6 +108,16 @@ dict for {side box} $boxes {
 # Global placement
 # ----------------------------------------------------------------------------
 global_placement -density $place_density -pad_left 1 -pad_right 1
+write_stage 4_1_global
+
+# ----------------------------------------------------------------------------
+# Electrical repair and legalization
+# ----------------------------------------------------------------------------
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -132,6 +142,8 @@ puts [format "cells: %d as placed (%d logic, %d port buffers, %d taps)" \
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns -max
-report_checks -path_delay max -corner ss -fields {slew cap fanout}
+report_checks -path_delay max -corner ss -group_path_count 3 -fields {slew cap fanout} -digits 1 \
+    > $build_dir/reports/4_place_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/4_place_drv.rpt
 
 write_stage 4_place
