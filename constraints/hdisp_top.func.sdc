@@ -113,17 +113,19 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # Crossings between clk and ring_clk
 # ----------------------------------------------------------------------------
 # The ring request and the ring reset enter clk through two-flop
-# synchronizers, and the address and write data they qualify are held while
-# the request is pending. The data must settle within one core period, before
-# the synchronized request can use it.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# synchronizers. The address and write data that the request qualifies are
+# launched at least one ring period before it and held while it is pending,
+# so one ring period bounds them, the register read mux behind the address
+# included.
+set_max_delay 4000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # The synchronizer's first stage resolves any arrival, and the held data does
 # not change while its request is pending, so hold is not checked.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
-# The acknowledge returns through a two-flop synchronizer in ring_clk, and
-# the status and read data it qualifies are held in clk until the request
-# falls. The same one-period bound keeps the held data ahead of it.
+# The acknowledge returns through a two-flop synchronizer in ring_clk. The
+# status and read data that it qualifies are launched on the same edge and
+# held until the request falls, and the ring samples them two ring edges
+# later at the earliest, so one core period bounds them with room to spare.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # The acknowledge synchronizer resolves any arrival, and the read data is held
 # until the acknowledge is seen, so hold is not checked.

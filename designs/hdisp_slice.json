@@ -77,7 +77,7 @@
       "+test=protocol",
       "+test=reserve",
       "+test=mixed +seed=2",
-      "+test=mixed +seed=3"
+      "+test=fill +seed=3"
     ]
   },
   "spec": "doc/spec.rst",

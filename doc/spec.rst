@@ -27,152 +27,30 @@ the parser, the merge arbiter, the spine and ring node 0. The partition
 meet are specified in Augershell-HDISP Interface. This document gives the
 design behind them, its budgets and its physical plan.
 
-The sizing parameter is ``NUM_CONTAINERS`` (NC), 16 in this release, with 12
-to 20 accepted. It is set after the first synthesis to come nearest the
-whole block's 177,000 cells. The planned sizes are listed below.
+The sizing parameter is ``NUM_CONTAINERS`` (NC), with 12 to 20 accepted. It
+was set after the first synthesis to come nearest the whole block's 177,000
+cells. The planned sizes and the counts of the first synthesis are listed
+below (Yosys and ABC on the RVT slow-corner libraries, before scan, buffering
+and the clock tree; the top without its port buffers).
 
-================  =========  ================  ===========  ============
-Level             Instances  Cells (plan)      SRAM macros  Cell ceiling
-================  =========  ================  ===========  ============
-``hdisp_slice``   8          20,000 each       10 each      40,000
-``hdisp_top``     1          17,000            none         34,000
-Whole block                  177,000           80
-================  =========  ================  ===========  ============
+================  =========  ============  ============  ============  ===========  ============
+Level             Instances  Cells (plan)  NC = 16       NC = 12       SRAM macros  Cell ceiling
+================  =========  ============  ============  ============  ===========  ============
+``hdisp_slice``   8          20,000 each   22,782 each   21,157 each   10 each      40,000
+``hdisp_top``     1          17,000        28,153        25,433        none         34,000
+Whole block                  177,000       210,409       194,689       80
+================  =========  ============  ============  ============  ===========  ============
 
-The top's figure counts its cells outside the slices. It holds about 6,470
-port buffers (579 header, 578 recirculation, 5,272 match-engine and 39 ring
-and scan ports) and about 6,000 registers before any parse logic. The top is
-therefore expected above its estimate and the slices below theirs. The
-estimates are corrected from the first synthesis, not met by padding or by
-cutting function.
+Every count lies above the plan, and NC = 12 comes nearest it, so NC is 12
+in this release. The top also holds about 6,340 port buffers at NC = 12 (the
+header, recirculation, match-engine, ring and scan ports), and more
+registers than planned because four 1024-bit header buffers keep one header
+every two cycles through the four-step walk. The estimates are corrected from
+these counts, not met by padding or by cutting function.
 
-1.2 Pipeline
-------------
-
-A header beat is registered at the west pins and assembled with its second
-beat, if any. The parser walks its table for up to four steps and writes the
-containers and metadata into its extraction register. The vector crosses to
-the merge arbiter at the die center, which issues it into the spine register.
-The spine broadcasts the vector to the input register of all eight slices. In
-each slice the class table and crossbar build the slot word, the allocator
-picks a slot, and the word is written into one row of a bank. The slot is
-then queued for the read link. The edge-by-edge timing is given in
-Augershell-HDISP Interface, section 4.1, and its physical budget in
-section 5 below.
-
-1.3 Parser
-----------
-
-The parser sits at the west end beside the buffer pins. It holds a header of
-32 words, words 0 to 15 from the first beat and words 16 to 31 from the
-second, and walks the 16-state parse table one step a cycle. The walk takes
-at most four steps, and two headers are in the walk at once, so one header is
-accepted every two cycles and headers leave in arrival order. The last stage
-extracts the NC containers from 32-bit aligned words and builds the 64-bit
-metadata. The parse table is written over the ring.
-
-``hdr_side[63]`` marks the first beat of a packet. After a core reset the
-parser discards beats until one carries the mark, so the tail of a packet
-that the reset cut is not parsed as a header (Augershell-HDISP Interface,
-section 2.1). Each beat register carries a valid flag. Words beyond the
-received beats and containers that no step fills read as zero, so a one-beat
-header cannot see the second beat of the previous packet. A key or container
-read past the received words sets meta bit 8.
-
-1.4 Merge Arbiter and Credits
------------------------------
-
-The merge arbiter sits at the die center in the middle channel. New vectors
-arrive from the parser's extraction register and recirculated vectors from a
-two-entry skid buffer at the east edge. Each path is a repeated wire of about
-250 um that is timed into the arbiter's cycle. The arbiter keeps a new and a
-recirculated credit counter for each slice. A vector is issued only when the
-eight counters of its class are non-zero, and issuing decrements all eight.
-The arbiter issues at most one vector every two cycles and alternates between
-the classes when both are eligible, so new headers alone run at the full rate
-and recirculation takes its share of it. A recirculated vector leaves with
-its pass count incremented. While ``run`` is clear nothing is accepted.
-
-Credits are granted by the slices as one-cycle pulses (``crd_new``,
-``crd_rec``), and the top only counts them. The top's credit for new vectors
-therefore follows the slice's rule, which lets revision B change the reserve
-inside the partition alone.
-
-1.5 Spine
----------
-
-The spine carries ``sp_valid``, ``sp_recirc`` and ``sp_vec`` from the spine
-register to the eight slices in one cycle, with no back-pressure and no
-further register. It runs east and west along the middle channel on M6 and
-M7, spills over the slices' spine edges on those layers, and has its
-repeaters in the middle channel. The credit pulses return along the same
-channel over registered hops.
-
-1.6 Slice Data Path
--------------------
-
-A slice registers the spine vector at its spine edge. The vector's class
-indexes a table of eight container selects for each of 16 classes, and a
-crossbar of eight NC-to-1 muxes of 32 bits builds the 320-bit slot word. The
-word fills one row of five 64x64 macros (``fakeregfile_64x64``, 1R1W). Bank 0
-and bank 1 hold 64 slots each. Each bank has separate write registers, so a
-spine vector and a write-back can write different banks in the same cycle.
-The write masks of the macros are tied high because a slot word always fills
-a whole row.
-
-1.7 Allocator and Scoreboard
-----------------------------
-
-The scoreboard holds a 128-bit free map, a state for each slot and the read
-queue of slot ids in the order the slots were queued. The allocator is one
-cycle by architecture and sits in the band along the spine edge. For an
-arriving vector it picks a bank that holds a promise, preferring the one
-whose write port no write-back wants, takes the lowest free row, marks the
-slot writing and loads the bank's write registers. The spine has priority on
-a write port because it cannot stall.
-
-The slot states are listed below. The writing state keeps a slot off the
-read queue until its write edge has passed, for spine vectors and write-backs
-alike.
-
-==============  ===================================  ==============================
-State           Entered on                           Left on
-==============  ===================================  ==============================
-free            reset, or a write-back with release  allocation to a spine vector
-writing         allocation, or a write-back that     the macro write edge
-                writes data
-queued          the cycle after the write edge       transfer on the read link
-at engine       transfer on the read link            a write-back to the slot
-==============  ===================================  ==============================
-
-1.8 Read and Write-Back Links
------------------------------
-
-The read link pops the read queue, reads the row, selects the bank in the
-pin channel next to the macros and passes the word to a two-entry skid buffer
-at the north pins. The write-back link has a two-entry skid buffer at the same
-edge. A write-back to a slot at the engine either writes its data and queues
-the slot again, or with release frees the slot. A write-back to a slot in
-any other state is dropped and sets the sticky error bit. Both readies are
-register outputs.
-
-1.9 Ring
---------
-
-The ring is byte wide and clocked by ``ring_clk``. Each node adds one
-register stage, in the order top, slices 0 to 3, slices 4 to 7, top, so the
-ring runs back west twice along the middle channel. A frame is addressed by a
-hop count that each node decrements. A node performs its frame as a request
-to the core domain, qualified by a two-flop synchronizer, and the core
-acknowledges with done, busy or error. The core side of the handshake is
-reset by the ring reset and answers busy while the core is in reset, so each
-request gets one answer. Each slice has one spare control bit,
-``reserve_en``, which revision A stores and reads back without using it.
-
-2 Formats
 =========
 
-A header vector is 32 x NC + 64 bits (576 for NC = 16): NC containers of 32
+A header vector is 32 x NC + 64 bits (448 for NC = 12): NC containers of 32
 bits and 64 bits of metadata on top. A slot word is 320 bits: the eight
 containers that the class table selects and the metadata. Macro m of a bank
 holds bits 64m+63 to 64m, and a slot id is 7 bits (bank, row). A ring frame
@@ -212,29 +90,146 @@ the slice touches no slot while the engine owns it.
 3.3 Model Checking
 ------------------
 
-The protocol between the merge arbiter, the credits and slots of the slices,
-the match engine and recirculation is model-checked in Murphi before its RTL
-is written. The two models and their sizes are listed below. Each is the
-smallest size at which requests collide.
+The credit, slot and recirculation protocol is checked with two Murphi
+models, run by ``make model`` (rumur, C compiled with ``-O2 -mcx16``, two
+threads, 300 s time-out per run). The message model holds the merge
+arbiter's credit counters, one slice with two banks, its match engine and the
+recirculation skid, and every step is one message handled atomically. A
+message that the receiving state does not expect fails the run. The cycle
+model holds one slice's allocator and scoreboard clock by clock: free map,
+slot states, U and P per bank, outstanding credits per class, the revision B
+flops, the write registers, the read queue, the read address register and
+read skid, and the write-back skid. Its environment is the top's credit
+counters and a match engine that may hold, write back or release any slot it
+has read and may drop ``me_rd_ready`` in any cycle.
 
-=======================  ==========================================  ==============================
-Model                    Size (plan)                                 Checks
-=======================  ==========================================  ==============================
-``model/hdisp_msg.m``    two slices, two banks of three slots, a     slot ownership, credit counts,
-                         credit cap of 2 and a reserve of 1, one     no starvation of recirculated
-                         match engine each, recirculation            vectors with and without the
-                                                                     reserve, deadlock
-``model/hdisp_cycle.m``  one slice, two banks of two rows, skid      data (a read returns the last
-                         buffers of two, read queue, allocator and   write), queue order, the wait
-                         scoreboard cycle by cycle                   of one cycle for a write-back,
-                                                                     deadlock
-=======================  ==========================================  ==============================
+3.3.1 Sizes and Results
+~~~~~~~~~~~~~~~~~~~~~~~
 
-Data is modelled as a 2-bit tag. The models leave out the parser, the ring
-and the 64-row depth. A message that a state does not expect is an error in
-the message model. Neither model has run yet. Their findings, and the choices
-made in writing them, are added here when they have run, and each
-counterexample becomes a directed testbench run.
+The banks are cut down so that every run ends within the time-out. The
+reserve is scaled to one row, and the scaling keeps the two rules that matter
+at full size: a new credit never leaves a bank with fewer unpromised rows
+than the reserve, and a bank with every recirculated credit parked on it
+still has more unpromised rows than the reserve (see 3.3.3). The runs and their
+results are listed below.
+
+==============  ======  ========================  ==========  ========  ======
+Run             Model   Size                      States      Time      Result
+==============  ======  ========================  ==========  ========  ======
+msg_rev_b       msg     2 x 2 rows, 1 credit      2,253,050   60 s      pass
+msg_rev_a       msg     as above, T_new = 0       4,941,458   135 s     pass
+cycle_rev_b     cycle   2 x 2 rows, 2 credits     383,641     31 s      pass
+cycle_rev_a     cycle   as above, T_new = 0       784,141     62 s      pass
+cycle_rows3     cycle   2 x 3 rows, 20 cycles     1,361,759   42 s      pass
+==============  ======  ========================  ==========  ========  ======
+
+Credits are the cap on outstanding credits of each class (16 at full size).
+The whole of ``make model`` takes about six minutes. The bounded run and the
+faulty variants below stop at a depth or at the first error, so their state
+counts vary slightly from run to run with two threads.
+Revision B has T_new = 1. The message model also has a recirculation skid of
+two, read and write-back links of one entry each, and pass counts up to 2 (a
+packet's third pass). The cycle model has skids of two on both links.
+
+Every run checks the properties below.
+
+* Ownership: a slot is in exactly one of free, being written (one write
+  register), queued (read queue, read address or read skid) and at the
+  engine (engine, write-back link or skid), and the free rows of a bank
+  number U + P.
+* Data: a read returns the data of the slot's last write. A freed row reads
+  as undefined, so a read before a spine write fails.
+* Order: reads leave in the order the slots were queued (cycle model).
+* Credits: top count plus credits in flight equal the slice's outstanding
+  count per class, and P[0] + P[1] equals the outstanding credits plus a
+  vector in the input register. No counter overflows and no spine vector
+  arrives without a credit.
+* Reserve: no new credit leaves U[b] below T_new.
+* Cycle model only: a write-back waits at most one cycle for the spine, and
+  no row is read at its own write edge.
+* Progress: from every state all slots can drain, and a recirculated vector
+  in the skid can be issued (message model), or a credit of each class can
+  reach the top (cycle model). Both models also fail on a state whose every
+  step leads back to itself.
+
+Each check was seen to fail on a faulty variant, which ``make model`` runs
+and requires to fail with the named message.
+
+=================  ============================================  =========
+Faulty variant     Fails with                                    States
+=================  ============================================  =========
+late_flop          new credit took the reserve                   5,944
+lost_write         read of an undefined row                      23
+spine_every_cycle  write-back waited more than one cycle         80,281
+small_bank         deadlock                                      78
+=================  ============================================  =========
+
+3.3.2 What the Models Leave Out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One slice is modeled, so the rule that a vector needs a credit from all
+eight slices is not checked. Banks of three rows exceed the time-out with a
+full search, so the three-row cycle model checks only the safety properties
+over the first 20 cycles after reset. The message model writes a row before
+it handles the next message, because a write takes one cycle and never
+stalls, and it checks data only for spine writes. ``reserve_en`` is fixed for
+a run and never written in mid-traffic. Credit return is one register in the
+cycle model, and resets, the ring, the parser and the data path widths are
+not modeled. Rumur's liveness check asks whether progress is possible, not
+whether it happens under fair scheduling, so how long a recirculated vector
+waits is not bounded by these models.
+
+3.3.3 Findings
+~~~~~~~~~~~~~~
+
+Each finding below is covered by a testbench test.
+
+==  ==========================================================  ====================================
+#   Case and outcome                                            Test
+==  ==========================================================  ====================================
+1   With T_new = 1, banks of two rows and two recirculated      Revision B run with no
+    credits parked at the top, every bank holds U = 1 and P     recirculation: new traffic must
+    = 1. No new credit can be granted and, with no              continue once 16 recirculated
+    recirculation, new traffic stops for good. At full size     credits are parked.
+    this needs 64 - 16/2 <= 4, so it cannot happen, but the
+    rule 64 - CREDIT_MAX/2 > T_new must hold for any change.
+2   A flop that samples the present U[b] leaves a reserve of    R5 directed run, and a run that
+    zero: a recirculated credit takes U[0] from 2 to 1 and the  grants a recirculated credit just
+    flop still shows U[0] > 1, so a new credit in the next      before a new one on one bank.
+    cycle takes the last row. Sampling the next value is
+    correct.
+3   With spine vectors on consecutive cycles, a write-back to   R2 directed run. The top must never
+    bank 1, whose two other rows are promised while bank 0 is   issue on consecutive cycles.
+    at the engine, waits two cycles. With the two-cycle
+    spacing it waits exactly one.
+4   Revision A shows no state from which a recirculated         Mixed run with recirculation on
+    vector can never be issued. The slice's alternation of      both revisions.
+    grants already gives recirculation every second credit,
+    so revision B bounds the slots that new traffic can take
+    rather than removing a deadlock.
+==  ==========================================================  ====================================
+
+3.3.4 Rules Fixed by the Models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models fix the rules below, which the interface leaves open.
+
+* The read queue feeds a read address register, the macro is read at the
+  next edge into the read skid, and the head leaves the queue when the skid
+  will have room, counting a transfer in the same cycle. The link then
+  carries one read a cycle.
+* A release needs no write port, so it never waits for the spine. The skid
+  is in order, so a waiting write-back holds the entries behind it.
+* After every grant the preference passes to the other class.
+* A slot freed at an edge is not free for the allocator until the next
+  cycle.
+* ``me_wb_ready`` is the registered "skid not full" and does not count an
+  entry that leaves in the same cycle.
+* The revision B flops reset to 1 and track U[b] whether or not
+  ``reserve_en`` is set, so setting it in mid-traffic takes effect at once.
+* The last stage keeps a slot whose vector must recirculate until the
+  recirculation skid takes the vector, and a vector on its third pass always
+  leaves.
 
 4 Clocks, Resets and Modes
 ==========================

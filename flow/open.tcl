@@ -30,10 +30,12 @@ proc read_timing_views {} {
 }
 
 # Wire estimates before extraction: the platform's layer values, signal nets
-# as the average of M2 to M5, and clock nets on M5, where the tree is routed.
+# as the average of M2 and M3, and clock nets on M5, where the tree is routed.
+# A trial global route of the slice put most signal wiring on M2 and M3, and
+# with the M2 to M5 average the placed slack read 150 ps better than routed.
 proc set_wire_estimates {} {
     source $::platform_dir/setRC.tcl
-    set_wire_rc -signal -layers {M2 M3 M4 M5}
+    set_wire_rc -signal -layers {M2 M3}
     set_wire_rc -clock -layer M5
 }
 

@@ -42,6 +42,7 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -42,8 +42,8 @@ hierarchy -check -top $design
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------
-synth -top $design -flatten -noabc -run :fine
-synth -top $design -flatten -noabc -run fine:check
+synth -top $design -flatten -noabc -nordff -run :fine
+synth -top $design -flatten -noabc -nordff -run fine:check
 opt -purge
 
 # Name every register after the signal it holds. The kit's flops have no

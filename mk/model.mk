@@ -23,7 +23,15 @@ cycle_rev_b_set   :=
 cycle_rev_a_model := model/hdisp_cycle.m
 cycle_rev_a_set   := RESERVE_EN=false
 
-MODEL_RUNS := msg_rev_b msg_rev_a cycle_rev_b cycle_rev_a
+# Three rows a bank, the size at which a write-back can meet two spine
+# vectors on its bank. The full space runs past the time-out, so this run
+# checks the safety properties over the first 20 cycles after reset only.
+cycle_rows3_model := model/hdisp_cycle.m
+cycle_rows3_set   := BANK_SLOTS=3 SLOTS=6
+cycle_rows3_edit  := /^liveness/,/;$$/d
+cycle_rows3_flags := --bound 20
+
+MODEL_RUNS := msg_rev_b msg_rev_a cycle_rev_b cycle_rev_a cycle_rows3
 
 # ----------------------------------------------------------------------------
 # Faulty variants that must fail with the named message
@@ -43,11 +51,11 @@ lost_write_edit   := /mem\[old_wr\[b\]\.slot\] := old_wr\[b\]\.data;/d
 
 # Spine vectors in back-to-back cycles
 spine_every_cycle_model  := model/hdisp_cycle.m
-spine_every_cycle_set    :=
+spine_every_cycle_set    := BANK_SLOTS=3 SLOTS=6
 spine_every_cycle_expect := waited more than one cycle
 spine_every_cycle_edit   := s/(sp = SP_NONE | (!in_valid/(sp = SP_NONE | (true/
 
-# Banks of two rows with two recirculated credits: new traffic stops
+# Two recirculated credits parked on banks of two rows: new traffic stops
 small_bank_model  := model/hdisp_msg.m
 small_bank_set    := BANK_SLOTS=2 SLOTS=4 CREDIT_MAX=2
 small_bank_expect := deadlock
@@ -65,7 +73,6 @@ model_sed = $(foreach s,$($(1)_set),-e 's/^\(  $(word 1,$(subst =, ,$(s))) *: \)
 .PHONY: model model-tool
 .PRECIOUS: $(MODEL_DIR)/%.m $(MODEL_DIR)/%.bin
 model: $(addprefix $(MODEL_DIR)/,$(addsuffix .pass,$(MODEL_RUNS) $(MODEL_FAULTS)))
-	@grep -h "^model " $^
 
 model-tool:
 	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found (apt package rumur)"; exit 1; }
@@ -77,7 +84,7 @@ $(MODEL_DIR)/%.m: model-tool
 	@if [ -n "$($*_edit)" ] && cmp -s $($*_model) $@; then echo "model: edit for $* not applied"; exit 1; fi
 
 $(MODEL_DIR)/%.bin: $(MODEL_DIR)/%.m
-	$(RUMUR) --quiet --threads $(MODEL_THREADS) --output $(MODEL_DIR)/$*.c $<
+	$(RUMUR) --quiet --threads $(MODEL_THREADS) $($*_flags) --output $(MODEL_DIR)/$*.c $<
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $(MODEL_DIR)/$*.c -lpthread
 
 $(addprefix $(MODEL_DIR)/,$(addsuffix .pass,$(MODEL_RUNS))): $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.bin

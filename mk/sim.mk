@@ -18,7 +18,8 @@ SIM_THREADS := 4
 # Runs, as the signoff design file lists them
 SIM_TESTS   := workload mixed latency bank_collision ring core_reset \
                ring_reset reset_ring_access protocol reserve
-SIM_SEEDS   := 2 3
+SIM_SEEDS   := 2
+SIM_FILL_SEED := 3
 
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
@@ -28,6 +29,9 @@ VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
 # A run passes when its last line of its own is BENCH PASS and nothing failed
 SIM_VERDICT = grep -v -e '^- ' -e '^FIGURE ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' && \
               ! grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' $(1)
+
+# Wall time of a run, from Verilator's closing report
+SIM_WALLTIME = grep -o 'walltime [0-9.]* s' $(1) | sed 's/^/  /' || true
 
 .PHONY: sim sim-x sim-build
 
@@ -43,16 +47,24 @@ $(SIM_DIR)/obj/bench: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 	  $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) > $(SIM_DIR)/build.log 2>&1 || \
 	  { tail -n 20 $(SIM_DIR)/build.log; exit 1; }
 
-sim: $(addprefix sim-,$(SIM_TESTS)) $(addprefix sim-mixed-seed,$(SIM_SEEDS))
+sim: $(addprefix sim-,$(SIM_TESTS)) $(addprefix sim-mixed-seed,$(SIM_SEEDS)) sim-fill
 
 sim-mixed-seed%: $(SIM_DIR)/obj/bench
 	$< +test=mixed +seed=$* > $(SIM_DIR)/mixed-seed$*.log 2>&1; true
+	@$(call SIM_WALLTIME,$(SIM_DIR)/mixed-seed$*.log)
 	@$(call SIM_VERDICT,$(SIM_DIR)/mixed-seed$*.log) && echo "mixed seed $*: BENCH PASS" || \
 	  { grep -m 10 -e ERROR -e 'BENCH FAIL' $(SIM_DIR)/mixed-seed$*.log; echo "mixed seed $*: failed"; exit 1; }
+
+sim-fill: $(SIM_DIR)/obj/bench
+	$< +test=fill +seed=$(SIM_FILL_SEED) > $(SIM_DIR)/fill.log 2>&1; true
+	@$(call SIM_WALLTIME,$(SIM_DIR)/fill.log)
+	@$(call SIM_VERDICT,$(SIM_DIR)/fill.log) && echo "fill: BENCH PASS" || \
+	  { grep -m 10 -e ERROR -e 'BENCH FAIL' $(SIM_DIR)/fill.log; echo "fill: failed"; exit 1; }
 
 $(addprefix sim-,$(SIM_TESTS)): sim-%: $(SIM_DIR)/obj/bench
 	$< +test=$* > $(SIM_DIR)/$*.log 2>&1; true
 	@grep '^FIGURE' $(SIM_DIR)/$*.log || true
+	@$(call SIM_WALLTIME,$(SIM_DIR)/$*.log)
 	@$(call SIM_VERDICT,$(SIM_DIR)/$*.log) && echo "$*: BENCH PASS" || \
 	  { grep -m 10 -e ERROR -e 'BENCH FAIL' $(SIM_DIR)/$*.log; echo "$*: failed"; exit 1; }
 

@@ -32,6 +32,7 @@ type
 
   write_reg_t : record
     valid : boolean;
+    spine : boolean;
     slot  : slot_t;
     data  : data_t;
   end;
@@ -279,10 +280,11 @@ ruleset sp: spine_t; rd_ready: boolean; offer: boolean; os: slot_t; orel: boolea
       undefine rd_addr.slot;
     endif;
 
-    -- macro write edge, queued from here on, bank 0 first
+    -- macro write edge, queued from here on, spine slot first
     old_wr := write_reg;
     for b: bank_t do
       new_wr[b].valid := false;
+      undefine new_wr[b].spine;
       undefine new_wr[b].slot;
       undefine new_wr[b].data;
     endfor;
@@ -291,7 +293,16 @@ ruleset sp: spine_t; rd_ready: boolean; offer: boolean; os: slot_t; orel: boolea
       if old_wr[b].valid then
         mem[old_wr[b].slot] := old_wr[b].data;
         state[old_wr[b].slot] := QUEUED;
-        enqueue(old_wr[b].slot);
+      endif;
+    endfor;
+    for b: bank_t do
+      if old_wr[b].valid then
+        if old_wr[b].spine then enqueue(old_wr[b].slot); endif;
+      endif;
+    endfor;
+    for b: bank_t do
+      if old_wr[b].valid then
+        if !old_wr[b].spine then enqueue(old_wr[b].slot); endif;
       endif;
     endfor;
 
@@ -300,6 +311,7 @@ ruleset sp: spine_t; rd_ready: boolean; offer: boolean; os: slot_t; orel: boolea
       state[alloc_slot] := WRITING;
       expect[alloc_slot] := 0;
       new_wr[alloc_bank].valid := true;
+      new_wr[alloc_bank].spine := true;
       new_wr[alloc_bank].slot := alloc_slot;
       new_wr[alloc_bank].data := 0;
       prom[alloc_bank] := prom[alloc_bank] - 1;
@@ -317,6 +329,7 @@ ruleset sp: spine_t; rd_ready: boolean; offer: boolean; os: slot_t; orel: boolea
         state[wb_head.slot] := WRITING;
         expect[wb_head.slot] := wb_head.data;
         new_wr[wb_bank].valid := true;
+        new_wr[wb_bank].spine := false;
         new_wr[wb_bank].slot := wb_head.slot;
         new_wr[wb_bank].data := wb_head.data;
       endif;
@@ -422,6 +435,7 @@ begin
     prom[b] := 0;
     new_ok[b] := BANK_SLOTS > RESERVE;
     write_reg[b].valid := false;
+    undefine write_reg[b].spine;
     undefine write_reg[b].slot;
     undefine write_reg[b].data;
   endfor;
@@ -434,6 +448,7 @@ begin
   crd_pulse := SP_NONE;
   q_count := 0;
   rd_addr.valid := false;
+  undefine rd_addr.spine;
   undefine rd_addr.data;
   rd_count := 0;
   wb_count := 0;

@@ -38,7 +38,7 @@ type
   slot_state_t : enum { FREE, WRITING, QUEUED, AT_ENGINE };
   fate_t       : enum { EXIT, RECIRC };
 
-  slot_t_rec : record
+  slot_rec_t : record
     state : slot_state_t;
     mem   : data_t;
     wdata : data_t;
@@ -58,7 +58,7 @@ type
   end;
 
   slice_rec_t : record
-    slot      : array [slot_t] of slot_t_rec;
+    slot      : array [slot_t] of slot_rec_t;
     unprom    : array [bank_t] of row_count_t;
     prom      : array [bank_t] of row_count_t;
     out       : array [class_t] of credit_t;
@@ -251,7 +251,7 @@ ruleset c: class_t do
     else
       p := 0;
     endif;
-    top_pref := other(c);
+    if eligible(other(c)) then top_pref := other(c); endif;
 
     for x: slice_t do
       top_credit[x][c] := top_credit[x][c] - 1;

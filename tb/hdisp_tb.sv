@@ -258,6 +258,10 @@ module hdisp_tb;
   int         held_q     [NUM_SLICES][$];
   bit         wb_isolated [NUM_SLICES][NUM_SLOTS];
   int         last_wb_cycle [NUM_SLICES];
+  bit         slot_seen  [NUM_SLICES][NUM_SLOTS];
+
+  // Set while no slot has been written since a core reset
+  bit         rd_quiet = 0;
 
   // Measurements
   int first_read_cycle [NUM_SLICES][$];
@@ -475,6 +479,7 @@ module hdisp_tb;
 
   function automatic void handle_read(int s, logic [SLOT_ID_BITS-1:0] slot, slot_word_t data);
     reads_total++;
+    slot_seen[s][slot] = 1;
     case (slot_state[s][slot])
       SLOT_REREAD: begin
         rereads_total++;
@@ -601,6 +606,8 @@ module hdisp_tb;
       if (ready_wb != 0) fail($sformatf("me_wb_ready %b high in core reset", ready_wb));
       if (valid_rd != 0) fail($sformatf("me_rd_valid %b high in core reset", valid_rd));
     end
+    if (rd_quiet && valid_rd != 0)
+      fail($sformatf("me_rd_valid %b high with no slot written since the core reset", valid_rd));
     if (judged && !run_possible && cycle >= run_off_cycle && cycle >= core_assert_cycle + RESET_ACT) begin
       if (ready_hdr)    fail("hdr_ready high while run is clear");
       if (ready_recirc) fail("recirc_ready high while run is clear");
@@ -1154,6 +1161,29 @@ module hdisp_tb;
       for (int s = 0; s < NUM_SLICES; s++) ring_read_check(s + 1, SLICE_STATUS);
     endtask
 
+    // Count registers of every slice, read with frames one idle cycle apart
+    logic [31:0] count_word [NUM_SLICES];
+
+    task automatic read_counts_all();
+      int ids [NUM_SLICES];
+      for (int s = 0; s < NUM_SLICES; s++) ids[s] = ring_post(s + 1, CMD_READ, SLICE_COUNT, '0, 0);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        ring_wait(ids[s]);
+        count_word[s] = ring_rdata[ids[s]];
+        if (ring_status[ids[s]] != STATUS_DONE)
+          fail($sformatf("read of the count register of slice %0d: status %0d", s, ring_status[ids[s]]));
+      end
+    endtask
+
+    function automatic bit counts_quiet(logic [31:0] word);
+      int u0 = int'(word[6:0]);
+      int u1 = int'(word[14:8]);
+      int p0 = int'(word[22:16]);
+      int p1 = int'(word[30:24]);
+      return u0 + p0 == BANK_ROWS && u1 + p1 == BANK_ROWS && p0 + p1 == 2 * CREDIT_MAX &&
+             word[7] == 0 && word[15] == 0 && word[23] == 0 && word[31] == 0;
+    endfunction
+
     // ==========================================================================
     // Resets
     // ==========================================================================
@@ -1268,6 +1298,163 @@ module hdisp_tb;
     // ==========================================================================
     // Tests
     // ==========================================================================
+
+    // ==========================================================================
+    // Every slot in use
+    // ==========================================================================
+
+    // Both kinds of traffic waiting, so that every credit of a slice is used
+    function automatic void top_up(int count);
+      int packets = 0;
+      foreach (beat_q[i]) if (beat_q[i].side[63]) packets++;
+      if (packets < count) queue_packets(count - packets, 30);
+      if (recirc_q.size() < count) queue_recirc(count - recirc_q.size());
+    endfunction
+
+    function automatic bit slice_free(int s);
+      if (wb_busy[s] || bad_wb_q[s].size() > 0) return 0;
+      for (int i = 0; i < NUM_SLOTS; i++)
+        if (slot_state[s][i] != SLOT_FREE) return 0;
+      return 1;
+    endfunction
+
+    // Held slots are written back in a random order over spread cycles
+    function automatic void shuffle_writebacks(int s, int spread);
+      held_q[s].shuffle();
+      for (int i = 0; i < held_q[s].size(); i++) wb_due[s][held_q[s][i]] = cycle + $urandom_range(0, spread);
+      release_rate[s] = 50;
+      wb_delay_min[s] = 0;
+      wb_delay_max[s] = 40;
+      hold_all[s] = 0;
+    endfunction
+
+    task automatic wait_spine_stable(int quiet);
+      int seen [NUM_SLICES];
+      int still = 0;
+      int start = cycle;
+      for (int s = 0; s < NUM_SLICES; s++) seen[s] = -1;
+      while (still < quiet && cycle - start < 30000) begin
+        bit moved = 0;
+        wait_cycles(10);
+        for (int s = 0; s < NUM_SLICES; s++)
+          if (spine_pos[s] != seen[s]) begin
+            moved = 1;
+            seen[s] = spine_pos[s];
+          end
+        still = moved ? 0 : still + 10;
+      end
+      if (still < quiet) fail("spine traffic never stopped");
+    endtask
+
+    // Sources paused until no slot has been in use for 100 cycles
+    task automatic wait_quiet_slots();
+      int saved_hdr = hdr_rate;
+      int saved_recirc = recirc_rate;
+      int still = 0;
+      int start = cycle;
+      hdr_rate = 0;
+      recirc_rate = 0;
+      for (int s = 0; s < NUM_SLICES; s++) hold_all[s] = 0;
+      while (still < 100 && cycle - start < 20000) begin
+        @(posedge clk);
+        still = all_free() ? still + 1 : 0;
+      end
+      if (still < 100) fail("slots still in use before the fill");
+      hdr_rate = saved_hdr;
+      recirc_rate = saved_recirc;
+    endtask
+
+    // Every slot of every slice goes to the match engine, which writes them
+    // back in a shuffled order. Slice last keeps all of its slots until every
+    // other slice is free, and nothing may be issued meanwhile.
+    task automatic fill_and_release(int last);
+      int base [NUM_SLICES];
+      int start;
+      bit done;
+
+      // Fill
+      wait_quiet_slots();
+      top_up(NUM_SLOTS + 8);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        hold_all[s] = 1;
+        base[s] = spine_pos[s];
+        for (int i = 0; i < NUM_SLOTS; i++) slot_seen[s][i] = 0;
+      end
+      wait_spine_stable(200);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        int missing = 0;
+        int first = -1;
+        if (spine_pos[s] - base[s] != NUM_SLOTS)
+          fail($sformatf("slice %0d: %0d vectors before credits ran out, expected %0d", s, spine_pos[s] - base[s], NUM_SLOTS));
+        for (int i = 0; i < NUM_SLOTS; i++)
+          if (!slot_seen[s][i]) begin
+            missing++;
+            if (first < 0) first = i;
+          end
+        if (missing > 0)
+          fail($sformatf("slice %0d: %0d slot ids never read while filling, the first %02h", s, missing, first));
+      end
+      read_counts_all();
+      for (int s = 0; s < NUM_SLICES; s++)
+        if (count_word[s] !== 32'h0)
+          fail($sformatf("slice %0d: count register %h with every slot held", s, count_word[s]));
+      check_status_registers();
+
+      // Every other slice first
+      if (last >= 0) begin
+        for (int s = 0; s < NUM_SLICES; s++)
+          if (s != last) shuffle_writebacks(s, 150);
+        start = cycle;
+        do begin
+          wait_cycles(10);
+          done = 1;
+          for (int s = 0; s < NUM_SLICES; s++)
+            if (s != last && !slice_free(s)) done = 0;
+        end while (!done && cycle - start < 20000);
+        if (!done) fail($sformatf("slices still hold slots while slice %0d is full", last));
+        wait_cycles(100);
+        for (int s = 0; s < NUM_SLICES; s++)
+          if (spine_pos[s] != base[s] + NUM_SLOTS)
+            fail($sformatf("slice %0d: %0d vectors issued while slice %0d held every slot",
+                           s, spine_pos[s] - base[s] - NUM_SLOTS, last));
+        read_counts_all();
+        for (int s = 0; s < NUM_SLICES; s++) begin
+          if (s == last && count_word[s] !== 32'h0)
+            fail($sformatf("slice %0d: count register %h with every slot held", s, count_word[s]));
+          if (s != last && !counts_quiet(count_word[s]))
+            fail($sformatf("slice %0d: count register %h after every slot was released", s, count_word[s]));
+        end
+        check_status_registers();
+      end
+
+      // The rest
+      for (int s = 0; s < NUM_SLICES; s++)
+        if (s == last || last < 0) shuffle_writebacks(s, 150);
+    endtask
+
+    // Each slice in turn is the last to free its slots
+    task automatic test_fill();
+      int order [$];
+
+      // Write-backs to slots never allocated since the power-up reset
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        bad_wb_q[s].push_back(bad_wb(NUM_SLOTS - 1 - s, 0));
+        bad_wb_q[s].push_back(bad_wb(BANK_ROWS + 13 + 7 * s, 1));
+        bad_wb_q[s].push_back(bad_wb(8 * s + 40, 0));
+      end
+      wait_quiet_slots();
+      check_status_registers();
+      for (int s = 0; s < NUM_SLICES; s++) ring_write(s + 1, SLICE_STATUS, 32'h1);
+      check_status_registers();
+
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        rd_ready_rate[s] = 60 + 5 * s;
+        order.push_back(s);
+      end
+      order.shuffle();
+      foreach (order[i]) fill_and_release(order[i]);
+      finish_run();
+    endtask
 
     // Sustained new headers; cycles per vector over the steady part of every slice
     task automatic test_workload();
@@ -1521,6 +1708,20 @@ module hdisp_tb;
       mixed_traffic(150, 60);
       wait_cycles(400);
 
+      // Every slot at the engine, then 20 of each slice freed and filled again
+      // with the read link stalled, so that the reset meets slots in every state
+      top_up(NUM_SLOTS + 8);
+      for (int s = 0; s < NUM_SLICES; s++) hold_all[s] = 1;
+      wait_spine_stable(200);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        held_q[s].shuffle();
+        for (int i = 0; i < held_q[s].size(); i++) wb_due[s][held_q[s][i]] = cycle + ((i < 20) ? 0 : 1000000);
+        release_rate[s] = 100;
+        rd_ready_rate[s] = 0;
+        hold_all[s] = 0;
+      end
+      wait_cycles(30);
+
       // A two-beat packet whose second beat is held back over the reset
       begin
         header_t header = guided_header(32);
@@ -1537,11 +1738,20 @@ module hdisp_tb;
       beat_q.push_back(held);
       recirc_q.delete();
       core_reset(10);
+      rd_quiet = 1;
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        hold_all[s] = 0;
+        rd_ready_rate[s] = 100;
+      end
 
       // Write-back in the first cycle after reset
       bad_wb_q[2].push_back(bad_wb(7'h05, 0));
       wait_cycles(CORE_RELEASE + 3);
       if (bad_wb_q[2].size() > 0 || wb_busy[2]) fail("write-back not taken in the cycles after the core reset");
+
+      // Write-backs to every slot, most of which were at the match engine before the reset
+      for (int s = 0; s < NUM_SLICES; s++)
+        for (int i = 0; i < NUM_SLOTS; i++) bad_wb_q[s].push_back(bad_wb((i + 16 * s) % NUM_SLOTS, (i + s) % 2));
 
       // Configuration kept, run clear, credits fresh
       beat_q[0].hold = 0;
@@ -1554,15 +1764,58 @@ module hdisp_tb;
       check_counts_after_reset();
       check_status_registers();
 
-      // Traffic resumes once run is set
+      // Traffic resumes once run is set, and every slot can be allocated again
       accepted = beats_accepted;
+      rd_quiet = 0;
       set_run(1);
       start = cycle;
       while (beats_accepted == accepted && cycle - start < 500) @(posedge clk);
       if (beats_accepted == accepted) fail("second beat not taken after run was set");
+      fill_and_release($urandom_range(0, NUM_SLICES - 1));
       mixed_traffic(150, 60);
       wait_sources_empty(30000);
       finish_run();
+    endtask
+
+    // First class whose tables no traffic uses
+    function automatic int idle_class();
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        bit used = 0;
+        foreach (active_classes[i]) if (active_classes[i] == c) used = 1;
+        if (!used) return c;
+      end
+      return NUM_CLASSES - 1;
+    endfunction
+
+    // A ring reset while a frame to one slice node passes it, then a frame to
+    // that node in the first cycle allowed and more one idle cycle apart
+    task automatic node_frame_cut(int node, int offset, bit cut_read);
+      logic [15:0] first = CLASS_BASE + 16'(2*idle_class());
+      logic [15:0] second = first + 16'h1;
+      int          cut;
+      int          ids [$];
+
+      ring_wait_all();
+      ring_gap = 1;
+      cut = ring_post(node, cut_read ? CMD_READ : CMD_WRITE, first, random32());
+      // The cut frame's last byte leaves ring_in before the release latency ends
+      wait (tx_id == cut && tx_index == offset);
+      ring_reset(8);
+
+      ids.push_back(ring_post(node, CMD_WRITE, first, random32()));
+      ids.push_back(ring_post(node, CMD_READ, first, '0));
+      for (int i = 0; i < 3; i++) begin
+        ids.push_back(ring_post(node, CMD_WRITE, second, random32()));
+        ids.push_back(ring_post(node, CMD_READ, second, '0));
+      end
+      ids.push_back(ring_post(node, CMD_READ, first, '0));
+      foreach (ids[i]) ring_wait(ids[i]);
+      if (ring_start[ids[0]] != ring_safe_cycle)
+        fail($sformatf("node %0d: first frame after the ring reset did not start at the release latency", node));
+      foreach (ids[i])
+        if (ring_status[ids[i]] != STATUS_DONE)
+          fail($sformatf("node %0d: frame %0d of %0d after a ring reset at byte %0d of a frame: status %0d",
+                         node, i, ids.size(), offset, ring_status[ids[i]]));
     endtask
 
     // Ring reset alone in mid-frame and mid-traffic
@@ -1617,6 +1870,11 @@ module hdisp_tb;
       for (int n = 1; n <= NUM_SLICES; n++) ring_read_check(n, SLICE_RESERVE);
       for (int n = 1; n <= NUM_SLICES; n++) ring_read_check(n, CLASS_BASE);
       if (errors != errors_before) fail("a frame cut by a ring reset was executed after the release");
+
+      // Frames cut at every part of their pass through slice 0's node, then one per node
+      ring_stream_in_reset = 0;
+      for (int offset = 3; offset < FRAME_BYTES; offset += 2) node_frame_cut(1, offset, offset % 4 == 1);
+      for (int node = 2; node < NUM_NODES; node++) node_frame_cut(node, $urandom_range(3, FRAME_BYTES - 1), node % 2);
       wait_sources_empty(30000);
       finish_run();
     endtask
@@ -1642,6 +1900,20 @@ module hdisp_tb;
       foreach (ids[i]) ring_wait(ids[i]);
     endtask
 
+    // Frames one idle cycle apart to one slice node, cut by a core reset
+    task automatic slice_frames_over_reset(int node, int hold_cycles);
+      logic [15:0] first = CLASS_BASE + 16'(2*15);
+      int          ids [$];
+      ring_gap = 1;
+      for (int i = 0; i < 16; i++)
+        ids.push_back(ring_post(node, (i % 2) ? CMD_READ : CMD_WRITE, first + 16'((i / 2) % 2), random32()));
+      while (tx_q.size() > 10) @(negedge ring_clk);
+      repeat ($urandom_range(0, FRAME_BYTES)) @(negedge ring_clk);
+      core_reset(hold_cycles);
+      foreach (ids[i]) ring_wait(ids[i]);
+      for (int i = 0; i < 2; i++) ring_read_check(node, first + 16'(i));
+    endtask
+
     task automatic test_reset_ring_access();
       int busy_before;
       mixed_traffic(100, 40);
@@ -1658,6 +1930,9 @@ module hdisp_tb;
       reset_under_frames(400);
       $display("long core reset: %0d frames answered busy", busy_answers - busy_before);
       if (busy_answers == busy_before) fail("no frame answered busy during a long core reset");
+      wait_cycles(50);
+
+      for (int i = 0; i < 4; i++) slice_frames_over_reset(1, (i < 3) ? 8 : 40);
       wait_cycles(50);
 
       // Registers hold exactly the writes answered done
@@ -1880,6 +2155,7 @@ module hdisp_tb;
       "reset_ring_access": run.test_reset_ring_access();
       "protocol":          run.test_protocol();
       "reserve":           run.test_reserve();
+      "fill":              run.test_fill();
       default:             fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -5,17 +5,12 @@
 # One session writes the LEF, and one session a corner writes each Liberty
 # view, because with several corners loaded every view gets the slow corner's
 # clock-to-output.
-source [file dirname [file dirname [file normalize [info script]]]]/platform.tcl
+source [file dirname [file dirname [file normalize [info script]]]]/open.tcl
 
-set slice_db  $::env(SLICE_DB)
 set views_dir $::env(VIEWS_DIR)
 set corner    $::env(CORNER)
-set threads   $::env(THREADS)
 file mkdir $views_dir
-
-set_thread_count $threads
-suppress_message STA 1212
-read_db $slice_db
+read_db $::env(SLICE_DB)
 
 # ----------------------------------------------------------------------------
 # Abstract
@@ -33,9 +28,7 @@ if {$corner eq "lef"} {
 foreach lib [concat [corner_libs $corner] $macro_libs] {
     read_liberty $lib
 }
-source $platform_dir/setRC.tcl
-set_wire_rc -signal -layers {M2 M3 M4 M5}
-set_wire_rc -clock  -layer M5
+set_wire_estimates
 
 # The view is written without port drivers, which write_timing_model would
 # count into every arc.

@@ -10,10 +10,9 @@ set slices_per_row   4
 set slice_channel    12.0
 set middle_channel   12.0
 set core_margin      1.08
-# Region widths for the parser and ring node (west) and the recirculation
-# skid buffer (east), and the utilization their own logic is sized at
-set region_gap       2.16
-set edge_utilization 0.50
+# The west and east regions are sized for their logic at this utilization,
+# and the port buffer strips for their buffers
+set edge_utilization  0.50
 set strip_utilization 0.45
 
 # ----------------------------------------------------------------------------
@@ -28,7 +27,6 @@ set east_pattern     {u_recirc_skid* recirc_ready*}
 # ----------------------------------------------------------------------------
 set macro_halo       1.0
 set tap_distance     25.0
-set short_row        14.0
 
 # ----------------------------------------------------------------------------
 # Power grid

@@ -42,12 +42,16 @@ set strip_height [expr {$link_bits * $buffer_area / $row_width / $strip_utilizat
 set strip_height [snap_up [expr {max($strip_height, $row_height)}] $grid_y]
 
 # ----------------------------------------------------------------------------
-# Edge regions
+# Rows
 # ----------------------------------------------------------------------------
 set south_y     [snap_up [expr {$core_margin + $strip_height + $macro_halo}] $grid_y]
 set north_y     [expr {$south_y + $pitch_y}]
 set core_height [expr {$north_y + $slice_height + $macro_halo + $strip_height - $core_margin}]
 set core_height [snap_up $core_height $grid_y]
+
+# ----------------------------------------------------------------------------
+# Edge regions
+# ----------------------------------------------------------------------------
 source $level_dir/regions.tcl
 set members     [sort_top_cells $block]
 set west_area   [cell_area [dict get $members west]]

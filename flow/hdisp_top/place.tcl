@@ -1,5 +1,5 @@
 # ============================================================================
-# place.tcl  Port buffers, regions and global placement of the top
+# place.tcl  Port buffers, regions and placement of the top
 # ============================================================================
 
 source [file dirname [file dirname [file normalize [info script]]]]/open.tcl
@@ -110,12 +110,29 @@ dict for {side box} $boxes {
 global_placement -density $place_density -pad_left 1 -pad_right 1
 write_stage 4_1_global
 
+# The legalizer keeps every cell outside a group out of that group's region,
+# and repair buffers join no group, so the regions end with global placement.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # ----------------------------------------------------------------------------
 # Electrical repair and legalization
 # ----------------------------------------------------------------------------
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 repair_design
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement -verbose
 
