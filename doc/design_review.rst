@@ -87,20 +87,20 @@ specification. The status is set when the covering test or run has passed.
 ===  ========================================  ========  ======================================  ======================  ========
 ID   Failing case                              Severity  Fix                                     Covered by              Status
 ===  ========================================  ========  ======================================  ======================  ========
-S1   A match engine that runs on through a     high      The match engines and the               test=core_reset         open
+S1   A match engine that runs on through a     high      The match engines and the               test=core_reset         passed
      core reset of the block returns a                   recirculation source share the core
      write-back for an old slot after the                reset, so no write-back is owed after
      reset, which overwrites or frees the                it.
      slot of a new vector.
-S2   A core reset between the two beats of a   high      hdr_side[63] marks the first beat, and  test=core_reset         open
+S2   A core reset between the two beats of a   high      hdr_side[63] marks the first beat, and  test=core_reset         passed
      packet leaves the second beat to arrive             after a core reset the parser discards
      alone, and the parser takes it as a                 beats until one carries the mark.
      whole header.
-S3   A one-beat header whose parse reads       high      Words beyond the received beats read    test=protocol           open
+S3   A one-beat header whose parse reads       high      Words beyond the received beats read    test=protocol           passed
      words 16 to 31 sees the second beat of              as zero, and a parse past the end sets
      the previous packet still held in the               meta bit 8.
      beat register.
-S4   Shift mode defines one scan clock on clk  medium    Scan chains are built per clock         chain check script of   open
+S4   Shift mode defines one scan clock on clk  medium    Scan chains are built per clock         chain check script of   passed
      and ring_clk, so a scan hop between a               domain, so no hop crosses between clk   the flow
      clk flop and a ring_clk flop is timed               and ring_clk.
      without the skew between the two ports.

@@ -79,4 +79,17 @@ insbuf -buf {*}$min_buf
 tee -o $out_dir/reports/synth_check.txt check
 tee -o $out_dir/reports/synth_stat.txt stat {*}$liberty_args
 check -assert -mapped
+
+# A hardened block's cells carry the body parameters that the elaborator kept,
+# and the timer rejects parameters on a Liberty cell (STA-0171)
+foreach module [lrange $blackboxes [llength $macro_names] end] {
+    set dump_file $out_dir/params_$module.il
+    tee -q -o $dump_file dump t:$module
+    set handle [open $dump_file]
+    set names [regexp -all -inline -line {^\s*parameter \\(\S+)} [read $handle]]
+    close $handle
+    foreach {match name} $names {
+        setparam -unset $name t:$module
+    }
+}
 write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.v

@@ -87,6 +87,7 @@ module hdisp_slice
     .vector        (vector)
   );
 
+  // The table is read in the spine cycle, from the class bits at the pins.
   hdisp_slice_class_table u_class_table (
     .clk          (clk),
     .scan_en      (scan_en),
@@ -95,7 +96,7 @@ module hdisp_slice
     .write_data   (reg_wdata),
     .read_word    (reg_addr[4:0]),
     .read_data    (table_rdata),
-    .vector_class (vector[VEC_BITS-META_BITS +: 4]),
+    .spine_class  (sp_vec[VEC_BITS-META_BITS +: 4]),
     .selects      (selects)
   );
 
@@ -134,7 +135,6 @@ module hdisp_slice
   logic                    wb_release;
   logic                    release_bank;
   logic                    wb_error;
-  logic                    transfer_valid;
 
   hdisp_slice_alloc u_alloc (
     .clk              (clk),
@@ -185,8 +185,9 @@ module hdisp_slice
     .alloc_mask     (alloc_mask),
     .write_enable   (write_enable),
     .write_row      (write_row),
-    .transfer_valid (transfer_valid),
-    .transfer_slot  (me_rd_slot),
+    .link_valid     (me_rd_valid),
+    .link_ready     (me_rd_ready),
+    .link_slot      (me_rd_slot),
     .wb_slot        (wb_slot),
     .wb_write       (wb_write),
     .wb_release     (wb_release),
@@ -332,8 +333,7 @@ module hdisp_slice
     .me_rd_valid    (me_rd_valid),
     .me_rd_ready    (me_rd_ready),
     .me_rd_slot     (me_rd_slot),
-    .me_rd_data     (me_rd_data),
-    .transfer_valid (transfer_valid)
+    .me_rd_data     (me_rd_data)
   );
 
   hdisp_slice_writeback u_writeback (

@@ -35,12 +35,14 @@ module hdisp_slice_alloc
   output logic [1:0]             spine_forced,
   output logic                   wb_write,
 
-  // Bank write registers
+  // Bank write port
   output logic [1:0]             write_enable,
   output logic [ROW_BITS-1:0]    write_row [2],
   output logic [SLOT_BITS-1:0]   write_data [2],
   output logic                   write_spine_bank
 );
+
+  localparam int MACRO_BITS = SLOT_BITS / BANK_MACROS;
 
   logic                  credit_ok;
   logic                  spine_bank;
@@ -48,6 +50,8 @@ module hdisp_slice_alloc
   logic [1:0]            wb_write_bank;
   logic [BANK_ROWS-1:0]  first_mask [2];
   logic [ROW_BITS-1:0]   first_row [2];
+  logic [SLOT_BITS-1:0]  spine_word;
+  logic [SLOT_BITS-1:0]  wb_word;
 
   // Credit check
   assign credit_ok = vector_recirc ? rec_available : new_available;
@@ -94,10 +98,31 @@ module hdisp_slice_alloc
     end
   end
 
-  for (genvar b = 0; b < 2; b++) begin : g_write
+  for (genvar b = 0; b < 2; b++) begin : g_row
     always_ff @(posedge clk) begin
       write_row[b] <= spine_write[b] ? first_row[b] : wb_row;
-      write_data[b] <= spine_write[b] ? slot_word : wb_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    spine_word <= slot_word;
+    wb_word <= wb_data;
+  end
+
+  // Write data, chosen at each macro
+  // Every macro has its own copy of the bank choice and a mux beside its pins, so that no select net spans
+  // the slice. The copies are equal and are kept apart in synthesis.
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    for (genvar m = 0; m < BANK_MACROS; m++) begin : g_macro
+      logic take_spine;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        take_spine <= spine_write[b];
+      end
+
+      assign write_data[b][MACRO_BITS*m +: MACRO_BITS] = take_spine ? spine_word[MACRO_BITS*m +: MACRO_BITS]
+                                                                    : wb_word[MACRO_BITS*m +: MACRO_BITS];
     end
   end
 

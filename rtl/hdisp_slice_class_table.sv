@@ -15,8 +15,8 @@ module hdisp_slice_class_table
   input  logic [4:0]          read_word,
   output logic [31:0]         read_data,
 
-  // Lookup
-  input  logic [3:0]          vector_class,
+  // Lookup in the spine cycle, registered with the input register
+  input  logic [3:0]          spine_class,
   output logic [SEL_BITS-1:0] selects [SLOT_CONTAINERS]
 );
 
@@ -57,8 +57,23 @@ module hdisp_slice_class_table
   end
 
   // Lookup
+  // A write at the same edge goes straight into the selects, so the vector registered at that edge sees the
+  // new word, as it would if the table were read in the next cycle.
   for (genvar k = 0; k < SLOT_CONTAINERS; k++) begin : g_lookup
-    assign selects[k] = words[{vector_class, 1'(k / WORD_SELECTS)}][SEL_BITS*(k % WORD_SELECTS) +: SEL_BITS];
+    localparam int HALF = k / WORD_SELECTS;
+    localparam int LANE = k % WORD_SELECTS;
+
+    logic bypass;
+
+    assign bypass = write_enable & (write_word == {spine_class, 1'(HALF)});
+
+    always_ff @(posedge clk) begin
+      if (bypass) begin
+        selects[k] <= write_data[8*LANE +: SEL_BITS];
+      end else begin
+        selects[k] <= words[{spine_class, 1'(HALF)}][SEL_BITS*LANE +: SEL_BITS];
+      end
+    end
   end
 
 endmodule

@@ -20,27 +20,24 @@ module hdisp_slice_read_link
   output logic                    me_rd_valid,
   input  logic                    me_rd_ready,
   output logic [SLOT_ID_BITS-1:0] me_rd_slot,
-  output logic [SLOT_BITS-1:0]    me_rd_data,
-
-  output logic                    transfer_valid
+  output logic [SLOT_BITS-1:0]    me_rd_data
 );
+
+  localparam int MACRO_BITS = SLOT_BITS / BANK_MACROS;
 
   logic                    inflight_valid;
   logic [SLOT_ID_BITS-1:0] inflight_slot;
   logic                    land_ready;
-  logic                    transfer;
-  logic                    space;
+  logic                    space_ready;
+  logic                    space_stall;
   logic [SLOT_BITS-1:0]    read_data;
-
-  assign transfer = me_rd_valid & me_rd_ready;
-  assign transfer_valid = transfer;
 
   // Room in the skid buffer at the edge after next
   // A read taken now lands one edge later, so the buffer must hold it even if the link stalls from now on.
-  assign space = ~me_rd_valid
-               | (land_ready & (~inflight_valid | transfer))
-               | (transfer & ~inflight_valid);
-  assign head_taken = head_valid & space;
+  // Both outcomes of me_rd_ready are formed from registers, and the port only selects between them.
+  assign space_ready = ~me_rd_valid | ~inflight_valid | land_ready;
+  assign space_stall = ~me_rd_valid | (land_ready & ~inflight_valid);
+  assign head_taken = head_valid & (me_rd_ready ? space_ready : space_stall);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -55,7 +52,19 @@ module hdisp_slice_read_link
   end
 
   // Bank read mux
-  assign read_data = inflight_slot[SLOT_ID_BITS-1] ? bank_data[1] : bank_data[0];
+  // Every column has its own copy of the bank bit, so that no select net spans the slice. The copies are
+  // equal and are kept apart in synthesis.
+  for (genvar m = 0; m < BANK_MACROS; m++) begin : g_column
+    logic read_bank;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      read_bank <= head_slot[SLOT_ID_BITS-1];
+    end
+
+    assign read_data[MACRO_BITS*m +: MACRO_BITS] = read_bank ? bank_data[1][MACRO_BITS*m +: MACRO_BITS]
+                                                             : bank_data[0][MACRO_BITS*m +: MACRO_BITS];
+  end
 
   // Skid buffer at the pins
   // land_ready is only a fill level here: the space check above never lets a read land in a full buffer.

@@ -35,8 +35,14 @@ module hdisp_slice_read_queue
   logic                    push_any;
   logic [PTR_BITS-1:0]     push_count;
   logic                    empty;
-  logic                    head_load;
   logic [SLOT_ID_BITS-1:0] head_next;
+  logic                    load_taken;
+  logic                    load_kept;
+  logic [PTR_BITS-1:0]     pointer_step;
+  logic [PTR_BITS-1:0]     pointer_taken;
+  logic [PTR_BITS-1:0]     pointer_kept;
+  logic [SLOT_ID_BITS-1:0] slot_taken;
+  logic [SLOT_ID_BITS-1:0] slot_kept;
 
   // Pushes of this edge, the spine's slot first
   assign both = write_enable[0] & write_enable[1];
@@ -69,9 +75,16 @@ module hdisp_slice_read_queue
   end
 
   // Head
+  // The next head is formed for both values of head_taken, which depends on me_rd_ready and selects last.
   assign empty = read_pointer == write_pointer;
-  assign head_load = (~head_valid | head_taken) & (~empty | push_any);
   assign head_next = empty ? push_first : entries[read_pointer];
+  assign load_taken = ~empty | push_any;
+  assign load_kept = ~head_valid & load_taken;
+  assign pointer_step = read_pointer + PTR_BITS'(1);
+  assign pointer_taken = load_taken ? pointer_step : read_pointer;
+  assign pointer_kept = load_kept ? pointer_step : read_pointer;
+  assign slot_taken = load_taken ? head_next : head_slot;
+  assign slot_kept = load_kept ? head_next : head_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -80,17 +93,13 @@ module hdisp_slice_read_queue
       head_valid <= 1'b0;
     end else begin
       write_pointer <= write_pointer + push_count;
-      if (head_load) begin
-        read_pointer <= read_pointer + PTR_BITS'(1);
-      end
-      head_valid <= head_load | (head_valid & ~head_taken);
+      read_pointer <= head_taken ? pointer_taken : pointer_kept;
+      head_valid <= head_taken ? load_taken : (head_valid | load_taken);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_load) begin
-      head_slot <= head_next;
-    end
+    head_slot <= head_taken ? slot_taken : slot_kept;
   end
 
 endmodule

@@ -18,9 +18,10 @@ module hdisp_slice_scoreboard
   input  logic [1:0]              write_enable,
   input  logic [ROW_BITS-1:0]     write_row [2],
 
-  // Read link transfer
-  input  logic                    transfer_valid,
-  input  logic [SLOT_ID_BITS-1:0] transfer_slot,
+  // Read link
+  input  logic                    link_valid,
+  input  logic                    link_ready,
+  input  logic [SLOT_ID_BITS-1:0] link_slot,
 
   // Write-back
   input  logic [SLOT_ID_BITS-1:0] wb_slot,
@@ -46,28 +47,38 @@ module hdisp_slice_scoreboard
     localparam int BANK = slot / BANK_ROWS;
     localparam int ROW  = slot % BANK_ROWS;
 
-    logic written;
-    logic transferred;
-    logic wb_hit;
-    logic released;
+    logic        written;
+    logic        offered;
+    logic        wb_hit;
+    logic        released;
+    slot_state_t state_next;
 
     assign written = write_enable[BANK] & (write_row[BANK] == ROW_BITS'(ROW));
-    assign transferred = transfer_valid & (transfer_slot == SLOT_ID_BITS'(slot));
+    assign offered = link_valid & (link_slot == SLOT_ID_BITS'(slot));
     assign wb_hit = wb_slot == SLOT_ID_BITS'(slot);
     assign released = wb_release & wb_hit;
 
     // The events of one cycle always hit different slots, because each needs a different state.
+    always_comb begin
+      if (alloc_mask[slot] || (wb_write && wb_hit)) begin
+        state_next = SLOT_WRITING;
+      end else if (written) begin
+        state_next = SLOT_QUEUED;
+      end else if (released) begin
+        state_next = SLOT_FREE;
+      end else begin
+        state_next = state[slot];
+      end
+    end
+
+    // The slot on the link is in none of the events above, so me_rd_ready comes in last.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         state[slot] <= SLOT_FREE;
-      end else if (alloc_mask[slot] || (wb_write && wb_hit)) begin
-        state[slot] <= SLOT_WRITING;
-      end else if (written) begin
-        state[slot] <= SLOT_QUEUED;
-      end else if (transferred) begin
+      end else if (offered && link_ready) begin
         state[slot] <= SLOT_ENGINE;
-      end else if (released) begin
-        state[slot] <= SLOT_FREE;
+      end else begin
+        state[slot] <= state_next;
       end
     end
 

@@ -10,8 +10,8 @@ Slice First Placement
 =====
 
 The slice was taken from RTL to detailed placement with ``make slice-place``
-(8 threads), with NUM_CONTAINERS at 12, the functional SDC of the slice and
-ideal clocks. ``make slice-check`` then held the placed database to the
+(8 threads), with NUM_CONTAINERS at 12, the functional SDC of the slice (its
+ring-to-core bound at 4,000 ps) and ideal clocks. ``make slice-check`` then held the placed database to the
 floorplan and scan targets, and ``make slice-congestion`` ran a trial global
 route on M2 to M5 for congestion only. Clock tree, hold repair, routing and
 the shift mode were not run. Every figure rests on the typical-only model of
@@ -55,64 +55,73 @@ with 5% derates, 10% on the register file and 28 ps of uncertainty.
 ====================================  ==========================
 Figure                                Value
 ====================================  ==========================
-standard cells (taps excluded)        25,278
+standard cells (taps excluded)        25,295
 taps and end caps                     3,232
-buffers                               1,482
+buffers                               1,499
 scan flops on chains                  4,397 of 4,397
 SLVT share                            14.7%
 utilization (cells, taps, macros)     54.5%
-channel use beside the macros         47% to 51%
-WNS / TNS at SS, setup                +0.3 ps / 0
-worst hold at FF, before the tree     -12.4 ps
+channel use beside the macros         47.6% to 51.2%
+WNS / TNS at SS, setup                +21.5 ps / 0
+worst hold at FF, before the tree     -12.5 ps
 slew, capacitance, fanout violations  0
 ====================================  ==========================
 
-The worst setup path starts at the read-link ready input::
+The worst setup path starts at the read-link ready input, and the next
+four end in the scoreboard state and the read queue pointers::
 
-    me_rd_ready (in)                         512.9  (430 ps budget, 18.5 fF at the port)
-    _40219_/Y (AND2x2_ASAP7_75t_R)           583.4
+    me_rd_ready (in)                         514.0   430 ps budget, 18.1 fF at the port
+    _36012_/Y (MAJx2_ASAP7_75t_R)            582.0
     ...
-    _40708_/Y (NAND2x1_ASAP7_75t_R)          762.3
-    u_scoreboard.state[1][86]_reg/D          879.0   slack 0.3
+    _36018_/Y (OR3x1_ASAP7_75t_R)            800.4
+    u_read_queue.read_pointer[6]_reg/D       870.2   slack 21.5
 
-``me_rd_ready`` forms ``transfer`` in the read link, which updates the
-scoreboard state of the slot on ``me_rd_slot`` in the same cycle, so the pin
-drives ten levels of logic and a decode of 128 slots.
+``me_rd_ready`` forms ``transfer`` in the read link, which in the same cycle
+takes the next slot from the read queue (``space``, ``head_taken``) and
+updates the scoreboard state of the slot on ``me_rd_slot``, so the pin drives
+eight to ten levels of logic. The worst hold path (-12.5 ps at FF) runs from
+``u_alloc.write_data`` into the register file's write data, which the hold
+repair after the tree covers.
 
 5 Trial Global Route
 ====================
 
-The trial global route found 12 overflows (7 on M3, 5 on M5) at 43.7% use.
-The layers are listed below.
+The trial global route found 53 overflows at 43.7% use. The layers are
+listed below.
 
 =======  ========  =======
 Layer    Usage     Overflow
 =======  ========  =======
-M2       45.4%     0
-M3       60.1%     7
-M4       28.0%     0
-M5       35.9%     5
+M2       45.0%     28
+M3       60.2%     11
+M4       28.4%     3
+M5       35.7%     11
 =======  ========  =======
 
-Timed on the global routes, the slice reads WNS -585 ps and TNS -66 ns. The
-worst path is the spine bank select of the allocator::
+Timed on the global routes, the slice reads WNS -301 ps and TNS -24.7 ns.
+The worst path is the spine bank select of the allocator::
 
-    u_alloc.vector_recirc_reg/QN             114.8
-    _26460_/Y (NOR2x1_ASAP7_75t_SL)          305.7
-    place3006/Y (BUFx5_ASAP7_75t_L)          594.7   fanout 56, 81.6 fF
-    _31849_/Y (OA21x2_ASAP7_75t_R)          1259.6   664.8 ps, mostly wire
-    u_alloc.write_data[56]_reg/D            1430.4   slack -585.2
+    u_alloc.vector_recirc_reg/QN             118.2
+    _26460_/Y (NOR2x1_ASAP7_75t_SL)          251.6
+    place3004/Y (BUFx10_ASAP7_75t_L)         641.7   fanout 73, 78.1 fF
+    _31768_/Y (OA21x2_ASAP7_75t_R)           966.1   324.4 ps, mostly wire
+    _31769_/Y (AOI22x1_ASAP7_75t_SL)        1049.9   27.5 fF, 302 ps slew
+    u_alloc.write_data[60]_reg/D            1142.8   slack -300.6
 
 ``spine_write[b]`` selects between ``slot_word`` and ``wb_data`` for all 320
 bits of ``write_data[b]`` (hdisp_slice_alloc), so one select spans the width
 of the slice. The next worst path runs from the class bits of the input
 register (``u_input.vector``, named ``slot_word[256]_reg`` in the netlist)
-through the class table read and the crossbar select into ``write_data``.
+through the class table read and the crossbar select into ``write_data``
+(-276 ps). A third group runs from ``u_read_link.inflight_slot[6]``, the
+bank select of the read mux in the five channels, into the ``me_rd_data``
+registers. Successive runs of the same flow on small RTL and SDC changes read
+between -90 and -585 ps here, so the figure moves with a few detoured nets.
 
 6 Decisions
 ===========
 
-Three settings changed during the run. The figures before and after each are
+Four settings changed during the run. The figures before and after each are
 listed below.
 
 =================================  ======================  ======================
@@ -120,6 +129,8 @@ Change                             Before                  After
 =================================  ======================  ======================
 scan_en freed in the flow          4,437 slew violations   0
                                    (48 ns on every SE)
+repair_design after timing repair  7 slew violations       0
+                                   (up to 5 ps over 320)
 signal wire RC M2 and M3,          placed +3.9 ps,         placed +19.5 ps,
 not M2 to M5 (same netlist)        routed trial -152 ps    routed trial -90 ps
 register read ports kept apart     7 flops without names   every flop named
@@ -143,5 +154,5 @@ macros' own supply bars.
 The routed-trial slack must be recovered before the clock tree, by repair
 after global routing or by the RTL. The allocator's write-data select and the
 class table read ahead of the crossbar are the two candidates, and the
-``me_rd_ready`` path has no margin at placement. Hold, the shift mode and the
+``me_rd_ready`` path keeps only 21.5 ps at placement. Hold, the shift mode and the
 clock tree were not run.

@@ -18,6 +18,52 @@ sdc  = ["constraints/hdisp_slice.func.sdc"]
 name = "shift"
 sdc  = ["constraints/hdisp_slice.shift.sdc"]
 
+# Port budgets of the partition, from the plan's budget for each interface
+[[timing.port]]
+name      = ["me_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.430]
+output_ns = [0.0, 0.430]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["sp_*", "rst_n"]
+modes     = ["func"]
+input_ns  = [0.0, 0.550]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["crd_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.550]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["ring_in_*", "ring_out_*", "ring_rst_n"]
+modes     = ["func"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name       = "*"
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 10.0
+
 # Macros
 [[macro]]
 name  = "fakeregfile_64x64"
