@@ -157,8 +157,8 @@ Edge     Step
 2 to 5   parse steps 0 to 3
 6        container extraction register
 7        merge arbiter and spine register
-8        slice input register
-9        class table, crossbar and allocator into the write registers
+8        slice input register and class table read
+9        crossbar and allocator into the write registers
 10       macro write edge in every slice
 =======  ==========================================================
 
@@ -348,6 +348,8 @@ status bit set and cleared by a write at once       the set wins
 credit counter at the top: grant and issue at once  both take effect, the count is exact
 ring write and core use of one register             the write takes effect at one edge; the core
                                                     sees the old value before it and the new after
+class table write and a spine vector                a vector registered at the slice input at the
+                                                    write edge uses the old selects
 ==================================================  ================================================
 
 8 Merge Arbiter

@@ -299,9 +299,8 @@ Cycle  Work                                       Place               Longest pa
 7      hop to the center, merge grant, spine      middle channel      250 um wire
        register
 8      spine broadcast to the slice input         middle channel,     250 um wire
-       register                                   spine edge
-9      class table, crossbar, allocator, write    slice spine band    crossbar
-       registers
+       register, class table read                 spine edge
+9      crossbar, allocator, write registers       slice spine band    crossbar
 10     macro write edge                           macro columns       macro setup
 11     spare
 =====  =========================================  ==================  =============
@@ -356,10 +355,11 @@ the rate. The workload run measures the rate with new headers only as
 6.1 Slice Area
 --------------
 
-The slice area is derived from its cell count. The slice holds about 4,400
-flops: spine input register 578, write registers 654, class table 512, slot
-states 256, read queue 896, link skid buffers 1,312 and about 200 for the
-ring node and the counters. The derivation is listed below.
+The slice area is derived from its cell count. The slice holds about 4,450
+flops at NC = 12: spine input register 450, registered selects 32, spine and
+write-back words 640, class table 512, slot states 256, read queue 896, link
+skid buffers 1,312, one write select per macro and one read select per
+column, and about 200 for the ring node and the counters. The derivation is listed below.
 
 ===================================  ========  ==============  ===========
 Item                                 Count     um2 each        um2

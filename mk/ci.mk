@@ -5,7 +5,7 @@
 CI_DIR     := $(BUILD)/ci
 CI_THREADS ?= 4
 
-.PHONY: ci ci-tools ci-function-top ci-function-slice ci-flow-slice ci-early-top
+.PHONY: ci ci-tools ci-function-top ci-function-slice ci-flow-slice ci-top-synth ci-early-top
 
 # Tools
 ci-tools:
@@ -38,10 +38,14 @@ ci-flow-slice: ci-tools
 	    { tail -n 40 $(CI_DIR)/early-slice.log; exit 1; }
 	@tail -n 6 $(CI_DIR)/early-slice.log
 
-# Top: synthesis and the early sign-off on its netlist
-ci-early-top: ci-tools
-	@mkdir -p $(CI_DIR)
+# Top: synthesis, slice views from the placed slice, and the early sign-off
+# on the top's netlist
+ci-top-synth: ci-tools
 	$(MAKE) --no-print-directory top-synth
+
+ci-early-top: ci-top-synth ci-flow-slice
+	@mkdir -p $(CI_DIR)
+	$(MAKE) --no-print-directory top-abstract THREADS=$(CI_THREADS)
 	signoff run signoff/hdisp_top.toml --early $(TOP_BUILD)/1_synth.v \
 	    --out $(CI_DIR)/early-top > $(CI_DIR)/early-top.log 2>&1 || \
 	    { tail -n 40 $(CI_DIR)/early-top.log; exit 1; }

@@ -17,54 +17,74 @@ TOP_COMMON    := flow/open.tcl flow/platform.tcl flow/hdisp_top/config.tcl
 TOP_ENV = DESIGN=hdisp_top BUILD_DIR=$(TOP_BUILD) THREADS=$(TOP_THREADS) \
           SDC_FILE=constraints/hdisp_top.func.sdc VIEWS_DIR=$(TOP_VIEWS)
 
-.PHONY: top-synth top-abstract top-floorplan top-pdn top-place
+.PHONY: top-synth top-abstract top-scan top-floorplan top-pdn top-place
 
 # ----------------------------------------------------------------------------
-# Synthesis, with the slice as a black box
+# Stages
 # ----------------------------------------------------------------------------
+# Each stage reruns when the content of its inputs changes (the stamp macro of
+# flow.mk), so a fresh checkout over an old build folder redoes nothing.
+define top_stage
+	@mkdir -p $(TOP_BUILD)/reports $(TOP_BUILD)/logs
+	@echo "$(1)"
+	@$(TOP_ENV) $(2) > $(TOP_BUILD)/logs/$(1).log 2>&1 || \
+	    { tail -n 30 $(TOP_BUILD)/logs/$(1).log; echo "$(1) failed, see $(TOP_BUILD)/logs/$(1).log"; exit 1; }
+endef
+
+# Synthesis, with the slice as a black box
 top-synth: $(TOP_BUILD)/1_synth.v
 
-$(TOP_BUILD)/1_synth.v: $(TOP_RTL_FILES) flow/synth.tcl flow/platform.tcl flow/abc.script
-	mkdir -p $(TOP_BUILD)/reports
-	$(TOP_ENV) RTL_FILES="$(TOP_RTL_FILES)" SYNTH_BLACKBOXES=hdisp_slice CLOCK_PERIOD_PS=943 \
-	    yosys -c flow/synth.tcl > $(TOP_BUILD)/1_synth.log 2>&1
+$(TOP_BUILD)/stamps/synth: FORCE $(TOP_RTL_FILES) flow/synth.tcl flow/platform.tcl flow/abc.script
+	$(call stamp,top synth)
 
-# ----------------------------------------------------------------------------
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/synth
+	$(call top_stage,1_synth,RTL_FILES="$(TOP_RTL_FILES)" SYNTH_BLACKBOXES=hdisp_slice CLOCK_PERIOD_PS=943 yosys -c flow/synth.tcl)
+
 # Slice abstract and timing views, one session each
-# ----------------------------------------------------------------------------
 top-abstract: $(TOP_VIEWS)/hdisp_slice.lef $(foreach corner,ss tt ff,$(TOP_VIEWS)/hdisp_slice_$(corner).lib)
 
-$(TOP_VIEWS)/hdisp_slice.lef: $(SLICE_ABSTRACT_DB) flow/hdisp_top/abstract.tcl
-	mkdir -p $(TOP_VIEWS)
-	$(TOP_ENV) SLICE_DB=$(SLICE_ABSTRACT_DB) CORNER=lef \
-	    openroad -no_init -exit flow/hdisp_top/abstract.tcl > $(TOP_VIEWS)/abstract_lef.log 2>&1
+$(TOP_VIEWS)/stamps/abstract: FORCE $(SLICE_ABSTRACT_DB) flow/hdisp_top/abstract.tcl constraints/hdisp_slice.func.sdc
+	$(call stamp,abstract)
 
-$(TOP_VIEWS)/hdisp_slice_%.lib: $(SLICE_ABSTRACT_DB) flow/hdisp_top/abstract.tcl constraints/hdisp_slice.func.sdc
-	mkdir -p $(TOP_VIEWS)
-	$(TOP_ENV) SLICE_DB=$(SLICE_ABSTRACT_DB) CORNER=$* SLICE_SDC=constraints/hdisp_slice.func.sdc \
-	    openroad -no_init -exit flow/hdisp_top/abstract.tcl > $(TOP_VIEWS)/abstract_$*.log 2>&1
+$(TOP_VIEWS)/hdisp_slice.lef: $(TOP_VIEWS)/stamps/abstract
+	$(call top_stage,abstract_lef,SLICE_DB=$(SLICE_ABSTRACT_DB) CORNER=lef openroad -no_init -exit flow/hdisp_top/abstract.tcl)
 
-# ----------------------------------------------------------------------------
+$(TOP_VIEWS)/hdisp_slice_%.lib: $(TOP_VIEWS)/stamps/abstract
+	$(call top_stage,abstract_$*,SLICE_DB=$(SLICE_ABSTRACT_DB) CORNER=$* SLICE_SDC=constraints/hdisp_slice.func.sdc openroad -no_init -exit flow/hdisp_top/abstract.tcl)
+
 # Scan swap, floorplan, power grid and global placement
-# ----------------------------------------------------------------------------
-$(TOP_BUILD)/1_scan.odb: $(TOP_BUILD)/1_synth.v $(TOP_VIEWS)/hdisp_slice.lef $(TOP_COMMON) \
-                         flow/scan_swap.tcl flow/hdisp_top/scan.tcl
-	$(TOP_ENV) openroad -no_init -exit flow/hdisp_top/scan.tcl > $(TOP_BUILD)/1_scan.log 2>&1
+top-scan: $(TOP_BUILD)/1_scan.odb
+
+$(TOP_BUILD)/stamps/scan: FORCE $(TOP_BUILD)/1_synth.v $(TOP_VIEWS)/hdisp_slice.lef $(TOP_COMMON) \
+                          flow/scan_swap.tcl flow/hdisp_top/scan.tcl
+	$(call stamp,top scan)
+
+$(TOP_BUILD)/1_scan.odb: $(TOP_BUILD)/stamps/scan
+	$(call top_stage,1_scan,openroad -no_init -exit flow/hdisp_top/scan.tcl)
 
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_scan.odb $(TOP_COMMON) flow/floorplan.tcl \
-                              $(addprefix flow/hdisp_top/,outline.tcl regions.tcl macros.tcl pins.tcl)
-	$(TOP_ENV) openroad -no_init -exit flow/floorplan.tcl > $(TOP_BUILD)/2_floorplan.log 2>&1
+$(TOP_BUILD)/stamps/floorplan: FORCE $(TOP_BUILD)/1_scan.odb $(TOP_COMMON) flow/floorplan.tcl \
+                               $(addprefix flow/hdisp_top/,outline.tcl regions.tcl macros.tcl pins.tcl)
+	$(call stamp,top floorplan)
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/stamps/floorplan
+	$(call top_stage,2_floorplan,openroad -no_init -exit flow/floorplan.tcl)
 
 top-pdn: $(TOP_BUILD)/3_pdn.odb
 
-$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_COMMON) flow/pdn.tcl flow/hdisp_top/pdn.tcl
-	$(TOP_ENV) openroad -no_init -exit flow/pdn.tcl > $(TOP_BUILD)/3_pdn.log 2>&1
+$(TOP_BUILD)/stamps/pdn: FORCE $(TOP_BUILD)/2_floorplan.odb $(TOP_COMMON) flow/pdn.tcl flow/hdisp_top/pdn.tcl
+	$(call stamp,top pdn)
+
+$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/stamps/pdn
+	$(call top_stage,3_pdn,openroad -no_init -exit flow/pdn.tcl)
 
 top-place: $(TOP_BUILD)/4_place.odb
 
-$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_VIEWS)/hdisp_slice_ss.lib $(TOP_VIEWS)/hdisp_slice_ff.lib \
-                          $(TOP_COMMON) flow/hdisp_top/place.tcl flow/hdisp_top/regions.tcl \
-                          constraints/hdisp_top.func.sdc
-	$(TOP_ENV) openroad -no_init -exit flow/hdisp_top/place.tcl > $(TOP_BUILD)/4_place.log 2>&1
+$(TOP_BUILD)/stamps/place: FORCE $(TOP_BUILD)/3_pdn.odb $(TOP_VIEWS)/hdisp_slice_ss.lib $(TOP_VIEWS)/hdisp_slice_ff.lib \
+                           $(TOP_COMMON) flow/hdisp_top/place.tcl flow/hdisp_top/regions.tcl \
+                           constraints/hdisp_top.func.sdc
+	$(call stamp,top place)
+
+$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/stamps/place
+	$(call top_stage,4_place,openroad -no_init -exit flow/hdisp_top/place.tcl)

@@ -9,19 +9,26 @@ module hdisp_merge
   input  logic                         rst_n,
   input  logic                         scan_en,
 
+  // Run bit on its way to the recirculation port
+  input  logic                         run_write,
+  input  logic                         run_value,
+  output logic                         skid_run_next,
+
   // Credits from the slices
   input  logic [NUM_SLICES-1:0]        crd_new,
   input  logic [NUM_SLICES-1:0]        crd_rec,
 
   // New vectors from the parser
-  input  logic                         new_valid,
+  input  logic                         new_done,
   input  logic [VEC_BITS-1:0]          new_vec,
-  output logic                         new_take,
+  output logic                         new_space,
 
   // Recirculated vectors from the skid buffer
   input  logic                         rec_valid,
   input  logic [VEC_BITS-1:0]          rec_vec,
-  output logic                         rec_take,
+
+  // Take notice for the skid buffer, one edge after the take
+  output logic                         rec_taken,
 
   // Spine
   output logic                         sp_valid,
@@ -29,90 +36,107 @@ module hdisp_merge
   output logic [VEC_BITS-1:0]          sp_vec
 );
 
-  localparam int COUNT_BITS = $clog2(CREDIT_MAX + 1);
-  localparam int PASS_LSB   = VEC_BITS - META_BITS + 4;
+  localparam int COUNT_BITS   = $clog2(CREDIT_MAX + 1);
+  localparam int PASS_LSB     = VEC_BITS - META_BITS + 4;
+  localparam int SPINE_GROUPS = 8;
+  localparam int GROUP_BITS   = VEC_BITS / SPINE_GROUPS;
+
+  // The parser and the skid buffer sit at the two ends of the die, about
+  // 250 um away. Their state is kept here as copies, so that every select
+  // below comes from a register of this unit, and only rec_valid and the
+  // vectors themselves cross in the cycle of the take. The arbiter state is
+  // held once for each spine group, so that no flop drives the selects of
+  // all the spine bits.
+
+  // ==========================================================================
+  // Run bit
+  // ==========================================================================
+
+  // The write reaches this hop on the edge where the registers take their
+  // second stage, so the recirculation port follows run on the same edge.
+  // The skid buffer has its own reset, so the reset is not in this path.
+  logic run_write_hop;
+  logic run_value_hop;
+  logic run_copy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_write_hop <= 1'b0;
+      run_copy      <= 1'b0;
+    end else begin
+      run_write_hop <= run_write;
+      run_copy      <= skid_run_next;
+    end
+    run_value_hop <= run_value;
+  end
+
+  assign skid_run_next = run_write_hop ? run_value_hop : run_copy;
 
   // ==========================================================================
   // Credit counters
   // ==========================================================================
 
+  // Both outcomes of the take are formed ahead of it, so the take only
+  // selects between them.
   logic [NUM_SLICES-1:0]                 crd_new_hop;
   logic [NUM_SLICES-1:0]                 crd_rec_hop;
   logic [NUM_SLICES-1:0][COUNT_BITS-1:0] count_new;
   logic [NUM_SLICES-1:0][COUNT_BITS-1:0] count_rec;
-  logic [NUM_SLICES-1:0][COUNT_BITS-1:0] count_new_next;
-  logic [NUM_SLICES-1:0][COUNT_BITS-1:0] count_rec_next;
-  logic                                  credit_new;
-  logic                                  credit_rec;
+  logic [NUM_SLICES-1:0][COUNT_BITS-1:0] count_new_kept;
+  logic [NUM_SLICES-1:0][COUNT_BITS-1:0] count_new_spent;
+  logic [NUM_SLICES-1:0][COUNT_BITS-1:0] count_rec_kept;
+  logic [NUM_SLICES-1:0][COUNT_BITS-1:0] count_rec_spent;
+  logic                                  credit_new_kept;
+  logic                                  credit_new_spent;
+  logic                                  credit_rec_kept;
+  logic                                  credit_rec_spent;
 
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_count
-    assign count_new_next[s] = count_new[s] + COUNT_BITS'(crd_new_hop[s]) - COUNT_BITS'(new_take);
-    assign count_rec_next[s] = count_rec[s] + COUNT_BITS'(crd_rec_hop[s]) - COUNT_BITS'(rec_take);
+    assign count_new_kept[s]  = count_new[s] + COUNT_BITS'(crd_new_hop[s]);
+    assign count_new_spent[s] = count_new_kept[s] - COUNT_BITS'(1);
+    assign count_rec_kept[s]  = count_rec[s] + COUNT_BITS'(crd_rec_hop[s]);
+    assign count_rec_spent[s] = count_rec_kept[s] - COUNT_BITS'(1);
   end
 
-  // Credit pulses cross the middle channel over one registered hop.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      crd_new_hop <= '0;
-      crd_rec_hop <= '0;
-      count_new   <= '0;
-      count_rec   <= '0;
-      credit_new  <= 1'b0;
-      credit_rec  <= 1'b0;
-    end else begin
-      crd_new_hop <= crd_new;
-      crd_rec_hop <= crd_rec;
-      count_new   <= count_new_next;
-      count_rec   <= count_rec_next;
-      credit_new  <= 1'b1;
-      credit_rec  <= 1'b1;
-      for (int s = 0; s < NUM_SLICES; s++) begin
-        if (count_new_next[s] == '0)
-          credit_new <= 1'b0;
-        if (count_rec_next[s] == '0)
-          credit_rec <= 1'b0;
-      end
+  always_comb begin
+    credit_new_kept  = 1'b1;
+    credit_new_spent = 1'b1;
+    credit_rec_kept  = 1'b1;
+    credit_rec_spent = 1'b1;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      if (count_new_kept[s] == '0)
+        credit_new_kept = 1'b0;
+      if (count_new_spent[s] == '0)
+        credit_new_spent = 1'b0;
+      if (count_rec_kept[s] == '0)
+        credit_rec_kept = 1'b0;
+      if (count_rec_spent[s] == '0)
+        credit_rec_spent = 1'b0;
     end
   end
 
   // ==========================================================================
-  // Arbitration
+  // Arbitration, one copy for each spine group
   // ==========================================================================
 
   // One vector at most every two cycles. When both classes are eligible the
-  // arbiter alternates, recirculated first after reset.
-  logic issued;
-  logic prefer_rec;
-  logic new_ok;
-  logic rec_ok;
-
-  assign new_ok   = new_valid & credit_new & ~issued;
-  assign rec_ok   = rec_valid & credit_rec & ~issued;
-  assign rec_take = rec_ok & (~new_ok | prefer_rec);
-  assign new_take = new_ok & ~rec_take;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      issued     <= 1'b0;
-      prefer_rec <= 1'b1;
-      sp_valid   <= 1'b0;
-      sp_recirc  <= 1'b0;
-    end else begin
-      issued <= new_take | rec_take;
-      if (new_ok && rec_ok)
-        prefer_rec <= ~prefer_rec;
-      sp_valid  <= new_take | rec_take;
-      sp_recirc <= rec_take;
-    end
-  end
-
-  // ==========================================================================
-  // Spine register
-  // ==========================================================================
+  // arbiter alternates, recirculated first after reset. new_pending is the
+  // parser's output register as seen from here: it fills on the parser's
+  // extraction and empties on a take. The skid buffer frees an entry one edge
+  // after its take, and issued blocks that cycle here.
+  logic [SPINE_GROUPS-1:0] issued;
+  logic [SPINE_GROUPS-1:0] prefer_rec;
+  logic [SPINE_GROUPS-1:0] credit_new;
+  logic [SPINE_GROUPS-1:0] credit_rec;
+  logic [SPINE_GROUPS-1:0] new_pending;
+  logic [SPINE_GROUPS-1:0] new_ok;
+  logic [SPINE_GROUPS-1:0] rec_ok;
+  logic [SPINE_GROUPS-1:0] new_take;
+  logic [SPINE_GROUPS-1:0] rec_take;
+  logic [SPINE_GROUPS-1:0] spine_clk;
 
   logic [VEC_BITS-1:0] rec_vec_counted;
   logic [3:0]          pass_count;
-  logic                spine_clk;
 
   assign pass_count = rec_vec[PASS_LSB +: 4];
 
@@ -122,15 +146,79 @@ module hdisp_merge
       rec_vec_counted[PASS_LSB +: 4] = pass_count + 4'd1;
   end
 
-  hdisp_clock_gate u_spine_gate (
-    .clk       (clk),
-    .enable    (new_take | rec_take),
-    .scan_en   (scan_en),
-    .gated_clk (spine_clk)
-  );
+  for (genvar g = 0; g < SPINE_GROUPS; g++) begin : g_group
+    assign new_ok[g]   = new_pending[g] & credit_new[g] & ~issued[g];
+    assign rec_ok[g]   = rec_valid & credit_rec[g] & ~issued[g];
+    assign rec_take[g] = rec_ok[g] & (~new_ok[g] | prefer_rec[g]);
+    assign new_take[g] = new_ok[g] & ~rec_take[g];
 
-  always_ff @(posedge spine_clk) begin
-    sp_vec <= (rec_vec_counted & {VEC_BITS{rec_take}}) | (new_vec & {VEC_BITS{new_take}});
+    // The copies hold equal values, so each is kept or synthesis merges them.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        issued[g]      <= 1'b0;
+        prefer_rec[g]  <= 1'b1;
+        credit_new[g]  <= 1'b0;
+        credit_rec[g]  <= 1'b0;
+        new_pending[g] <= 1'b0;
+      end else begin
+        issued[g] <= new_take[g] | rec_take[g];
+        if (new_ok[g] && rec_ok[g])
+          prefer_rec[g] <= ~prefer_rec[g];
+        credit_new[g]  <= new_take[g] ? credit_new_spent : credit_new_kept;
+        credit_rec[g]  <= rec_take[g] ? credit_rec_spent : credit_rec_kept;
+        new_pending[g] <= (new_done & ~new_pending[g]) | (new_pending[g] & ~new_take[g]);
+      end
+    end
+
+    // Spine register
+    hdisp_clock_gate u_spine_gate (
+      .clk       (clk),
+      .enable    (new_take[g] | rec_take[g]),
+      .scan_en   (scan_en),
+      .gated_clk (spine_clk[g])
+    );
+
+    logic [GROUP_BITS-1:0] spine_word;
+
+    always_ff @(posedge spine_clk[g]) begin
+      spine_word <= rec_take[g] ? rec_vec_counted[GROUP_BITS*g +: GROUP_BITS]
+                                : new_vec[GROUP_BITS*g +: GROUP_BITS];
+    end
+
+    assign sp_vec[GROUP_BITS*g +: GROUP_BITS] = spine_word;
+  end
+
+  // The parser extracts when its result is done and this side holds no vector.
+  assign new_space = ~new_pending[0];
+
+  // Credit pulses cross the middle channel over one registered hop. The
+  // slices hold crd_new and crd_rec low in reset, so the hop needs no reset.
+  always_ff @(posedge clk) begin
+    crd_new_hop <= crd_new;
+    crd_rec_hop <= crd_rec;
+    if (!rst_n) begin
+      count_new <= '0;
+      count_rec <= '0;
+    end else begin
+      count_new <= new_take[0] ? count_new_spent : count_new_kept;
+      count_rec <= rec_take[0] ? count_rec_spent : count_rec_kept;
+    end
+  end
+
+  // The spine flags drive the slices and rec_taken the skid buffer at the east
+  // end, so they are kept apart from issued and from each other.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sp_valid  <= 1'b0;
+      sp_recirc <= 1'b0;
+      rec_taken <= 1'b0;
+    end else begin
+      sp_valid  <= new_take[0] | rec_take[0];
+      sp_recirc <= rec_take[0];
+      rec_taken <= rec_take[1];
+    end
   end
 
 endmodule

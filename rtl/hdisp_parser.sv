@@ -20,9 +20,9 @@ module hdisp_parser
   input  logic [SIDE_BITS-1:0]            hdr_side,
 
   // Header vectors to the merge arbiter
-  output logic                            out_valid,
+  output logic                            out_done,
   output logic [VEC_BITS-1:0]             out_vec,
-  input  logic                            out_take,
+  input  logic                            out_space,
 
   // Status events
   output logic                            discard_event,
@@ -205,6 +205,7 @@ module hdisp_parser
 
   logic [NUM_BUFFERS-1:0][HEADER_BITS-1:0]          header;
   logic [1:0]                                       walker_done;
+  logic [1:0]                                       walker_turn;
   logic [1:0]                                       walker_release;
   logic [1:0][NUM_CONTAINERS*CONTAINER_BITS-1:0]    walker_containers;
   logic [1:0][3:0]                                  walker_class;
@@ -224,6 +225,7 @@ module hdisp_parser
       .complete       ({complete[w + 2], complete[w]}),
       .two_beats      ({two_beats[w + 2], two_beats[w]}),
       .header         ({header[w + 2], header[w]}),
+      .turn           (walker_turn[w]),
       .release_result (walker_release[w]),
       .done           (walker_done[w]),
       .containers     (walker_containers[w]),
@@ -232,27 +234,41 @@ module hdisp_parser
       .past_end       (walker_past_end[w])
     );
 
-    assign walker_release[w] = extract & (extract_buffer[0] == 1'(w));
+    assign walker_turn[w]    = (extract_buffer[0] == 1'(w));
+    assign walker_release[w] = extract & walker_turn[w];
   end
 
   // ==========================================================================
   // Extraction register
   // ==========================================================================
 
-  // Results leave in buffer order, which is arrival order.
-  logic [NUM_BUFFERS-1:0] extract_onehot;
-  logic                   extract_walker;
-  logic [1:0]             walker_onehot;
-  logic [FIELD_BITS-1:0]  extract_side;
-  logic                   extract_two_beats;
-  logic [META_BITS-1:0]   extract_meta;
-  logic [VEC_BITS-1:0]    extract_vec;
-  logic                   out_clk;
+  // Results leave in buffer order, which is arrival order. The merge arbiter
+  // keeps the state of the output register and grants the space (out_space).
+  // Each container has its own copy of the walker select, so that no flop
+  // drives the whole vector.
+  logic [NUM_BUFFERS-1:0]         extract_onehot;
+  logic                           extract_walker;
+  logic [NUM_CONTAINERS:0][1:0]   walker_pick;
+  logic [FIELD_BITS-1:0]          extract_side;
+  logic                           extract_two_beats;
+  logic [META_BITS-1:0]           extract_meta;
+  logic [VEC_BITS-1:0]            extract_vec;
+  logic                           out_clk;
 
   assign extract_walker = extract_buffer[0];
-  assign walker_onehot  = {extract_onehot[1] | extract_onehot[3],
-                           extract_onehot[0] | extract_onehot[2]};
-  assign extract        = walker_done[extract_walker] & (~out_valid | out_take);
+  assign out_done       = walker_done[extract_walker];
+  assign extract        = out_done & out_space;
+
+  // The copies hold equal values, so each is kept or synthesis merges them.
+  for (genvar i = 0; i <= NUM_CONTAINERS; i++) begin : g_pick
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        walker_pick[i] <= 2'b01;
+      else if (extract)
+        walker_pick[i] <= {walker_pick[i][0], walker_pick[i][1]};
+    end
+  end
 
   always_comb begin
     extract_side      = '0;
@@ -263,34 +279,36 @@ module hdisp_parser
     end
   end
 
+  logic [NUM_CONTAINERS*CONTAINER_BITS-1:0] extract_containers;
+  logic [1:0]                               meta_pick;
+
+  for (genvar i = 0; i < NUM_CONTAINERS; i++) begin : g_extract
+    assign extract_containers[CONTAINER_BITS*i +: CONTAINER_BITS] =
+      (walker_containers[0][CONTAINER_BITS*i +: CONTAINER_BITS] & {CONTAINER_BITS{walker_pick[i][0]}}) |
+      (walker_containers[1][CONTAINER_BITS*i +: CONTAINER_BITS] & {CONTAINER_BITS{walker_pick[i][1]}});
+  end
+
+  assign meta_pick = walker_pick[NUM_CONTAINERS];
+
   always_comb begin
     extract_meta = '0;
-    extract_vec  = '0;
     for (int w = 0; w < 2; w++) begin
-      extract_meta = extract_meta | ({48'd0, 5'd0, 1'b0, walker_no_accept[w], walker_past_end[w],
-                                      4'd0, walker_class[w]} & {META_BITS{walker_onehot[w]}});
-      extract_vec  = extract_vec |
-                     ({{META_BITS{1'b0}}, walker_containers[w]} & {VEC_BITS{walker_onehot[w]}});
+      extract_meta = extract_meta |
+                     ({48'd0, 5'd0, 1'b0, walker_no_accept[w], walker_past_end[w],
+                       4'd0, walker_class[w]} & {META_BITS{meta_pick[w]}});
     end
     extract_meta[META_BITS-1 -: FIELD_BITS] = extract_side;
     extract_meta[10]                        = extract_two_beats;
-    extract_vec[VEC_BITS-1 -: META_BITS]    = extract_meta;
+    extract_vec                             = {extract_meta, extract_containers};
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       extract_buffer <= 2'd0;
       extract_onehot <= NUM_BUFFERS'(1);
-      out_valid      <= 1'b0;
-    end else begin
-      if (extract) begin
-        extract_buffer <= extract_buffer + 2'd1;
-        extract_onehot <= {extract_onehot[NUM_BUFFERS-2:0], extract_onehot[NUM_BUFFERS-1]};
-      end
-      if (extract)
-        out_valid <= 1'b1;
-      else if (out_take)
-        out_valid <= 1'b0;
+    end else if (extract) begin
+      extract_buffer <= extract_buffer + 2'd1;
+      extract_onehot <= {extract_onehot[NUM_BUFFERS-2:0], extract_onehot[NUM_BUFFERS-1]};
     end
   end
 

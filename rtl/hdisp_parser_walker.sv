@@ -16,7 +16,9 @@ module hdisp_parser_walker
   input  logic [1:0]                               two_beats,
   input  logic [1:0][2*BEAT_BITS-1:0]              header,
 
-  // Result, held until the extraction takes it
+  // Result, held until the extraction takes it. turn marks this walker's
+  // result as the next to leave, and release_result is its extraction.
+  input  logic                                     turn,
   input  logic                                     release_result,
   output logic                                     done,
   output logic [NUM_CONTAINERS*CONTAINER_BITS-1:0] containers,
@@ -49,20 +51,30 @@ module hdisp_parser_walker
   logic [4:0]            adv;
   logic                  accept;
   logic [2:0]            key_top;
-  logic [7:0]            key_low_onehot;
+  logic [3:0][7:0]       key_low_onehot;
   logic [7:0]            key_high_onehot;
   logic [7:0]            fill_offset;
-  logic [4:0]            fill_offset_n;
 
   logic                  start;
+  logic                  start_ahead;
+  logic                  retry;
+  logic                  load_step;
   logic                  step_on;
   logic                  last_step;
   logic                  ends;
 
-  assign start     = ~walking & complete[buffer_sel] & (~done | release_result);
-  assign step_on   = start | walking;
-  assign last_step = (step == 2'(LAST_STEP));
-  assign ends      = accept | last_step;
+  // release_result comes from the merge arbiter's side of the die, too late
+  // to select every walk register. Those load the first step whenever this
+  // walker's result is next to leave (start_ahead). If the result was not
+  // taken after all, the walk has not started, and the walker waits one cycle
+  // (retry) while the registers reload step 0. That happens only while the
+  // merge arbiter holds a vector back.
+  assign start       = ~walking & complete[buffer_sel] & ~retry & (~done | release_result);
+  assign start_ahead = ~walking & complete[buffer_sel] & ~retry & (~done | turn);
+  assign step_on     = start | walking;
+  assign last_step   = (step == 2'(LAST_STEP));
+  assign load_step   = walking ? ~last_step : start_ahead;
+  assign ends        = accept | last_step;
 
   // ==========================================================================
   // Key comparison
@@ -83,20 +95,38 @@ module hdisp_parser_walker
   logic                   hit1;
   logic [2:0]             choice;
 
-  assign current   = read_entry(entries, state_onehot);
-  assign two       = |(two_beats & buffer_onehot);
-  assign selected  = (header[0] & {(2*BEAT_BITS){buffer_onehot[0]}}) |
-                     (header[1] & {(2*BEAT_BITS){buffer_onehot[1]}});
+  assign current = read_entry(entries, state_onehot);
+
+  // Every half-word has its own copy of the buffer select, and every two key
+  // groups their own copy of the low key select, so that no flop fans out
+  // over the whole header.
+  logic [2*HEADER_WORDS-1:0][1:0] word_pick;
+
+  assign two = |(two_beats & buffer_onehot);
+
+  for (genvar h = 0; h < 2*HEADER_WORDS; h++) begin : g_select
+    assign selected[16*h +: 16] = (header[0][16*h +: 16] & {16{word_pick[h][0]}}) |
+                                  (header[1][16*h +: 16] & {16{word_pick[h][1]}});
+  end
+
   assign half_word = selected;
 
-  always_comb begin
-    key_group = '0;
-    key_raw   = '0;
-    for (int g = 0; g < 8; g++) begin
+  for (genvar g = 0; g < 8; g++) begin : g_key
+    logic [7:0] low;
+
+    assign low = key_low_onehot[g/2];
+
+    always_comb begin
+      key_group[g] = '0;
       for (int l = 0; l < 8; l++)
-        key_group[g] = key_group[g] | (half_word[8 * g + l] & {16{key_low_onehot[l]}});
-      key_raw = key_raw | (key_group[g] & {16{key_high_onehot[g]}});
+        key_group[g] = key_group[g] | (half_word[8 * g + l] & {16{low[l]}});
     end
+  end
+
+  always_comb begin
+    key_raw = '0;
+    for (int g = 0; g < 8; g++)
+      key_raw = key_raw | (key_group[g] & {16{key_high_onehot[g]}});
   end
 
   assign key_beyond = (key_top[2:1] != 2'd0) | (key_top[0] & ~two);
@@ -197,16 +227,46 @@ module hdisp_parser_walker
   end
 
   // Rotator: container i of a fill takes word (fill_offset + i) mod 32.
-  // Words that no container needs are removed by synthesis.
+  // Stage k shifts by 16 >> k words. Only the words that feed a container are
+  // built, and every four of them have their own true and complement copy of
+  // the stage's select bit.
+  localparam int SHIFT_SPAN = 4;
+
+  function automatic int rotate_words(input int stage);
+    return (NUM_CONTAINERS + (HEADER_WORDS >> stage) - 1 < HEADER_WORDS) ?
+           NUM_CONTAINERS + (HEADER_WORDS >> stage) - 1 : HEADER_WORDS;
+  endfunction
+
   logic [5:0][HEADER_WORDS-1:0][CONTAINER_BITS-1:0] rotate;
 
   assign rotate[0] = selected;
 
   for (genvar k = 0; k < 5; k++) begin : g_rotate
+    localparam int COPIES = (rotate_words(k + 1) + SHIFT_SPAN - 1) / SHIFT_SPAN;
+
+    logic [COPIES-1:0] shift;
+    logic [COPIES-1:0] shift_n;
+
+    // Loaded like fill_offset, and kept apart from it
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (load_step) begin
+        shift   <= {COPIES{chosen_fill_offset[4-k]}};
+        shift_n <= {COPIES{~chosen_fill_offset[4-k]}};
+      end else begin
+        shift   <= {COPIES{entries[0].fill_delta[4-k]}};
+        shift_n <= {COPIES{~entries[0].fill_delta[4-k]}};
+      end
+    end
+
     for (genvar p = 0; p < HEADER_WORDS; p++) begin : g_word
-      assign rotate[k+1][p] =
-        (rotate[k][(p + (16 >> k)) % HEADER_WORDS] & {CONTAINER_BITS{fill_offset[4-k]}}) |
-        (rotate[k][p]                              & {CONTAINER_BITS{fill_offset_n[4-k]}});
+      if (p < rotate_words(k + 1)) begin : g_used
+        assign rotate[k+1][p] =
+          (rotate[k][(p + (16 >> k)) % HEADER_WORDS] & {CONTAINER_BITS{shift[p/SHIFT_SPAN]}}) |
+          (rotate[k][p]                              & {CONTAINER_BITS{shift_n[p/SHIFT_SPAN]}});
+      end else begin : g_unused
+        assign rotate[k+1][p] = '0;
+      end
     end
   end
 
@@ -214,48 +274,47 @@ module hdisp_parser_walker
   // Sequencing
   // ==========================================================================
 
+  // The last step is taken only while walking.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walking       <= 1'b0;
       step          <= 2'd0;
       ended         <= 1'b0;
       done          <= 1'b0;
+      retry         <= 1'b0;
       buffer_sel    <= 1'b0;
       buffer_onehot <= 2'b01;
     end else begin
+      retry <= start_ahead & ~start;
       if (release_result)
         done <= 1'b0;
-      if (step_on) begin
-        if (last_step) begin
-          walking       <= 1'b0;
-          step          <= 2'd0;
-          ended         <= 1'b0;
-          done          <= 1'b1;
-          buffer_sel    <= ~buffer_sel;
-          buffer_onehot <= {buffer_onehot[0], buffer_onehot[1]};
-        end else begin
-          walking <= 1'b1;
-          step    <= step + 2'd1;
-          if (ends)
-            ended <= 1'b1;
-        end
+      if (last_step) begin
+        walking       <= 1'b0;
+        step          <= 2'd0;
+        ended         <= 1'b0;
+        done          <= 1'b1;
+        buffer_sel    <= ~buffer_sel;
+        buffer_onehot <= {buffer_onehot[0], buffer_onehot[1]};
+      end else if (step_on) begin
+        walking <= 1'b1;
+        step    <= step + 2'd1;
+        if (ends)
+          ended <= 1'b1;
       end
     end
   end
 
   // Idle walkers hold the inputs of step 0, so a walk starts without delay.
   always_ff @(posedge clk) begin
-    if (step_on && !last_step) begin
+    if (load_step) begin
       state_onehot    <= chosen_state;
       base            <= base_next;
       next_onehot     <= chosen_next;
       adv             <= chosen_adv;
       accept          <= chosen_accept;
       key_top         <= chosen_key_top;
-      key_low_onehot  <= chosen_key_low;
       key_high_onehot <= chosen_key_high;
       fill_offset     <= chosen_fill_offset;
-      fill_offset_n   <= ~chosen_fill_offset[4:0];
     end else begin
       state_onehot    <= 16'd1;
       base            <= 7'd0;
@@ -265,11 +324,26 @@ module hdisp_parser_walker
       adv             <= entries[0].adv;
       accept          <= entries[0].accept;
       key_top         <= {2'd0, entries[0].key_off[5]};
-      key_low_onehot  <= decode_octal(entries[0].key_off[2:0]);
       key_high_onehot <= decode_octal(entries[0].key_off[5:3]);
       fill_offset     <= 8'(entries[0].fill_delta);
-      fill_offset_n   <= ~entries[0].fill_delta[4:0];
     end
+  end
+
+  // Copies of buffer_onehot and of the low key select, kept apart
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      word_pick <= {2*HEADER_WORDS{2'b01}};
+    else if (last_step)
+      word_pick <= {2*HEADER_WORDS{buffer_onehot[0], buffer_onehot[1]}};
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (load_step)
+      key_low_onehot <= {4{chosen_key_low}};
+    else
+      key_low_onehot <= {4{decode_octal(entries[0].key_off[2:0])}};
   end
 
   // ==========================================================================

@@ -20,9 +20,13 @@ module hdisp_reset_sync #(
     .q   (rst_sync_n)
   );
 
-  // One leaf per destination, each placed beside the unit it feeds
-  always_ff @(posedge clk) begin
-    rst_n <= {NUM_OUTPUTS{rst_sync_n}};
+  // One leaf per destination, each placed beside the unit it feeds. The
+  // leaves hold equal values, so each is kept or synthesis merges them.
+  for (genvar leaf = 0; leaf < NUM_OUTPUTS; leaf++) begin : g_leaf
+    (* keep *)
+    always_ff @(posedge clk) begin
+      rst_n[leaf] <= rst_sync_n;
+    end
   end
 
 endmodule

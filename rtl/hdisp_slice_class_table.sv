@@ -57,22 +57,11 @@ module hdisp_slice_class_table
   end
 
   // Lookup
-  // A write at the same edge goes straight into the selects, so the vector registered at that edge sees the
-  // new word, as it would if the table were read in the next cycle.
+  // The selects take the table as it stands before their edge, so a word written at edge n serves the
+  // vectors registered from edge n + 1 on.
   for (genvar k = 0; k < SLOT_CONTAINERS; k++) begin : g_lookup
-    localparam int HALF = k / WORD_SELECTS;
-    localparam int LANE = k % WORD_SELECTS;
-
-    logic bypass;
-
-    assign bypass = write_enable & (write_word == {spine_class, 1'(HALF)});
-
     always_ff @(posedge clk) begin
-      if (bypass) begin
-        selects[k] <= write_data[8*LANE +: SEL_BITS];
-      end else begin
-        selects[k] <= words[{spine_class, 1'(HALF)}][SEL_BITS*LANE +: SEL_BITS];
-      end
+      selects[k] <= words[{spine_class, 1'(k / WORD_SELECTS)}][SEL_BITS*(k % WORD_SELECTS) +: SEL_BITS];
     end
   end
 

@@ -27,6 +27,7 @@ module hdisp_slice_read_queue
   logic [SLOT_ID_BITS-1:0] entries [DEPTH];
   logic [PTR_BITS-1:0]     write_pointer;
   logic [PTR_BITS-1:0]     read_pointer;
+  logic [PTR_BITS-1:0]     read_ahead;
 
   logic                    both;
   logic                    first_bank;
@@ -38,9 +39,10 @@ module hdisp_slice_read_queue
   logic [SLOT_ID_BITS-1:0] head_next;
   logic                    load_taken;
   logic                    load_kept;
-  logic [PTR_BITS-1:0]     pointer_step;
   logic [PTR_BITS-1:0]     pointer_taken;
   logic [PTR_BITS-1:0]     pointer_kept;
+  logic [PTR_BITS-1:0]     ahead_taken;
+  logic [PTR_BITS-1:0]     ahead_kept;
   logic [SLOT_ID_BITS-1:0] slot_taken;
   logic [SLOT_ID_BITS-1:0] slot_kept;
 
@@ -76,13 +78,16 @@ module hdisp_slice_read_queue
 
   // Head
   // The next head is formed for both values of head_taken, which depends on me_rd_ready and selects last.
+  // read_ahead holds read_pointer + 1, so that a load only chooses between two registers. It steps to
+  // read_pointer + 2 rather than to its own increment, which synthesis would merge into a late carry chain.
   assign empty = read_pointer == write_pointer;
   assign head_next = empty ? push_first : entries[read_pointer];
   assign load_taken = ~empty | push_any;
   assign load_kept = ~head_valid & load_taken;
-  assign pointer_step = read_pointer + PTR_BITS'(1);
-  assign pointer_taken = load_taken ? pointer_step : read_pointer;
-  assign pointer_kept = load_kept ? pointer_step : read_pointer;
+  assign pointer_taken = load_taken ? read_ahead : read_pointer;
+  assign pointer_kept = load_kept ? read_ahead : read_pointer;
+  assign ahead_taken = load_taken ? read_pointer + PTR_BITS'(2) : read_ahead;
+  assign ahead_kept = load_kept ? read_pointer + PTR_BITS'(2) : read_ahead;
   assign slot_taken = load_taken ? head_next : head_slot;
   assign slot_kept = load_kept ? head_next : head_slot;
 
@@ -90,10 +95,12 @@ module hdisp_slice_read_queue
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
+      read_ahead <= PTR_BITS'(1);
       head_valid <= 1'b0;
     end else begin
       write_pointer <= write_pointer + push_count;
       read_pointer <= head_taken ? pointer_taken : pointer_kept;
+      read_ahead <= head_taken ? ahead_taken : ahead_kept;
       head_valid <= head_taken ? load_taken : (head_valid | load_taken);
     end
   end

@@ -51,7 +51,8 @@ module hdisp_slice_scoreboard
     logic        offered;
     logic        wb_hit;
     logic        released;
-    slot_state_t state_next;
+    slot_state_t state_kept;
+    slot_state_t state_taken;
 
     assign written = write_enable[BANK] & (write_row[BANK] == ROW_BITS'(ROW));
     assign offered = link_valid & (link_slot == SLOT_ID_BITS'(slot));
@@ -59,26 +60,27 @@ module hdisp_slice_scoreboard
     assign released = wb_release & wb_hit;
 
     // The events of one cycle always hit different slots, because each needs a different state.
+    // The next state is formed with and without a transfer, so that me_rd_ready selects last.
     always_comb begin
       if (alloc_mask[slot] || (wb_write && wb_hit)) begin
-        state_next = SLOT_WRITING;
+        state_kept = SLOT_WRITING;
+        state_taken = SLOT_WRITING;
       end else if (written) begin
-        state_next = SLOT_QUEUED;
-      end else if (released) begin
-        state_next = SLOT_FREE;
+        state_kept = SLOT_QUEUED;
+        state_taken = SLOT_QUEUED;
       end else begin
-        state_next = state[slot];
+        state_kept = released ? SLOT_FREE : state[slot];
+        state_taken = SLOT_ENGINE;
       end
     end
 
-    // The slot on the link is in none of the events above, so me_rd_ready comes in last.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         state[slot] <= SLOT_FREE;
       end else if (offered && link_ready) begin
-        state[slot] <= SLOT_ENGINE;
+        state[slot] <= state_taken;
       end else begin
-        state[slot] <= state_next;
+        state[slot] <= state_kept;
       end
     end
 

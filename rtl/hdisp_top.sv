@@ -122,10 +122,11 @@ module hdisp_top
 
   // Each slice registers its resets once more at its boundary, so the top's
   // own leaves pass one more register to leave reset on the same edge.
-  localparam int TOP_LEAVES = 3;
+  localparam int TOP_LEAVES = 4;
   localparam int LEAF_PARSER = NUM_SLICES;
   localparam int LEAF_MERGE  = NUM_SLICES + 1;
   localparam int LEAF_REGS   = NUM_SLICES + 2;
+  localparam int LEAF_SKID   = NUM_SLICES + 3;
 
   logic [NUM_SLICES+TOP_LEAVES-1:0] core_leaf_n;
   logic [NUM_SLICES:0]              ring_leaf_n;
@@ -133,6 +134,7 @@ module hdisp_top
   logic [NUM_SLICES-1:0]            slice_ring_rst_n;
   logic                             parser_rst_n;
   logic                             merge_rst_n;
+  logic                             merge_rst_n_east;
   logic                             regs_rst_n;
   logic                             node_ring_rst_n;
 
@@ -155,10 +157,13 @@ module hdisp_top
   assign slice_rst_n      = core_leaf_n[NUM_SLICES-1:0];
   assign slice_ring_rst_n = ring_leaf_n[NUM_SLICES-1:0];
 
+  // The skid buffer's reset is named as the merge's so that it is placed in
+  // the middle channel, halfway between its leaf and the east end.
   always_ff @(posedge clk) begin
-    parser_rst_n <= core_leaf_n[LEAF_PARSER];
-    merge_rst_n  <= core_leaf_n[LEAF_MERGE];
-    regs_rst_n   <= core_leaf_n[LEAF_REGS];
+    parser_rst_n     <= core_leaf_n[LEAF_PARSER];
+    merge_rst_n      <= core_leaf_n[LEAF_MERGE];
+    merge_rst_n_east <= core_leaf_n[LEAF_SKID];
+    regs_rst_n       <= core_leaf_n[LEAF_REGS];
   end
 
   always_ff @(posedge ring_clk) begin
@@ -218,6 +223,8 @@ module hdisp_top
   // ==========================================================================
 
   logic                            run_next;
+  logic                            run_write;
+  logic                            run_value;
   logic                            discard_event;
   logic                            protocol_event;
   parse_entry_t [PARSE_STATES-1:0] entries;
@@ -232,6 +239,8 @@ module hdisp_top
     .reg_rdata      (reg_rdata),
     .reg_addr_ok    (reg_addr_ok),
     .run_next       (run_next),
+    .run_write      (run_write),
+    .run_value      (run_value),
     .discard_event  (discard_event),
     .protocol_event (protocol_event),
     .entries        (entries)
@@ -241,9 +250,9 @@ module hdisp_top
   // Parser
   // ==========================================================================
 
-  logic                new_valid;
+  logic                new_done;
   logic [VEC_BITS-1:0] new_vec;
-  logic                new_take;
+  logic                new_space;
 
   hdisp_parser u_parser (
     .clk            (clk),
@@ -256,9 +265,9 @@ module hdisp_top
     .hdr_last       (hdr_last),
     .hdr_data       (hdr_data),
     .hdr_side       (hdr_side),
-    .out_valid      (new_valid),
+    .out_done       (new_done),
     .out_vec        (new_vec),
-    .out_take       (new_take),
+    .out_space      (new_space),
     .discard_event  (discard_event),
     .protocol_event (protocol_event)
   );
@@ -269,43 +278,50 @@ module hdisp_top
 
   logic                  rec_valid;
   logic [VEC_BITS-1:0]   rec_vec;
-  logic                  rec_take;
+  logic                  skid_run_next;
+  logic                  sp_recirc_east;
   logic [NUM_SLICES-1:0] crd_new;
   logic [NUM_SLICES-1:0] crd_rec;
   logic                  sp_valid;
   logic                  sp_recirc;
   logic [VEC_BITS-1:0]   sp_vec;
 
+  // The skid buffer learns of a take one edge after it, from a copy of
+  // sp_recirc. The copy's net is named after the spine so that its flop is
+  // placed in the middle channel.
   hdisp_top_skid #(
     .WIDTH (VEC_BITS)
   ) u_recirc_skid (
     .clk         (clk),
-    .rst_n       (merge_rst_n),
+    .rst_n       (merge_rst_n_east),
     .scan_en     (scan_en),
-    .enable_next (run_next),
+    .enable_next (skid_run_next),
     .in_valid    (recirc_valid),
     .in_ready    (recirc_ready),
     .in_data     (recirc_vec),
     .out_valid   (rec_valid),
     .out_data    (rec_vec),
-    .out_take    (rec_take)
+    .out_taken   (sp_recirc_east)
   );
 
   hdisp_merge u_merge (
-    .clk       (clk),
-    .rst_n     (merge_rst_n),
-    .scan_en   (scan_en),
-    .crd_new   (crd_new),
-    .crd_rec   (crd_rec),
-    .new_valid (new_valid),
-    .new_vec   (new_vec),
-    .new_take  (new_take),
-    .rec_valid (rec_valid),
-    .rec_vec   (rec_vec),
-    .rec_take  (rec_take),
-    .sp_valid  (sp_valid),
-    .sp_recirc (sp_recirc),
-    .sp_vec    (sp_vec)
+    .clk           (clk),
+    .rst_n         (merge_rst_n),
+    .scan_en       (scan_en),
+    .run_write     (run_write),
+    .run_value     (run_value),
+    .skid_run_next (skid_run_next),
+    .crd_new       (crd_new),
+    .crd_rec       (crd_rec),
+    .new_done      (new_done),
+    .new_vec       (new_vec),
+    .new_space     (new_space),
+    .rec_valid     (rec_valid),
+    .rec_vec       (rec_vec),
+    .rec_taken     (sp_recirc_east),
+    .sp_valid      (sp_valid),
+    .sp_recirc     (sp_recirc),
+    .sp_vec        (sp_vec)
   );
 
   // ==========================================================================

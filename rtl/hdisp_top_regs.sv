@@ -19,6 +19,8 @@ module hdisp_top_regs
 
   // Control and status
   output logic                            run_next,
+  output logic                            run_write,
+  output logic                            run_value,
   input  logic                            discard_event,
   input  logic                            protocol_event,
 
@@ -52,15 +54,32 @@ module hdisp_top_regs
   // ==========================================================================
 
   logic       run;
+  logic       run_write_late;
+  logic       run_value_late;
   logic [1:0] status;
   logic [1:0] status_clear;
+
+  // A run write takes effect two edges after the ring's request. The first
+  // stage also goes to the merge arbiter, which carries it on to the
+  // recirculation port at the east end, so both ports follow run on one edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_write      <= 1'b0;
+      run_write_late <= 1'b0;
+    end else begin
+      run_write      <= reg_write & is_run;
+      run_write_late <= run_write;
+    end
+    run_value      <= reg_wdata[0];
+    run_value_late <= run_value;
+  end
 
   always_comb begin
     run_next = run;
     if (!rst_n)
       run_next = 1'b0;
-    else if (reg_write && is_run)
-      run_next = reg_wdata[0];
+    else if (run_write_late)
+      run_next = run_value_late;
   end
 
   assign status_clear = (reg_write && is_status) ? reg_wdata[1:0] : 2'd0;

@@ -16,37 +16,48 @@ module hdisp_top_skid #(
 
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
-  input  logic             out_take
+  input  logic             out_taken
 );
 
-  // Two entries used in turn. enable_next is the run bit as it will be at
-  // the next edge, so in_ready falls in the same cycle as run.
-  logic [1:0]            count;
-  logic [1:0]            count_next;
+  // Two entries used in turn, each with a full flag. enable_next is the run
+  // bit as it will be at the next edge, so in_ready falls in the same cycle
+  // as run. The merge arbiter is about 250 um away, so a take is seen one
+  // edge late (out_taken) and its entry is freed then. The arbiter issues at
+  // most every other cycle, so it never takes from out_valid in the cycle of
+  // out_taken.
+  logic [1:0]            full;
+  logic [1:0]            full_next;
   logic                  write_pointer;
   logic [1:0]            read_onehot;
   logic                  push;
   logic [1:0][WIDTH-1:0] entry;
   logic [1:0]            entry_clk;
 
-  assign push       = in_valid & in_ready;
-  assign count_next = count + 2'(push) - 2'(out_take);
-  assign out_valid  = (count != 2'd0);
-  assign out_data   = (entry[0] & {WIDTH{read_onehot[0]}}) |
-                      (entry[1] & {WIDTH{read_onehot[1]}});
+  assign push      = in_valid & in_ready;
+  assign out_valid = |full;
+  assign out_data  = (entry[0] & {WIDTH{read_onehot[0]}}) |
+                     (entry[1] & {WIDTH{read_onehot[1]}});
+
+  always_comb begin
+    full_next = full;
+    if (out_taken)
+      full_next = full_next & ~read_onehot;
+    if (push)
+      full_next[write_pointer] = 1'b1;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count         <= 2'd0;
+      full          <= 2'b00;
       write_pointer <= 1'b0;
       read_onehot   <= 2'b01;
       in_ready      <= 1'b0;
     end else begin
-      count    <= count_next;
-      in_ready <= enable_next & (count_next != 2'd2);
+      full     <= full_next;
+      in_ready <= enable_next & ~&full_next;
       if (push)
         write_pointer <= ~write_pointer;
-      if (out_take)
+      if (out_taken)
         read_onehot <= {read_onehot[0], read_onehot[1]};
     end
   end
