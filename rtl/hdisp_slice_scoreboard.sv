@@ -68,8 +68,11 @@ module hdisp_slice_scoreboard
       end else if (written) begin
         state_kept = SLOT_QUEUED;
         state_taken = SLOT_QUEUED;
+      end else if (released) begin
+        state_kept = SLOT_FREE;
+        state_taken = SLOT_ENGINE;
       end else begin
-        state_kept = released ? SLOT_FREE : state[slot];
+        state_kept = state[slot];
         state_taken = SLOT_ENGINE;
       end
     end
