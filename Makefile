@@ -2,12 +2,16 @@
 # Makefile  Build, simulation, flow and sign-off of Augershell-HDISP
 # ============================================================================
 
-SHELL   := /bin/bash
-THREADS ?= 8
-BUILD   ?= build
+SHELL     := /bin/bash
+THREADS   ?= 8
+BUILD     ?= build
+
+# The ASAP7 platform of OpenROAD-flow-scripts, where the machine installs it
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 
 .PHONY: help
 help:
-	@echo "targets: sim sim-x model slice-synth slice-place top-synth top-place ci-flow signoff"
+	@echo "targets: ci sim sim-x model slice-place slice-check slice-congestion slice-cts slice-route slice-final top-abstract top-place"
 
 include $(sort $(wildcard mk/*.mk))

@@ -306,7 +306,9 @@ cycle after its write edge.
 Queued slots leave on the read link in the order they were queued, one per
 transfer, with ``me_rd_slot`` and the slot word on ``me_rd_data``. A slot is
 at the match engine from the transfer on. The link has a two-entry skid
-buffer, so ``me_rd_ready`` low stalls the link without losing a slot.
+buffer, so ``me_rd_ready`` low stalls the link without losing a slot. While
+slots are queued, the link delivers one slot in every cycle in which
+``me_rd_ready`` is high, in any pattern of ready.
 
 7.4 Write-back link
 -------------------

@@ -263,6 +263,9 @@ module hdisp_tb;
   // Set while no slot has been written since a core reset
   bit         rd_quiet = 0;
 
+  // Set while no slot may be queued for read
+  bit         rd_idle = 0;
+
   // Measurements
   int first_read_cycle [NUM_SLICES][$];
   int rd_rise_cycle [NUM_SLICES];
@@ -315,6 +318,10 @@ module hdisp_tb;
   bit    recirc_busy = 0;
 
   int    rd_ready_rate [NUM_SLICES];
+  string read_pace [NUM_SLICES];
+  int    read_pace_phase [NUM_SLICES];
+  int    paced_ready [NUM_SLICES];
+  int    paced_taken [NUM_SLICES];
   int    release_rate [NUM_SLICES];
   int    wb_delay_min [NUM_SLICES];
   int    wb_delay_max [NUM_SLICES];
@@ -339,6 +346,8 @@ module hdisp_tb;
   function automatic void me_defaults();
     for (int s = 0; s < NUM_SLICES; s++) begin
       rd_ready_rate[s] = 100;
+      read_pace[s] = "";
+      read_pace_phase[s] = 0;
       release_rate[s] = 100;
       wb_delay_min[s] = 0;
       wb_delay_max[s] = 3;
@@ -608,6 +617,8 @@ module hdisp_tb;
     end
     if (rd_quiet && valid_rd != 0)
       fail($sformatf("me_rd_valid %b high with no slot written since the core reset", valid_rd));
+    if (rd_idle && valid_rd != 0)
+      fail($sformatf("me_rd_valid %b high with every slot free", valid_rd));
     if (judged && !run_possible && cycle >= run_off_cycle && cycle >= core_assert_cycle + RESET_ACT) begin
       if (ready_hdr)    fail("hdr_ready high while run is clear");
       if (ready_recirc) fail("recirc_ready high while run is clear");
@@ -664,7 +675,15 @@ module hdisp_tb;
         continue;
       end
 
-      me_rd_ready[s] = ($urandom_range(0, 99) < rd_ready_rate[s]);
+      // A paced link follows its pattern and counts its transfers
+      if (read_pace[s].len() > 0) begin
+        me_rd_ready[s] = (read_pace[s][read_pace_phase[s] % read_pace[s].len()] == "1");
+        read_pace_phase[s]++;
+        if (me_rd_ready[s]) paced_ready[s]++;
+        if (me_rd_ready[s] && valid) paced_taken[s]++;
+      end else begin
+        me_rd_ready[s] = ($urandom_range(0, 99) < rd_ready_rate[s]);
+      end
       if (valid && me_rd_ready[s] && judged) begin
         if ($isunknown({slot, data})) fail($sformatf("slice %0d: read word unknown", s));
         handle_read(s, slot, data);
@@ -1432,6 +1451,67 @@ module hdisp_tb;
         if (s == last || last < 0) shuffle_writebacks(s, 150);
     endtask
 
+    // Every slot queued behind a stalled read link, then me_rd_ready in fixed
+    // patterns from one cycle in three up to every cycle. Each pattern starts
+    // after ready has been low long enough to fill the skid buffer, and the
+    // queue holds more slots than the patterns take, so every ready cycle must
+    // carry a slot.
+    task automatic paced_reads();
+      string patterns [$] = '{"10", "1100", "100", "110", "1110", "1"};
+      int    window = 20;
+      int    accepted;
+      int    still;
+      int    start;
+
+      // Fill the read queue
+      wait_quiet_slots();
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        hold_all[s] = 1;
+        read_pace[s] = "0";
+      end
+      top_up(NUM_SLOTS + 8);
+      accepted = -1;
+      still = 0;
+      start = cycle;
+      while (still < 200 && cycle - start < 20000) begin
+        wait_cycles(10);
+        still = (beats_accepted + recirc_accepted == accepted) ? still + 10 : 0;
+        accepted = beats_accepted + recirc_accepted;
+      end
+      wait_cycles(100);
+      read_counts_all();
+      for (int s = 0; s < NUM_SLICES; s++)
+        if (count_word[s] !== 32'h0)
+          fail($sformatf("slice %0d: count register %h with the read link stalled, expected every slot queued", s, count_word[s]));
+
+      // Paced windows
+      foreach (patterns[p]) begin
+        for (int s = 0; s < NUM_SLICES; s++) read_pace[s] = "0";
+        wait_cycles(8);
+        for (int s = 0; s < NUM_SLICES; s++) begin
+          read_pace[s] = patterns[p];
+          read_pace_phase[s] = 0;
+          paced_ready[s] = 0;
+          paced_taken[s] = 0;
+        end
+        start = cycle;
+        while (paced_ready[0] < window && cycle - start < 1000) @(posedge clk);
+        for (int s = 0; s < NUM_SLICES; s++) read_pace[s] = "0";
+        if (paced_ready[0] < window) fail($sformatf("pattern %s gave %0d ready cycles", patterns[p], paced_ready[0]));
+        $display("pattern %s: %0d slots in %0d ready cycles on slice 0", patterns[p], paced_taken[0], paced_ready[0]);
+        for (int s = 0; s < NUM_SLICES; s++)
+          if (paced_taken[s] != paced_ready[s])
+            fail($sformatf("slice %0d: %0d slots in %0d ready cycles of pattern %s with a full read queue",
+                           s, paced_taken[s], paced_ready[s], patterns[p]));
+      end
+
+      // Back to random ready, every slot released
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        read_pace[s] = "";
+        shuffle_writebacks(s, 150);
+      end
+    endtask
+
     // Each slice in turn is the last to free its slots
     task automatic test_fill();
       int order [$];
@@ -1453,6 +1533,7 @@ module hdisp_tb;
       end
       order.shuffle();
       foreach (order[i]) fill_and_release(order[i]);
+      paced_reads();
       finish_run();
     endtask
 
@@ -2021,7 +2102,63 @@ module hdisp_tb;
       for (int s = 0; s < NUM_SLICES; s++) ring_write(s + 1, SLICE_STATUS, 32'h3);
       queue_packets(40, 30);
       queue_recirc(20);
+
+      // Mixed traffic with a write-back to every slot just written back
+      mixed_traffic(80, 40);
+      for (int s = 0; s < NUM_SLICES; s++) double_wb[s] = 1;
+      wait_sources_empty(30000);
+      drain();
+
+      // A few reads with every other slot free, then the sweep
+      queue_packets(4, 0);
+      drain();
+      sweep_free_slots();
       finish_run();
+    endtask
+
+    // One write-back to each slot id of every slice, every slot free. Each
+    // must be dropped with the error bit set and put nothing on the read link.
+    task automatic sweep_free_slots();
+      int ids [$];
+      int start;
+      bit busy;
+
+      if (!all_free()) fail("slots still in use before the free-slot sweep");
+      for (int s = 0; s < NUM_SLICES; s++) ring_write(s + 1, SLICE_STATUS, 32'h1);
+      check_status_registers();
+      rd_idle = 1;
+
+      for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+
+        // Write-backs, one per slice
+        for (int s = 0; s < NUM_SLICES; s++) bad_wb_q[s].push_back(bad_wb(slot, (slot + s) % 2));
+        start = cycle;
+        do begin
+          @(posedge clk);
+          busy = 0;
+          for (int s = 0; s < NUM_SLICES; s++) if (wb_busy[s] || bad_wb_q[s].size() > 0) busy = 1;
+        end while (busy && cycle - start < 100);
+        if (busy) fail($sformatf("write-back to free slot %02h not taken", slot));
+        wait_cycles(8);
+
+        // Status read, then cleared by writing one
+        ids.delete();
+        for (int s = 0; s < NUM_SLICES; s++) ids.push_back(ring_post(s + 1, CMD_READ, SLICE_STATUS, '0));
+        for (int s = 0; s < NUM_SLICES; s++) ids.push_back(ring_post(s + 1, CMD_WRITE, SLICE_STATUS, 32'h1));
+        foreach (ids[i]) ring_wait(ids[i]);
+        for (int s = 0; s < NUM_SLICES; s++) begin
+          if (ring_status[ids[s]] != STATUS_DONE || ring_status[ids[NUM_SLICES + s]] != STATUS_DONE)
+            fail($sformatf("slice %0d: status access after the write-back to slot %02h answered %0d and %0d",
+                           s, slot, ring_status[ids[s]], ring_status[ids[NUM_SLICES + s]]));
+          else if (!ring_rdata[ids[s]][SLICE_WB_ERROR])
+            fail($sformatf("slice %0d: write-back to free slot %02h left the error bit clear", s, slot));
+        end
+      end
+      $display("free-slot sweep: %0d write-backs", NUM_SLOTS * NUM_SLICES);
+
+      wait_cycles(20);
+      rd_idle = 0;
+      check_status_registers();
     endtask
 
     // reserve_en stored and read back; the credit rule stays T_new = 0
