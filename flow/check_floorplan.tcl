@@ -139,6 +139,28 @@ dict for {column banks} $columns {
         [expr {double($xhi - $xlo) / $dbu}] [expr {double($high - $low) / $dbu}]]
 }
 
+# Nothing crosses a stack on M1 to M5, so every cell on a macro's data and
+# mask pins must stand in the channel west of that macro.
+set strays {}
+foreach macro $macros {
+    set west [[$macro getBBox] xMin]
+    foreach term [$macro getITerms] {
+        if {![regexp {^(wdata_in|wmask_in|rdata_out)} [[$term getMTerm] getName]]} continue
+        set net [$term getNet]
+        if {$net eq "NULL"} continue
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            if {$inst eq $macro} continue
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            if {$x < $west - $channel || $x > $west} {
+                lappend strays "[$inst getName] on [string map {\\ {}} [$macro getName]]/[[$term getMTerm] getName]"
+            }
+        }
+    }
+}
+verdict [expr {[llength $strays] == 0}] channel_logic "[llength $strays] cells on macro data pins outside their channel [lrange $strays 0 2]"
+
 # ----------------------------------------------------------------------------
 # Pins: sides, columns and layers
 # ----------------------------------------------------------------------------

@@ -12,12 +12,13 @@ set reports $build_dir/reports
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
-# Fillers only, of the first flavour: decaps carry M1 shapes that can break
-# spacing to the wires once routing is done.
+# Fillers of every flavour, since the gaps take the implant of their
+# neighbours. No decaps, whose M1 shapes can break spacing to the wires once
+# routing is done.
 set fillers {}
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
-        if {[string match FILLER*_[lindex $vt_flavours 0] [$master getName]]} {
+        if {[string match FILLER* [$master getName]]} {
             lappend fillers [$master getName]
         }
     }

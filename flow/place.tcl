@@ -12,6 +12,11 @@ report_design_area
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
+set block [ord::get_db_block]
+if {[file exists $level_dir/columns.tcl]} {
+    source $level_dir/columns.tcl
+}
+
 global_placement -timing_driven -routability_driven -density $place_density \
     -pad_left 1 -pad_right 1
 write_stage 4_1_global
@@ -22,6 +27,18 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     if {[$blockage getMaxDensity] > 0} {
         odb::dbBlockage_destroy $blockage
     }
+}
+
+# Fences go too, so that repair and hold buffers on a channel's nets can be
+# placed in that channel later.
+foreach domain [$block getPowerDomains] {
+    odb::dbPowerDomain_destroy $domain
+}
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
 }
 
 # ----------------------------------------------------------------------------
@@ -58,6 +75,7 @@ report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 > $report
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+puts "failing setup endpoints [sta::endpoint_violation_count max]"
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_place_drv.rpt
 write_stage 4_place

@@ -13,5 +13,6 @@ global_route -congestion_iterations 30 -allow_congestion -verbose \
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_tns -digits 1
+puts "failing setup endpoints [sta::endpoint_violation_count max]"
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 \
     > $build_dir/reports/congestion_setup.rpt

@@ -104,4 +104,4 @@ slice-picture: $(SLICE_DIR)/4_place.odb
 # Trial global route for congestion, not a stage of the flow
 slice-congestion: $(SLICE_DIR)/4_place.odb
 	$(call run_stage,congestion,ODB=$< $(OPENROAD) -exit -no_splash flow/report_congestion.tcl)
-	@grep -E 'GRT-0096|overflow|worst slack|tns' $(SLICE_DIR)/logs/congestion.log | tail -n 12
+	@grep -E 'GRT-0096|overflow|worst slack|tns|failing' $(SLICE_DIR)/logs/congestion.log | tail -n 12

@@ -9,7 +9,9 @@ set utilization     0.52
 set core_margin     1.08
 set column_count    5
 set channel_width   10.0
-set band_margin_x   10.0
+# Narrow side margins make the slice taller at the same area, and the bands
+# need that height for the east-west wiring of the crossbar.
+set band_margin_x   5.0
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -19,6 +21,9 @@ set macro_halo      1.0
 # Bank and column of each register file, taken from its instance name
 set macro_pattern   {bank(\d)_col(\d)}
 set macro_orient    R0
+# The spine band holds the input register, crossbar and allocator, more than
+# the match-engine band, so the stack stands north of the middle.
+set stack_lift      4.32
 
 # ----------------------------------------------------------------------------
 # Taps

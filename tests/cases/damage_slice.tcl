@@ -14,6 +14,20 @@ foreach inst [$block getInsts] {
     }
 }
 
+# One write data gate moved into the channel of the column to the west
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match *col1* [$inst getName]]} continue
+    set terms [[[$inst findITerm {wdata_in[0]}] getNet] getITerms]
+    foreach term $terms {
+        if {[$term isOutputSignal]} {
+            set gate [$term getInst]
+            lassign [$gate getLocation] x y
+            $gate setLocation [expr {$x - 18360}] $y
+        }
+    }
+    break
+}
+
 # One read data pin moved from the north edge to the south edge
 set bterm [$block findBTerm {me_rd_data[0]}]
 set pin   [lindex [$bterm getBPins] 0]

@@ -16,7 +16,7 @@ register ring carries the configuration. The top level `hdisp_top` holds the
 parser, merge arbiter, spine and top ring node. The partition `hdisp_slice`
 is hardened once and placed eight times.
 
-![Placed hdisp_slice](runs/slice_first_placement.png)
+![Placed hdisp_slice](runs/slice_placement.png)
 
 The picture shows the placed slice of run `slice_place_2` (RTL freeze is not
 declared). The figures below come from commit `FIGURES_COMMIT`.
