@@ -94,8 +94,7 @@
   "flow": {
     "config": "mk/flow.mk",
     "sdc": [
-      "constraints/hdisp_slice.func.sdc",
-      "constraints/hdisp_slice.shift.sdc"
+      "constraints/hdisp_slice.func.sdc"
     ]
   },
   "goal": null,

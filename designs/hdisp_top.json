@@ -96,8 +96,7 @@
   "flow": {
     "config": "mk/flow.mk",
     "sdc": [
-      "constraints/hdisp_top.func.sdc",
-      "constraints/hdisp_top.shift.sdc"
+      "constraints/hdisp_top.func.sdc"
     ]
   },
   "goal": {

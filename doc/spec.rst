@@ -414,15 +414,21 @@ the scan chain ends and what the spine band spills. M5 crosses the macros,
 which block M1 to M4, and carries the 328 write-back nets from the
 match-engine band to the write registers.
 
-The five columns and their channels take 5 x 18.36 = 91.8 um, which leaves
-about 10 um on each side. The channel of column k starts 10 + 18.36k um from
-the west edge of the core, and its macros stand 10 um further east, with
-bank 1 at the bottom. The spine band is 26 um and the match-engine band
-14 um, so the stack starts 26 um above the south edge of the core. Macro
-origins are snapped to the M4 track grid and to whole rows, so the pins line
-up with their tracks. Rows in channels under 14 um get no taps from
-``tapcell``, so the taps in the pin channels are placed by script.
-The slice may grow taller than 96 um if the spine band needs it.
+The five columns and their channels take 5 x 18.36 = 91.8 um. As built, the
+core is 101.952 x 108.540 um (die 104.112 x 110.700 um), which leaves 5 um
+of margin on each side of the columns. The channel of column k starts
+5 + 18.36k um from the west edge of the core, and its macros stand 10 um
+further east, with bank 1 at the bottom. The stack is lifted 4.32 um north
+of the middle, so the spine band is 31.3 um and the match-engine band
+21.2 um high. Macro origins are snapped to the M4 track grid and to whole
+rows, so the pins line up with their tracks. Rows in channels under 14 um get
+no taps from ``tapcell``, so the taps in the pin channels are placed by
+script. During global placement each channel is a fence for its own column's
+logic (read mux, write-data muxes and their select copies), and each macro
+has its own tie cell for its mask pins, so that no net has to cross a macro
+stack, which blocks M1 to M4. The plan's 10 um margins and 26 um spine band
+left 1,076 overflows on a trial route (Augershell-HDISP run record "Slice
+Congestion").
 
 6.3 Slice Pins
 --------------

@@ -17,7 +17,7 @@ TOP_COMMON    := flow/open.tcl flow/platform.tcl flow/hdisp_top/config.tcl
 TOP_ENV = DESIGN=hdisp_top BUILD_DIR=$(TOP_BUILD) THREADS=$(TOP_THREADS) \
           SDC_FILE=constraints/hdisp_top.func.sdc VIEWS_DIR=$(TOP_VIEWS)
 
-.PHONY: top-synth top-abstract top-scan top-floorplan top-pdn top-place
+.PHONY: top-synth top-abstract top-scan top-floorplan top-pdn top-place top-picture
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -88,3 +88,7 @@ $(TOP_BUILD)/stamps/place: FORCE $(TOP_BUILD)/3_pdn.odb $(TOP_VIEWS)/hdisp_slice
 
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/stamps/place
 	$(call top_stage,4_place,openroad -no_init -exit flow/hdisp_top/place.tcl)
+
+# Picture of the placed top, with the slice abstract
+top-picture: $(TOP_BUILD)/4_place.odb
+	$(call top_stage,picture,ODB=$< PICTURE=$(TOP_BUILD)/reports/4_place.png BLOCK_LEFS=$(TOP_VIEWS)/hdisp_slice.lef openroad -exit -no_splash flow/picture.tcl)

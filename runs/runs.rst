@@ -12,9 +12,11 @@ Augershell-HDISP Runs
 Every run that decided something is listed below, failed ones too. Slack is
 at SS (5% derates, 10% on the register file, 28 ps of uncertainty) with ideal
 clocks, from the placement estimate or from a trial global route. Hold is at
-FF before any clock tree. Overflow is from a trial global route. No run has
-reached detailed routing, so no DRC count exists. Every figure rests on the
-typical-only view of the register file and is an estimate.
+FF before any clock tree, and after extraction for the routed run. Overflow
+is from a global route. slice_route_1 took the scripts to GDS on the netlist
+of slice_place_1, which is older than this release's RTL; the signoff
+command was not run on it. Every figure rests on the typical-only view of
+the register file and is an estimate.
 
 =============  =====  =========  ========  ========  =========  ========  ===  =============  =========================
 Run            Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area, util     Record
@@ -22,11 +24,18 @@ Run            Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  A
 synth_nc16     both   synthesis  n/a       n/a       n/a        n/a       n/a  see below      spec section 1.1
 slice_place_1  slice  placement  +21.5     0         -12.5      n/a       n/a  54.5%          slice_first_placement.rst
 slice_gr_1     slice  trial GR   -300.6    -24,661   n/a        53        n/a  54.5%          slice_first_placement.rst
-slice_place_2  slice  placement  +3.2      0         n/a        n/a       n/a  n/a            slice_congestion.rst
-slice_gr_2     slice  trial GR   -268.6    -2,366    n/a        1,076     n/a  n/a            slice_congestion.rst
+slice_route_1  slice  GDS        +39.9     0         -11.4      0         2    54.5%          slice_route_trial.rst
+slice_place_2  slice  placement  +3.2      0         n/a        n/a       n/a  54.5%          slice_congestion.rst
+slice_gr_2     slice  trial GR   -268.6    -2,366    n/a        1,076     n/a  54.5%          slice_congestion.rst
+slice_place_3  slice  placement  -25.4     -237.3    n/a        n/a       n/a  54.6%          slice_congestion.rst
+slice_gr_3     slice  trial GR   -29.7     -278.6    n/a        0         n/a  54.6%          slice_congestion.rst
+slice_gr_4     slice  trial GR   -157.8    -796.7    n/a        434       n/a  n/a            slice_congestion.rst
+slice_place_5  slice  placement  +2.1      0         -9.7       n/a       n/a  54.8%          slice_congestion.rst
+slice_gr_5     slice  trial GR   -27.1     -148.3    n/a        0         n/a  54.8%          slice_congestion.rst
 top_place_1    top    placement  -961.4    -777,068  n/a        n/a       n/a  562.5 x 224.6  top_placement.rst
 top_place_2    top    placement  -313.7    -36,678   n/a        n/a       n/a  565.1 x 224.6  top_placement.rst
 top_place_3    top    placement  -7.1      -39.2     n/a        n/a       n/a  565.1 x 224.6  top_placement.rst
+top_place_4    top    placement  -44.5     -1,593.9  n/a        n/a       n/a  521.9 x 239.8  top_placement.rst
 =============  =====  =========  ========  ========  =========  ========  ===  =============  =========================
 
 The first synthesis (Yosys and ABC on the RVT slow-corner libraries, quick

@@ -141,7 +141,37 @@ back-pressure and never in the latency run. Under back-pressure,
 ``hdr_ready`` and ``recirc_ready`` can now rise one cycle later than before,
 which the interface does not specify.
 
-6 Not Checked
+6 Placement on the Final Slice Outline
+======================================
+
+The slice floorplan then changed (Augershell-HDISP run record "Slice
+Congestion"): the slice became 104.112 x 110.700 um instead of
+114.048 x 101.250 um. The top was placed again on views of that slice
+(top_place_4) with the same RTL. The figures are listed below.
+
+=========================  ==================  ==================
+Figure                     top_place_3         top_place_4
+=========================  ==================  ==================
+core outline (um)          565.1 x 224.6       521.9 x 239.8
+aspect ratio               2.52 to 1           2.18 to 1
+cells as placed            53,902              53,890
+logic cells as placed      38,273              37,703
+WNS at SS (ps)             -7.1                -44.5
+TNS at SS (ps)             -39.2               -1,593.9
+=========================  ==================  ==================
+
+The worst paths are again the walkers' rotator select copies, from a buffer
+select copy through the key comparison::
+
+    u_parser.g_walker[0].u_walker.word_pick[10]_reg
+    u_parser.g_walker[0].u_walker.g_rotate[0].shift[3]_reg/D   slack -44.0
+
+The taller slice makes the die 2.18 to 1 against the specification's outline
+of about 5 to 2, which is an open item. A slice of 52% utilization with five
+stacked macro columns must be about 112 x 99 um for a 5 to 2 die, and that
+outline left 434 overflows or worse on the slice's trial routes.
+
+7 Not Checked
 =============
 
 Hold, the clock tree, routing, the shift mode and the FF corner were not

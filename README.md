@@ -18,15 +18,59 @@ is hardened once and placed eight times.
 
 ![Placed hdisp_slice](runs/slice_placement.png)
 
-The picture shows the placed slice of run `slice_place_2` (RTL freeze is not
-declared). The figures below come from commit `FIGURES_COMMIT`.
+The picture shows the placed slice of run `slice_place_5`, one of the eight
+copies; `runs/top_placement.png` shows the placed top. The figures below come
+from the RTL and flow of commit `5c5b13b` (runs `slice_place_5`,
+`slice_gr_5`, `top_place_4` in `runs/runs.rst`) and from the sign-off
+command's function checks on that commit. RTL freeze is not declared.
 
 ## Status
 
 The design is **not signed off**. Both levels are built at full size up to
 placement. Clock trees, routing, GDS and the whole sign-off run are open.
 
-STATUS_TABLE
+The targets of the specification against the measured results are listed
+below. Slack is the placement estimate or a trial global route at SS with 5%
+derates, 10% on the register file's typical-only view and the specified
+uncertainty, with ideal clocks: no clock tree or detailed route of this
+release's netlist exists yet. Figures that rest on the register file's
+typical-only view are estimates.
+
+| Target | Limit | Measured | Source | State |
+|---|---|---|---|---|
+| Core clock, slice | 943 ps | WNS +2.1 ps placed, -27.1 ps on the trial route (19 endpoints) | slice_place_5, slice_gr_5 | open: not routed |
+| Core clock, top | 943 ps | WNS -44.5 ps placed (TNS -1.6 ns) | top_place_4 | open: not routed |
+| Routing overflow, slice | 0 | 0 on M2 to M5 | slice_gr_5 | met at trial route |
+| Sustained rate | 2.0 cycles per vector | 2.000 | bench, test=workload | met |
+| Write latency | 11 cycles | 10 | bench, test=latency | met |
+| Port budgets, modes, derates | as specified | SDC passes `--early` at both levels | CI | met in the SDC |
+| Insertion delay | 595 ps | not built | | open |
+| Clock skew | 100 ps | not built | | open |
+| Outline | about 5:2 | top core 521.9 x 239.8 um, 2.18:1 | top_place_4 | missed |
+| Partition utilization | 52% | 51.9% at floorplan, 54.8% placed | slice_place_5 | met |
+| Channels between partitions | 12 um | 11.664 and 10.260 um | top_place_4 | met |
+| Slice routing layers | M1 to M5 | trial route on M2 to M5 | slice_gr_5 | met at trial route |
+| IR drop | 1.0% slice, 2.0% top | not run | | open |
+| SLVT share | 32% | 10.3% slice, 10.7% top | slice_place_5, top_place_4 | met at placement |
+| Cells, whole block | about 177,000 | 246,882 placed (8 x 25,359 + 44,010), taps excluded | slice_place_5, top_place_4 | above plan, NUM_CONTAINERS 12 |
+| Mutants | 26 of 30, 14 of 20 | slice 28 and 16, top 29 and 20 | CI function runs on commit `5c5b13b` | met |
+| Sign-off | SIGNOFF PASS | not run on a routed design | `signoff/pending` | open |
+
+What is closed: the RTL of both levels at full size, the testbench (12
+runs, all passing, with mutants in CI), the two Murphi models, the
+constraints of both modes, and the flow of both levels through placement.
+What is open: clock trees, routing, GDS and sign-off of this release's
+netlist, the top's outline, the insertion, skew and IR targets, the flat
+timing and scan shift scripts, and revision B. `signoff/pending` lists every
+open sign-off item with its figure. The clock tree and routing scripts of the
+slice have been run once to GDS on an earlier netlist
+(`runs/slice_route_trial.rst`).
+
+Weaknesses that are known and listed: six mutants survive at the slice
+level (a clock gate's clock inverted, the slice ring node's reset and idle
+rules, the read skid buffer's reset), because the ports do not show them in
+any run of the bench; the Murphi models are cut to two rows a bank and one
+slice and leave out resets and the ring.
 
 ## Building
 
