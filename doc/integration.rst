@@ -19,10 +19,10 @@ edge and 4 to 7 on its south edge. It is delivered as one hardened top level,
 Interface, and sizes, floorplan and clocking in Augershell-HDISP
 Specification.
 
-No part of the design is built yet. The interface, the sizes package, the
-sign-off limits of both levels and the slice's sign-off configuration exist.
-Each section below says what is built now, and its figures are plan values
-until the runs give them.
+The RTL of both levels, its testbench, the constraints of both modes and the
+flow of both levels through placement are built. Clock trees, routing and
+the hand-off views of this release are not. Each section below says what is
+built now, and a figure that no run has given yet is a plan value.
 
 2 Clocks and Resets
 ===================
@@ -42,7 +42,8 @@ Pin             Domain  Requirement
 ==============  ======  =================================================
 
 The clock periods and uncertainties are in the sign-off limits of both
-levels. The clock trees and reset synchronizers are not built yet.
+levels. The reset synchronizers and their distribution are in the RTL. The
+clock trees are not built yet for this release.
 
 The match engines balance their clock trees against the block's insertion, so
 the measured flat insertion at SS and FF is handed over with the views. In
@@ -81,8 +82,7 @@ Node  Instance         Stage served  Position
 ====  ===============  ============  ===========================
 
 Node 0 holds ``run``, the top status and the parse table, and each slice node
-its class table, status and ``reserve_en``. The ring nodes are designed but
-not built yet.
+its class table, status and ``reserve_en``.
 
 A frame leaves ``ring_out`` with its hop count reduced by 9. Where the chip
 chains several dispatchers on one ring, a node of a later dispatcher is
@@ -190,7 +190,7 @@ Liberty         timing model of the top at SS and FF, TT for      not built yet
                 power
 Netlist         Verilog of the top and the slice                  not built yet
 SPEF            parasitics of each level at SS and FF             not built yet
-SDC             functional and shift modes of the top             not built yet
+SDC             functional and shift modes of both levels         in constraints/
 ==============  ================================================  ==============
 
 The Liberty views are written one corner per session, from an SDC with no

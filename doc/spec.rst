@@ -564,7 +564,11 @@ top          2.0%   14      the top's cells, and each slice at its M5 pins
 
 The top's analysis loads each slice with the workload power of the slice's
 cells plus 20 mW for its ten SRAMs, applied at the slice's M5 supply pins.
-The SRAM power is counted once.
+The slice's own sign-off run already adds 2 mW to each of its register files,
+and the signoff command takes that run's power as the default load of a
+hardened block at the top, so the SRAM power is counted once and the top's
+configuration sets no load of its own for the slice. This is not yet
+checked, since neither level has a routed sign-off run.
 
 The plan puts a slice at about 10 mW of logic and 20 mW of SRAM, and the top
 at about 10 mW, about 250 mW in all, or 0.36 A at 0.70 V. The top's supply is

@@ -12,8 +12,9 @@ Augershell-HDISP Runs
 Every run that decided something is listed below, failed ones too. Slack is
 at SS (5% derates, 10% on the register file, 28 ps of uncertainty) with ideal
 clocks, from the placement estimate or from a trial global route. Hold is at
-FF before any clock tree, and after extraction for the routed run. Overflow
-is from a global route. slice_route_1 took the scripts to GDS on the netlist
+FF before any clock tree, and after extraction for the routed runs, where
+slice_route_5 gives the sign-off command's figures (functional mode; shift
+hold is in its record). Overflow is from a global route. slice_route_1 took the scripts to GDS on the netlist
 of slice_place_1, which is older than this release's RTL; the signoff
 command was not run on it. Every figure rests on the typical-only view of
 the register file and is an estimate.
@@ -32,6 +33,7 @@ slice_gr_3     slice  trial GR   -29.7     -278.6    n/a        0         n/a  5
 slice_gr_4     slice  trial GR   -157.8    -796.7    n/a        434       n/a  n/a            slice_congestion.rst
 slice_place_5  slice  placement  +2.1      0         -9.7       n/a       n/a  54.8%          slice_congestion.rst
 slice_gr_5     slice  trial GR   -27.1     -148.3    n/a        0         n/a  54.8%          slice_congestion.rst
+slice_route_5  slice  sign-off   -16.5     -47.7     +0.6       0         0    57.5%          slice_route.rst
 top_place_1    top    placement  -961.4    -777,068  n/a        n/a       n/a  562.5 x 224.6  top_placement.rst
 top_place_2    top    placement  -313.7    -36,678   n/a        n/a       n/a  565.1 x 224.6  top_placement.rst
 top_place_3    top    placement  -7.1      -39.2     n/a        n/a       n/a  565.1 x 224.6  top_placement.rst

@@ -16,55 +16,57 @@ register ring carries the configuration. The top level `hdisp_top` holds the
 parser, merge arbiter, spine and top ring node. The partition `hdisp_slice`
 is hardened once and placed eight times.
 
-![Placed hdisp_slice](runs/slice_placement.png)
+![Routed hdisp_slice](runs/slice_routed.png)
 
-The picture shows the placed slice of run `slice_place_5`, one of the eight
+The picture shows the routed slice of run `slice_route_5`, one of the eight
 copies; `runs/top_placement.png` shows the placed top. The figures below come
-from the RTL and flow of commit `5c5b13b` (runs `slice_place_5`,
-`slice_gr_5`, `top_place_4` in `runs/runs.rst`) and from the sign-off
-command's function checks on that commit. RTL freeze is not declared.
+from the RTL and flow of commit `5c5b13b` (runs `slice_route_5`,
+`top_place_4` and the CI run in `runs/runs.rst`). RTL freeze is not
+declared.
 
 ## Status
 
-The design is **not signed off**. Both levels are built at full size up to
-placement. Clock trees, routing, GDS and the whole sign-off run are open.
+The design is **not signed off**. The slice is routed to GDS and its whole
+sign-off run ends in SIGNOFF FAIL on five checks: crossings not yet listed,
+IR drop 1.10% against 1.0%, slack (setup -16.5 ps, shift-mode hold), slew and
+port buffers, and no recorded run. The top
+is built at full size up to placement; its clock tree, routing, GDS and
+sign-off are open.
 
 The targets of the specification against the measured results are listed
-below. Slack is the placement estimate or a trial global route at SS with 5%
-derates, 10% on the register file's typical-only view and the specified
-uncertainty, with ideal clocks: no clock tree or detailed route of this
-release's netlist exists yet. Figures that rest on the register file's
-typical-only view are estimates.
+below. Slice figures are the sign-off command's on the routed slice; top
+figures are the placement estimate at SS with ideal clocks. Figures that rest
+on the register file's typical-only view are estimates.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, slice | 943 ps | WNS +2.1 ps placed, -27.1 ps on the trial route (19 endpoints) | slice_place_5, slice_gr_5 | open: not routed |
+| Core clock, slice | 943 ps | setup -16.5 ps at SS (7 endpoints), hold +0.6 ps at FF; shift hold -111 ps | slice_route_5 | open |
 | Core clock, top | 943 ps | WNS -44.5 ps placed (TNS -1.6 ns) | top_place_4 | open: not routed |
-| Routing overflow, slice | 0 | 0 on M2 to M5 | slice_gr_5 | met at trial route |
+| Routing and DRC, slice | clean | 0 router markers, 0 DRC beyond stock, LVS clean | slice_route_5 | met |
 | Sustained rate | 2.0 cycles per vector | 2.000 | bench, test=workload | met |
 | Write latency | 11 cycles | 10 | bench, test=latency | met |
 | Port budgets, modes, derates | as specified | SDC passes `--early` at both levels | CI | met in the SDC |
-| Insertion delay | 595 ps | not built | | open |
-| Clock skew | 100 ps | not built | | open |
+| Insertion delay | 595 ps | slice alone 122 to 170 ps at SS; no top tree, no flat script | slice_route_5 | open |
+| Clock skew | 100 ps | slice alone 47.8 ps at SS; no top tree, no flat script | slice_route_5 | open |
 | Outline | about 5:2 | top core 521.9 x 239.8 um, 2.18:1 | top_place_4 | missed |
-| Partition utilization | 52% | 51.9% at floorplan, 54.8% placed | slice_place_5 | met |
+| Partition utilization | 52% | 51.9% at floorplan, 57.5% routed, hold buffers included | slice_route_5 | met at floorplan |
 | Channels between partitions | 12 um | 11.664 and 10.260 um | top_place_4 | met |
-| Slice routing layers | M1 to M5 | trial route on M2 to M5 | slice_gr_5 | met at trial route |
-| IR drop | 1.0% slice, 2.0% top | not run | | open |
+| Slice routing layers | M1 to M5 | M2 to M5, nothing above M5 | slice_route_5 | met |
+| IR drop | 1.0% slice, 2.0% top | slice 1.10% (7.73 mV); top not run | slice_route_5 | missed, open |
 | SLVT share | 32% | 10.3% slice, 10.7% top | slice_place_5, top_place_4 | met at placement |
 | Cells, whole block | about 177,000 | 246,882 placed (8 x 25,359 + 44,010), taps excluded | slice_place_5, top_place_4 | above plan, NUM_CONTAINERS 12 |
 | Mutants | 26 of 30, 14 of 20 | slice 28 and 16, top 29 and 20 | CI function runs on commit `5c5b13b` | met |
-| Sign-off | SIGNOFF PASS | not run on a routed design | `signoff/pending` | open |
+| Sign-off | SIGNOFF PASS | slice SIGNOFF FAIL on 5 items; top not run | slice_route_5, `signoff/pending` | open |
 
 What is closed: the RTL of both levels at full size, the testbench (12
 runs, all passing, with mutants in CI), the two Murphi models, the
 constraints of both modes, and the flow of both levels through placement.
-What is open: clock trees, routing, GDS and sign-off of this release's
-netlist, the top's outline, the insertion, skew and IR targets, the flat
-timing and scan shift scripts, and revision B. `signoff/pending` lists every
-open sign-off item with its figure. The clock tree and routing scripts of the
-slice have been run once to GDS on an earlier netlist
-(`runs/slice_route_trial.rst`).
+The slice is routed to GDS with a whole sign-off run. What is open: the
+slice's five sign-off misses, the top's clock tree, routing, GDS and
+sign-off, the top's outline, the insertion, skew and IR targets measured
+flat, the flat timing and scan shift scripts, the hand-off views, and
+revision B. `signoff/pending` lists every open sign-off item with its
+figure.
 
 Weaknesses that are known and listed: six mutants survive at the slice
 level (a clock gate's clock inverted, the slice ring node's reset and idle
@@ -100,8 +102,10 @@ Other targets:
 | `make slice-place` | slice synthesis, scan swap, floorplan, power grid, placement |
 | `make slice-check` | placed slice against the floorplan and scan targets |
 | `make slice-congestion` | trial global route of the placed slice |
+| `make slice-final` | slice clock tree, routing, fill, final database, netlist and GDS |
 | `make top-abstract` | slice LEF and timing views for the top |
 | `make top-place` | top synthesis, floorplan, power grid, placement |
+| `signoff run signoff/hdisp_slice.toml` | the whole sign-off run of the slice, on its routed database |
 
 `build/` holds every result. A stage is redone when the content of its
 inputs changes.
