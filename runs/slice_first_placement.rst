@@ -21,8 +21,8 @@ the register file and is an estimate.
 ===========
 
 The cell counts of the first synthesis and of this run are listed below. The
-first synthesis was made with NUM_CONTAINERS at 16, before the integrator set
-it to 12. Counts exclude nothing, so synthesis buffers are included.
+first synthesis was made with NUM_CONTAINERS at 16, before it was set to
+12. Counts exclude nothing, so synthesis buffers are included.
 
 ============================  ===============  ===============
 Figure                        NC 16 (first)    NC 12 (this run)
