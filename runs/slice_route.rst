@@ -102,10 +102,13 @@ afresh and times each corner in a session of its own. Other figures: power
 the specification's 2 mW each), utilization 57.5%, clock slew 54 ps at TT,
 lines 99.3% and branches 99.3% covered, mutants 28 of 30 and 16 of 20.
 
-The causes and the next fixes are these. The crossings need their entries in
-the configuration: the two-flop synchronizers of the ring node's request and
-acknowledge, its reset synchronizer, and the address, data and status held
-while a request is pending (qualified). The drop needs M4 straps on the
+The crossings were then listed in the slice's configuration: the two-flop
+synchronizers of the ring node's request and acknowledge, its reset
+synchronizer, and the address, data, command, status and read data held
+while a request is pending (qualified). The crossings check alone on the same
+database then passed, with every entry's structure found (run cross_slice_5,
+``--only crossings``). The causes of the other misses and the next fixes are
+these. The drop needs M4 straps on the
 rails' pitch or more M5 over the register files. The read-queue head paths
 need repair after routing or a one-hot read pointer. In shift mode the
 functional crossings between clk and ring_clk flops become paths of one scan

@@ -76,3 +76,27 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
 
+
+# Crossings between clk and ring_clk, all inside the ring node's handshake
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.request_reg", "u_ring_node.acknowledge_reg"]
+reason = "the request and acknowledge of the ring node, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_node_rst_n_reg"]
+modes  = ["func"]
+reason = "the ring reset, synchronized into clk for the core side of the handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["reg_addr[*]_reg", "reg_wdata[*]_reg", "u_ring_node.is_write_reg"]
+to     = ["u_class_table.g_word[*].u_clock_gate.u_icg.ENA", "u_class_table.g_word[*].word_q[*]_reg", "u_regs.reserve_en_reg", "u_regs.status[*]_reg", "u_ring_node.rdata_hold[*]_reg", "u_ring_node.status_hold[*]_reg"]
+reason = "address, data and command are held while the request is pending, and the core acts on them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.status_hold[*]_reg", "u_ring_node.rdata_hold[*]_reg"]
+to     = ["u_ring_node.answer[*]_reg", "reg_wdata[*]_reg"]
+reason = "status and read data are held from the acknowledge on, and the ring side takes them only after the synchronized acknowledge"
