@@ -40,6 +40,11 @@ top_place_3    top    placement  -7.1      -39.2     n/a        n/a       n/a  5
 top_place_4    top    placement  -44.5     -1,593.9  n/a        n/a       n/a  521.9 x 239.8  top_placement.rst
 =============  =====  =========  ========  ========  =========  ========  ===  =============  =========================
 
+``runs/signoff.csv`` is written by ``signoff run signoff/hdisp_slice.toml
+--record`` (run record_slice_5, the whole run on the database of
+slice_route_5, after the slice's crossings were listed) and holds the
+figures that the sign-off check ``record`` compares against.
+
 The first synthesis (Yosys and ABC on the RVT slow-corner libraries, quick
 script, before scan and buffering) counted 22,782 cells a slice and 28,153
 for the top's own logic at NUM_CONTAINERS 16, and 21,157 and 25,433 at 12.

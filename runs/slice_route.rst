@@ -107,7 +107,10 @@ synchronizers of the ring node's request and acknowledge, its reset
 synchronizer, and the address, data, command, status and read data held
 while a request is pending (qualified). The crossings check alone on the same
 database then passed, with every entry's structure found (run cross_slice_5,
-``--only crossings``). The causes of the other misses and the next fixes are
+``--only crossings``). A second whole run on the same database with ``--record``
+(record_slice_5, 11.6 minutes) then passed 24 checks, crossings included, and
+left ir, slack and electrical open with the figures above. It wrote
+``runs/signoff.csv``. The causes of the other misses and the next fixes are
 these. The drop needs M4 straps on the
 rails' pitch or more M5 over the register files. The read-queue head paths
 need repair after routing or a one-hot read pointer. In shift mode the

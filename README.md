@@ -27,10 +27,11 @@ declared.
 ## Status
 
 The design is **not signed off**. The slice is routed to GDS and its whole
-sign-off run ends in SIGNOFF FAIL on four checks: IR drop 1.10% against
-1.0%, slack (setup -16.5 ps, shift-mode hold), slew and port buffers, and no
-recorded run. Its crossings, unlisted in that run, are now listed and pass
-(run cross_slice_5). The top
+sign-off run (record_slice_5, with `--record`) passed 24 checks and left
+three open: IR drop 1.10% against 1.0%, slack (setup -16.5 ps at SS,
+shift-mode hold -111 ps), and electrical (slew, port buffers). Its only
+failure was the pending row for `record`, which that run made obsolete and
+which is now removed, so the slice stands at SIGNOFF OPEN, not PASS. The top
 is built at full size up to placement; its clock tree, routing, GDS and
 sign-off are open.
 
@@ -57,13 +58,13 @@ on the register file's typical-only view are estimates.
 | SLVT share | 32% | 10.3% slice, 10.7% top | slice_place_5, top_place_4 | met at placement |
 | Cells, whole block | about 177,000 | 246,882 placed (8 x 25,359 + 44,010), taps excluded | slice_place_5, top_place_4 | above plan, NUM_CONTAINERS 12 |
 | Mutants | 26 of 30, 14 of 20 | slice 28 and 16, top 29 and 20 | CI function runs on commit `5c5b13b` | met |
-| Sign-off | SIGNOFF PASS | slice SIGNOFF FAIL on 4 checks; top not run | slice_route_5, `signoff/pending` | open |
+| Sign-off | SIGNOFF PASS | slice: 24 checks pass, ir, slack and electrical open; top not run | record_slice_5, `signoff/pending` | open |
 
 What is closed: the RTL of both levels at full size, the testbench (12
 runs, all passing, with mutants in CI), the two Murphi models, the
 constraints of both modes, and the flow of both levels through placement.
 The slice is routed to GDS with a whole sign-off run. What is open: the
-slice's four sign-off misses, the top's clock tree, routing, GDS and
+slice's three open sign-off checks, the top's clock tree, routing, GDS and
 sign-off, the top's outline, the insertion, skew and IR targets measured
 flat, the flat timing and scan shift scripts, the hand-off views, and
 revision B. `signoff/pending` lists every open sign-off item with its
@@ -80,8 +81,10 @@ slice and leave out resets and the ring.
 The tools are the ones installed on the machine: `signoff` (the project's
 sign-off command, which this repository configures but does not contain),
 Yosys with `read_slang`, OpenROAD with OpenSTA, Verilator, Icarus Verilog,
-rumur (only for `make model`) and the ASAP7 platform of
-OpenROAD-flow-scripts in `$FLOW_HOME`. Nothing of the kit is copied here.
+KLayout and a Python with its module (`$PYTHON_EXE`, for GDS and pictures),
+rumur (only for `make model`, Debian package rumur) and the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`). Nothing of
+the kit is copied here.
 
 The test command is:
 
@@ -90,8 +93,9 @@ The test command is:
 It is what `.ci/run` calls. It runs the sign-off checks lock, design, bench
 and mutants at both levels, the slice flow through placement with the
 floorplan and scan check (and that check failing on a damaged copy), the
-early sign-off of the placed slice, and the top's synthesis with its early
-sign-off.
+early sign-off of the placed slice, and the top's synthesis and slice views
+with the top's early sign-off. On a clean checkout with an empty HOME it
+took 10 min 50 s (commit `aceed0c`).
 
 Other targets:
 
