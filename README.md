@@ -31,7 +31,9 @@ sign-off run (record_slice_5, with `--record`) passed 24 checks and left
 three open: IR drop 1.10% against 1.0%, slack (setup -16.5 ps at SS,
 shift-mode hold -111 ps), and electrical (slew, port buffers). Its only
 failure was the pending row for `record`, which that run made obsolete and
-which is now removed, so the slice stands at SIGNOFF OPEN, not PASS. The top
+which is now removed. Every remaining miss of the slice is thus on the
+pending list, which gives SIGNOFF OPEN rather than PASS; no run has been made
+since the row was removed. The top
 is built at full size up to placement; its clock tree, routing, GDS and
 sign-off are open.
 
