@@ -20,7 +20,9 @@ set leaf_buffers    {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
                      BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set leaf_offset     1.5
 set macro_slew_max  40.0
-set hold_margin     10
+set hold_margin     20
+set ring_buffer     BUFx4_ASAP7_75t_L
+set ring_tolerance  10.0
 set reports         $build_dir/reports
 
 proc dbu {microns} {
@@ -199,6 +201,37 @@ foreach macro_leaf $macro_leaves {
         $pin_name $cell [expr {$feed eq [lindex $feeds 0] ? "leaf feed" : "upper feed"}] \
         [llength $column] $target $best_error]
 }
+
+# ----------------------------------------------------------------------------
+# Ring clock tree balanced to the core tree
+# ----------------------------------------------------------------------------
+# In shift mode one scan clock drives both clock ports, so the ring node's
+# crossings become hold paths of one clock. The ring tree holds a tenth of
+# the sinks and arrives far earlier, so its root is delayed, one buffer at a
+# time beside the port, until its mean arrival reaches the core tree's.
+proc mean_arrival {clock} {
+    set arrivals {}
+    foreach clock_pin [all_registers -edge_triggered -clock_pins -clock $clock] {
+        lappend arrivals [pin_arrival $clock_pin ss]
+    }
+    return [mean $arrivals]
+}
+
+set ring_pin [lindex [[$block findBTerm ring_clk] getBPins] 0]
+set ring_box [$ring_pin getBBox]
+set ring_x   [expr {([$ring_box xMin] + [$ring_box xMax]) / 2.0 / [$block getDbUnitsPerMicron] + 2.0}]
+set ring_y   [expr {([$ring_box yMin] + [$ring_box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+set ring_delays 0
+estimate_parasitics -placement
+while {[mean_arrival ring_clk] < [mean_arrival clk] - $ring_tolerance && $ring_delays < 24} {
+    set root [[$block findBTerm ring_clk] getNet]
+    insert_buffer -buffer_cell $ring_buffer -net [$root getName] \
+        -location [list $ring_x $ring_y] -buffer_name ring_clk_delay_$ring_delays
+    estimate_parasitics -placement
+    incr ring_delays
+}
+puts [format "ring clock root delayed by %d buffers: mean arrival %.1f ps against %.1f ps at SS" \
+    $ring_delays [mean_arrival ring_clk] [mean_arrival clk]]
 
 # ----------------------------------------------------------------------------
 # Legalization and timing repair

@@ -3,9 +3,13 @@
 # ============================================================================
 
 source [file dirname [file normalize [info script]]]/open.tcl
+source $flow_dir/views.tcl
+source $level_dir/config.tcl
+source $flow_dir/extract.tcl
 
 set ::clock_tree_built 1
-open_stage $build_dir/6_route.odb
+open_stage $build_dir/6_3_swap.odb
+read_block_views
 set block   [ord::get_db_block]
 set reports $build_dir/reports
 
@@ -49,7 +53,8 @@ set template [open $platform_dir/KLayout/asap7.lyt]
 set technology [read $template]
 close $template
 set lef_entries ""
-foreach lef [concat $tech_lef $cell_lefs $macro_lefs] {
+set block_lefs [expr {[info exists ::env(VIEWS_DIR)] ? [list $::env(VIEWS_DIR)/hdisp_slice.lef] : {}}]
+foreach lef [concat $tech_lef $cell_lefs $macro_lefs $block_lefs] {
     append lef_entries "<lef-files>[file normalize $lef]</lef-files>"
 }
 regsub -all {<lef-files>[^<]*</lef-files>} $technology {} technology
@@ -61,8 +66,7 @@ close $output
 # ----------------------------------------------------------------------------
 # Routed timing
 # ----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed $build_dir/6_final.spef
 
 foreach corner {ss ff} {
     report_checks -path_delay max -scenes $corner -group_path_count 5 -sort_by_slack \

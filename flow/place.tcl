@@ -47,6 +47,35 @@ foreach region [$block getRegions] {
 source $flow_dir/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
+# Input port buffers
+# ----------------------------------------------------------------------------
+# An input that meets logic directly loads the neighbour's driver with that
+# logic, which the partition's timing view does not show. Each such input
+# gets a buffer of its own beside its pin; clock ports are left to the tree.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set name [$bterm getName]
+    if {$name in {clk ring_clk}} continue
+    set direct 0
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set direct 1
+        }
+    }
+    if {!$direct} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -location [list $x $y] \
+        -buffer_name [regsub -all {[][]} ${name}_port_buffer _]
+    incr port_buffers
+}
+puts "input port buffers added: $port_buffers"
+
+# ----------------------------------------------------------------------------
 # Electrical repair and legalization
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement

@@ -3,6 +3,8 @@
 # ============================================================================
 
 source [file dirname [file normalize [info script]]]/open.tcl
+source $flow_dir/views.tcl
+source $level_dir/config.tcl
 
 # The tree is built, so the constraints propagate the clocks
 set ::clock_tree_built 1
@@ -10,10 +12,11 @@ set ::clock_tree_built 1
 set step    $::env(ROUTE_STEP)
 set reports $build_dir/reports
 
-# Signals stay off M1, which holds the cell pins and rails. Nothing routes
-# above M5, because the spine crosses the slice on M6 and M7. With 30% of
-# each layer held back, the hold buffers of the macro inputs left 263
-# overflows beside the two western columns, so only 15% is held back.
+# Signals stay off M1, which holds the cell pins and rails, and below the
+# level's top layer: M5 in the slice, which the spine crosses on M6 and M7,
+# and M7 at the top. With 30% of each layer held back, the hold buffers of
+# the slice's macro inputs left 263 overflows beside the two western
+# columns, so only 15% is held back.
 proc set_route_layers {} {
     set_routing_layers -signal M2-$::top_layer -clock M4-$::top_layer
     set_global_routing_layer_adjustment M2-$::top_layer 0.15
@@ -35,6 +38,7 @@ proc report_route_timing {name} {
 # ----------------------------------------------------------------------------
 if {$step eq "global"} {
     open_stage $build_dir/5_cts.odb
+    read_block_views
     set_dont_use $dont_use_cells
     set_route_layers
 
@@ -55,7 +59,7 @@ if {$step eq "global"} {
     # Delay cells for hold, as after the tree
     set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
     unset_dont_use $delay_cells
-    repair_timing -hold -hold_margin 10
+    repair_timing -hold -hold_margin 20
     set_dont_use $delay_cells
     global_route -start_incremental
     detailed_placement
@@ -74,6 +78,7 @@ if {$step eq "global"} {
 # ----------------------------------------------------------------------------
 if {$step eq "detail"} {
     open_stage $build_dir/6_1_global.odb
+    read_block_views
     set_route_layers
     if {![grt::have_routes]} {
         error "6_1_global.odb holds no global routes"

@@ -31,13 +31,25 @@ $(SLICE_DIR)/stamps/detail_route: FORCE $(SLICE_DIR)/6_1_global.odb flow/route.t
 $(SLICE_DIR)/6_route.odb: $(SLICE_DIR)/stamps/detail_route
 	$(call run_stage,6_route,ROUTE_STEP=detail $(OPENROAD) -exit -no_splash flow/route.tcl)
 
-$(SLICE_DIR)/stamps/finish: FORCE $(SLICE_DIR)/6_route.odb flow/finish.tcl $(FLOW_COMMON) $(SLICE_SDC)
+$(SLICE_DIR)/stamps/repair: FORCE $(SLICE_DIR)/6_route.odb flow/route_repair.tcl flow/extract.tcl $(FLOW_COMMON) $(SLICE_SDC)
+	$(call stamp,repair)
+
+$(SLICE_DIR)/6_2_repair.odb: $(SLICE_DIR)/stamps/repair
+	$(call run_stage,6_2_repair,$(OPENROAD) -exit -no_splash flow/route_repair.tcl)
+
+$(SLICE_DIR)/stamps/swap: FORCE $(SLICE_DIR)/6_2_repair.odb flow/route_swap.tcl flow/extract.tcl $(FLOW_COMMON) $(SLICE_SDC)
+	$(call stamp,swap)
+
+$(SLICE_DIR)/6_3_swap.odb: $(SLICE_DIR)/stamps/swap
+	$(call run_stage,6_3_swap,$(OPENROAD) -exit -no_splash flow/route_swap.tcl)
+
+$(SLICE_DIR)/stamps/finish: FORCE $(SLICE_DIR)/6_3_swap.odb flow/finish.tcl flow/extract.tcl $(FLOW_COMMON) $(SLICE_SDC)
 	$(call stamp,finish)
 
 $(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/stamps/finish
 	$(call run_stage,7_finish,$(OPENROAD) -exit -no_splash flow/finish.tcl)
 
-$(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.v $(SLICE_DIR)/klayout.lyt: $(SLICE_DIR)/6_final.odb
+$(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.v $(SLICE_DIR)/6_final.spef $(SLICE_DIR)/klayout.lyt: $(SLICE_DIR)/6_final.odb
 
 # Cells are placed as instances of the kit's layouts, and the stream fails on
 # any other cell without one.
@@ -51,9 +63,10 @@ $(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.def $(SLICE_DIR)/klayout.lyt $(SL
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: slice-cts slice-global-route slice-route slice-final
+.PHONY: slice-cts slice-global-route slice-route slice-repair slice-final
 
 slice-cts:          $(SLICE_DIR)/5_cts.odb
 slice-global-route: $(SLICE_DIR)/6_1_global.odb
 slice-route:        $(SLICE_DIR)/6_route.odb
+slice-repair:       $(SLICE_DIR)/6_2_repair.odb
 slice-final:        $(SLICE_DIR)/6_final.gds $(SLICE_DIR)/6_final.v

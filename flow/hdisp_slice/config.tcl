@@ -38,3 +38,4 @@ set place_density   0.62
 set eco_room        {16.2 5.4}
 set eco_density     30
 set scan_chains     {0 clk 1 clk 2 clk 3 clk 4 ring_clk}
+set port_buffer     BUFx2_ASAP7_75t_R

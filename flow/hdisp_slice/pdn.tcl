@@ -11,7 +11,7 @@
 define_pdn_grid -name core -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
@@ -19,7 +19,8 @@ add_pdn_connect -grid core -layers {M2 M5}
 # Register files
 # ----------------------------------------------------------------------------
 # Their supply pins are M4 bars across the whole macro. The core's M5 straps
-# run on over the macros, at least one pair over each, and drop vias onto
-# the bars.
+# run on over the macros and drop vias onto the bars. At a 5.4 um pitch a
+# bar got one or two vias, and their resistance alone gave 1.10% of drop at
+# a register file, so the straps stand 2.7 um apart.
 define_pdn_grid -name macros -macro -cells $macro_master -halo [list $macro_halo $macro_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
