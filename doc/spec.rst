@@ -483,10 +483,11 @@ RTL freeze.
 6.5 Top Pins
 ------------
 
-The top's pins follow the data flow. The header, ring, scan, clock and reset
-pins are on the west edge, the recirculation pins on the east edge, the
+The top's pins follow the data flow. The header, ring, scan, ring clock and
+reset pins are on the west edge, the recirculation pins on the east edge, the
 match-engine pins of slices 0 to 3 on the north edge and of slices 4 to 7 on
-the south edge. The match-engine pins of slice S stand over its match-engine
+the south edge. The core clock ``clk`` is on the north edge, in the channel
+between slices 1 and 2, where its tree starts (section 7.1). The match-engine pins of slice S stand over its match-engine
 edge in the same order as the slice's pins. Pins on the north and south
 edges are on M5, and pins on the west and east edges on M4.
 
@@ -496,12 +497,14 @@ edges are on M5, and pins on the west and east edges on M4.
 7.1 Core Clock Tree
 -------------------
 
-``clk`` enters at the middle of the west edge. The top builds a scripted,
-balanced trunk along the middle channel to the eight slice clock pins and to
-the top's register clusters. The top's registers are balanced to the slice pin
-arrival plus the slice's measured insertion at each corner, not to the slice
-pins. The slice clock pin is at the middle of its spine edge, and each slice
-builds its own tree. The budget is listed below.
+``clk`` enters on the north edge, in the channel between the two middle
+slices of the north row, so its tree starts at the middle of the die. The
+tree builder balances the top's registers and clock gates. The slices' clock
+pins are then fed by taps of their own, one buffer in front of each pin, from
+the tree net that brings the slice's registers to the mean arrival of the
+top's registers at SS. The slice's insertion is taken from the clock tree path
+arcs of its timing view. The slice clock pin is at the middle of its spine
+edge, and each slice builds its own tree. The budget is listed below.
 
 ==================================  =============  ===========
 Item                                Plan (ps)      Limit (ps)
@@ -532,23 +535,31 @@ with its column's registers, not by a separate macro tree.
 ------------------------
 
 ``ring_clk`` enters on the west edge and has a small separate tree in each
-level, which reaches the slices at their west edges through the channels
-between them. ``scan_clk`` uses the
-functional trees.
+level. ``scan_clk`` uses the functional trees. In shift mode both clock ports
+carry the one scan clock, so every capture between a ``clk`` flop and a
+``ring_clk`` flop is a path of one clock. Each level therefore balances its
+ring tree to its core tree. The slice delays its ring tree's root until the
+mean arrival of its ring registers reaches that of its core registers. The
+top does the same for its own ring registers, and gives the slices' ring_clk
+pins a branch of their own, delayed until they arrive with the slices' clk
+pins.
 
 Scan chains are built per clock domain. In a slice, chains 0 to 3 hold the
-``clk`` flops and chain 4 the ``ring_clk`` flops. At the top, chains 0 to 8
-hold the top's ``clk`` flops and the slices' chains 0 to 3, and chain 9 holds
-the ring node's flops and the slices' chain 4 in ring order. No scan hop runs
-between a ``clk`` flop and a ``ring_clk`` flop, so the skew between the two
-clock ports in shift does not enter any path. Chains are stitched after
-placement.
+``clk`` flops and chain 4 the ``ring_clk`` flops. At the top, chains 0 to 3
+pass through chains 0 to 3 of the eight slices and chain 4 through their
+chain 4, from the west edge along the north row and back along the south
+row. Chains 5 to 8 hold the top's ``clk`` flops and chain 9 its ``ring_clk``
+flops. No scan hop runs between a ``clk`` flop and a ``ring_clk`` flop.
+Chains are stitched after global placement, by location.
 
 8 Power
 =======
 
-Each slice has M1 and M2 followpins, M4 and M5 straps, and M5 straps over
-each macro to join the macro's M4 supply stripes. Its supply pins are on M5.
+Each slice has M1 and M2 followpins and M5 straps at a 2.7 um pitch, which
+run on over the macros and join the macros' M4 supply bars. M4 carries no
+straps, because an M4 strap beside an M2 rail blocks that rail's vias. At a
+5.4 um pitch the M4 to M5 vias over a macro alone gave 1.10% of drop. Its
+supply pins are on M5.
 The top has M6 and M7 straps between the spine's tracks and M8 and M9 straps,
 and feeds the slices through their M5 pins.
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# flow_top.mk  Top-level flow through global placement
+# flow_top.mk  Top-level flow from synthesis to GDS
 # ============================================================================
 
 TOP_BUILD     ?= $(BUILD)/hdisp_top
@@ -7,8 +7,10 @@ TOP_VIEWS     ?= $(TOP_BUILD)/views
 TOP_THREADS   ?= 4
 SLICE_BUILD   ?= $(BUILD)/hdisp_slice
 
-# The abstract comes from the slice's placed database once it exists
-SLICE_ABSTRACT_DB ?= $(firstword $(wildcard $(SLICE_BUILD)/4_place.odb) $(SLICE_BUILD)/2_floorplan.odb)
+# The abstract comes from the routed slice where it exists, with its
+# parasitics, and else from the placed slice
+SLICE_ABSTRACT_DB   ?= $(firstword $(wildcard $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/4_place.odb) $(SLICE_BUILD)/2_floorplan.odb)
+SLICE_ABSTRACT_SPEF ?= $(if $(filter %6_final.odb,$(SLICE_ABSTRACT_DB)),$(SLICE_BUILD)/6_final.spef)
 
 TOP_RTL_FILES := rtl/hdisp_pkg.sv rtl/hdisp_parser_pkg.sv \
                  $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -17,7 +19,8 @@ TOP_COMMON    := flow/open.tcl flow/platform.tcl flow/hdisp_top/config.tcl
 TOP_ENV = DESIGN=hdisp_top BUILD_DIR=$(TOP_BUILD) THREADS=$(TOP_THREADS) \
           SDC_FILE=constraints/hdisp_top.func.sdc VIEWS_DIR=$(TOP_VIEWS)
 
-.PHONY: top-synth top-abstract top-scan top-floorplan top-pdn top-place top-picture
+.PHONY: top-synth top-abstract top-scan top-floorplan top-pdn top-place top-picture \
+        top-cts top-global-route top-route top-repair top-final
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -43,14 +46,16 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/synth
 # Slice abstract and timing views, one session each
 top-abstract: $(TOP_VIEWS)/hdisp_slice.lef $(foreach corner,ss tt ff,$(TOP_VIEWS)/hdisp_slice_$(corner).lib)
 
-$(TOP_VIEWS)/stamps/abstract: FORCE $(SLICE_ABSTRACT_DB) flow/hdisp_top/abstract.tcl constraints/hdisp_slice.func.sdc
+$(TOP_VIEWS)/stamps/abstract: FORCE $(SLICE_ABSTRACT_DB) $(SLICE_ABSTRACT_SPEF) flow/hdisp_top/abstract.tcl \
+                              constraints/hdisp_slice.func.sdc
 	$(call stamp,abstract)
 
 $(TOP_VIEWS)/hdisp_slice.lef: $(TOP_VIEWS)/stamps/abstract
 	$(call top_stage,abstract_lef,SLICE_DB=$(SLICE_ABSTRACT_DB) CORNER=lef openroad -no_init -exit flow/hdisp_top/abstract.tcl)
 
 $(TOP_VIEWS)/hdisp_slice_%.lib: $(TOP_VIEWS)/stamps/abstract
-	$(call top_stage,abstract_$*,SLICE_DB=$(SLICE_ABSTRACT_DB) CORNER=$* SLICE_SDC=constraints/hdisp_slice.func.sdc openroad -no_init -exit flow/hdisp_top/abstract.tcl)
+	$(call top_stage,abstract_$*,SLICE_DB=$(SLICE_ABSTRACT_DB) SLICE_SPEF=$(SLICE_ABSTRACT_SPEF) CORNER=$* \
+	    SLICE_SDC=constraints/hdisp_slice.func.sdc openroad -no_init -exit flow/hdisp_top/abstract.tcl)
 
 # Scan swap, floorplan, power grid and global placement
 top-scan: $(TOP_BUILD)/1_scan.odb
@@ -83,6 +88,7 @@ top-place: $(TOP_BUILD)/4_place.odb
 
 $(TOP_BUILD)/stamps/place: FORCE $(TOP_BUILD)/3_pdn.odb $(TOP_VIEWS)/hdisp_slice_ss.lib $(TOP_VIEWS)/hdisp_slice_ff.lib \
                            $(TOP_COMMON) flow/hdisp_top/place.tcl flow/hdisp_top/regions.tcl \
+                           flow/hdisp_top/scan_stitch.tcl flow/scan_stitch.tcl flow/scan.tcl \
                            constraints/hdisp_top.func.sdc
 	$(call stamp,top place)
 
@@ -92,3 +98,71 @@ $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/stamps/place
 # Picture of the placed top, with the slice abstract
 top-picture: $(TOP_BUILD)/4_place.odb
 	$(call top_stage,picture,ODB=$< PICTURE=$(TOP_BUILD)/reports/4_place.png BLOCK_LEFS=$(TOP_VIEWS)/hdisp_slice.lef openroad -exit -no_splash flow/picture.tcl)
+
+# ----------------------------------------------------------------------------
+# Clock trees, routing and final views
+# ----------------------------------------------------------------------------
+TOP_SLICE_VIEWS := $(TOP_VIEWS)/hdisp_slice_ss.lib $(TOP_VIEWS)/hdisp_slice_ff.lib
+
+top-cts: $(TOP_BUILD)/5_cts.odb
+
+$(TOP_BUILD)/stamps/cts: FORCE $(TOP_BUILD)/4_place.odb $(TOP_SLICE_VIEWS) $(TOP_COMMON) flow/hdisp_top/cts.tcl \
+                         constraints/hdisp_top.func.sdc
+	$(call stamp,top cts)
+
+$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/stamps/cts
+	$(call top_stage,5_cts,openroad -no_init -exit flow/hdisp_top/cts.tcl)
+
+top-global-route: $(TOP_BUILD)/6_1_global.odb
+
+$(TOP_BUILD)/stamps/global_route: FORCE $(TOP_BUILD)/5_cts.odb $(TOP_COMMON) flow/route.tcl flow/views.tcl \
+                                  constraints/hdisp_top.func.sdc
+	$(call stamp,top global route)
+
+$(TOP_BUILD)/6_1_global.odb: $(TOP_BUILD)/stamps/global_route
+	$(call top_stage,6_1_global,ROUTE_STEP=global openroad -no_init -exit flow/route.tcl)
+
+top-route: $(TOP_BUILD)/6_route.odb
+
+$(TOP_BUILD)/stamps/detail_route: FORCE $(TOP_BUILD)/6_1_global.odb $(TOP_COMMON) flow/route.tcl flow/views.tcl
+	$(call stamp,top detail route)
+
+$(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/stamps/detail_route
+	$(call top_stage,6_route,ROUTE_STEP=detail openroad -no_init -exit flow/route.tcl)
+
+top-repair: $(TOP_BUILD)/6_2_repair.odb
+
+$(TOP_BUILD)/stamps/repair: FORCE $(TOP_BUILD)/6_route.odb $(TOP_COMMON) flow/route_repair.tcl flow/extract.tcl \
+                            flow/views.tcl constraints/hdisp_top.func.sdc
+	$(call stamp,top repair)
+
+$(TOP_BUILD)/6_2_repair.odb: $(TOP_BUILD)/stamps/repair
+	$(call top_stage,6_2_repair,openroad -no_init -exit flow/route_repair.tcl)
+
+$(TOP_BUILD)/stamps/swap: FORCE $(TOP_BUILD)/6_2_repair.odb $(TOP_COMMON) flow/route_swap.tcl flow/extract.tcl \
+                          flow/views.tcl constraints/hdisp_top.func.sdc
+	$(call stamp,top swap)
+
+$(TOP_BUILD)/6_3_swap.odb: $(TOP_BUILD)/stamps/swap
+	$(call top_stage,6_3_swap,openroad -no_init -exit flow/route_swap.tcl)
+
+$(TOP_BUILD)/stamps/finish: FORCE $(TOP_BUILD)/6_3_swap.odb $(TOP_COMMON) flow/finish.tcl flow/extract.tcl \
+                            flow/views.tcl $(TOP_VIEWS)/hdisp_slice.lef
+	$(call stamp,top finish)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/stamps/finish
+	$(call top_stage,7_finish,openroad -no_init -exit flow/finish.tcl)
+
+$(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/klayout.lyt: $(TOP_BUILD)/6_final.odb
+
+# The slice's own stream supplies its layout, the kit's streams the top's cells
+TOP_GDS_FILES := $(SLICE_GDS_FILES) $(SLICE_BUILD)/6_final.gds
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/klayout.lyt $(TOP_GDS_FILES)
+	$(call top_stage,7_stream,GDS_ALLOW_EMPTY='$(SLICE_GDS_EMPTY)' $(KLAYOUT) -zz \
+	    -rd design_name=hdisp_top -rd in_def=$(TOP_BUILD)/6_final.def \
+	    -rd in_files="$(TOP_GDS_FILES)" -rd seal_file= -rd layer_map= \
+	    -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd out_file=$@ \
+	    -r $(FLOW_HOME)/util/def2stream.py)
+
+top-final: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v

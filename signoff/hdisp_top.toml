@@ -19,6 +19,14 @@ sdc  = ["constraints/hdisp_top.func.sdc"]
 name = "shift"
 sdc  = ["constraints/hdisp_top.shift.sdc"]
 
+# Supply bumps of the plan, 100 um apart for each net, each on the M9 strap
+# of its net nearest to the bump's place
+[power]
+sources.VDD = [["M9", 55.08, 50.0], ["M9", 141.48, 50.0], ["M9", 249.48, 50.0], ["M9", 357.48, 50.0], ["M9", 443.88, 50.0],
+               ["M9", 55.08, 150.0], ["M9", 141.48, 150.0], ["M9", 249.48, 150.0], ["M9", 357.48, 150.0], ["M9", 443.88, 150.0]]
+sources.VSS = [["M9", 100.2, 50.0], ["M9", 208.2, 50.0], ["M9", 294.6, 50.0], ["M9", 402.6, 50.0], ["M9", 510.6, 50.0],
+               ["M9", 100.2, 150.0], ["M9", 208.2, 150.0], ["M9", 294.6, 150.0], ["M9", 402.6, 150.0], ["M9", 510.6, 150.0]]
+
 # Macros
 [[macro]]
 name  = "fakeregfile_64x64"

@@ -28,7 +28,17 @@ if {$corner eq "lef"} {
 foreach lib [concat [corner_libs $corner] $macro_libs] {
     read_liberty $lib
 }
-set_wire_estimates
+
+# A routed slice brings its extracted wires and its clock tree, whose
+# insertion the view then carries as clock tree path arcs for the top's tree.
+# A placed slice is timed on estimated wires with ideal clocks.
+set slice_spef [expr {[info exists ::env(SLICE_SPEF)] ? $::env(SLICE_SPEF) : ""}]
+if {$slice_spef ne ""} {
+    read_spef $slice_spef
+    set ::clock_tree_built 1
+} else {
+    set_wire_estimates
+}
 
 # The view is written without port drivers, which write_timing_model would
 # count into every arc.

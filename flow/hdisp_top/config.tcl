@@ -39,6 +39,12 @@ set cut_m6_m7  {0.078 0.078}
 set cut_m8_m9  {0.114 0.114}
 
 # ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# The spine crosses the slices on M6 and M7, and M8 and M9 carry supply only
+set top_layer  M7
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 set place_density 0.60
@@ -46,3 +52,11 @@ set place_density 0.60
 # outline itself follows the slices
 set utilization   0.50
 set buffer_master BUFx2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Chains 0 to 4 pass through the slices' chains of the same number, chains 5
+# to 9 hold the top's own flops
+set scan_chains       {5 clk 6 clk 7 clk 8 clk 9 ring_clk}
+set slice_scan_chains {0 1 2 3 4}

@@ -40,10 +40,10 @@ set middle [expr {($middle_channel_low + $middle_channel_high) / 2}]
 # ----------------------------------------------------------------------------
 # West: header beat, ring, scan, clocks and resets
 # ----------------------------------------------------------------------------
-# clk sits at the middle of the edge, in line with the middle channel, where
-# the trunk of its tree starts. The beat is split around it.
+# The controls sit at the middle of the edge, in line with the middle
+# channel. The beat is split around them.
 set controls [concat {ring_clk ring_rst_n ring_in_valid} [bus ring_in_data 0 7] \
-                  {ring_out_valid} [bus ring_out_data 0 7] {rst_n clk scan_en} \
+                  {ring_out_valid} [bus ring_out_data 0 7] {rst_n scan_en} \
                   [bus scan_in 0 9] [bus scan_out 0 9]]
 place_span west $controls [expr {$middle - 6}] [expr {$middle + 6}]
 
@@ -51,6 +51,18 @@ place_span west [bus hdr_data 0 255] $core_margin [expr {$middle - 6}]
 
 set header_north [concat [bus hdr_data 256 511] [bus hdr_side 0 63] {hdr_valid hdr_last hdr_ready}]
 place_span west $header_north [expr {$middle + 6}] [expr {$die_top - $core_margin}]
+
+# ----------------------------------------------------------------------------
+# North: core clock
+# ----------------------------------------------------------------------------
+# From the west edge the core clock took 130 ps to reach the middle of the
+# die, where its tree starts. It enters on the north edge instead, in the
+# channel between the two middle slices of the north row.
+set middle_west [expr {$slices_x + ($slices_per_row / 2 - 1) * $pitch_x + $slice_width}]
+set clock_x     [expr {$middle_west + ($pitch_x - $slice_width) / 2}]
+set clock_x     [expr {0.012 + round(($clock_x - 0.012) / 0.048) * 0.048}]
+place_pin -pin_name clk -layer M5 -location [list $clock_x $die_top] -pin_size {0.024 0.192} \
+    -force_to_die_boundary -placed_status
 
 # ----------------------------------------------------------------------------
 # East: recirculation
