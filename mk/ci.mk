@@ -13,17 +13,17 @@ ci-tools:
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
-# Function: lock, design, bench and mutants at both levels
+# Function: lock, design, bench, coverage and mutants at both levels
 ci-function-top: ci-tools
 	@mkdir -p $(CI_DIR)
-	signoff run signoff/hdisp_top.toml --only lock,design,bench,mutants -j $(CI_THREADS) \
+	signoff run signoff/hdisp_top.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
 	    --out $(CI_DIR)/function-top > $(CI_DIR)/function-top.log 2>&1 || \
 	    { tail -n 40 $(CI_DIR)/function-top.log; exit 1; }
 	@tail -n 6 $(CI_DIR)/function-top.log
 
 ci-function-slice: ci-tools
 	@mkdir -p $(CI_DIR)
-	signoff run signoff/hdisp_slice.toml --only lock,design,bench,mutants -j $(CI_THREADS) \
+	signoff run signoff/hdisp_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
 	    --out $(CI_DIR)/function-slice > $(CI_DIR)/function-slice.log 2>&1 || \
 	    { tail -n 40 $(CI_DIR)/function-slice.log; exit 1; }
 	@tail -n 6 $(CI_DIR)/function-slice.log
