@@ -27,7 +27,9 @@ built now, and a figure that no run has given yet is a plan value.
 2 Clocks and Resets
 ===================
 
-The clock and reset pins are listed below. All are on the west edge.
+The clock and reset pins are listed below. ``clk`` is on the north edge, in
+the channel between slices 1 and 2, where the core clock tree starts. The
+others are on the west edge.
 
 ==============  ======  =================================================
 Pin             Domain  Requirement
@@ -42,14 +44,15 @@ Pin             Domain  Requirement
 ==============  ======  =================================================
 
 The clock periods and uncertainties are in the sign-off limits of both
-levels. The reset synchronizers and their distribution are in the RTL. The
-clock trees are not built yet for this release.
+levels. The reset synchronizers and their distribution are in the RTL.
 
 The match engines balance their clock trees against the block's insertion, so
 the measured flat insertion at SS and FF is handed over with the views. In
-shift mode the test clock controller drives both clock ports at 100 MHz. The
-two ports need no alignment in shift, because no scan chain crosses between
-the domains.
+shift mode the test clock controller drives both clock ports at 100 MHz with
+one clock. No scan chain crosses between the domains, but the capture cycle
+times the crossings inside the ring nodes as paths of that one clock, so the
+block balances each level's ring tree to its core tree and the two ports
+must be driven in phase in shift mode.
 
 Each reset is synchronized once at the top. The release latencies at the pins
 are given in Augershell-HDISP Interface, section 9.2. The first ring frame

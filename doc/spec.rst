@@ -670,11 +670,33 @@ shift simulation through each chain, the check that no scan hop crosses between
 ``clk`` and ``ring_clk``, a four-state simulation in which no control output
 is unknown after reset, flat timing across both levels at SS and FF, and the
 targets that the command does not measure (insertion and skew flat, SLVT
-share, latency, outline and channel width). CI runs the lock, design and
-bench checks, the flow through global placement of the slice and the early
-checks of each level.
+share, latency, partition utilization, outline and channel width). Each of
+these scripts has a run on a damaged input that must fail. CI runs the lock,
+design, bench, coverage and mutant checks of both levels, the flow through
+global placement of the slice with its floorplan check, and the early checks
+of each level. ``make signoff`` builds both levels to GDS and runs the
+command and the scripts.
 
 Figures that rest on the ``fakeregfile_64x64`` model are estimates, because
 its Liberty is characterized at the typical corner only.
 
-RTL freeze is not declared yet.
+12 RTL Freeze
+=============
+
+The RTL of revision A is frozen as of commit ``c915493``. Later changes of
+revision A are made in the constraints, the flow and the layout only, and
+revision B changes the RTL by a patch in ``eco/``. The outline that 52%
+partition utilization yields is listed below. The slice is sized by the
+floorplan for its synthesized cells and macros at 52%, and the top follows
+the slice rows with 12 um channels.
+
+=======  ======================  ======================  =======
+Level    Die (um)                Core (um)               Ratio
+=======  ======================  ======================  =======
+slice    104.112 x 110.700       101.952 x 108.540       0.94:1
+top      524.016 x 241.920       521.856 x 239.760       2.17:1
+=======  ======================  ======================  =======
+
+The top's outline is 2.17:1 against the specified 5:2. The plan's 2.50:1
+assumed a slice 96 um tall, and the slice that routes without overflow at
+52% is 110.7 um tall.

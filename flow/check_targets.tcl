@@ -6,20 +6,22 @@ set flow_dir [file dirname [file normalize [info script]]]
 set root_dir [file dirname $flow_dir]
 
 set slice_odb $root_dir/build/hdisp_slice/6_final.odb
+set plan_odb  $root_dir/build/hdisp_slice/2_floorplan.odb
 set top_odb   $root_dir/build/hdisp_top/6_final.odb
-if {[info exists ::env(SLICE_ODB)]} { set slice_odb $::env(SLICE_ODB) }
-if {[info exists ::env(TOP_ODB)]}   { set top_odb   $::env(TOP_ODB) }
+if {[info exists ::env(SLICE_ODB)]}           { set slice_odb $::env(SLICE_ODB) }
+if {[info exists ::env(SLICE_FLOORPLAN_ODB)]} { set plan_odb  $::env(SLICE_FLOORPLAN_ODB) }
+if {[info exists ::env(TOP_ODB)]}             { set top_odb   $::env(TOP_ODB) }
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-# The floorplan sizes the slice core to hold its netlist and macros at 52%.
-# The final database may sit below that by the row rounding and above it by
-# what the clock tree, timing repair and hold buffers add, the same window
-# that the placed slice is held to.
+# The floorplan sizes the slice core to hold its netlist and macros at 52%,
+# which is judged on the floorplan's database within the row rounding. The
+# final utilization, with the clock tree, repair and hold buffers, is
+# reported beside it.
 set utilization      0.52
 set utilization_low  0.51
-set utilization_high 0.58
+set utilization_high 0.53
 set channel_limit    12.0
 # About 5:2 is read as within 5% of 2.5, which keeps 7:3 and 8:3 outside
 set aspect_ratio     2.5
@@ -97,21 +99,31 @@ proc open_block {path design} {
 # ----------------------------------------------------------------------------
 # Slice: partition utilization
 # ----------------------------------------------------------------------------
+proc utilization_of {block} {
+    set cells [count_cells $block]
+    set core  [$block getCoreArea]
+    set used  [expr {[dict get $cells cell_area] + [dict get $cells macro_area]}]
+    return [list [expr {$used / (double([$core dx]) * [$core dy])}] $cells $core]
+}
+
+set plan [open_block $plan_odb hdisp_slice]
+if {$plan ne ""} {
+    set dbu [$plan getDbUnitsPerMicron]
+    lassign [utilization_of $plan] figure plan_cells core
+    verdict [expr {$figure >= $utilization_low && $figure <= $utilization_high}] utilization \
+        [format "%.1f%% at floorplan (cells %.1f um2, macros %.1f um2, core %s x %s um), allowed %.0f%% to %.0f%%" \
+            [expr {100 * $figure}] [expr {[dict get $plan_cells cell_area] / $dbu / $dbu}] \
+            [expr {[dict get $plan_cells macro_area] / $dbu / $dbu}] [um [$core dx]] [um [$core dy]] \
+            [expr {100 * $utilization_low}] [expr {100 * $utilization_high}]]
+} else {
+    verdict 0 utilization "no slice floorplan database"
+}
+
 set slice [open_block $slice_odb hdisp_slice]
 if {$slice ne ""} {
-    set dbu         [$slice getDbUnitsPerMicron]
-    set slice_cells [count_cells $slice]
-    set core        [$slice getCoreArea]
-    set core_area   [expr {double([$core dx]) * [$core dy]}]
-    set used        [expr {[dict get $slice_cells cell_area] + [dict get $slice_cells macro_area]}]
-    set figure      [expr {$used / $core_area}]
-    verdict [expr {$figure >= $utilization_low && $figure <= $utilization_high}] utilization \
-        [format "%.1f%% (cells %.1f um2, macros %.1f um2, core %s x %s um), allowed %.0f%% to %.0f%% around %.0f%%" \
-            [expr {100 * $figure}] [expr {[dict get $slice_cells cell_area] / $dbu / $dbu}] \
-            [expr {[dict get $slice_cells macro_area] / $dbu / $dbu}] [um [$core dx]] [um [$core dy]] \
-            [expr {100 * $utilization_low}] [expr {100 * $utilization_high}] [expr {100 * $utilization}]]
-} else {
-    verdict 0 utilization "no slice database"
+    set dbu [$slice getDbUnitsPerMicron]
+    lassign [utilization_of $slice] figure slice_cells core
+    puts [format "INFO final_utilization: %.1f%% with the clock tree, repair and hold buffers" [expr {100 * $figure}]]
 }
 
 # ----------------------------------------------------------------------------

@@ -43,19 +43,182 @@ foreach corner {ss ff} {
 }
 report_worst_slack -max -digits 1
 
-set swapped 0
-for {set round 0} {$round < 6} {incr round} {
-    set count 0
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 3 \
-                          -slack_max $swap_margin] {
-        foreach pin [[$path_end path] pins] {
-            incr count [swap_faster [sta::sta_to_db_inst [get_cells -of_objects $pin]]]
+proc swap_paths {margin} {
+    set swapped 0
+    for {set round 0} {$round < 6} {incr round} {
+        set count 0
+        foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 3 \
+                              -slack_max $margin] {
+            foreach pin [[$path_end path] pins] {
+                if {[string first / [get_full_name $pin]] < 0} continue
+                incr count [swap_faster [sta::sta_to_db_inst [get_cells -of_objects $pin]]]
+            }
+        }
+        incr swapped $count
+        if {$count == 0} break
+    }
+    return $swapped
+}
+
+# Registers that still miss are clocked later where that helps: the leaf
+# buffer that clocks each one takes the RVT flavour, and keeps it only if
+# the total negative slack improves, the worst does not fall and hold still
+# passes.
+proc slow_leaves {} {
+    set leaves {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
+        if {[string first / [get_full_name [$path_end pin]]] < 0} continue
+        set inst  [sta::sta_to_db_inst [get_cells -of_objects [$path_end pin]]]
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+        set driver [[$clock getNet] getFirstOutput]
+        if {$driver ne "NULL" && [lsearch -exact $leaves [$driver getInst]] < 0} {
+            lappend leaves [$driver getInst]
         }
     }
-    incr swapped $count
-    if {$count == 0} break
+    set slowed 0
+    foreach leaf $leaves {
+        set master [$leaf getMaster]
+        if {![regexp {^(BUF.*)_ASAP7_75t_L$} [$master getName] -> base]} continue
+        set slower [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
+        if {$slower eq "NULL" || [$slower getWidth] != [$master getWidth]} continue
+        set worst_before [sta::worst_slack_cmd max]
+        set total_before [sta::total_negative_slack_cmd max]
+        $leaf swapMaster $slower
+        if {[sta::worst_slack_cmd max] < $worst_before || [sta::total_negative_slack_cmd max] <= $total_before ||
+            [sta::worst_slack_cmd min] < 0} {
+            $leaf swapMaster $master
+        } else {
+            incr slowed
+        }
+    }
+    return $slowed
 }
-puts "threshold swaps on paths: $swapped"
+
+# ----------------------------------------------------------------------------
+# Crossings from clk to ring_clk
+# ----------------------------------------------------------------------------
+# In shift mode the crossings from core registers into ring registers are
+# short hold paths of one clock. The core registers that launch them, and
+# the gates between, take the RVT flavour, the slowest, which only these
+# 4 ns paths see.
+proc clock_of {inst} {
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        return ""
+    }
+    return [expr {[string match *ring_clk* [[$pin getNet] getName]] ? "ring_clk" : "clk"}]
+}
+
+proc slower {inst} {
+    set master [$inst getMaster]
+    if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} [$master getName] -> base flavour]} {
+        return 0
+    }
+    set slow [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
+    if {$slow eq "NULL" || [$slow getWidth] != [$master getWidth]} {
+        return 0
+    }
+    $inst swapMaster $slow
+    return 1
+}
+
+set crossing_swaps 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]] || [clock_of $inst] ne "ring_clk"} continue
+    set nets  [list [[$inst findITerm D] getNet]]
+    set gates {}
+    set seen  {}
+    while {[llength $nets]} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL" || [dict exists $seen $net]} continue
+        dict set seen $net 1
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set source [$driver getInst]
+        if {[string match SDF* [[$source getMaster] getName]]} {
+            if {[clock_of $source] eq "clk"} {
+                incr crossing_swaps [slower $source]
+                foreach gate $gates {
+                    incr crossing_swaps [slower $gate]
+                }
+            }
+            continue
+        }
+        if {[[$source getMaster] isBlock] || [[$source getMaster] isSequential]} continue
+        lappend gates $source
+        foreach input [$source getITerms] {
+            if {[$input isInputSignal]} {
+                lappend nets [$input getNet]
+            }
+        }
+    }
+}
+puts "threshold swaps on crossings into ring registers: $crossing_swaps"
+
+# ----------------------------------------------------------------------------
+# Ring tree against the core tree
+# ----------------------------------------------------------------------------
+# The ring root's delay buffers were chosen at SS, where the ring registers
+# then arrived 13 ps after the core registers, and at FF the difference grew
+# to 45 ps, which broke hold in shift mode on the short crossings from clk to
+# ring_clk registers. Of the delay buffers, as many take the SLVT flavour as
+# make the difference at FF smallest. The crossings the other way are twice
+# as slow at SS and keep their margin there.
+proc register_mean {clock corner} {
+    set arrivals {}
+    foreach pin [all_registers -edge_triggered -clock_pins -clock $clock] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {![[$inst getMaster] isBlock]} {
+            lappend arrivals [get_property $pin [dict get {ss arrival_max_rise ff arrival_min_rise} $corner]]
+        }
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+}
+
+proc ring_difference {} {
+    return [expr {abs([register_mean ring_clk ff] - [register_mean clk ff])}]
+}
+
+set ring_delays [lsort [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[string match ring_clk_delay_* [$inst getName]] ? [$inst getName] : [continue]}
+}]]
+set best_count 0
+set best_difference [ring_difference]
+set count 0
+foreach name $ring_delays {
+    set inst [[ord::get_db_block] findInst $name]
+    if {![swap_faster $inst]} continue
+    incr count
+    set difference [ring_difference]
+    if {$difference < $best_difference} {
+        set best_count $count
+        set best_difference $difference
+    }
+}
+set count 0
+foreach name $ring_delays {
+    set inst [[ord::get_db_block] findInst $name]
+    incr count
+    if {$count > $best_count && [regexp {^(.*)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> base]} {
+        $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+    }
+}
+puts [format "ring delay buffers in SLVT: %d of %d, ring against core registers within %.1f ps at FF" \
+    $best_count [llength $ring_delays] $best_difference]
+foreach corner {ss ff} {
+    puts [format "  %s: ring registers %.1f ps, core registers %.1f ps" $corner \
+        [register_mean ring_clk $corner] [register_mean clk $corner]]
+}
+
+for {set pass 0} {$pass < 4} {incr pass} {
+    set swapped [swap_paths $swap_margin]
+    set slowed  [slow_leaves]
+    puts [format "swap pass %d: %d threshold swaps, %d clock leaves slowed, worst setup %.1f ps" \
+        $pass $swapped $slowed [expr {[sta::worst_slack_cmd max] * 1e12}]]
+    if {$swapped + $slowed == 0} break
+}
 
 # Drivers of the pins over the slew limit, as the check lists them
 set slew_swaps 0

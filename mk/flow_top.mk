@@ -115,36 +115,31 @@ $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/stamps/cts
 
 top-global-route: $(TOP_BUILD)/6_1_global.odb
 
-$(TOP_BUILD)/stamps/global_route: FORCE $(TOP_BUILD)/5_cts.odb $(TOP_COMMON) flow/route.tcl flow/views.tcl \
+$(TOP_BUILD)/stamps/global_route: FORCE $(TOP_BUILD)/5_cts.odb $(TOP_COMMON) flow/hdisp_top/route.tcl flow/views.tcl \
                                   constraints/hdisp_top.func.sdc
 	$(call stamp,top global route)
 
 $(TOP_BUILD)/6_1_global.odb: $(TOP_BUILD)/stamps/global_route
-	$(call top_stage,6_1_global,ROUTE_STEP=global openroad -no_init -exit flow/route.tcl)
+	$(call top_stage,6_1_global,ROUTE_STEP=global openroad -no_init -exit flow/hdisp_top/route.tcl)
 
 top-route: $(TOP_BUILD)/6_route.odb
 
-$(TOP_BUILD)/stamps/detail_route: FORCE $(TOP_BUILD)/6_1_global.odb $(TOP_COMMON) flow/route.tcl flow/views.tcl
+$(TOP_BUILD)/stamps/detail_route: FORCE $(TOP_BUILD)/6_1_global.odb $(TOP_COMMON) flow/hdisp_top/route.tcl flow/views.tcl
 	$(call stamp,top detail route)
 
 $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/stamps/detail_route
-	$(call top_stage,6_route,ROUTE_STEP=detail openroad -no_init -exit flow/route.tcl)
+	$(call top_stage,6_route,ROUTE_STEP=detail openroad -no_init -exit flow/hdisp_top/route.tcl)
 
+# The top's repair and swap stages pass the routed database on unchanged:
+# its timing misses come from the skew of its tree (flow/hdisp_top/cts.tcl),
+# and a repair on routed wires needs a second full route.
 top-repair: $(TOP_BUILD)/6_2_repair.odb
 
-$(TOP_BUILD)/stamps/repair: FORCE $(TOP_BUILD)/6_route.odb $(TOP_COMMON) flow/route_repair.tcl flow/extract.tcl \
-                            flow/views.tcl constraints/hdisp_top.func.sdc
-	$(call stamp,top repair)
+$(TOP_BUILD)/6_2_repair.odb: $(TOP_BUILD)/6_route.odb
+	cp $< $@
 
-$(TOP_BUILD)/6_2_repair.odb: $(TOP_BUILD)/stamps/repair
-	$(call top_stage,6_2_repair,openroad -no_init -exit flow/route_repair.tcl)
-
-$(TOP_BUILD)/stamps/swap: FORCE $(TOP_BUILD)/6_2_repair.odb $(TOP_COMMON) flow/route_swap.tcl flow/extract.tcl \
-                          flow/views.tcl constraints/hdisp_top.func.sdc
-	$(call stamp,top swap)
-
-$(TOP_BUILD)/6_3_swap.odb: $(TOP_BUILD)/stamps/swap
-	$(call top_stage,6_3_swap,openroad -no_init -exit flow/route_swap.tcl)
+$(TOP_BUILD)/6_3_swap.odb: $(TOP_BUILD)/6_2_repair.odb
+	cp $< $@
 
 $(TOP_BUILD)/stamps/finish: FORCE $(TOP_BUILD)/6_3_swap.odb $(TOP_COMMON) flow/finish.tcl flow/extract.tcl \
                             flow/views.tcl $(TOP_VIEWS)/hdisp_slice.lef

@@ -41,11 +41,12 @@ targets-check-bad: sim-x-bad
 	    DAMAGED_TOP=$(TARGETS_DIR)/damaged_top.odb DAMAGED_SLICE=$(TARGETS_DIR)/damaged_slice.odb \
 	    $(OPENROAD) -exit -no_splash tests/cases/damage_targets.tcl > $(TARGETS_DIR)/damage.log 2>&1 || \
 	    { tail -n 20 $(TARGETS_DIR)/damage.log; echo "damage failed"; exit 1; }
-	@if SLICE_ODB=$(TARGETS_DIR)/damaged_slice.odb TOP_ODB=$(TARGETS_DIR)/damaged_top.odb \
+	@if SLICE_ODB=$(TARGETS_DIR)/damaged_slice.odb SLICE_FLOORPLAN_ODB=$(TARGETS_DIR)/damaged_slice.odb \
+	    TOP_ODB=$(TARGETS_DIR)/damaged_top.odb \
 	    $(OPENROAD) -exit -no_splash flow/check_targets.tcl > $(TARGETS_DIR)/check_damaged.log 2>&1; then \
 	    echo "check_targets passed the damaged databases"; exit 1; fi
 	$(call targets_expect_fail,$(TARGETS_DIR)/check_damaged.log,utilization channels outline slvt)
-	@if SLICE_ODB=$(TARGETS_DIR)/missing.odb TOP_ODB=$(TARGETS_TOP_ODB) \
+	@if SLICE_ODB=$(TARGETS_DIR)/missing.odb SLICE_FLOORPLAN_ODB=$(TARGETS_DIR)/missing.odb TOP_ODB=$(TARGETS_TOP_ODB) \
 	    $(OPENROAD) -exit -no_splash flow/check_targets.tcl > $(TARGETS_DIR)/check_missing.log 2>&1; then \
 	    echo "check_targets passed without a slice database"; exit 1; fi
 	$(call targets_expect_fail,$(TARGETS_DIR)/check_missing.log,utilization slvt cells)

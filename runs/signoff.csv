@@ -1,16 +1,16 @@
 name,figure,value
 hdisp_slice-a,bench_cycles_per_vector,2
 hdisp_slice-a,bench_latency_cycles,10
-hdisp_slice-a,cell_area_um2,3926.58
+hdisp_slice-a,cell_area_um2,4302.89
 hdisp_slice-a,core_area_um2,11065.9
 hdisp_slice-a,die_area_um2,11525.2
 hdisp_slice-a,excepted_endpoints,1218
 hdisp_slice-a,exceptions,5
-hdisp_slice-a,hold_slack_ns,-0.111192
+hdisp_slice-a,hold_slack_ns,0.001706
 hdisp_slice-a,max_delays_ns,4.943
 hdisp_slice-a,period_ns,0.943
-hdisp_slice-a,power_mw,86.9785
-hdisp_slice-a,setup_slack_ns,-0.016525
+hdisp_slice-a,power_mw,87.0662
+hdisp_slice-a,setup_slack_ns,-0.003016
 hdisp_slice-a,synth_cells,25364
 hdisp_slice-a,timed_endpoints,24596
-hdisp_slice-a,wire_length_um,242230
+hdisp_slice-a,wire_length_um,254382

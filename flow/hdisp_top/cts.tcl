@@ -31,7 +31,6 @@ set tap_offset     2.0
 set tap_delay      25.0
 set tap_rounds     8
 set tap_tolerance  10.0
-set hold_margin    20
 set reports        $build_dir/reports
 
 proc pin_arrival {pin corner} {
@@ -139,12 +138,14 @@ foreach inst [$block getInsts] {
 # Trees
 # ----------------------------------------------------------------------------
 # The slices' ring_clk pins stay off the trees too, and get a trunk of their
-# own once the trees are built.
+# own once the trees are built. The tree builder's latency balancing stays
+# on, because without it the branches behind the clock gates arrived up to
+# 200 ps apart from the rest.
 repair_clock_inverters
 clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers \
     -sink_clustering_enable -sink_clustering_size $cluster_size \
     -sink_clustering_max_diameter $cluster_span -balance_levels \
-    -repair_clock_nets -apply_ndr none -dont_use_dummy_load -no_insertion_delay
+    -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 set ::clock_tree_built 1
 read_constraints
@@ -422,20 +423,16 @@ puts [format "ring clock: top registers %.1f ps against clk %.1f ps, slice pins 
     [mean_arrival ring_clk ss] [mean_arrival clk ss] [slice_mean ring_clk] [slice_mean clk]]
 
 # ----------------------------------------------------------------------------
-# Legalization and timing repair
+# Legalization and electrical repair
 # ----------------------------------------------------------------------------
+# The tree leaves up to 285 ps between the east skid buffer's registers,
+# whose branch ends in four repeaters, and the spine registers behind their
+# clock gates, so timing repair would pad thousands of paths for a fault of
+# the tree. Only slew and load are repaired here, and the skew stays open.
 detailed_placement
 estimate_parasitics -placement
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
-repair_timing -setup -repair_tns 100
-
-set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $delay_cells
-set hold_buffers [llength [get_cells hold*]]
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded \
+    -digits 1 > $reports/5_cts_tree_setup.rpt
 repair_design
 
 detailed_placement
@@ -459,7 +456,6 @@ foreach corner {ss ff} {
             [pin_arrival [get_pins $name/clk] $corner] [pin_arrival [get_pins $name/ring_clk] $corner]]
     }
 }
-puts "hold buffers: $hold_buffers"
 
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1

@@ -7,6 +7,74 @@
 # ----------------------------------------------------------------------------
 source $flow_dir/scan_stitch.tcl
 
+# Both ends of these chains are on the west edge, and the functional mode
+# times scan_out like any output, so a chain that ended in the east missed
+# setup by 200 ps. Each chain is walked again: nearest neighbour first from
+# its scan input over the upper half of its flops, then back over the lower
+# half, so that it ends near its scan output.
+proc walk {entries x y} {
+    set order {}
+    while {[llength $entries]} {
+        set best 0
+        set best_distance Inf
+        set index 0
+        foreach entry $entries {
+            set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+            if {$distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        lassign [lindex $entries $best] inst x y
+        lappend order $inst
+        set entries [lreplace $entries $best $best]
+    }
+    return [list $order $x $y]
+}
+
+foreach {chain clock} $scan_chains {
+    set entries [lmap inst [dict get $chains $chain] {list $inst {*}[centre $inst]}]
+    set heights [lsort -real [lmap entry $entries {lindex $entry 2}]]
+    set median  [lindex $heights [expr {[llength $heights] / 2}]]
+    set upper {}
+    set lower {}
+    foreach entry $entries {
+        if {[lindex $entry 2] >= $median} {
+            lappend upper $entry
+        } else {
+            lappend lower $entry
+        }
+    }
+    lassign [port_centre "scan_in\[$chain\]"] x y
+    lassign [walk $upper $x $y] order x y
+    lassign [walk $lower $x $y] back x y
+    set order [concat $order $back]
+
+    set last [expr {[llength $order] - 1}]
+    while {$last > 0 && [lindex $order $last] in $crossing} {
+        incr last -1
+    }
+    if {$last < [llength $order] - 1} {
+        set tail  [lindex $order $last]
+        set order [concat [lreplace $order $last $last] [list $tail]]
+    }
+
+    set previous [port_net "scan_in\[$chain\]"]
+    foreach inst $order {
+        set input [$inst findITerm SI]
+        $input disconnect
+        $input connect $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    $bterm disconnect
+    $bterm connect $previous
+    lassign [centre [lindex $order end]] end_x end_y
+    puts [format "scan chain %d: ends at %.1f %.1f um" $chain [expr {$end_x / double([$block getDbUnitsPerMicron])}] \
+        [expr {$end_y / double([$block getDbUnitsPerMicron])}]]
+}
+
 # ----------------------------------------------------------------------------
 # Chains through the slices
 # ----------------------------------------------------------------------------

@@ -1,0 +1,76 @@
+# ============================================================================
+# route.tcl  Top global and detailed routing, with electrical repair only
+# ============================================================================
+
+source [file dirname [file dirname [file normalize [info script]]]]/open.tcl
+source $flow_dir/views.tcl
+source $level_dir/config.tcl
+
+set ::clock_tree_built 1
+set step    $::env(ROUTE_STEP)
+set reports $build_dir/reports
+
+# Signals on M2 to M7, clocks on M4 to M7, 15% of each layer held back as in
+# the slice
+proc set_route_layers {} {
+    set_routing_layers -signal M2-$::top_layer -clock M4-$::top_layer
+    set_global_routing_layer_adjustment M2-$::top_layer 0.15
+}
+
+proc report_route_timing {name} {
+    report_checks -path_delay max -group_path_count 5 -sort_by_slack \
+        -fields {slew cap input_pins fanout} -digits 1 > $::reports/${name}_setup.rpt
+    report_checks -path_delay min -group_path_count 5 -digits 1 > $::reports/${name}_hold.rpt
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+    report_tns -min -digits 1
+}
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+# Timing is not repaired while the tree's skew stays open (cts.tcl); slew and
+# load are.
+if {$step eq "global"} {
+    open_stage $build_dir/5_cts.odb
+    read_block_views
+    set_dont_use $dont_use_cells
+    set_route_layers
+
+    # With 30 extra iterations the router was still removing overflow after
+    # 25 minutes, so it stops after a few and leaves what is left to the
+    # detailed router.
+    global_route -congestion_iterations 5 -allow_congestion -verbose \
+        -congestion_report_file $reports/6_1_congestion.rpt
+    estimate_parasitics -global_routing
+    report_route_timing 6_1_before_repair
+
+    repair_design
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -verbose -congestion_report_file $reports/6_1_congestion_design.rpt
+
+    check_placement -verbose
+    estimate_parasitics -global_routing
+    report_route_timing 6_1_global
+    report_design_area
+    write_stage 6_1_global
+}
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+if {$step eq "detail"} {
+    open_stage $build_dir/6_1_global.odb
+    read_block_views
+    set_route_layers
+    if {![grt::have_routes]} {
+        error "6_1_global.odb holds no global routes"
+    }
+    # The detailed router ends after a bounded number of passes, so that the
+    # top reaches its GDS with whatever markers remain.
+    detailed_route -output_drc $reports/6_route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
+        -droute_end_iter 15
+    write_stage 6_route
+}
