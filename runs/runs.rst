@@ -34,16 +34,22 @@ slice_gr_4     slice  trial GR   -157.8    -796.7    n/a        434       n/a  n
 slice_place_5  slice  placement  +2.1      0         -9.7       n/a       n/a  54.8%          slice_congestion.rst
 slice_gr_5     slice  trial GR   -27.1     -148.3    n/a        0         n/a  54.8%          slice_congestion.rst
 slice_route_5  slice  sign-off   -16.5     -47.7     +0.6       0         0    57.5%          slice_route.rst
+slice_place_6  slice  placement  +8.3      0         +1.2       n/a       n/a  55.0%          slice_closure.rst
+slice_gr_6     slice  GR         -5.5      -7.2      n/a        0         n/a  61%            slice_closure.rst
+slice_route_6  slice  sign-off   -3.0      -5.0      +1.7       0         0    60.9%          slice_closure.rst
 top_place_1    top    placement  -961.4    -777,068  n/a        n/a       n/a  562.5 x 224.6  top_placement.rst
 top_place_2    top    placement  -313.7    -36,678   n/a        n/a       n/a  565.1 x 224.6  top_placement.rst
 top_place_3    top    placement  -7.1      -39.2     n/a        n/a       n/a  565.1 x 224.6  top_placement.rst
 top_place_4    top    placement  -44.5     -1,593.9  n/a        n/a       n/a  521.9 x 239.8  top_placement.rst
+top_place_5    top    placement  -10.5     -71.2     n/a        n/a       n/a  521.9 x 239.8  top_route.rst
+top_route_1    top    GR         -414.0    -175,364  -373.6     5,203     n/a  521.9 x 239.8  top_route.rst
 =============  =====  =========  ========  ========  =========  ========  ===  =============  =========================
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/hdisp_slice.toml
---record`` (run record_slice_5, the whole run on the database of
-slice_route_5, after the slice's crossings were listed) and holds the
-figures that the sign-off check ``record`` compares against.
+--record`` (run record_slice_6, the whole run on the database of
+slice_route_6) and holds the figures that the sign-off check ``record``
+compares against. The hold figure of slice_route_6 is the worst over both
+modes, at FF in shift mode.
 
 The first synthesis (Yosys and ABC on the RVT slow-corner libraries, quick
 script, before scan and buffering) counted 22,782 cells a slice and 28,153

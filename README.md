@@ -18,65 +18,70 @@ is hardened once and placed eight times.
 
 ![Routed hdisp_slice](runs/slice_routed.png)
 
-The picture shows the routed slice of run `slice_route_5`, one of the eight
-copies; `runs/top_placement.png` shows the placed top. The figures below come
-from the RTL and flow of commit `5c5b13b` (runs `slice_route_5`,
-`top_place_4` and the CI run in `runs/runs.rst`). RTL freeze is not
-declared.
+The picture shows the routed slice of run `slice_route_6`, one of the eight
+copies. The figures below come from the RTL of commit `c915493`, at which the
+RTL is frozen, and the flow of the landing commit, in runs `slice_route_6`,
+`record_slice_6`, `top_place_5`, `top_route_1` and the CI run in `runs/runs.rst`.
 
 ## Status
 
-The design is **not signed off**. The slice is routed to GDS and its whole
-sign-off run (record_slice_5, with `--record`) passed 24 checks and left
-three open: IR drop 1.10% against 1.0%, slack (setup -16.5 ps at SS,
-shift-mode hold -111 ps), and electrical (slew, port buffers). Its only
-failure was the pending row for `record`, which that run made obsolete and
-which is now removed. Every remaining miss of the slice is thus on the
-pending list, which gives SIGNOFF OPEN rather than PASS; no run has been made
-since the row was removed. The top
-is built at full size up to placement; its clock tree, routing, GDS and
-sign-off are open.
+The design is **not signed off**. The slice is routed to GDS, and its whole
+sign-off run (`record_slice_6`, with `--record`) passed 25 checks, among
+them DRC, LVS, IR drop (0.55%), routing and the shift mode, and left one
+open: setup at SS misses by 3.0 ps on two endpoints. The top is placed at
+full size with its scan chains through the slices, and has its clock tree
+and a global route. Its tree's branches arrive up to 285 ps apart and its
+global route left 5,203 overflows, so its detailed route, GDS and sign-off
+run are not done in this release.
 
 The targets of the specification against the measured results are listed
-below. Slice figures are the sign-off command's on the routed slice; top
-figures are the placement estimate at SS with ideal clocks. Figures that rest
-on the register file's typical-only view are estimates.
+below. Slice figures are the sign-off command's on the routed slice. Figures
+that rest on the register file's typical-only view are estimates.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, slice | 943 ps | setup -16.5 ps at SS (7 endpoints), hold +0.6 ps at FF; shift hold -111 ps | slice_route_5 | open |
-| Core clock, top | 943 ps | WNS -44.5 ps placed (TNS -1.6 ns) | top_place_4 | open: not routed |
-| Routing and DRC, slice | clean | 0 router markers, 0 DRC beyond stock, LVS clean | slice_route_5 | met |
+| Core clock, slice | 943 ps | setup -3.0 ps at SS (2 endpoints), hold +1.7 ps (shift, FF) | record_slice_6 | open |
+| Core clock, top | 943 ps | after the tree, estimated: setup -273 ps, hold -183 ps at SS | top_route_1 | open |
+| Routing, DRC, LVS, slice | clean | 0 router markers, 0 DRC beyond stock blocks, LVS pass | record_slice_6 | met |
+| Routing, DRC, LVS, top | clean | global route with 5,203 overflows; no detailed route | top_route_1 | open |
 | Sustained rate | 2.0 cycles per vector | 2.000 | bench, test=workload | met |
 | Write latency | 11 cycles | 10 | bench, test=latency | met |
-| Port budgets, modes, derates | as specified | SDC passes `--early` at both levels | CI | met in the SDC |
-| Insertion delay | 595 ps | slice alone 122 to 170 ps at SS; no top tree, no flat script | slice_route_5 | open |
-| Clock skew | 100 ps | slice alone 47.8 ps at SS; no top tree, no flat script | slice_route_5 | open |
-| Outline | about 5:2 | top core 521.9 x 239.8 um, 2.18:1 | top_place_4 | missed |
-| Partition utilization | 52% | 51.9% at floorplan, 57.5% routed, hold buffers included | slice_route_5 | met at floorplan |
-| Channels between partitions | 12 um | 11.664 and 10.260 um | top_place_4 | met |
-| Slice routing layers | M1 to M5 | M2 to M5, nothing above M5 | slice_route_5 | met |
-| IR drop | 1.0% slice, 2.0% top | slice 1.10% (7.73 mV); top not run | slice_route_5 | missed, open |
-| SLVT share | 32% | 10.3% slice, 10.7% top | slice_place_5, top_place_4 | met at placement |
-| Cells, whole block | about 177,000 | 246,882 placed (8 x 25,359 + 44,010), taps excluded | slice_place_5, top_place_4 | above plan, NUM_CONTAINERS 12 |
-| Mutants | 26 of 30, 14 of 20 | slice 28 and 16, top 29 and 20 | CI function runs on commit `5c5b13b` | met |
-| Sign-off | SIGNOFF PASS | slice: 24 checks pass, ir, slack and electrical open; top not run | record_slice_5, `signoff/pending` | open |
+| Port budgets, modes, derates | as specified | constraints of both modes at both levels | record_slice_6, CI | met in the SDC |
+| Insertion delay | 595 ps flat | top registers alone 536 to 751 ps at SS (tree estimate); the flat run needs the routed top | top_route_1 | missed, tree estimate |
+| Clock skew | 100 ps flat | top registers alone spread 215 ps at SS (tree estimate) | top_route_1 | missed, tree estimate |
+| Outline | about 5:2 | top die 524.0 x 241.9 um, 2.17:1 | targets-check | missed |
+| Partition utilization | 52% | 52.0% at floorplan, 60.9% routed | targets-check, record_slice_6 | met at floorplan |
+| Channels between partitions | 12 um | 11.664 between slices, 10.248 between rows | targets-check | met |
+| Slice routing layers | M1 to M5 | M2 to M5, nothing above M5 | record_slice_6 | met |
+| IR drop | 1.0% slice, 2.0% top | slice 0.55% (3.83 mV); top not run | record_slice_6 | slice met |
+| SLVT share | 32% | 9.3% of the whole block | targets-check | met |
+| Cells, whole block | about 177,000 | 300,949 (45,509 + 8 x 31,930), taps and fill excluded | targets-check | above plan, NUM_CONTAINERS 12 |
+| Mutants | 26 of 30, 14 of 20 | slice 28 and 16, top 29 and 20 | CI | met |
+| Coverage | 90% lines and branches | slice 99.3% and 99.3% | record_slice_6, CI | met |
+| Sign-off | SIGNOFF PASS | slice: 25 checks pass, slack open; top not run | record_slice_6, `signoff/pending` | open |
 
-What is closed: the RTL of both levels at full size, the testbench (12
-runs, all passing, with mutants in CI), the two Murphi models, the
-constraints of both modes, and the flow of both levels through placement.
-The slice is routed to GDS with a whole sign-off run. What is open: the
-slice's three open sign-off checks, the top's clock tree, routing, GDS and
-sign-off, the top's outline, the insertion, skew and IR targets measured
-flat, the flat timing and scan shift scripts, the hand-off views, and
-revision B. `signoff/pending` lists every open sign-off item with its
-figure.
+What is closed: the RTL of both levels at full size and its freeze, the
+testbench (12 runs, all passing, with coverage and mutants in CI), the two
+Murphi models, the constraints of both modes, the slice from RTL to GDS with
+a whole sign-off run, the top's scan chains through the slices (shifted
+without a mismatch on the top's netlist after its clock tree), and the
+project's own checks (flat timing, scan shift simulation, four-state
+simulation, targets), each seen failing on a damaged input. `make signoff`
+is written; it has not been run whole from a clean checkout in this release.
+
+What is open: the slice's 3 ps of setup; the top's clock tree, whose
+branches arrive up to 285 ps apart, so that the top misses setup and hold and
+the flat insertion and skew targets; the top's detailed route, GDS and
+sign-off run, and the flat timing that needs them; the top's outline
+(2.17:1); the hand-off views; and revision B. `signoff/pending` lists every
+open sign-off item with its figure, and `runs/` holds the records.
 
 Weaknesses that are known and listed: six mutants survive at the slice
 level (a clock gate's clock inverted, the slice ring node's reset and idle
 rules, the read skid buffer's reset), because the ports do not show them in
 any run of the bench; the Murphi models are cut to two rows a bank and one
-slice and leave out resets and the ring.
+slice and leave out resets and the ring; the repair stage after routing has
+to route the whole slice again, which moves other paths by up to 56 ps.
 
 ## Building
 
@@ -92,27 +97,28 @@ The test command is:
 
     make ci
 
-It is what `.ci/run` calls. It runs the sign-off checks lock, design, bench
-and mutants at both levels, the slice flow through placement with the
-floorplan and scan check (and that check failing on a damaged copy), the
+It is what `.ci/run` calls. It runs the sign-off checks lock, design, bench,
+coverage and mutants at both levels, the slice flow through placement with
+the floorplan and scan check (and that check failing on a damaged copy), the
 early sign-off of the placed slice, and the top's synthesis and slice views
-with the top's early sign-off. On a clean checkout with an empty HOME it
-took 10 min 50 s (commit `aceed0c`).
+with the top's early sign-off. On a clean checkout with an empty HOME it took
+12 min 26 s (commit `a424a7b`).
 
 Other targets:
 
 | Target | What it does |
 |---|---|
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and the own checks below |
 | `make sim` | the testbench's twelve runs on the RTL (Verilator) |
-| `make sim-x` | a short four-state run (Icarus): no control output unknown after reset |
+| `make sim-x`, `sim-x-bad` | a short four-state run (Icarus): no control output unknown after reset; and the same with one output forced unknown, which must fail |
 | `make model` | the two Murphi models (needs the Debian package rumur) |
-| `make slice-place` | slice synthesis, scan swap, floorplan, power grid, placement |
-| `make slice-check` | placed slice against the floorplan and scan targets |
-| `make slice-congestion` | trial global route of the placed slice |
-| `make slice-final` | slice clock tree, routing, fill, final database, netlist and GDS |
-| `make top-abstract` | slice LEF and timing views for the top |
-| `make top-place` | top synthesis, floorplan, power grid, placement |
-| `signoff run signoff/hdisp_slice.toml` | the whole sign-off run of the slice, on its routed database |
+| `make slice-place`, `slice-check` | slice through placement; placed slice against the floorplan and scan targets |
+| `make slice-final` | slice clock tree, routing, repair, threshold swaps, fill, final database, netlist, SPEF and GDS |
+| `make top-abstract` | slice LEF and timing views for the top, one session a corner |
+| `make top-final` | top synthesis to GDS on the slice views |
+| `make flat-timing`, `flat-timing-bad` | both levels timed flat at SS and FF in both modes, with insertion and skew over every clock pin |
+| `make scan-shift-slice`, `scan-shift-top`, `scan-shift-bad` | a pattern shifted through every traced chain of the gate netlists |
+| `make targets-check`, `targets-check-bad` | utilization, channels, outline, SLVT share, cell count and write latency |
 
 `build/` holds every result. A stage is redone when the content of its
 inputs changes.
