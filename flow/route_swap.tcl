@@ -61,9 +61,9 @@ proc swap_paths {margin} {
 }
 
 # Registers that still miss are clocked later where that helps: the leaf
-# buffer that clocks each one takes the RVT flavour, and keeps it only if
-# the total negative slack improves, the worst does not fall and hold still
-# passes.
+# buffer that clocks each one, and then the buffer above it, takes the RVT
+# flavour, and keeps it only if the total negative slack improves, the worst
+# does not fall and hold still passes.
 proc slow_leaves {} {
     set leaves {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
@@ -76,8 +76,20 @@ proc slow_leaves {} {
             lappend leaves [$driver getInst]
         }
     }
-    set slowed 0
+    # A leaf already slowed gives way to the buffer that feeds it
+    set candidates {}
     foreach leaf $leaves {
+        lappend candidates $leaf
+        set input [[$leaf findITerm A] getNet]
+        if {$input ne "NULL" && [$input getFirstOutput] ne "NULL"} {
+            set parent [[$input getFirstOutput] getInst]
+            if {[lsearch -exact $candidates $parent] < 0} {
+                lappend candidates $parent
+            }
+        }
+    }
+    set slowed 0
+    foreach leaf $candidates {
         set master [$leaf getMaster]
         if {![regexp {^(BUF.*)_ASAP7_75t_L$} [$master getName] -> base]} continue
         set slower [[ord::get_db] findMaster ${base}_ASAP7_75t_R]

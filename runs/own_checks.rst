@@ -37,7 +37,7 @@ floorplan and scan  ``slice-check``             a mirrored macro and a gate move
 =========
 
 The results on the databases of this release are listed below. The slice's
-figures are from its final netlist (slice_route_6). The top has no final
+figures are from its final netlist (slice_route_7). The top has no final
 netlist, because its detailed route was not finished (Top Route), so the top
 is checked on its database after the clock tree (top_route_1).
 

@@ -37,6 +37,7 @@ slice_route_5  slice  sign-off   -16.5     -47.7     +0.6       0         0    5
 slice_place_6  slice  placement  +8.3      0         +1.2       n/a       n/a  55.0%          slice_closure.rst
 slice_gr_6     slice  GR         -5.5      -7.2      n/a        0         n/a  61%            slice_closure.rst
 slice_route_6  slice  sign-off   -3.0      -5.0      +1.7       0         0    60.9%          slice_closure.rst
+slice_route_7  slice  sign-off   +2.4      0         +1.7       0         0    60.9%          slice_closure.rst
 top_place_1    top    placement  -961.4    -777,068  n/a        n/a       n/a  562.5 x 224.6  top_placement.rst
 top_place_2    top    placement  -313.7    -36,678   n/a        n/a       n/a  565.1 x 224.6  top_placement.rst
 top_place_3    top    placement  -7.1      -39.2     n/a        n/a       n/a  565.1 x 224.6  top_placement.rst
@@ -46,10 +47,10 @@ top_route_1    top    GR         -414.0    -175,364  -373.6     5,203     n/a  5
 =============  =====  =========  ========  ========  =========  ========  ===  =============  =========================
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/hdisp_slice.toml
---record`` (run record_slice_6, the whole run on the database of
-slice_route_6) and holds the figures that the sign-off check ``record``
-compares against. The hold figure of slice_route_6 is the worst over both
-modes, at FF in shift mode.
+--record`` (run record_slice_7, the whole run on the database of
+slice_route_7, SIGNOFF PASS) and holds the figures that the sign-off check
+``record`` compares against. The hold figures of slice_route_6 and 7 are the
+worst over both modes, at FF in shift mode.
 
 The first synthesis (Yosys and ABC on the RVT slow-corner libraries, quick
 script, before scan and buffering) counted 22,782 cells a slice and 28,153

@@ -9,8 +9,8 @@ hdisp_slice-a,exceptions,5
 hdisp_slice-a,hold_slack_ns,0.001706
 hdisp_slice-a,max_delays_ns,4.943
 hdisp_slice-a,period_ns,0.943
-hdisp_slice-a,power_mw,87.0662
-hdisp_slice-a,setup_slack_ns,-0.003016
+hdisp_slice-a,power_mw,87.0661
+hdisp_slice-a,setup_slack_ns,0.002432
 hdisp_slice-a,synth_cells,25364
 hdisp_slice-a,timed_endpoints,24596
 hdisp_slice-a,wire_length_um,254382

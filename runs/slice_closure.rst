@@ -13,7 +13,9 @@ Run slice_route_6 rebuilt the slice from its power grid to GDS with
 ``make slice-final THREADS=8`` on the RTL of commit ``c915493`` and the flow
 of commit ``5ce9ef4`` and later (the repair and swap stages are those of the
 landing commit). Run record_slice_6 is the whole sign-off run on its
-database with ``--record``. The first routed slice (slice_route_5, Slice
+database with ``--record``, which left 3 ps of setup open. Run slice_route_7
+is the same route with one more step in the swap stage, and run
+record_slice_7 the whole sign-off run on it, which ended in SIGNOFF PASS. The first routed slice (slice_route_5, Slice
 Route) left IR drop, slack and electrical checks open. Their causes and the
 fixes of this run are listed below.
 
@@ -46,6 +48,7 @@ detailed route              n/a        n/a        0 markers after 8 passes
 routed, extracted           -17.1 ps   -15.2 ps   14 setup endpoints, 82 pins over the slew limit
 repair and route again      -35.7 ps   +10.9 ps   337 output port buffers, 15 ring enable delay cells
 threshold swaps             -2.4 ps    +6.8 ps    73 path swaps, 3 clock leaves slowed, 33 crossing swaps
+swaps with leaf parents     +3.2 ps    +6.8 ps    slice_route_7: a slowed leaf's parent buffer tried too
 ==========================  =========  =========  ========================================================
 
 The repair stage fixed every setup path to a 20 ps margin on the routed
@@ -71,31 +74,39 @@ stage wrote.
 3 Sign-off
 ==========
 
-The whole run (``signoff run signoff/hdisp_slice.toml -j 5 --record``, run
-record_slice_6) took about 20 minutes and ended in SIGNOFF FAIL with 25
-checks passed, slack open and electrical failed only on its pending row,
-which nothing under it fails any more and which is now removed. It wrote
-``runs/signoff.csv``. Its figures against those of slice_route_5 are listed
+The whole run on slice_route_6 (``signoff run signoff/hdisp_slice.toml -j 5
+--record``, run record_slice_6) took about 20 minutes and ended in SIGNOFF
+FAIL with 25 checks passed, slack open and electrical failed only on its
+pending row, which nothing under it failed any more. The swap stage then also
+tried the buffer above each clock leaf that it had slowed, which closed the
+last two endpoints (slice_route_7), and the whole run on that database
+(``-j 8 --record``, run record_slice_7, 18 minutes) ended in::
+
+    SIGNOFF PASS hdisp_slice-a: 27 passed; not applicable: frozen, antenna,
+    rebuilt, levels, goals, faults, record
+
+It wrote ``runs/signoff.csv``. The figures of the three runs are listed
 below.
 
-==============================  ==================  ==================
-Figure                          slice_route_5       record_slice_6
-==============================  ==================  ==================
-setup, func SS                  -16.5 ps (7)        -3.0 ps (2)
-hold, func FF                   +0.6 ps             +6.8 ps
-hold, shift (worst corner)      -111 ps (205)       +1.7 ps, FF
-IR drop                         1.10%, 7.73 mV      0.55%, 3.83 mV
-pins over 320 ps slew           47                  0
-inputs without port buffer      12                  0
-router markers, DRC beyond      0, 0                0, 0
+==============================  ==================  ==================  ==================
+Figure                          slice_route_5       record_slice_6      record_slice_7
+==============================  ==================  ==================  ==================
+setup, func SS                  -16.5 ps (7)        -3.0 ps (2)         +2.4 ps
+hold, func FF                   +0.6 ps             +6.8 ps             +6.8 ps
+hold, shift (worst corner)      -111 ps (205)       +1.7 ps, FF         +1.7 ps, FF
+IR drop                         1.10%, 7.73 mV      0.55%, 3.83 mV      0.55%, 3.83 mV
+pins over 320 ps slew           47                  0                   0
+inputs without port buffer      12                  0                   0
+router markers, DRC beyond      0, 0                0, 0                0, 0
 stock blocks
-LVS                             pass                pass
-clock latency (mean), skew      n/a                 237.6 ps, 63.6 ps
-utilization, placed cells       57.5%, 27,927       60.9%, 31,930
-power on the workload           87.0 mW             87.1 mW
-==============================  ==================  ==================
+LVS                             pass                pass                pass
+clock latency (mean), skew      n/a                 237.6 ps, 63.6 ps   237.8 ps, 63.6 ps
+utilization, placed cells       57.5%, 27,927       60.9%, 31,930       60.9%, 31,930
+power on the workload           87.0 mW             87.1 mW             87.1 mW
+verdict                         FAIL                FAIL                PASS
+==============================  ==================  ==================  ==================
 
-The one miss is setup at SS on two endpoints::
+The miss that record_slice_6 left was setup at SS on two endpoints::
 
     fail setup/func/SS: -0.003016 ns (at least 0), sp_vec[385] to
     selects[18]_reg/D; 2 of 9712 endpoints miss, by 0.004969 ns in all
@@ -103,10 +114,14 @@ The one miss is setup at SS on two endpoints::
 4 Open
 ======
 
-The two endpoints need a repair of the ``sp_vec[385]`` fan-out tree on the
-routed wires, which the repair stage can only make with a second full route
-that moves other paths again. A repair stage that keeps the old wires and
-routes only the changed nets would close it. That stage was not made to work
-in this run: the router, given the old wires, began with 1.2 million markers.
+The slice has no open sign-off item. Its margins are thin: 2.4 ps of setup
+and 1.7 ps of hold in shift mode at FF, and the flat timing of both levels
+will read hold inside a slice a few ps worse than the slice alone. The
+repair stage has to route the whole slice again, which moves other paths by
+up to 56 ps, so a repair that keeps the old wires and routes only the
+changed nets is the next improvement. The top's runs top_place_5 and
+top_route_1 used the slice views of slice_route_6; the views of
+slice_route_7 differ only inside the slice's clock tree leaves and data
+paths, and the top is placed on them again by the next ``make top-final``.
 The insertion and skew targets are judged flat over both levels by
 ``make flat-timing`` (Own Checks).

@@ -68,4 +68,10 @@ Global routing with 30 extra iterations was still removing overflow after
 25 minutes and was stopped. With 5 iterations and congestion allowed it left
 5,203 overflows, 4,708 of them on M6, which the spine shares with the M6
 straps over the slices. The estimate after global routing read -414.0 ps
-setup and -373.6 ps hold. STATUS
+setup and -373.6 ps hold. After the repair of slew and load, the
+incremental global route of 21,670 nets ran on one thread for more than 30
+minutes, and the detailed route, fill, GDS and the top's sign-off run were
+not reached in this release. The congestion on M6 is the next fault to
+find: the spine's 578 wires and the M6 straps over the slices share that
+layer, and the plan's 37 um of M6 for the spine at full pitch assumed no
+straps there.

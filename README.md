@@ -18,21 +18,22 @@ is hardened once and placed eight times.
 
 ![Routed hdisp_slice](runs/slice_routed.png)
 
-The picture shows the routed slice of run `slice_route_6`, one of the eight
+The picture shows the routed slice of run `slice_route_7`, one of the eight
 copies. The figures below come from the RTL of commit `c915493`, at which the
-RTL is frozen, and the flow of the landing commit, in runs `slice_route_6`,
-`record_slice_6`, `top_place_5`, `top_route_1` and the CI run in `runs/runs.rst`.
+RTL is frozen, and the flow of the landing commit, in runs `slice_route_7`,
+`record_slice_7`, `top_place_5`, `top_route_1` and the CI run in
+`runs/runs.rst`.
 
 ## Status
 
-The design is **not signed off**. The slice is routed to GDS, and its whole
-sign-off run (`record_slice_6`, with `--record`) passed 25 checks, among
-them DRC, LVS, IR drop (0.55%), routing and the shift mode, and left one
-open: setup at SS misses by 3.0 ps on two endpoints. The top is placed at
-full size with its scan chains through the slices, and has its clock tree
-and a global route. Its tree's branches arrive up to 285 ps apart and its
-global route left 5,203 overflows, so its detailed route, GDS and sign-off
-run are not done in this release.
+The design is **not signed off**. The slice is: its whole sign-off run on
+the routed slice (`record_slice_7`, with `--record`) ended in SIGNOFF PASS
+with 27 checks passed, among them DRC, LVS, IR drop (0.55%), routing, both
+modes at every corner, coverage and mutants. The top is placed at full size
+with its scan chains through the slices, and has its clock tree and a global
+route. Its tree's branches arrive up to 285 ps apart and its global route
+left 5,203 overflows, so its detailed route, GDS and sign-off run are not
+done in this release.
 
 The targets of the specification against the measured results are listed
 below. Slice figures are the sign-off command's on the routed slice. Figures
@@ -40,36 +41,36 @@ that rest on the register file's typical-only view are estimates.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, slice | 943 ps | setup -3.0 ps at SS (2 endpoints), hold +1.7 ps (shift, FF) | record_slice_6 | open |
+| Core clock, slice | 943 ps | setup +2.4 ps at SS, hold +1.7 ps (shift, FF) | record_slice_7 | met |
 | Core clock, top | 943 ps | after the tree, estimated: setup -273 ps, hold -183 ps at SS | top_route_1 | open |
-| Routing, DRC, LVS, slice | clean | 0 router markers, 0 DRC beyond stock blocks, LVS pass | record_slice_6 | met |
+| Routing, DRC, LVS, slice | clean | 0 router markers, 0 DRC beyond stock blocks, LVS pass | record_slice_7 | met |
 | Routing, DRC, LVS, top | clean | global route with 5,203 overflows; no detailed route | top_route_1 | open |
 | Sustained rate | 2.0 cycles per vector | 2.000 | bench, test=workload | met |
 | Write latency | 11 cycles | 10 | bench, test=latency | met |
-| Port budgets, modes, derates | as specified | constraints of both modes at both levels | record_slice_6, CI | met in the SDC |
+| Port budgets, modes, derates | as specified | constraints of both modes at both levels | record_slice_7, CI | met in the SDC |
 | Insertion delay | 595 ps flat | top registers alone 536 to 751 ps at SS (tree estimate); the flat run needs the routed top | top_route_1 | missed, tree estimate |
 | Clock skew | 100 ps flat | top registers alone spread 215 ps at SS (tree estimate) | top_route_1 | missed, tree estimate |
 | Outline | about 5:2 | top die 524.0 x 241.9 um, 2.17:1 | targets-check | missed |
-| Partition utilization | 52% | 52.0% at floorplan, 60.9% routed | targets-check, record_slice_6 | met at floorplan |
+| Partition utilization | 52% | 52.0% at floorplan, 60.9% routed | targets-check, record_slice_7 | met at floorplan |
 | Channels between partitions | 12 um | 11.664 between slices, 10.248 between rows | targets-check | met |
-| Slice routing layers | M1 to M5 | M2 to M5, nothing above M5 | record_slice_6 | met |
-| IR drop | 1.0% slice, 2.0% top | slice 0.55% (3.83 mV); top not run | record_slice_6 | slice met |
+| Slice routing layers | M1 to M5 | M2 to M5, nothing above M5 | record_slice_7 | met |
+| IR drop | 1.0% slice, 2.0% top | slice 0.55% (3.83 mV); top not run | record_slice_7 | slice met |
 | SLVT share | 32% | 9.3% of the whole block | targets-check | met |
 | Cells, whole block | about 177,000 | 300,949 (45,509 + 8 x 31,930), taps and fill excluded | targets-check | above plan, NUM_CONTAINERS 12 |
 | Mutants | 26 of 30, 14 of 20 | slice 28 and 16, top 29 and 20 | CI | met |
-| Coverage | 90% lines and branches | slice 99.3% and 99.3% | record_slice_6, CI | met |
-| Sign-off | SIGNOFF PASS | slice: 25 checks pass, slack open; top not run | record_slice_6, `signoff/pending` | open |
+| Coverage | 90% lines and branches | slice 99.3% and 99.3% | record_slice_7, CI | met |
+| Sign-off | SIGNOFF PASS | slice: SIGNOFF PASS, 27 checks; top not run | record_slice_7, `signoff/pending` | slice met, top open |
 
 What is closed: the RTL of both levels at full size and its freeze, the
 testbench (12 runs, all passing, with coverage and mutants in CI), the two
-Murphi models, the constraints of both modes, the slice from RTL to GDS with
-a whole sign-off run, the top's scan chains through the slices (shifted
+Murphi models, the constraints of both modes, the slice from RTL to GDS,
+signed off by a whole sign-off run, the top's scan chains through the slices (shifted
 without a mismatch on the top's netlist after its clock tree), and the
 project's own checks (flat timing, scan shift simulation, four-state
 simulation, targets), each seen failing on a damaged input. `make signoff`
 is written; it has not been run whole from a clean checkout in this release.
 
-What is open: the slice's 3 ps of setup; the top's clock tree, whose
+What is open: the top's clock tree, whose
 branches arrive up to 285 ps apart, so that the top misses setup and hold and
 the flat insertion and skew targets; the top's detailed route, GDS and
 sign-off run, and the flat timing that needs them; the top's outline
