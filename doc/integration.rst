@@ -19,10 +19,11 @@ edge and 4 to 7 on its south edge. It is delivered as one hardened top level,
 Interface, and sizes, floorplan and clocking in Augershell-HDISP
 Specification.
 
-The RTL of both levels, its testbench, the constraints of both modes and the
-flow of both levels through placement are built. Clock trees, routing and
-the hand-off views of this release are not. Each section below says what is
-built now, and a figure that no run has given yet is a plan value.
+The RTL of both levels, its testbench and the constraints of both modes are
+built, and the slice is routed to GDS and signed off. The top has its clock
+tree and a global route. Its detailed route and the hand-off views of this
+release are not built. Each section below says what is built now, and a
+figure that no run has given yet is a plan value.
 
 2 Clocks and Resets
 ===================

@@ -26,8 +26,8 @@ RTL is frozen, and the flow of the landing commit, in runs `slice_route_7`,
 
 ## Status
 
-The design is **not signed off**. The slice is: its whole sign-off run on
-the routed slice (`record_slice_7`, with `--record`) ended in SIGNOFF PASS
+The design as a whole is **not signed off**. The slice partition is: its
+whole sign-off run (`record_slice_7`, with `--record`) ended in SIGNOFF PASS
 with 27 checks passed, among them DRC, LVS, IR drop (0.55%), routing, both
 modes at every corner, coverage and mutants. The top is placed at full size
 with its scan chains through the slices, and has its clock tree and a global
@@ -64,18 +64,18 @@ that rest on the register file's typical-only view are estimates.
 What is closed: the RTL of both levels at full size and its freeze, the
 testbench (12 runs, all passing, with coverage and mutants in CI), the two
 Murphi models, the constraints of both modes, the slice from RTL to GDS,
-signed off by a whole sign-off run, the top's scan chains through the slices (shifted
-without a mismatch on the top's netlist after its clock tree), and the
-project's own checks (flat timing, scan shift simulation, four-state
+signed off by a whole sign-off run, the top's scan chains through the slices
+(shifted without a mismatch on the top's netlist after its clock tree), and
+the project's own checks (flat timing, scan shift simulation, four-state
 simulation, targets), each seen failing on a damaged input. `make signoff`
 is written; it has not been run whole from a clean checkout in this release.
 
-What is open: the top's clock tree, whose
-branches arrive up to 285 ps apart, so that the top misses setup and hold and
-the flat insertion and skew targets; the top's detailed route, GDS and
-sign-off run, and the flat timing that needs them; the top's outline
-(2.17:1); the hand-off views; and revision B. `signoff/pending` lists every
-open sign-off item with its figure, and `runs/` holds the records.
+What is open: the top's clock tree, whose branches arrive up to 285 ps
+apart, so that the top misses setup and hold and the flat insertion and skew
+targets; the top's detailed route, GDS and sign-off run, and the flat timing
+that needs them; the top's outline (2.17:1); the hand-off views; and
+revision B. `signoff/pending` lists every open sign-off item with its
+figure, and `runs/` holds the records.
 
 Weaknesses that are known and listed: six mutants survive at the slice
 level (a clock gate's clock inverted, the slice ring node's reset and idle
