@@ -103,7 +103,7 @@ coverage and mutants at both levels, the slice flow through placement with
 the floorplan and scan check (and that check failing on a damaged copy), the
 early sign-off of the placed slice, and the top's synthesis and slice views
 with the top's early sign-off. On a clean checkout with an empty HOME it took
-12 min 26 s (commit `a424a7b`).
+12 min 8 s (commit `01a68d2`).
 
 Other targets:
 
