@@ -31,6 +31,12 @@ set tap_offset     2.0
 set tap_delay      25.0
 set tap_rounds     8
 set tap_tolerance  10.0
+set bin_size       45.0
+set delay_buffer   BUFx4_ASAP7_75t_L
+set delay_step     18.0
+set balance_rounds 10
+set big_gate       100
+set balance_tolerance 10.0
 set reports        $build_dir/reports
 
 proc pin_arrival {pin corner} {
@@ -135,21 +141,293 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Trees
+# Core clock trunk
 # ----------------------------------------------------------------------------
-# The slices' ring_clk pins stay off the trees too, and get a trunk of their
-# own once the trees are built. The tree builder's latency balancing stays
-# on, because without it the branches behind the clock gates arrived up to
-# 200 ps apart from the rest.
+# The tree builder's own tree wandered across the die and balanced the 91
+# clock gates by up to 12 delay buffers in a row, which put the top's
+# registers at 536 to 751 ps. The core clock gets a trunk of repeaters
+# instead: from the port down the channel to the middle channel, along it
+# west and east, and up and down each column of sinks. Each bin of sinks
+# hangs on a tap of its own, one for registers and one for clock gates.
+proc add_buffer {name master input x y} {
+    set block  [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net    [odb::dbNet_create $block net_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+
+# A straight run of repeaters, ending in a node at its far end
+proc add_run {name input x0 y0 x1 y1} {
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set steps  [expr {int(ceil($length / $::trunk_step))}]
+    set net    $input
+    for {set step 1} {$step < $steps} {incr step} {
+        set fraction [expr {double($step) / $steps}]
+        set net [add_buffer ${name}_$step $::trunk_buffer $net \
+            [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
+    }
+    return [add_buffer $name $::trunk_buffer $net $x1 $y1]
+}
+
 repair_clock_inverters
-clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers \
+set clock_net [[$block findBTerm clk] getNet]
+set bins [dict create]
+foreach iterm [$clock_net getITerms] {
+    if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+    lassign [location $iterm] x y
+    set inst [$iterm getInst]
+    set kind register
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set kind gate
+        if {[llength [[[$inst findITerm GCLK] getNet] getITerms]] > $big_gate} {
+            set kind [$inst getName]
+        }
+    }
+    set key  [list [expr {int($x / $bin_size)}] [expr {int($y / $bin_size)}]]
+    dict lappend bins $key [list $iterm $kind $x $y]
+    $iterm disconnect
+}
+
+set columns [dict create]
+dict for {key sinks} $bins {
+    dict lappend columns [lindex $key 0] $key
+}
+
+# The trunk runs halfway between the rows
+set north_y0 1e9
+set south_y1 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $slice_master} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+        set north_y0 [expr {min($north_y0, [$box yMin])}]
+    } else {
+        set south_y1 [expr {max($south_y1, [$box yMax])}]
+    }
+}
+set trunk_y [expr {($north_y0 + $south_y1) / 2.0 / $dbu}]
+
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x   [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set port_y   [expr {[$port_box yMin] / double($dbu) - 2.0}]
+set root     [add_buffer clk_trunk_root $root_buffer $clock_net $port_x $port_y]
+set center   [add_run clk_trunk_center $root $port_x $port_y $port_x $trunk_y]
+
+proc column_x {column} {
+    set sum 0.0
+    set count 0
+    dict for {key sinks} $::bins {
+        if {[lindex $key 0] != $column} continue
+        foreach sink $sinks {
+            set sum [expr {$sum + [lindex $sink 2]}]
+            incr count
+        }
+    }
+    return [expr {$sum / $count}]
+}
+
+proc bin_centroid {sinks} {
+    set x 0.0
+    set y 0.0
+    foreach sink $sinks {
+        set x [expr {$x + [lindex $sink 2]}]
+        set y [expr {$y + [lindex $sink 3]}]
+    }
+    return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+}
+
+set tap_nets  {}
+set gate_taps {}
+foreach direction {west east} {
+    set order [lsort -integer [dict keys $columns]]
+    if {$direction eq "west"} {
+        set order [lreverse $order]
+    }
+    set spine   $center
+    set spine_x $port_x
+    foreach column $order {
+        set x [column_x $column]
+        if {($direction eq "west") != ($x < $port_x)} continue
+        set spine   [add_run clk_spine_$column $spine $spine_x $trunk_y $x $trunk_y]
+        set spine_x $x
+
+        # Ribs up and down the column, nearest bin first
+        set keys [dict get $columns $column]
+        set above {}
+        set below {}
+        foreach key $keys {
+            lassign [bin_centroid [dict get $bins $key]] bin_x bin_y
+            if {$bin_y >= $trunk_y} {
+                lappend above [list $key $bin_y]
+            } else {
+                lappend below [list $key $bin_y]
+            }
+        }
+        foreach {side list order_flag} [list up $above -increasing down $below -decreasing] {
+            set rib   $spine
+            set rib_y $trunk_y
+            foreach entry [lsort -real -index 1 $order_flag $list] {
+                lassign $entry key bin_y
+                set name [join $key _]
+                if {abs($bin_y - $rib_y) > $trunk_step / 4.0} {
+                    set rib [add_run clk_rib_$name $rib $x $rib_y $x $bin_y]
+                    set rib_y $bin_y
+                }
+                set kinds [lsort -unique [lmap sink [dict get $bins $key] {lindex $sink 1}]]
+                foreach kind $kinds {
+                    set sinks [lsearch -all -inline -exact -index 1 [dict get $bins $key] $kind]
+                    lassign [bin_centroid $sinks] tap_x tap_y
+                    set tap_name [expr {$kind in {register gate} ? "${kind}_$name" : "gate_${name}_[llength $tap_nets]"}]
+                    set tap [add_buffer clk_tap_$tap_name $trunk_tap $rib $tap_x $tap_y]
+                    foreach sink $sinks {
+                        [lindex $sink 0] connect $tap
+                    }
+                    lappend tap_nets [$tap getName]
+                }
+            }
+        }
+    }
+}
+puts [format "clock trunk: %d bins, %d taps" [dict size $bins] [llength $tap_nets]]
+
+# ----------------------------------------------------------------------------
+# Trees below the taps and the clock gates
+# ----------------------------------------------------------------------------
+# The slices' ring_clk pins stay off the ring tree, and get a trunk of their
+# own once the trees are built.
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output ne "NULL"} {
+        lappend gated_nets [$output getName]
+    }
+}
+# The names go in as one string: as a Tcl list, the escaped brackets of the
+# gated nets' names come back in braces, which the tree builder cannot find.
+set tree_nets_list [join [concat $tap_nets $gated_nets [[[$block findBTerm ring_clk] getNet] getName]] " "]
+clock_tree_synthesis -clk_nets $tree_nets_list -root_buf $root_buffer -buf_list $tree_buffers \
     -sink_clustering_enable -sink_clustering_size $cluster_size \
-    -sink_clustering_max_diameter $cluster_span -balance_levels \
+    -sink_clustering_max_diameter $cluster_span \
     -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Branch balancing
+# ----------------------------------------------------------------------------
+# The branches behind the clock gates and the register branches of each tap
+# are brought to the latest branch's mean, with delay buffers in front of the
+# gate or of the tap's register loads. Each round inserts the count that the
+# measured step delay calls for.
+proc sinks_below {net} {
+    set pins {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master] && [[$iterm getMTerm] getName] eq "A"} {
+                lappend queue [[$inst findITerm Y] getNet]
+            } elseif {[string match ICG* $master]} {
+                lappend queue [[$inst findITerm GCLK] getNet]
+            } else {
+                lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $pins
+}
+
+# The path of nets from the root to a net
+proc net_path {net} {
+    set path [list $net]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set net [$input getNet]
+        set path [linsert $path 0 $net]
+    }
+    return $path
+}
+
+proc branch_mean {pins} {
+    return [mean [lmap pin $pins {pin_arrival $pin ss}]]
+}
+
+# A branch is a clock gate's clock pin, or the register loads of a tap
+set branches {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    set sinks [sinks_below [[$inst findITerm GCLK] getNet]]
+    if {[llength $sinks]} {
+        lappend branches [list [$inst getName] [list [get_pins [$inst getName]/CLK]] $sinks]
+    }
+}
+foreach tap_name $tap_nets {
+    if {[string match *_gate_* $tap_name]} continue
+    set net [$block findNet $tap_name]
+    set tap [[$net getFirstOutput] getInst]
+    lappend branches [list $tap_name [list [get_pins [$tap getName]/A]] [sinks_below $net]]
+}
+
+proc write_branches {file} {
+    set report [open $file w]
+    puts $report [format "%-60s %6s %8s %8s %8s" branch sinks min mean max]
+    foreach branch $::branches {
+        set arrivals [lsort -real [lmap pin [lindex $branch 2] {pin_arrival $pin ss}]]
+        puts $report [format "%-60s %6d %8.1f %8.1f %8.1f" [lindex $branch 0] [llength $arrivals] \
+            [lindex $arrivals 0] [mean $arrivals] [lindex $arrivals end]]
+    }
+    close $report
+}
+write_branches $reports/5_cts_branches_before.rpt
+
+# Every branch is delayed to the latest one, in front of its feed pin: the
+# clock pin of its gate, or the input of its tap. Moving late branches up the
+# tree instead loaded the upper nets until every branch came later.
+set target [tcl::mathfunc::max {*}[lmap branch $branches {branch_mean [lindex $branch 2]}]]
+
+set delay_index 0
+for {set round 0} {$round < $balance_rounds} {incr round} {
+    set delayed 0
+    foreach branch $branches {
+        set error [expr {[branch_mean [lindex $branch 2]] - $target}]
+        if {$error > -$balance_tolerance} continue
+        set feed [sta::sta_to_db_pin [lindex $branch 1]]
+        lassign [location $feed] x y
+        set count [expr {max(1, int(-0.7 * $error / $delay_step))}]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell $delay_buffer -load_pins [lindex $branch 1] \
+                -location [list $x $y] -buffer_name clk_delay_$delay_index
+            incr delay_index
+        }
+        incr delayed
+    }
+    estimate_parasitics -placement
+
+    set means [lmap branch $branches {branch_mean [lindex $branch 2]}]
+    puts [format "branch balancing round %d: %d delayed, target %.1f ps, branches %.1f to %.1f ps" \
+        $round $delayed $target [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+    if {$delayed == 0} break
+}
+write_branches $reports/5_cts_branches.rpt
+set means [lmap branch $branches {branch_mean [lindex $branch 2]}]
+puts [format "branch balancing: %d delay buffers, branches %.1f to %.1f ps" \
+    $delay_index [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 
 # ----------------------------------------------------------------------------
 # Slice core clock taps
@@ -167,19 +445,6 @@ set tree           [tree_nets clk]
 puts [format "slice clk taps: top registers at %.1f ps, slice insertion %.1f ps, target %.1f ps" \
     $core_mean $core_insertion $core_target]
 
-# The path of nets from the root to a net
-proc net_path {net} {
-    set path [list $net]
-    while {1} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} break
-        set input [[$driver getInst] findITerm A]
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
-        set net [$input getNet]
-        set path [linsert $path 0 $net]
-    }
-    return $path
-}
 
 set taps {}
 set tap_index 0
@@ -285,35 +550,11 @@ set ring_box [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
 set ring_location [list [expr {([$ring_box xMin] + [$ring_box xMax]) / 2.0 / $dbu + 2.0}] \
                         [expr {([$ring_box yMin] + [$ring_box yMax]) / 2.0 / $dbu}]]
 
-proc add_buffer {name master input x y} {
-    set block  [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set net    [odb::dbNet_create $block net_$name]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
-    $buffer setPlacementStatus PLACED
-    return $net
-}
-
 set columns [dict create]
 foreach iterm $slice_ring_pins {
     dict lappend columns [[[$iterm getInst] getBBox] xMin] $iterm
 }
 
-# The trunk runs halfway between the rows
-set north_y0 1e9
-set south_y1 0
-foreach iterm $slice_ring_pins {
-    set box [[$iterm getInst] getBBox]
-    if {[[$iterm getInst] getOrient] eq "R0"} {
-        set north_y0 [expr {min($north_y0, [$box yMin])}]
-    } else {
-        set south_y1 [expr {max($south_y1, [$box yMax])}]
-    }
-}
-set trunk_y [expr {($north_y0 + $south_y1) / 2.0 / $dbu}]
 
 set trunk [add_buffer ring_clk_slices_root $root_buffer [[$block findBTerm ring_clk] getNet] {*}$ring_location]
 set trunk_x [lindex $ring_location 0]
@@ -425,17 +666,17 @@ puts [format "ring clock: top registers %.1f ps against clk %.1f ps, slice pins 
 # ----------------------------------------------------------------------------
 # Legalization and electrical repair
 # ----------------------------------------------------------------------------
-# The tree leaves up to 285 ps between the east skid buffer's registers,
-# whose branch ends in four repeaters, and the spine registers behind their
-# clock gates, so timing repair would pad thousands of paths for a fault of
-# the tree. Only slew and load are repaired here, and the skew stays open.
 detailed_placement
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded \
     -digits 1 > $reports/5_cts_tree_setup.rpt
 repair_design
-
 detailed_placement
+
+# Timing is not repaired here. The setup misses after the tree are the
+# clock gates' enables, whose clock comes about 120 ps ahead of the
+# registers that launch them, and the repair made no step on them in 20
+# minutes.
 optimize_mirroring
 check_placement -verbose
 

@@ -15,7 +15,16 @@ set reports $build_dir/reports
 proc set_route_layers {} {
     set_routing_layers -signal M2-$::top_layer -clock M4-$::top_layer
     set_global_routing_layer_adjustment M2-$::top_layer 0.15
+    set_global_routing_layer_adjustment M6 0.0
 }
+
+# The global router halves a layer's capacity over another layer's
+# obstructions when that layer's via is wide for its pitch, as M6's is. Over
+# the slices, whose abstract blocks M5 whole, M6 kept 3 tracks of 8 in a gcell
+# and the spine overflowed there (4,708 overflows on M6), though no via lands
+# on the slices' M5. M6 therefore keeps all its tracks in the router's count.
+# A region adjustment that would restore them only over the slices wrapped
+# the router's capacities (GRT-0113) and is not used.
 
 proc report_route_timing {name} {
     report_checks -path_delay max -group_path_count 5 -sort_by_slack \
@@ -38,18 +47,18 @@ if {$step eq "global"} {
     set_dont_use $dont_use_cells
     set_route_layers
 
-    # With 30 extra iterations the router was still removing overflow after
-    # 25 minutes, so it stops after a few and leaves what is left to the
-    # detailed router.
-    global_route -congestion_iterations 5 -allow_congestion -verbose \
+    global_route -congestion_iterations 10 -allow_congestion -verbose \
         -congestion_report_file $reports/6_1_congestion.rpt
     estimate_parasitics -global_routing
     report_route_timing 6_1_before_repair
 
+    # The incremental router rebuilt the slices' pin access for every net it
+    # touched, and ran for over 30 minutes on one thread after the repair, so
+    # the repaired design is routed again whole.
     repair_design
-    global_route -start_incremental
     detailed_placement
-    global_route -end_incremental -verbose -congestion_report_file $reports/6_1_congestion_design.rpt
+    global_route -congestion_iterations 10 -allow_congestion -verbose \
+        -congestion_report_file $reports/6_1_congestion_design.rpt
 
     check_placement -verbose
     estimate_parasitics -global_routing
