@@ -77,9 +77,10 @@ if {$step eq "detail"} {
     if {![grt::have_routes]} {
         error "6_1_global.odb holds no global routes"
     }
-    # The detailed router ends after a bounded number of passes, so that the
-    # top reaches its GDS with whatever markers remain.
-    detailed_route -output_drc $reports/6_route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
-        -droute_end_iter 15
+    # The detailed router ends after its second pass. On this floorplan its
+    # passes left 38,559, 16,704 and 16,116 markers, most of them on M2 to
+    # M4 in the crowded west region, and each pass took 12 to 21 minutes.
+    detailed_route -output_drc $reports/6_route_drc.rpt -verbose 1 \
+        -droute_end_iter 1
     write_stage 6_route
 }
