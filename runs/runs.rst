@@ -19,37 +19,47 @@ of slice_place_1, which is older than this release's RTL; the signoff
 command was not run on it. Every figure rests on the typical-only view of
 the register file and is an estimate.
 
-=============  =====  =========  ========  ========  =========  ========  ===  =============  =========================
-Run            Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area, util     Record
-=============  =====  =========  ========  ========  =========  ========  ===  =============  =========================
-synth_nc16     both   synthesis  n/a       n/a       n/a        n/a       n/a  see below      spec section 1.1
-slice_place_1  slice  placement  +21.5     0         -12.5      n/a       n/a  54.5%          slice_first_placement.rst
-slice_gr_1     slice  trial GR   -300.6    -24,661   n/a        53        n/a  54.5%          slice_first_placement.rst
-slice_route_1  slice  GDS        +39.9     0         -11.4      0         2    54.5%          slice_route_trial.rst
-slice_place_2  slice  placement  +3.2      0         n/a        n/a       n/a  54.5%          slice_congestion.rst
-slice_gr_2     slice  trial GR   -268.6    -2,366    n/a        1,076     n/a  54.5%          slice_congestion.rst
-slice_place_3  slice  placement  -25.4     -237.3    n/a        n/a       n/a  54.6%          slice_congestion.rst
-slice_gr_3     slice  trial GR   -29.7     -278.6    n/a        0         n/a  54.6%          slice_congestion.rst
-slice_gr_4     slice  trial GR   -157.8    -796.7    n/a        434       n/a  n/a            slice_congestion.rst
-slice_place_5  slice  placement  +2.1      0         -9.7       n/a       n/a  54.8%          slice_congestion.rst
-slice_gr_5     slice  trial GR   -27.1     -148.3    n/a        0         n/a  54.8%          slice_congestion.rst
-slice_route_5  slice  sign-off   -16.5     -47.7     +0.6       0         0    57.5%          slice_route.rst
-slice_place_6  slice  placement  +8.3      0         +1.2       n/a       n/a  55.0%          slice_closure.rst
-slice_gr_6     slice  GR         -5.5      -7.2      n/a        0         n/a  61%            slice_closure.rst
-slice_route_6  slice  sign-off   -3.0      -5.0      +1.7       0         0    60.9%          slice_closure.rst
-slice_route_7  slice  sign-off   +2.4      0         +1.7       0         0    60.9%          slice_closure.rst
-top_place_1    top    placement  -961.4    -777,068  n/a        n/a       n/a  562.5 x 224.6  top_placement.rst
-top_place_2    top    placement  -313.7    -36,678   n/a        n/a       n/a  565.1 x 224.6  top_placement.rst
-top_place_3    top    placement  -7.1      -39.2     n/a        n/a       n/a  565.1 x 224.6  top_placement.rst
-top_place_4    top    placement  -44.5     -1,593.9  n/a        n/a       n/a  521.9 x 239.8  top_placement.rst
-top_place_5    top    placement  -10.5     -71.2     n/a        n/a       n/a  521.9 x 239.8  top_route.rst
-top_route_1    top    GR         -414.0    -175,364  -373.6     5,203     n/a  521.9 x 239.8  top_route.rst
-=============  =====  =========  ========  ========  =========  ========  ===  =============  =========================
+=============  =====  =========  ========  ========  =========  ========  ======  =============  =========================
+Run            Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC     Area, util     Record
+=============  =====  =========  ========  ========  =========  ========  ======  =============  =========================
+synth_nc16     both   synthesis  n/a       n/a       n/a        n/a       n/a     see below      spec section 1.1
+slice_place_1  slice  placement  +21.5     0         -12.5      n/a       n/a     54.5%          slice_first_placement.rst
+slice_gr_1     slice  trial GR   -300.6    -24,661   n/a        53        n/a     54.5%          slice_first_placement.rst
+slice_route_1  slice  GDS        +39.9     0         -11.4      0         2       54.5%          slice_route_trial.rst
+slice_place_2  slice  placement  +3.2      0         n/a        n/a       n/a     54.5%          slice_congestion.rst
+slice_gr_2     slice  trial GR   -268.6    -2,366    n/a        1,076     n/a     54.5%          slice_congestion.rst
+slice_place_3  slice  placement  -25.4     -237.3    n/a        n/a       n/a     54.6%          slice_congestion.rst
+slice_gr_3     slice  trial GR   -29.7     -278.6    n/a        0         n/a     54.6%          slice_congestion.rst
+slice_gr_4     slice  trial GR   -157.8    -796.7    n/a        434       n/a     n/a            slice_congestion.rst
+slice_place_5  slice  placement  +2.1      0         -9.7       n/a       n/a     54.8%          slice_congestion.rst
+slice_gr_5     slice  trial GR   -27.1     -148.3    n/a        0         n/a     54.8%          slice_congestion.rst
+slice_route_5  slice  sign-off   -16.5     -47.7     +0.6       0         0       57.5%          slice_route.rst
+slice_place_6  slice  placement  +8.3      0         +1.2       n/a       n/a     55.0%          slice_closure.rst
+slice_gr_6     slice  GR         -5.5      -7.2      n/a        0         n/a     61%            slice_closure.rst
+slice_route_6  slice  sign-off   -3.0      -5.0      +1.7       0         0       60.9%          slice_closure.rst
+slice_route_7  slice  sign-off   +2.4      0         +1.7       0         0       60.9%          slice_closure.rst
+top_place_1    top    placement  -961.4    -777,068  n/a        n/a       n/a     562.5 x 224.6  top_placement.rst
+top_place_2    top    placement  -313.7    -36,678   n/a        n/a       n/a     565.1 x 224.6  top_placement.rst
+top_place_3    top    placement  -7.1      -39.2     n/a        n/a       n/a     565.1 x 224.6  top_placement.rst
+top_place_4    top    placement  -44.5     -1,593.9  n/a        n/a       n/a     521.9 x 239.8  top_placement.rst
+top_place_5    top    placement  -10.5     -71.2     n/a        n/a       n/a     521.9 x 239.8  top_route.rst
+top_route_1    top    GR         -414.0    -175,364  -373.6     5,203     n/a     521.9 x 239.8  top_route.rst
+top_place_6    top    placement  -10.5     -71.2     n/a        n/a       n/a     521.9 x 239.8  top_route.rst
+top_route_2    top    GR         -209.5    -27,408   -155.4     120       n/a     521.9 x 239.8  top_route.rst
+top_route_2    top    GDS        -186.1    -42,580   -144.2     120       16,704  521.9 x 239.8  top_route.rst
+record_top_1   top    sign-off   -329.3    -61,930   -120.5     120       16,704  521.9 x 239.8  top_route.rst
+=============  =====  =========  ========  ========  =========  ========  ======  =============  =========================
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/hdisp_slice.toml
 --record`` (run record_slice_7, the whole run on the database of
-slice_route_7, SIGNOFF PASS) and holds the figures that the sign-off check
-``record`` compares against. The hold figures of slice_route_6 and 7 are the
+slice_route_7, SIGNOFF PASS) and by ``signoff run signoff/hdisp_top.toml
+--record`` (run record_top_1, the whole run on the database of top_route_2),
+and holds the figures that the sign-off check ``record`` compares against.
+top_place_6 is the placement of run top_route_2. Its GDS row gives the
+router's markers in the DRC column, and its slack is the finish stage's
+estimate on the extracted top with the slice's timing view. The hold of
+record_top_1 is its worst over both modes and three corners (functional
+mode at SS). The hold figures of slice_route_6 and 7 are the
 worst over both modes, at FF in shift mode.
 
 The first synthesis (Yosys and ABC on the RVT slow-corner libraries, quick

@@ -34,10 +34,18 @@ model = ["sim/fakeregfile_64x64.sv"]
 
 # Scan
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and chains stitched after placement"
+reason = "scan flops are swapped in and chains stitched after placement, through the slices' own chains, whose scan inputs no functional path reads"
+
+# Unread inputs
+[[allow]]
+what   = "unread_input"
+names  = ["hdr_side[48]", "hdr_side[49]", "hdr_side[50]", "hdr_side[51]", "hdr_side[52]",
+          "hdr_side[53]", "hdr_side[54]", "hdr_side[55]", "hdr_side[56]", "hdr_side[57]",
+          "hdr_side[58]", "hdr_side[59]", "hdr_side[60]", "hdr_side[61]", "hdr_side[62]"]
+reason = "the parser takes 48 sideband field bits and the mark in bit 63, and the sideband's other bits carry nothing that it reads"
 
 # Crossings between clk and ring_clk
 [[crossing]]

@@ -19,9 +19,10 @@ is hardened once and placed eight times.
 ![Routed hdisp_slice](runs/slice_routed.png)
 
 The picture shows the routed slice of run `slice_route_7`, one of the eight
-copies. The figures below come from the RTL of commit `c915493`, at which the
-RTL is frozen, and the flow of the landing commit, in runs `slice_route_7`,
-`record_slice_7`, `top_place_5`, `top_route_1` and the CI run in
+copies. The routed top of run `top_route_2` is in `runs/top_routed.png`. The
+figures below come from the RTL of commit `c915493`, at which the RTL is
+frozen, and the flow of the landing commit, in runs `slice_route_7`,
+`record_slice_7`, `top_route_2`, `record_top_1` and the CI run in
 `runs/runs.rst`.
 
 ## Status
@@ -29,60 +30,71 @@ RTL is frozen, and the flow of the landing commit, in runs `slice_route_7`,
 The design as a whole is **not signed off**. The slice partition is: its
 whole sign-off run (`record_slice_7`, with `--record`) ended in SIGNOFF PASS
 with 27 checks passed, among them DRC, LVS, IR drop (0.55%), routing, both
-modes at every corner, coverage and mutants. The top is placed at full size
-with its scan chains through the slices, and has its clock tree and a global
-route. Its tree's branches arrive up to 285 ps apart and its global route
-left 5,203 overflows, so its detailed route, GDS and sign-off run are not
-done in this release.
+modes at every corner, coverage and mutants. The top is built at full size
+to GDS (run `top_route_2`) and has a whole sign-off run (`record_top_1`, with
+`--record`), which ends in SIGNOFF OPEN: every check that fails is listed in
+`signoff/pending` with its figure. The top's detailed route ended after two
+passes with 16,704 router markers, most of them in the middle channel, so
+its DRC, LVS and timing are open.
 
 The targets of the specification against the measured results are listed
-below. Slice figures are the sign-off command's on the routed slice. Figures
-that rest on the register file's typical-only view are estimates.
+below. Figures are the sign-off command's unless the source is an own check.
+Figures that rest on the register file's typical-only view are estimates.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Core clock, slice | 943 ps | setup +2.4 ps at SS, hold +1.7 ps (shift, FF) | record_slice_7 | met |
-| Core clock, top | 943 ps | after the tree, estimated: setup -273 ps, hold -183 ps at SS | top_route_1 | open |
+| Core clock, top | 943 ps | setup -329.3 ps at SS (a spine bit into slice 4), hold -120.5 ps (east skid inputs) | record_top_1 | open |
 | Routing, DRC, LVS, slice | clean | 0 router markers, 0 DRC beyond stock blocks, LVS pass | record_slice_7 | met |
-| Routing, DRC, LVS, top | clean | global route with 5,203 overflows; no detailed route | top_route_1 | open |
+| Routing, DRC, LVS, top | clean | 16,704 router markers, DRC_TOP, 479 shorts in LVS | top_route_2, record_top_1 | open |
 | Sustained rate | 2.0 cycles per vector | 2.000 | bench, test=workload | met |
 | Write latency | 11 cycles | 10 | bench, test=latency | met |
-| Port budgets, modes, derates | as specified | constraints of both modes at both levels | record_slice_7, CI | met in the SDC |
-| Insertion delay | 595 ps flat | top registers alone 536 to 751 ps at SS (tree estimate); the flat run needs the routed top | top_route_1 | missed, tree estimate |
-| Clock skew | 100 ps flat | top registers alone spread 215 ps at SS (tree estimate) | top_route_1 | missed, tree estimate |
+| Port budgets, modes, derates | as specified | constraints of both modes at both levels | record_slice_7, record_top_1 | met in the SDC |
+| Insertion delay | 595 ps flat | 499.6 to 632.0 ps at SS over 44,415 clock pins | flat-timing on top_route_2 | missed |
+| Clock skew | 100 ps flat | 132.4 ps at SS, 117.5 ps at FF | flat-timing on top_route_2 | missed |
+| Flat timing | met at SS and FF in both modes | setup -1146.0 ps (func, SS), hold -128.1 ps | flat-timing on top_route_2 | missed |
 | Outline | about 5:2 | top die 524.0 x 241.9 um, 2.17:1 | targets-check | missed |
-| Partition utilization | 52% | 52.0% at floorplan, 60.9% routed | targets-check, record_slice_7 | met at floorplan |
+| Partition utilization | 52% | 52.0% at floorplan, 60.0% routed | targets-check | met at floorplan |
 | Channels between partitions | 12 um | 11.664 between slices, 10.248 between rows | targets-check | met |
 | Slice routing layers | M1 to M5 | M2 to M5, nothing above M5 | record_slice_7 | met |
-| IR drop | 1.0% slice, 2.0% top | slice 0.55% (3.83 mV); top not run | record_slice_7 | slice met |
+| IR drop | 1.0% slice, 2.0% top | slice 0.55% (3.83 mV); top IR_TOP | record_slice_7, record_top_1 | IR_STATE |
 | SLVT share | 32% | 9.3% of the whole block | targets-check | met |
-| Cells, whole block | about 177,000 | 300,949 (45,509 + 8 x 31,930), taps and fill excluded | targets-check | above plan, NUM_CONTAINERS 12 |
+| Cells, whole block | about 177,000 | 301,400 (45,960 + 8 x 31,930), taps and fill excluded | targets-check | above plan, NUM_CONTAINERS 12 |
 | Mutants | 26 of 30, 14 of 20 | slice 28 and 16, top 29 and 20 | CI | met |
 | Coverage | 90% lines and branches | slice 99.3% and 99.3% | record_slice_7, CI | met |
-| Sign-off | SIGNOFF PASS | slice: SIGNOFF PASS, 27 checks; top not run | record_slice_7, `signoff/pending` | slice met, top open |
+| Scan shift | every chain | 0 mismatches through all 10 chains of the top's final netlist | scan-shift-top | met |
+| Sign-off | SIGNOFF PASS | slice: SIGNOFF PASS, 27 checks; top: SIGNOFF OPEN, TOP_COUNTS | record_slice_7, record_top_1 | slice met, top open |
 
 What is closed: the RTL of both levels at full size and its freeze, the
 testbench (12 runs, all passing, with coverage and mutants in CI), the two
 Murphi models, the constraints of both modes, the slice from RTL to GDS,
-signed off by a whole sign-off run, the top's scan chains through the slices
-(shifted without a mismatch on the top's netlist after its clock tree), and
-the project's own checks (flat timing, scan shift simulation, four-state
-simulation, targets), each seen failing on a damaged input. `make signoff`
-is written; it has not been run whole from a clean checkout in this release.
+signed off by a whole sign-off run, the top from RTL to GDS with a whole
+sign-off run, its scan chains through the slices (shifted without a mismatch
+on the top's final netlist), its clock-domain crossings, and the project's
+own checks (flat timing, scan shift simulation, four-state simulation,
+targets), each seen failing on a damaged input. `make signoff` is written; it
+has not been run whole from a clean checkout.
 
-What is open: the top's clock tree, whose branches arrive up to 285 ps
-apart, so that the top misses setup and hold and the flat insertion and skew
-targets; the top's detailed route, GDS and sign-off run, and the flat timing
-that needs them; the top's outline (2.17:1); the hand-off views; and
-revision B. `signoff/pending` lists every open sign-off item with its
-figure, and `runs/` holds the records.
+What is open, each with its figure in `signoff/pending` and its cause in
+`runs/top_route.rst`: the top's routing (16,704 markers, most of them in the
+middle channel, which holds the merge arbiter, the spine registers and both
+clock trunks in 10.248 um), and with it DRC and LVS; the spine's drive,
+whose unrepeated nets reach the far slices with a slew of up to 2.5 ns, so
+that flat setup misses by 1.15 ns; hold at the east skid buffer's inputs,
+whose clock comes about 140 ps after the mean that the port budgets use;
+the clock gates' enables, whose clock comes about 120 ps ahead of the
+registers; the flat insertion and skew targets; the top's outline (2.17:1);
+the hand-off views; and revision B.
 
 Weaknesses that are known and listed: six mutants survive at the slice
 level (a clock gate's clock inverted, the slice ring node's reset and idle
 rules, the read skid buffer's reset), because the ports do not show them in
 any run of the bench; the Murphi models are cut to two rows a bank and one
 slice and leave out resets and the ring; the repair stage after routing has
-to route the whole slice again, which moves other paths by up to 56 ps.
+to route the whole slice again, which moves other paths by up to 56 ps; the
+slice's hold margin (1.7 ps) is below what flat timing may take from it; the
+flat timing check counts the 15 unread `hdr_side` inputs as drivers without
+parasitics.
 
 ## Building
 
