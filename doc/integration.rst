@@ -20,9 +20,9 @@ Interface, and sizes, floorplan and clocking in Augershell-HDISP
 Specification.
 
 The RTL of both levels, its testbench and the constraints of both modes are
-built, and the slice is routed to GDS and signed off. The top has its clock
-tree and a global route. Its detailed route and the hand-off views of this
-release are not built. Each section below says what is built now, and a
+built, and the slice is routed to GDS and signed off. The top is routed to
+GDS, with 16,704 markers left by its detailed route, and is not signed off.
+The hand-off views of this release are not built. Each section below says what is built now, and a
 figure that no run has given yet is a plan value.
 
 2 Clocks and Resets
@@ -163,8 +163,10 @@ straps. Signals route on M1 to M7. The IR-drop limit of 3% per rail is shared
 as 1.0% inside the slices and 2.0% at the top. The top's drop is computed
 from an assumed flip-chip bump array with a 100 um pitch for each net, so the
 chip's bump plan must give at least that density over the block. The plan
-power is about 250 mW at 0.70 V, of which 160 mW are the 80 SRAM macros. None
-of these figures is measured yet.
+power is about 250 mW at 0.70 V, of which 160 mW are the 80 SRAM macros. The
+top's sign-off run (record_top_1) drew 0.70 W, each slice at 87.07 mW, and
+its drop from the assumed array was 46.0%, so the bump density that the chip
+must give is not settled.
 
 8 Revisions
 ===========

@@ -578,8 +578,9 @@ cells plus 20 mW for its ten SRAMs, applied at the slice's M5 supply pins.
 The slice's own sign-off run already adds 2 mW to each of its register files,
 and the signoff command takes that run's power as the default load of a
 hardened block at the top, so the SRAM power is counted once and the top's
-configuration sets no load of its own for the slice. This is not yet
-checked, since neither level has a routed sign-off run.
+configuration sets no load of its own for the slice. The top's sign-off run
+(record_top_1) counted each slice at the 87.07 mW of the slice's own run and
+drew 0.70 W in all.
 
 The plan puts a slice at about 10 mW of logic and 20 mW of SRAM, and the top
 at about 10 mW, about 250 mW in all, or 0.36 A at 0.70 V. The top's supply is
@@ -587,7 +588,9 @@ fed from an assumed flip-chip bump array with a 100 um pitch for each net,
 VSS offset 50 um in x from VDD. VDD is fed on M9 at x = 50, 150, 250, 350 and
 450 um and VSS at x = 100, 200, 300, 400 and 500 um, both at y = 50 and 150
 um, which is about 36 mA per bump. The pitch is an assumption of this plan,
-not a package figure.
+not a package figure. At the measured 0.70 W this array gives a drop of
+46.0% (run record_top_1), so the bump model and the top's M8 and M9 straps
+are open items.
 
 9 Partition Budgets
 ===================

@@ -52,9 +52,10 @@ record_top_1   top    sign-off   -329.3    -61,930   -120.5     120       16,704
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/hdisp_slice.toml
 --record`` (run record_slice_7, the whole run on the database of
-slice_route_7, SIGNOFF PASS) and by ``signoff run signoff/hdisp_top.toml
---record`` (run record_top_1, the whole run on the database of top_route_2),
-and holds the figures that the sign-off check ``record`` compares against.
+slice_route_7, SIGNOFF PASS) and holds the figures that the sign-off check
+``record`` compares against. Run record_top_1, the whole run on the
+database of top_route_2 with ``--record``, was stopped after 75 minutes in
+its port audit and wrote no row (Top Route).
 top_place_6 is the placement of run top_route_2. Its GDS row gives the
 router's markers in the DRC column, and its slack is the finish stage's
 estimate on the extracted top with the slice's timing view. The hold of

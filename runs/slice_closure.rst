@@ -120,8 +120,7 @@ will read hold inside a slice a few ps worse than the slice alone. The
 repair stage has to route the whole slice again, which moves other paths by
 up to 56 ps, so a repair that keeps the old wires and routes only the
 changed nets is the next improvement. The top's runs top_place_5 and
-top_route_1 used the slice views of slice_route_6; the views of
-slice_route_7 differ only inside the slice's clock tree leaves and data
-paths, and the top is placed on them again by the next ``make top-final``.
+top_route_1 used the slice views of slice_route_6; run top_route_2 placed
+the top again on the views of slice_route_7 (Top Route).
 The insertion and skew targets are judged flat over both levels by
 ``make flat-timing`` (Own Checks).

@@ -1,77 +1,216 @@
 .. ==========================================================================
-.. top_route.rst  Top clock tree and routing on the routed slice
+.. top_route.rst  Top clock tree, routing and GDS on the routed slice
 .. ==========================================================================
 
 =========
 Top Route
 =========
 
-1 Run
-=====
+1 Runs
+======
 
-Run top_place_5 placed the top on the views of the routed slice
-(slice_route_6) with ``make top-final THREADS=8 TOP_THREADS=8``, and run
-top_route_1 continued it through the clock tree and routing. The scan
-chains 0 to 4 now pass through the eight slices and chains 5 to 9 end near
-their scan outputs (placement log: chain 5 ends at 6.6, 19.0 um, chain 8 at
-6.9, 167.1 um); with their ends in the east, the functional mode's output
-budget on ``scan_out[8]`` was missed by 202 ps in a trial.
+Run top_place_5 placed the top on the views of slice_route_6, and run
+top_route_1 continued it through the clock tree and a global route. Run
+top_route_2 rebuilt the slice views from the signed-off slice
+(slice_route_7), placed the top again (WNS -10.5 ps, TNS -71.2 ps at SS with
+ideal clocks, 54,418 cells) and took it through a new clock tree, global and
+detailed routing, fill and GDS with ``make top-final THREADS=8
+TOP_THREADS=8``. Run record_top_1 is the whole sign-off run on its database
+(Top Sign-off below). The scan chains 0 to 4 pass through the eight slices
+and chains 5 to 9 end near their scan outputs.
 
 2 Clock Tree
 ============
 
-``clk`` enters on the north edge between slices 1 and 2. Moved from the west
-edge, it took the top registers' mean arrival from 591 to 520 ps in a trial
-without latency balancing. The slices' clk pins are taken off the tree and
-fed by taps tuned in rounds to the mean of the top's registers minus the
-slice's own insertion (192.3 ps, from the clock tree path arcs of its view).
-The tree builder's own allowance for a block's insertion had put the slices
-300 ps ahead of the top's registers in an earlier trial. The slices' ring_clk
-pins are fed by a repeated trunk along the middle channel; the tree builder
-had given them branches of 430 um on average that arrived at 890 ps. The
-figures of the run are listed below, at SS after the tree, from the placement
-estimate.
+2.1 Tree of run top_route_1
+---------------------------
 
-==========================================  ===============================
-Figure                                      Value
-==========================================  ===============================
-top registers, clk                          536.1 to 751.1 ps, mean 589.2
-top registers, ring_clk                     597.3 to 622.2 ps, mean 604.0
-slice clk pins against target (400.0 ps)    -5.1 to +6.3 ps off
-slice ring_clk pins, mean                   403.5 ps against clk pins 396.5
-latency balancing delay buffers             57
-setup, hold                                 -273.0 ps, -182.7 ps
-setup skew reported by the tree             413.5 ps
-==========================================  ===============================
+``clk`` enters on the north edge between slices 1 and 2. In run top_route_1
+the tree builder built the whole core tree, with latency balancing, and the
+top's registers arrived 536 to 751 ps at SS by the tree stage's estimate.
+A trace of the worst branches in that database showed the cause::
 
-The worst path, from ``u_recirc_skid.full[0]_reg`` to ``sp_vec[1]_reg``, shows
-the cause::
+    clock gate of a walker fill      port, 2 repeaters, root at 109 ps, 4 delay
+                                     buffers, 3 levels wandering west to x = 55,
+                                     5 more delay buffers                  484.5 ps
+    ungated east skid register       12 delay buffers in a row at the root
+                                     (95 to 338 ps), then west to x = 171 and
+                                     back east over 350 um                 750.7 ps
+    clock gate of a spine group      west to x = 162, then east to x = 431 430.7 ps
 
-    clock to the east skid register: 12 delay buffers, the register tree,
-    then max_length, wire, wire, wire repeaters        756.3 ps
-    clock to the spine register behind its gate         471.6 ps
-    slack                                              -275.1 ps
+The builder balanced the 91 clock gates against the 888 ungated registers by
+a chain of delay buffers at the root, and its H-tree over a 2.2:1 die sent
+branches west before they turned east.
 
-The tree builder balances the branches behind the 91 clock gates against
-the ungated register tree by 12 delay buffers at its root, and the long
-branch to the east region gets four repeaters after the tree is built, which
-nothing balances. Timing repair on this tree would pad thousands of paths, so
-the clock tree and routing stages of the top repair slew and load only. The
-next run needs the register tree's long branches buffered while it is built
-(``-distance_between_buffers``) and the gated branches fed by taps as the
-slices are.
+2.2 Trunk and branch balancing
+------------------------------
 
-3 Routing
-=========
+The core clock of run top_route_2 runs on a trunk of BUFx12f repeaters, 70 um
+apart, from the port down the channel to the middle channel, along it west
+and east, and up and down each column of sinks. The sinks are sorted into
+bins of 45 um, and each bin hangs on a tap for its registers and one for its
+clock gates. A clock gate with more than 100 registers gets a tap of its own.
+The tree builder then builds only the nets below the taps and the gates
+(``-clk_nets``). A branch is a gate's registers, or the registers of a tap.
+Every branch is delayed to the latest one by BUFx4 buffers in front of its
+gate or its tap, in rounds of one estimate each.
 
-Global routing with 30 extra iterations was still removing overflow after
-25 minutes and was stopped. With 5 iterations and congestion allowed it left
-5,203 overflows, 4,708 of them on M6, which the spine shares with the M6
-straps over the slices. The estimate after global routing read -414.0 ps
-setup and -373.6 ps hold. After the repair of slew and load, the
-incremental global route of 21,670 nets ran on one thread for more than 30
-minutes, and the detailed route, fill, GDS and the top's sign-off run were
-not reached in this release. The congestion on M6 is the next fault to
-find: the spine's 578 wires and the M6 straps over the slices share that
-layer, and the plan's 37 um of M6 for the spine at full pitch assumed no
-straps there.
+A first version set a lower target and moved late gates up the trunk. The
+upper nets then took so many gates that every branch came later, up to
+2,070 ps after ten rounds, and that version was dropped. The figures of the
+run are listed below, at SS after the tree, from the placement estimate.
+
+==========================================  ======================  ======================
+Figure                                      top_route_1             top_route_2
+==========================================  ======================  ======================
+top registers, clk, SS                      536.1 to 751.1 ps       547.0 to 647.7 ps
+top registers, clk, mean                    589.2 ps                572.3 ps
+top registers, clk, FF                      not recorded            291.8 to 332.9 ps
+branch means after balancing                not built               558.4 to 586.7 ps
+delay buffers                               57 (tree builder)       326 (balancing)
+slice clk pins against target               -5.1 to +6.3 ps         -8.8 to +9.4 ps
+slice ring_clk pins, mean                   403.5 ps (clk 396.5)    378.0 ps (clk 384.0)
+setup, hold after the tree                  -273.0 ps, -182.7 ps    -192.3 ps, -109.1 ps
+==========================================  ======================  ======================
+
+The registers behind one big gate still spread over up to 48 ps, because a
+gate of 560 registers sits at one place in the west region and its registers
+fill the region's height. The setup misses are the clock gates' enables: a
+gate's clock comes about 120 ps ahead of the registers that launch its enable,
+and the worst, from ``hdr_valid`` to a parser buffer's gate, misses by
+192.3 ps. A timing repair after the tree made no step on these in
+20 minutes and was taken out.
+
+2.3 Hold at the recirculation inputs
+------------------------------------
+
+The worst hold paths run from ``recirc_vec`` into the east skid buffer. The
+port budgets are set against the mean clock arrival of the top's registers,
+and the skid buffer's registers, at the far east end of the trunk behind two
+gates of 448 registers each, come about 140 ps after that mean once the
+wires are routed globally::
+
+    clock network delay at the port (mean)       508.1 ps
+    recirc_vec[175] through its port buffer       31.2 ps
+    clock at u_recirc_skid.entry[623]_reg        652.0 ps
+    hold slack                                  -132.2 ps
+
+The reports of the tree stage read the mean from before the balancing
+(481.7 ps), so their hold figure is too pessimistic by about 30 ps. Padding
+some 900 input paths by 130 ps each would not fit in the east region. The
+fix is to clock the input registers of both edges early rather than late:
+the gates of the skid buffer split by bin, so that their subtrees are short,
+and a target below the latest branch for the branches that capture ports.
+
+3 Global Route
+==============
+
+Run top_route_1 left 5,203 overflows, 4,708 of them on M6. The router's
+resource table gave M6 1.95 million tracks over the die and M7, with the same
+pitch, 3.08 million. Probes on that database traced the loss: with the slices
+taken out M6 had 3.29 million, and with the M6 straps taken out only
+2.07 million. The router treats M6 as a layer with a wide via and halves its
+capacity over every obstruction below it, and the slices' abstract blocks M5
+whole, so M6 kept 3 tracks of 8 in a gcell over the slices, where the spine
+spreads. No via lands on the slices' M5, so M6 now keeps all its tracks in
+the router's count (the 15% held back on the other layers is not taken from
+it). A region adjustment that would have restored M6 only over the slices
+wrapped the router's capacities (GRT-0113) and is not used. The global
+router's own alternative (``-use_cugr``) finished in 19 s with 93,180 wire
+overflows and was not taken further.
+
+The incremental route after the repair had run on one thread for over
+30 minutes, because it rebuilds the slices' pin access for every net it
+touches. The repaired design is now routed again whole.
+
+=============================================  ==============  ==============
+Figure                                         top_route_1     top_route_2
+=============================================  ==============  ==============
+overflow, first global route                   5,203           112
+run time, first global route                   4:46 (5 passes) 8:47
+slew repairs after it                          486             484
+overflow, after the repair                     not finished    120
+setup, hold at SS after the repair (estimate)  not finished    -209.5, -155.4 ps
+=============================================  ==============  ==============
+
+4 Detailed Route
+================
+
+The detailed router's passes on the global route of run top_route_2 left the
+markers listed below, at 8 threads.
+
+=====  ========  ==========
+Pass   Markers   Run time
+=====  ========  ==========
+0      38,559    18:56
+1      16,704    21:02
+2      16,116    12:28
+=====  ========  ==========
+
+Further passes would have taken 12 minutes or more each for a few hundred
+markers, so the stage now ends after pass 1, and the database of run
+top_route_2 is that of pass 1. Of its 16,704 markers, 13,011 lie in the middle
+channel, 3,132 in the west region, 220 in the port buffer strips, 209 in the
+channels between slices and 58 over the slices. In the middle channel they
+are mostly on M2 to M4 (8,836 of 13,011: end-of-line keep-outs, shorts and
+spacing) and gather toward its east half (x = 425 to 500 um: 4,699). The
+channel is 10.248 um between the rows and holds the merge arbiter, the spine
+registers, both clock trunks and the spine's drops to the slices' pins.
+
+5 Top Sign-off
+==============
+
+Run record_top_1 is ``signoff run signoff/hdisp_top.toml -j 8 --record`` on
+the final database and GDS of run top_route_2, with the slice's views from
+slice_route_7. It was stopped after 75 minutes, with the port audit of the
+timing checks at SS still running in both modes, so routing, clocks, sdc,
+constrained, exceptions, levels, goals, faults and record were not judged in
+it and ``runs/signoff.csv`` holds no row of the top. The checks
+whose pending row was stale at its start (antenna, placement, gatesim,
+power, parasitics, corners, grid and macros) passed their items and failed
+only on that row, which was then removed. structure, equiv and rtl failed on
+the 15 unread ``hdr_side`` inputs and on the slices' ``scan_in`` pins, which
+the top's chains rewire. The unread inputs are now listed under
+``[[allow]]``, and the slices' scan inputs are held at 0 with the scan enable
+under ``[[inserted]]``. Runs with ``--only structure,equiv`` and ``--only
+rtl`` on the same database then passed both. lock, size, design, bench,
+crossings, coverage and mutants passed in the run itself. The checks that
+stay open are listed below with the run's figures.
+
+===========  ===========================================================================
+Check        record_top_1
+===========  ===========================================================================
+routing      not judged: the run was stopped (the router left 16,704 markers)
+drc          19 rules fail in the 265 windows of 1,325 that the deck ran, the markers
+             mostly in the middle channel near x = 470 um (646 of M4.S.2, 504 of M6.S.1)
+lvs          479 shorts where the router left markers, one VDD to VSS in a channel on M5
+ir           VDD 46.0% (322 mV in u_slice3), VSS 44.9%, limit 2.0%
+slack        setup -329.3 ps at SS (``sp_vec[204]`` into ``u_slice4``, 1,098 endpoints);
+             hold -120.5 ps at SS (``recirc_vec`` into the east skid, 6,275 endpoints)
+electrical   401 pins over the 320 ps slew limit at SS (worst 589.8 ps); 16 scan and
+             ring inputs meet logic with no port buffer
+===========  ===========================================================================
+
+The IR drop follows from the supply model and the power. The analysis drew
+0.70 W, eight slices at 87.07 mW each from the slice's own run, against the
+plan's 250 mW, and each net is fed at ten single points on M9, which the plan
+took for about 36 mA each. The spine's slew and setup misses come from its
+nets, which the resizer left unrepeated: it judged them by the slice's
+timing view, whose input pins carry 1.7 fF, no slew limit and setup times
+that do not depend on slew. The flat run shows the same nets (Own Checks).
+
+6 Next Steps
+============
+
+The causes above point to these changes, in order of what they unblock:
+
+- The middle channel is widened to the 12 um that the plan allows, and the
+  merge arbiter keeps only its issue logic and the spine registers there.
+- The spine's nets are repeated in the middle channel by a script, since the
+  resizer does not see their far loads through the slice's view.
+- The input registers of the east skid buffer and of the parser are clocked
+  ahead of the mean, and the skid buffer's gates are split by bin.
+- The supply is modelled with bumps as pads on their straps, M8 and M9 are
+  made denser, and the plan's power and bump pitch are corrected from the
+  measured 0.70 W.
+- A wider west region brings the outline toward 5:2 (2.17:1 now).

@@ -31,11 +31,13 @@ The design as a whole is **not signed off**. The slice partition is: its
 whole sign-off run (`record_slice_7`, with `--record`) ended in SIGNOFF PASS
 with 27 checks passed, among them DRC, LVS, IR drop (0.55%), routing, both
 modes at every corner, coverage and mutants. The top is built at full size
-to GDS (run `top_route_2`) and has a whole sign-off run (`record_top_1`, with
-`--record`), which ends in SIGNOFF OPEN: every check that fails is listed in
-`signoff/pending` with its figure. The top's detailed route ended after two
-passes with 16,704 router markers, most of them in the middle channel, so
-its DRC, LVS and timing are open.
+to GDS (run `top_route_2`) and was put through a whole sign-off run
+(`record_top_1`, with `--record`). That run was stopped after 75 minutes in
+the port audit of its timing checks, so nine checks (routing, clocks, sdc,
+constrained, exceptions, levels, goals, faults and record) were not judged
+in it. Every check that fails is listed in `signoff/pending` with its figure.
+The top's detailed route ended after two passes with 16,704 router markers,
+most of them in the middle channel, so its DRC, LVS and timing are open.
 
 The targets of the specification against the measured results are listed
 below. Figures are the sign-off command's unless the source is an own check.
@@ -46,7 +48,7 @@ Figures that rest on the register file's typical-only view are estimates.
 | Core clock, slice | 943 ps | setup +2.4 ps at SS, hold +1.7 ps (shift, FF) | record_slice_7 | met |
 | Core clock, top | 943 ps | setup -329.3 ps at SS (a spine bit into slice 4), hold -120.5 ps (east skid inputs) | record_top_1 | open |
 | Routing, DRC, LVS, slice | clean | 0 router markers, 0 DRC beyond stock blocks, LVS pass | record_slice_7 | met |
-| Routing, DRC, LVS, top | clean | 16,704 router markers, DRC_TOP, 479 shorts in LVS | top_route_2, record_top_1 | open |
+| Routing, DRC, LVS, top | clean | 16,704 router markers; 19 DRC rules fail in the 265 windows that the deck ran; 479 shorts in LVS | top_route_2, record_top_1 | open |
 | Sustained rate | 2.0 cycles per vector | 2.000 | bench, test=workload | met |
 | Write latency | 11 cycles | 10 | bench, test=latency | met |
 | Port budgets, modes, derates | as specified | constraints of both modes at both levels | record_slice_7, record_top_1 | met in the SDC |
@@ -57,23 +59,23 @@ Figures that rest on the register file's typical-only view are estimates.
 | Partition utilization | 52% | 52.0% at floorplan, 60.0% routed | targets-check | met at floorplan |
 | Channels between partitions | 12 um | 11.664 between slices, 10.248 between rows | targets-check | met |
 | Slice routing layers | M1 to M5 | M2 to M5, nothing above M5 | record_slice_7 | met |
-| IR drop | 1.0% slice, 2.0% top | slice 0.55% (3.83 mV); top IR_TOP | record_slice_7, record_top_1 | IR_STATE |
+| IR drop | 1.0% slice, 2.0% top | slice 0.55% (3.83 mV); top 46.0% (VDD) and 44.9% (VSS) at 0.70 W | record_slice_7, record_top_1 | slice met, top missed |
 | SLVT share | 32% | 9.3% of the whole block | targets-check | met |
 | Cells, whole block | about 177,000 | 301,400 (45,960 + 8 x 31,930), taps and fill excluded | targets-check | above plan, NUM_CONTAINERS 12 |
 | Mutants | 26 of 30, 14 of 20 | slice 28 and 16, top 29 and 20 | CI | met |
 | Coverage | 90% lines and branches | slice 99.3% and 99.3% | record_slice_7, CI | met |
 | Scan shift | every chain | 0 mismatches through all 10 chains of the top's final netlist | scan-shift-top | met |
-| Sign-off | SIGNOFF PASS | slice: SIGNOFF PASS, 27 checks; top: SIGNOFF OPEN, TOP_COUNTS | record_slice_7, record_top_1 | slice met, top open |
+| Sign-off | SIGNOFF PASS | slice: SIGNOFF PASS, 27 checks; top: run stopped; 7 checks passed in it and 3 in targeted runs, 8 passed their items but for a stale pending row, 5 open, 9 not judged | record_slice_7, record_top_1 | slice met, top open |
 
 What is closed: the RTL of both levels at full size and its freeze, the
 testbench (12 runs, all passing, with coverage and mutants in CI), the two
 Murphi models, the constraints of both modes, the slice from RTL to GDS,
-signed off by a whole sign-off run, the top from RTL to GDS with a whole
-sign-off run, its scan chains through the slices (shifted without a mismatch
-on the top's final netlist), its clock-domain crossings, and the project's
-own checks (flat timing, scan shift simulation, four-state simulation,
-targets), each seen failing on a damaged input. `make signoff` is written; it
-has not been run whole from a clean checkout.
+signed off by a whole sign-off run, the top from RTL to GDS, its scan chains
+through the slices (shifted without a mismatch on the top's final netlist),
+its clock-domain crossings, and the project's own checks (flat timing, scan
+shift simulation, four-state simulation, targets), each seen failing on a
+damaged input. `make signoff` is written; it has not been run whole from a
+clean checkout.
 
 What is open, each with its figure in `signoff/pending` and its cause in
 `runs/top_route.rst`: the top's routing (16,704 markers, most of them in the
@@ -83,7 +85,8 @@ whose unrepeated nets reach the far slices with a slew of up to 2.5 ns, so
 that flat setup misses by 1.15 ns; hold at the east skid buffer's inputs,
 whose clock comes about 140 ps after the mean that the port budgets use;
 the clock gates' enables, whose clock comes about 120 ps ahead of the
-registers; the flat insertion and skew targets; the top's outline (2.17:1);
+registers; the top's IR drop (46.0%), from ten single-point bumps a net and
+0.70 W, 2.8 times the plan's power; the flat insertion and skew targets; the top's outline (2.17:1);
 the hand-off views; and revision B.
 
 Weaknesses that are known and listed: six mutants survive at the slice
@@ -115,7 +118,7 @@ coverage and mutants at both levels, the slice flow through placement with
 the floorplan and scan check (and that check failing on a damaged copy), the
 early sign-off of the placed slice, and the top's synthesis and slice views
 with the top's early sign-off. On a clean checkout with an empty HOME it took
-12 min 8 s (commit `01a68d2`).
+13 min 47 s (commit `9ed27d4`), beside a sign-off run of the top.
 
 Other targets:
 
