@@ -22,8 +22,8 @@ The picture shows the routed slice of run `slice_route_7`, one of the eight
 copies. The routed top of run `top_route_2` is in `runs/top_routed.png`. The
 figures below come from the RTL of commit `c915493`, at which the RTL is
 frozen, and the flow of the landing commit, in runs `slice_route_7`,
-`record_slice_7`, `top_route_2`, `record_top_1` and the CI run in
-`runs/runs.rst`.
+`record_slice_7`, `top_route_2`, `record_top_1` and the CI run named under
+Building.
 
 ## Status
 
