@@ -41,24 +41,24 @@ from its final netlist (slice_route_7), the top's from its final netlist,
 database and SPEF of run top_route_2, whose detailed route ended after two
 passes with 16,704 markers (Top Route).
 
-======================  ===============================================  =========
-Check                   Result                                           Verdict
-======================  ===============================================  =========
-scan-shift-slice        5 chains of 1,094, 1,094, 1,094, 1,094 and 74   PASS
+======================  =================================================  =========
+Check                   Result                                             Verdict
+======================  =================================================  =========
+scan-shift-slice        5 chains of 1,094, 1,094, 1,094, 1,094 and 74      PASS
                         flops, 0 mismatches in 2,252 shift cycles
-scan-shift-top          10 chains, 0 to 3 of 8,752 flops through all    PASS
+scan-shift-top          10 chains, 0 to 3 of 8,752 flops through all       PASS
                         slices, 4 of 592, 5 to 8 of 2,312 or 2,311, 9
                         of 103, 0 mismatches in 17,568 cycles, on the
                         top's final netlist
-sim-x                   no control output unknown after reset           PASS
-utilization             52.0% at floorplan, 60.0% final                  PASS
-channels                11.664 um between slices, 10.248 um between rows PASS
-outline                 die 524.0 x 241.9 um, 2.17:1                     FAIL
-SLVT share              28,063 of 301,400 cells, 9.3%                    PASS
-latency                 10 cycles                                        PASS
-cells                   301,400 (45,960 + 8 x 31,930), 70% over plan     reported
-flat-timing             see the table below                              FAIL
-======================  ===============================================  =========
+sim-x                   no control output unknown after reset              PASS
+utilization             52.0% at floorplan, 60.0% final                    PASS
+channels                11.664 um between slices, 10.248 um between rows   PASS
+outline                 die 524.0 x 241.9 um, 2.17:1                       FAIL
+SLVT share              28,063 of 301,400 cells, 9.3%                      PASS
+latency                 10 cycles                                          PASS
+cells                   301,400 (45,960 + 8 x 31,930), 70% over plan       reported
+flat-timing             see the table below                                FAIL
+======================  =================================================  =========
 
 ``make flat-timing FLAT_JOBS=2`` timed the top's final netlist with the eight
 slices' netlists and the SPEF of each level, one session a mode and corner

@@ -123,15 +123,15 @@ The incremental route after the repair had run on one thread for over
 30 minutes, because it rebuilds the slices' pin access for every net it
 touches. The repaired design is now routed again whole.
 
-=============================================  ==============  ==============
-Figure                                         top_route_1     top_route_2
-=============================================  ==============  ==============
-overflow, first global route                   5,203           112
-run time, first global route                   4:46 (5 passes) 8:47
-slew repairs after it                          486             484
-overflow, after the repair                     not finished    120
-setup, hold at SS after the repair (estimate)  not finished    -209.5, -155.4 ps
-=============================================  ==============  ==============
+=============================================  ===============  =================
+Figure                                         top_route_1      top_route_2
+=============================================  ===============  =================
+overflow, first global route                   5,203            112
+run time, first global route                   4:46 (5 passes)  8:47
+slew repairs after it                          486              484
+overflow, after the repair                     not finished     120
+setup, hold at SS after the repair (estimate)  not finished     -209.5, -155.4 ps
+=============================================  ===============  =================
 
 4 Detailed Route
 ================
