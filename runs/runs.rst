@@ -48,6 +48,7 @@ top_place_6    top    placement  -10.5     -71.2     n/a        n/a       n/a   
 top_route_2    top    GR         -209.5    -27,408   -155.4     120       n/a     521.9 x 239.8  top_route.rst
 top_route_2    top    GDS        -186.1    -42,580   -144.2     120       16,704  521.9 x 239.8  top_route.rst
 record_top_1   top    sign-off   -329.3    -61,930   -120.5     120       16,704  521.9 x 239.8  top_route.rst
+record_top_2   top    sign-off   -329.3    -61,930   -120.5     120       16,704  521.9 x 239.8  top_route.rst
 =============  =====  =========  ========  ========  =========  ========  ======  =============  =========================
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/hdisp_slice.toml
@@ -55,7 +56,8 @@ record_top_1   top    sign-off   -329.3    -61,930   -120.5     120       16,704
 slice_route_7, SIGNOFF PASS) and holds the figures that the sign-off check
 ``record`` compares against. Run record_top_1, the whole run on the
 database of top_route_2 with ``--record``, was stopped after 75 minutes in
-its port audit and wrote no row (Top Route).
+its port audit and wrote no row. Run record_top_2 repeated it to its end and
+wrote the top's row (Top Route).
 top_place_6 is the placement of run top_route_2. Its GDS row gives the
 router's markers in the DRC column, and its slack is the finish stage's
 estimate on the extracted top with the slice's timing view. The hold of

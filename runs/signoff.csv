@@ -14,3 +14,18 @@ hdisp_slice-a,setup_slack_ns,0.002432
 hdisp_slice-a,synth_cells,25364
 hdisp_slice-a,timed_endpoints,24596
 hdisp_slice-a,wire_length_um,254382
+hdisp_top-a,bench_cycles_per_vector,2
+hdisp_top-a,bench_latency_cycles,10
+hdisp_top-a,cell_area_um2,7982.26
+hdisp_top-a,core_area_um2,125120
+hdisp_top-a,die_area_um2,126770
+hdisp_top-a,excepted_endpoints,3292
+hdisp_top-a,exceptions,13
+hdisp_top-a,hold_slack_ns,-0.120491
+hdisp_top-a,max_delays_ns,4.943
+hdisp_top-a,period_ns,0.943
+hdisp_top-a,power_mw,702.428
+hdisp_top-a,setup_slack_ns,-0.329317
+hdisp_top-a,synth_cells,30561
+hdisp_top-a,timed_endpoints,65065
+hdisp_top-a,wire_length_um,1.10941e+06

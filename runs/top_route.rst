@@ -191,6 +191,30 @@ electrical   401 pins over the 320 ps slew limit at SS (worst 589.8 ps); 16 scan
              ring inputs meet logic with no port buffer
 ===========  ===========================================================================
 
+Run record_top_2 is the same command with ``-j 7`` on the same database and
+GDS (landing commit 885bc5e), run to its end in 94 minutes: every check
+was judged, and it wrote the top's row to ``runs/signoff.csv``. It passed
+18 checks (lock, size, structure, design, bench, equiv, crossings, coverage,
+placement, grid, gatesim, rtl, parasitics, corners, macros, power, mutants
+and goals). sdc, constrained, exceptions and levels passed every item and
+failed only on their pending rows from record_top_1, and record only on its
+own, so those rows were removed. The open checks are listed below.
+
+===========  ===========================================================================
+Check        record_top_2
+===========  ===========================================================================
+routing      37 of 40 rule items fail, for example 2,205 M2 end-of-line keep-outs and
+             734 V3 cut spacings, most of them in the middle channel
+drc          as in record_top_1 (19 rules in the same 265 windows)
+lvs          as in record_top_1 (479 shorts)
+ir           as in record_top_1 (VDD 46.0%, VSS 44.9%)
+slack        as in record_top_1; hold at FF -101.9 ps, 8,693 endpoints
+clocks       east skid registers up to 50.5 ps from the mean at SS, against 47.15 ps of
+             port skew (20 of 5,218 port registers); clock slew 101.5 ps at TT on parser
+             buffer registers against 60 ps (99 of 9,350 pins)
+electrical   as in record_top_1
+===========  ===========================================================================
+
 The IR drop follows from the supply model and the power. The analysis drew
 0.70 W, eight slices at 87.07 mW each from the slice's own run, against the
 plan's 250 mW, and each net is fed at ten single points on M9, which the plan
