@@ -22,7 +22,7 @@ The picture shows the routed slice of run `slice_route_7`, one of the eight
 copies. The routed top of run `top_route_2` is in `runs/top_routed.png`. The
 figures below come from the RTL of commit `c915493`, at which the RTL is
 frozen, and the flow of the landing commit, in runs `slice_route_7`,
-`record_slice_7`, `top_route_2`, `record_top_1` and the CI run named under
+`record_slice_7`, `top_route_2`, `record_top_2` and the CI run named under
 Building.
 
 ## Status
@@ -31,11 +31,11 @@ The design as a whole is **not signed off**. The slice partition is: its
 whole sign-off run (`record_slice_7`, with `--record`) ended in SIGNOFF PASS
 with 27 checks passed, among them DRC, LVS, IR drop (0.55%), routing, both
 modes at every corner, coverage and mutants. The top is built at full size
-to GDS (run `top_route_2`) and was put through a whole sign-off run
-(`record_top_1`, with `--record`). That run was stopped after 75 minutes in
-the port audit of its timing checks, so nine checks (routing, clocks, sdc,
-constrained, exceptions, levels, goals, faults and record) were not judged
-in it. Every check that fails is listed in `signoff/pending` with its figure.
+to GDS (run `top_route_2`) and was put through a whole sign-off run to its
+end (`record_top_2`, with `--record`, 94 minutes): 18 checks passed, 5
+passed every item and failed only on a stale pending row, and 7 are open
+(routing, ir, drc, lvs, slack, clocks, electrical). Every check that fails
+is listed in `signoff/pending` with its figure.
 The top's detailed route ended after two passes with 16,704 router markers,
 most of them in the middle channel, so its DRC, LVS and timing are open.
 
@@ -46,12 +46,12 @@ Figures that rest on the register file's typical-only view are estimates.
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Core clock, slice | 943 ps | setup +2.4 ps at SS, hold +1.7 ps (shift, FF) | record_slice_7 | met |
-| Core clock, top | 943 ps | setup -329.3 ps at SS (a spine bit into slice 4), hold -120.5 ps (east skid inputs) | record_top_1 | open |
+| Core clock, top | 943 ps | setup -329.3 ps at SS (a spine bit into slice 4), hold -120.5 ps (east skid inputs) | record_top_2 | open |
 | Routing, DRC, LVS, slice | clean | 0 router markers, 0 DRC beyond stock blocks, LVS pass | record_slice_7 | met |
-| Routing, DRC, LVS, top | clean | 16,704 router markers; 19 DRC rules fail in the 265 windows that the deck ran; 479 shorts in LVS | top_route_2, record_top_1 | open |
+| Routing, DRC, LVS, top | clean | 16,704 router markers; 19 DRC rules fail in the 265 windows that the deck ran; 479 shorts in LVS | top_route_2, record_top_2 | open |
 | Sustained rate | 2.0 cycles per vector | 2.000 | bench, test=workload | met |
 | Write latency | 11 cycles | 10 | bench, test=latency | met |
-| Port budgets, modes, derates | as specified | constraints of both modes at both levels | record_slice_7, record_top_1 | met in the SDC |
+| Port budgets, modes, derates | as specified | constraints of both modes at both levels | record_slice_7, record_top_2 | met in the SDC |
 | Insertion delay | 595 ps flat | 499.6 to 632.0 ps at SS over 44,415 clock pins | flat-timing on top_route_2 | missed |
 | Clock skew | 100 ps flat | 132.4 ps at SS, 117.5 ps at FF | flat-timing on top_route_2 | missed |
 | Flat timing | met at SS and FF in both modes | setup -1146.0 ps (func, SS), hold -128.1 ps | flat-timing on top_route_2 | missed |
@@ -59,13 +59,13 @@ Figures that rest on the register file's typical-only view are estimates.
 | Partition utilization | 52% | 52.0% at floorplan, 60.0% routed | targets-check | met at floorplan |
 | Channels between partitions | 12 um | 11.664 between slices, 10.248 between rows | targets-check | met |
 | Slice routing layers | M1 to M5 | M2 to M5, nothing above M5 | record_slice_7 | met |
-| IR drop | 1.0% slice, 2.0% top | slice 0.55% (3.83 mV); top 46.0% (VDD) and 44.9% (VSS) at 0.70 W | record_slice_7, record_top_1 | slice met, top missed |
+| IR drop | 1.0% slice, 2.0% top | slice 0.55% (3.83 mV); top 46.0% (VDD) and 44.9% (VSS) at 0.70 W | record_slice_7, record_top_2 | slice met, top missed |
 | SLVT share | 32% | 9.3% of the whole block | targets-check | met |
 | Cells, whole block | about 177,000 | 301,400 (45,960 + 8 x 31,930), taps and fill excluded | targets-check | above plan, NUM_CONTAINERS 12 |
 | Mutants | 26 of 30, 14 of 20 | slice 28 and 16, top 29 and 20 | CI | met |
 | Coverage | 90% lines and branches | slice 99.3% and 99.3% | record_slice_7, CI | met |
 | Scan shift | every chain | 0 mismatches through all 10 chains of the top's final netlist | scan-shift-top | met |
-| Sign-off | SIGNOFF PASS | slice: SIGNOFF PASS, 27 checks; top: run stopped; 7 checks passed in it and 3 in targeted runs, 8 passed their items but for a stale pending row, 5 open, 9 not judged | record_slice_7, record_top_1 | slice met, top open |
+| Sign-off | SIGNOFF PASS | slice: SIGNOFF PASS, 27 checks; top: SIGNOFF FAIL, 18 checks passed, 5 failed only on a stale pending row, 7 open | record_slice_7, record_top_2 | slice met, top open |
 
 What is closed: the RTL of both levels at full size and its freeze, the
 testbench (12 runs, all passing, with coverage and mutants in CI), the two
