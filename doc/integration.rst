@@ -22,8 +22,10 @@ Specification.
 The RTL of both levels, its testbench and the constraints of both modes are
 built, and the slice is routed to GDS and signed off. The top is routed to
 GDS, with 16,704 markers left by its detailed route, and is not signed off.
-The hand-off views of this release are not built. Each section below says what is built now, and a
-figure that no run has given yet is a plan value.
+The hand-off views are built by ``make handoff`` from the routed databases
+of runs slice_route_7 and top_route_2, so they carry the top's open items.
+Each section below says what is built now, and a figure that no run has
+given yet is a plan value.
 
 2 Clocks and Resets
 ===================
@@ -161,12 +163,14 @@ The block has one supply net pair, ``VDD`` and ``VSS``. The top has M6 and M7 st
 between the spine tracks and M8 and M9 straps, and its supply pins are the M9
 straps. Signals route on M1 to M7. The IR-drop limit of 3% per rail is shared
 as 1.0% inside the slices and 2.0% at the top. The top's drop is computed
-from an assumed flip-chip bump array with a 100 um pitch for each net, so the
-chip's bump plan must give at least that density over the block. The plan
-power is about 250 mW at 0.70 V, of which 160 mW are the 80 SRAM macros. The
-top's sign-off run (record_top_1) drew 0.70 W, each slice at 87.07 mW, and
-its drop from the assumed array was 46.0%, so the bump density that the chip
-must give is not settled.
+from an assumed flip-chip bump array, a checkerboard of VDD and VSS bumps
+43.2 um apart in x and 40 um in y with 36 bumps for each net, each a 16 um
+pad on an M9 strap of its net (specification, section 8). The chip's bump
+plan must give at least that density over the block. The plan power is about
+250 mW at 0.70 V, of which 160 mW are the 80 SRAM macros. The top's sign-off
+run (record_top_2) drew 0.70 W, each slice at 87.07 mW, and the drop from the
+assumed array was 12.8% on VDD (run ir_bumps_1), so the block does not yet
+meet its share of the drop at that density.
 
 8 Revisions
 ===========
@@ -184,23 +188,25 @@ yet.
 9 Hand-off Views
 ================
 
-The views are built by the Makefile from the routed databases, for each
-revision. They are listed below.
+``make handoff`` collects the views of revision A in ``build/handoff`` from
+the routed databases. They are listed below.
 
-==============  ================================================  ==============
-View            Content                                           Status
-==============  ================================================  ==============
-GDS             top with the eight slices merged                  not built yet
-LEF             top abstract with pins and supply straps          not built yet
-Liberty         timing model of the top at SS and FF, TT for      not built yet
-                power
-Netlist         Verilog of the top and the slice                  not built yet
-SPEF            parasitics of each level at SS and FF             not built yet
-SDC             functional and shift modes of both levels         in constraints/
-==============  ================================================  ==============
+==============  ================================================  ==============================
+View            Content                                           Source
+==============  ================================================  ==============================
+GDS             top with the eight slices merged, and the slice   final databases
+LEF             top abstract with pins and supply straps, and     write_abstract_lef
+                the slice's abstract
+Liberty         timing models of the top and the slice at SS,     write_timing_model, one
+                TT and FF                                         session a corner
+Netlist         Verilog of the top and the slice                  final databases
+SPEF            parasitics of the top and the slice               final databases
+SDC             functional and shift modes of both levels         ``constraints/``
+==============  ================================================  ==============================
 
-The Liberty views are written one corner per session, from an SDC with no
-driving cell on the clock port, so no view carries the slow clock-to-output
-of another corner or the clock driver's delay. SRAM timing in all views rests
-on the typical-only model of ``fakeregfile_64x64``, so it is an estimate. The
-views' make targets are not written yet.
+One set of RC rules serves every corner in ASAP7, so each level has one SPEF.
+The Liberty views are written one corner per session, from the functional
+constraints without their port drivers, so no view carries the slow
+clock-to-output of another corner or a driver's delay. SRAM timing in all
+views rests on the typical-only model of ``fakeregfile_64x64``, so it is an
+estimate. Revision B's views are not built.

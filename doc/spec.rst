@@ -579,18 +579,30 @@ The slice's own sign-off run already adds 2 mW to each of its register files,
 and the signoff command takes that run's power as the default load of a
 hardened block at the top, so the SRAM power is counted once and the top's
 configuration sets no load of its own for the slice. The top's sign-off run
-(record_top_1) counted each slice at the 87.07 mW of the slice's own run and
+(record_top_2) counted each slice at the 87.07 mW of the slice's own run and
 drew 0.70 W in all.
 
 The plan puts a slice at about 10 mW of logic and 20 mW of SRAM, and the top
-at about 10 mW, about 250 mW in all, or 0.36 A at 0.70 V. The top's supply is
-fed from an assumed flip-chip bump array with a 100 um pitch for each net,
-VSS offset 50 um in x from VDD. VDD is fed on M9 at x = 50, 150, 250, 350 and
-450 um and VSS at x = 100, 200, 300, 400 and 500 um, both at y = 50 and 150
-um, which is about 36 mA per bump. The pitch is an assumption of this plan,
-not a package figure. At the measured 0.70 W this array gives a drop of
-46.0% (run record_top_1), so the bump model and the top's M8 and M9 straps
-are open items.
+at about 10 mW, about 250 mW in all, or 0.36 A at 0.70 V. The measured power
+is 0.70 W, or 1.0 A. The top's supply is fed from an assumed flip-chip bump
+array, a checkerboard of VDD and VSS bumps 43.2 um apart in x and 40 um in y,
+36 bumps for each net, about 28 mA per bump. Each bump is a 16 um pad over
+the M9 strap of its net and feeds that strap at nine points 2 um apart. The
+first column of bumps stands on the straps at x = 11.88 um (VDD) and 13.80
+um (VSS), and the first row at y = 20 um. The array is an assumption of this
+design, not a package figure, and the chip's bump plan must give at least
+this density over the block. The table below lists the drop of the top's
+sign-off runs on the routed top of run top_route_2.
+
+==========================================  ============  ============  ===============
+Supply model                                VDD drop      VSS drop      Run
+==========================================  ============  ============  ===============
+ten single points a net, 100 um apart       46.0%         44.9%         record_top_2
+36 pads a net, 43.2 x 40 um checkerboard    12.8%         13.0%         ir_bumps_1
+==========================================  ============  ============  ===============
+
+The drop stays above the top's 2.0%, so the top's M8 and M9 straps (1.6 um
+every 21.6 um for each net) are an open item.
 
 9 Partition Budgets
 ===================

@@ -49,6 +49,9 @@ top_route_2    top    GR         -209.5    -27,408   -155.4     120       n/a   
 top_route_2    top    GDS        -186.1    -42,580   -144.2     120       16,704  521.9 x 239.8  top_route.rst
 record_top_1   top    sign-off   -329.3    -61,930   -120.5     120       16,704  521.9 x 239.8  top_route.rst
 record_top_2   top    sign-off   -329.3    -61,930   -120.5     120       16,704  521.9 x 239.8  top_route.rst
+ir_bumps_1     top    IR only    n/a       n/a       n/a        n/a       n/a     521.9 x 239.8  top_route.rst
+top_place_7    top    placement  -8.1      -9.1      n/a        n/a       n/a     521.9 x 239.8  top_route.rst
+top_route_3    top    GR         -266.6    -78,621   -129.5     2,177     46,953  521.9 x 239.8  top_route.rst
 =============  =====  =========  ========  ========  =========  ========  ======  =============  =========================
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/hdisp_slice.toml
@@ -57,7 +60,11 @@ slice_route_7, SIGNOFF PASS) and holds the figures that the sign-off check
 ``record`` compares against. Run record_top_1, the whole run on the
 database of top_route_2 with ``--record``, was stopped after 75 minutes in
 its port audit and wrote no row. Run record_top_2 repeated it to its end and
-wrote the top's row (Top Route).
+wrote the top's row (Top Route). Run ir_bumps_1 is ``--only ir`` on the
+same database with the bump array of the specification's section 8. Run
+top_route_3 (placed as top_place_7) moved the merge arbiter to a box at the
+die center and was stopped after the first pass of its detailed route, whose
+markers stand in its DRC column; none of its changes is in the flow.
 top_place_6 is the placement of run top_route_2. Its GDS row gives the
 router's markers in the DRC column, and its slack is the finish stage's
 estimate on the extracted top with the slice's timing view. The hold of

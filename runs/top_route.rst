@@ -223,18 +223,95 @@ nets, which the resizer left unrepeated: it judged them by the slice's
 timing view, whose input pins carry 1.7 fF, no slew limit and setup times
 that do not depend on slew. The flat run shows the same nets (Own Checks).
 
-6 Next Steps
+6 Supply Model
+==============
+
+The ten single-point bumps a net of record_top_2 carry 100 mA each. Run
+ir_bumps_1 (``signoff run signoff/hdisp_top.toml --only ir``, on the same
+database) feeds each net from 36 bumps of an assumed checkerboard, 43.2 um
+apart in x and 40 um in y, each a 16 um pad that feeds the M9 strap of its
+net at nine points (``flow/hdisp_top/bumps.py``, specification section 8).
+
+==========================================  ============  ============  ===============
+Supply model                                VDD drop      VSS drop      Run
+==========================================  ============  ============  ===============
+ten single points a net, 100 um apart       46.0%         44.9%         record_top_2
+36 pads a net, 43.2 x 40 um checkerboard    12.8%         13.0%         ir_bumps_1
+==========================================  ============  ============  ===============
+
+The worst drop moved into the slices of the south row (89.4 mV at
+``u_slice6``). The top's M8 and M9 straps (1.6 um every 21.6 um a net) are
+the next step: with straps of the kit's widest 2 um at 10.8 um the grid was
+built (run top_route_3, below), but that run was not routed to the end, so
+its drop was not measured.
+
+7 Run top_route_3
+=================
+
+Run top_route_3 tried three changes together on the netlist and slice views
+of run top_route_2, in a build folder of its own: the merge
+arbiter and the spine registers in a box at the die center (426 um2 of cells
+at 40%, 129.1 um wide about x = 282.3 um), M8 and M9 straps of 2 um every
+10.8 um a net, and slew and load repair after the global route with 20% of
+margin. It was stopped in its detailed route, and none of its changes is in
+the flow.
+
+===============================================  ===============  ===============
+Figure                                           top_route_2      top_route_3
+===============================================  ===============  ===============
+placement WNS, TNS at SS (ideal clocks)          -10.5, -71.2 ps  -8.1, -9.1 ps
+densest 25 um of the middle channel              57% (x = 450)    50% (x = 250)
+branch means after balancing                     558.4 to 586.7   576.4 to 602.9
+setup, hold at SS after the tree (estimate)      -192.3, -109.1   -202.2, -95.6
+overflow, first global route                     112              1,703
+overflow, after the repair                       120              2,177
+setup, hold at SS after the repair (estimate)    -209.5, -155.4   -266.6, -129.5
+detailed route, markers after pass 0             38,559           46,953
+===============================================  ===============  ===============
+
+The channel's density is that of the final database of top_route_2 and of
+the placed database of top_route_3.
+
+The overflow gathered in the middle channel at x = 325 to 400 um, east of the
+box, where the skid buffer's vectors run west into the box and the spine runs
+east out of it on the same horizontal tracks. The worst setup path now runs
+from the skid buffer's ``full[1]`` register to the spine registers' input
+muxes 230 um away (-266.6 ps), a select that fans out to 578 muxes. At the
+east end of the channel (top_route_2) that select was short, and the spine
+itself was long. Neither placement routes: the box needs its vectors brought
+in over the slices on M6 and M7, and the select registered beside the box.
+
+Two further findings of that run:
+
+- The tree builder moves a clock gate to the middle of its registers before
+  it builds the gate's tree. The two gates of the skid buffer moved from
+  y = 225 um to y = 120 um, while their taps stayed at the bin they had been
+  placed in, so each gate's clock runs about 105 um up the east rib and back.
+  At the global route the skid's registers arrived 171 ps after the mean of
+  the top's registers (hold -160.6 ps on ``recirc_vec``).
+- Hold repair after the global route did not finish. On the global route's
+  parasitics each buffer routed its nets again (25 minutes without one pass
+  over 13,112 endpoints), and on the placement estimate each buffer timed the
+  whole design again (13,155 endpoints). It was stopped both times, after
+  25 and 5 minutes.
+
+8 Next Steps
 ============
 
 The causes above point to these changes, in order of what they unblock:
 
-- The middle channel is widened to the 12 um that the plan allows, and the
-  merge arbiter keeps only its issue logic and the spine registers there.
+- The merge arbiter keeps its box at the die center, with the skid buffer's
+  select repeated into the box and the vectors from the skid and the parser
+  brought in over the slices on M6 and M7 (top_route_3). The middle channel
+  cannot be widened toward 12 um: the next row pitch on the 2.16 um grid of
+  rows and M4 tracks gives 12.42 um.
 - The spine's nets are repeated in the middle channel by a script, since the
   resizer does not see their far loads through the slice's view.
-- The input registers of the east skid buffer and of the parser are clocked
-  ahead of the mean, and the skid buffer's gates are split by bin.
-- The supply is modelled with bumps as pads on their straps, M8 and M9 are
-  made denser, and the plan's power and bump pitch are corrected from the
-  measured 0.70 W.
+- The big clock gates are moved to the middle of their registers before the
+  trunk is built, so that their taps follow them, and the input registers of
+  the east skid buffer and of the parser are clocked ahead of the mean.
+- Hold is repaired on the routed top by a scripted ECO stage with its own
+  buffer placement, since the resizer's hold repair does not finish here.
+- M8 and M9 are made denser (2 um straps every 10.8 um, as built in
+  top_route_3) and the drop is measured again on the bump array.
 - A wider west region brings the outline toward 5:2 (2.17:1 now).

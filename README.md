@@ -22,8 +22,8 @@ The picture shows the routed slice of run `slice_route_7`, one of the eight
 copies. The routed top of run `top_route_2` is in `runs/top_routed.png`. The
 figures below come from the RTL of commit `c915493`, at which the RTL is
 frozen, and the flow of the landing commit, in runs `slice_route_7`,
-`record_slice_7`, `top_route_2`, `record_top_2` and the CI run named under
-Building.
+`record_slice_7`, `top_route_2`, `record_top_2`, `ir_bumps_1` and the CI run
+named under Building.
 
 ## Status
 
@@ -59,7 +59,7 @@ Figures that rest on the register file's typical-only view are estimates.
 | Partition utilization | 52% | 52.0% at floorplan, 60.0% routed | targets-check | met at floorplan |
 | Channels between partitions | 12 um | 11.664 between slices, 10.248 between rows | targets-check | met |
 | Slice routing layers | M1 to M5 | M2 to M5, nothing above M5 | record_slice_7 | met |
-| IR drop | 1.0% slice, 2.0% top | slice 0.55% (3.83 mV); top 46.0% (VDD) and 44.9% (VSS) at 0.70 W | record_slice_7, record_top_2 | slice met, top missed |
+| IR drop | 1.0% slice, 2.0% top | slice 0.55% (3.83 mV); top 12.8% (VDD) and 13.0% (VSS) at 0.70 W from the assumed bump array | record_slice_7, ir_bumps_1 | slice met, top missed |
 | SLVT share | 32% | 9.3% of the whole block | targets-check | met |
 | Cells, whole block | about 177,000 | 301,400 (45,960 + 8 x 31,930), taps and fill excluded | targets-check | above plan, NUM_CONTAINERS 12 |
 | Mutants | 26 of 30, 14 of 20 | slice 28 and 16, top 29 and 20 | CI | met |
@@ -74,8 +74,11 @@ signed off by a whole sign-off run, the top from RTL to GDS, its scan chains
 through the slices (shifted without a mismatch on the top's final netlist),
 its clock-domain crossings, and the project's own checks (flat timing, scan
 shift simulation, four-state simulation, targets), each seen failing on a
-damaged input. `make signoff` is written; it has not been run whole from a
-clean checkout.
+damaged input. The hand-off views (GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF and SDC of both levels) are built by `make handoff` from the
+routed databases of `slice_route_7` and `top_route_2`, so they carry the
+top's open items. `make signoff` is written; it has not been run whole from
+a clean checkout.
 
 What is open, each with its figure in `signoff/pending` and its cause in
 `runs/top_route.rst`: the top's routing (16,704 markers, most of them in the
@@ -85,9 +88,13 @@ whose unrepeated nets reach the far slices with a slew of up to 2.5 ns, so
 that flat setup misses by 1.15 ns; hold at the east skid buffer's inputs,
 whose clock comes about 140 ps after the mean that the port budgets use;
 the clock gates' enables, whose clock comes about 120 ps ahead of the
-registers; the top's IR drop (46.0%), from ten single-point bumps a net and
-0.70 W, 2.8 times the plan's power; the flat insertion and skew targets; the top's outline (2.17:1);
-the hand-off views; and revision B.
+registers; the top's IR drop (12.8% from an assumed array of 36 bumps a
+net at 0.70 W, 2.8 times the plan's power), which its M8 and M9 straps
+decide next; the flat insertion and skew targets; the top's outline
+(2.17:1); and revision B. Run `top_route_3` moved the
+merge arbiter to the die center and made its routing worse (46,953 markers
+after the first pass against 38,559); it is recorded in
+`runs/top_route.rst`, and none of its changes is in the flow.
 
 Weaknesses that are known and listed: six mutants survive at the slice
 level (a clock gate's clock inverted, the slice ring node's reset and idle
@@ -97,7 +104,9 @@ slice and leave out resets and the ring; the repair stage after routing has
 to route the whole slice again, which moves other paths by up to 56 ps; the
 slice's hold margin (1.7 ps) is below what flat timing may take from it; the
 flat timing check counts the 15 unread `hdr_side` inputs as drivers without
-parasitics.
+parasitics; the tree builder moves the top's big clock gates after their
+taps are placed, so the skid buffer's clock runs 105 um up and back; the
+resizer's hold repair does not finish on the top.
 
 ## Building
 
@@ -132,6 +141,8 @@ Other targets:
 | `make slice-final` | slice clock tree, routing, repair, threshold swaps, fill, final database, netlist, SPEF and GDS |
 | `make top-abstract` | slice LEF and timing views for the top, one session a corner |
 | `make top-final` | top synthesis to GDS on the slice views |
+| `make handoff` | hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty (one session a corner), netlist, SPEF, SDC |
+| `make top-bumps` | the top's supply bump sources in `signoff/hdisp_top.toml`, from its M9 straps |
 | `make flat-timing`, `flat-timing-bad` | both levels timed flat at SS and FF in both modes, with insertion and skew over every clock pin |
 | `make scan-shift-slice`, `scan-shift-top`, `scan-shift-bad` | a pattern shifted through every traced chain of the gate netlists |
 | `make targets-check`, `targets-check-bad` | utilization, channels, outline, SLVT share, cell count and write latency |
