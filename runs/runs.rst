@@ -52,6 +52,7 @@ record_top_2   top    sign-off   -329.3    -61,930   -120.5     120       16,704
 ir_bumps_1     top    IR only    n/a       n/a       n/a        n/a       n/a     521.9 x 239.8  top_route.rst
 top_place_7    top    placement  -8.1      -9.1      n/a        n/a       n/a     521.9 x 239.8  top_route.rst
 top_route_3    top    GR         -266.6    -78,621   -129.5     2,177     46,953  521.9 x 239.8  top_route.rst
+top_route_4    top    GR         -193.0    -23,316   -144.3     102       n/a     521.9 x 239.8  top_route.rst
 =============  =====  =========  ========  ========  =========  ========  ======  =============  =========================
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/hdisp_slice.toml
@@ -64,7 +65,10 @@ wrote the top's row (Top Route). Run ir_bumps_1 is ``--only ir`` on the
 same database with the bump array of the specification's section 8. Run
 top_route_3 (placed as top_place_7) moved the merge arbiter to a box at the
 die center and was stopped after the first pass of its detailed route, whose
-markers stand in its DRC column; none of its changes is in the flow.
+markers stand in its DRC column; none of its changes is in the flow. Run
+top_route_4 rebuilt the clock tree of top_place_6 with the big clock gates
+moved first and was stopped after its first global route, whose estimate
+its row gives; its change is not in the flow either.
 top_place_6 is the placement of run top_route_2. Its GDS row gives the
 router's markers in the DRC column, and its slack is the finish stage's
 estimate on the extracted top with the slice's timing view. The hold of

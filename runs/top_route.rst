@@ -254,7 +254,7 @@ arbiter and the spine registers in a box at the die center (426 um2 of cells
 at 40%, 129.1 um wide about x = 282.3 um), M8 and M9 straps of 2 um every
 10.8 um a net, and slew and load repair after the global route with 20% of
 margin. It was stopped in its detailed route, and none of its changes is in
-the flow.
+the flow. Its figures are listed below against those of top_route_2.
 
 ===============================================  ===============  ===============
 Figure                                           top_route_2      top_route_3
@@ -295,7 +295,39 @@ Two further findings of that run:
   whole design again (13,155 endpoints). It was stopped both times, after
   25 and 5 minutes.
 
-8 Next Steps
+8 Run top_route_4
+=================
+
+Run top_route_4 took the placed database of run top_route_2 through a clock
+tree whose script first moved each clock gate of more than 100 registers to
+the middle of its registers' box, where the tree builder would move it, so
+that the gate's tap was placed beside it. It was stopped after its first
+global route, and the change is not in the flow. The skid buffer's gates then
+stood at y = 120 um with their taps beside them. The figures of both runs
+are listed below, at SS on the placement estimate after the tree and on the
+first global route's wires after it.
+
+==================================================  ==================  ==================
+Figure                                              top_route_2         top_route_4
+==================================================  ==================  ==================
+top registers, clk, mean at SS at the slice taps    574.5 ps            548.6 ps
+branch means after balancing                        558.4 to 586.7      535.9 to 562.1
+delay buffers                                       326                 263
+setup, hold at SS after the tree (estimate)         -192.3, -109.1      -182.1, -102.4
+overflow, first global route                        112                 102
+setup WNS, TNS at SS on it                          -208.1, -26,805     -193.0, -23,316
+hold WNS, TNS at SS on it                           -132.2, -255,524    -144.3, -211,376
+skid register ``entry[623]``, clk at SS on it       652.0 ps            646.2 ps
+==================================================  ==================  ==================
+
+The tree is tighter and every total is better, but the skid buffer's
+registers still arrive about 150 ps after the mean on the global route's
+wires, against about 10 ps on the tree stage's estimate. The skid's gated
+trees span the east region's full height of 240 um in a strip 2.9 um wide,
+and the cause of the gap between the estimate and the routed wires there was
+not traced in this run.
+
+9 Next Steps
 ============
 
 The causes above point to these changes, in order of what they unblock:
@@ -308,8 +340,10 @@ The causes above point to these changes, in order of what they unblock:
 - The spine's nets are repeated in the middle channel by a script, since the
   resizer does not see their far loads through the slice's view.
 - The big clock gates are moved to the middle of their registers before the
-  trunk is built, so that their taps follow them, and the input registers of
-  the east skid buffer and of the parser are clocked ahead of the mean.
+  trunk is built, so that their taps follow them (top_route_4), the skid
+  buffer's routed clock is traced to its layers and lengths, and the input
+  registers of the east skid buffer and of the parser are clocked ahead of
+  the mean.
 - Hold is repaired on the routed top by a scripted ECO stage with its own
   buffer placement, since the resizer's hold repair does not finish here.
 - M8 and M9 are made denser (2 um straps every 10.8 um, as built in

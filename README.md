@@ -127,7 +127,7 @@ coverage and mutants at both levels, the slice flow through placement with
 the floorplan and scan check (and that check failing on a damaged copy), the
 early sign-off of the placed slice, and the top's synthesis and slice views
 with the top's early sign-off. On a clean checkout with an empty HOME it took
-13 min 47 s (commit `9ed27d4`), beside a sign-off run of the top.
+11 min 32 s (commit `8090578`), beside a clock tree run of the top.
 
 Other targets:
 
