@@ -120,7 +120,7 @@ $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/stamps/cts
 
 top-global-route: $(TOP_BUILD)/6_1_global.odb
 
-$(TOP_BUILD)/stamps/global_route: FORCE $(TOP_BUILD)/5_cts.odb $(TOP_COMMON) flow/hdisp_top/route.tcl flow/views.tcl \
+$(TOP_BUILD)/stamps/global_route: FORCE $(TOP_BUILD)/5_cts.odb $(TOP_COMMON) flow/hdisp_top/route.tcl flow/hdisp_top/hold.tcl flow/views.tcl \
                                   constraints/hdisp_top.func.sdc
 	$(call stamp,top global route)
 

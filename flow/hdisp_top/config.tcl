@@ -19,12 +19,13 @@ set strip_utilization 0.45
 # ----------------------------------------------------------------------------
 # Regions, by register name
 # ----------------------------------------------------------------------------
-# Every other register of the top belongs to the west region. The merge box
-# lies at the east side of the west region, level with the middle channel,
-# where the spine trunk starts.
+# Every other register of the top belongs to the west region. The merge
+# strip runs the height of the die at the east side of the west region: the
+# spine trunk starts at its middle, where the middle channel meets it, and
+# the hop's vectors reach it over the height of both slice rows.
 set merge_pattern    {u_merge* sp_vec* sp_valid* sp_recirc* merge_rst_n* u_recirc_buffer* hop_credit*}
 set east_pattern     {u_recirc_skid* recirc_ready* recirc_rst_n* hop_vec* hop_valid*}
-set merge_box        {width 45.0 height 90.0}
+set merge_box        {width 30.0}
 
 # ----------------------------------------------------------------------------
 # Macros and taps
@@ -35,7 +36,12 @@ set tap_distance     25.0
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
-set strap_m6   {width 0.288 spacing 0.096 pitch 10.8 offset 2.16}
+# The M6 straps over the slices carry each slice's current to the M7 straps.
+# At 0.288 um every 10.8 um, the top's drop reached 4.06% on VDD (run alone
+# on top_route_5), and its largest currents, 10 mA each, ran through the M6
+# to M7 vias of one M6 strap a slice: twice the width and twice the count
+# give the current four times the metal and cuts.
+set strap_m6   {width 0.576 spacing 0.096 pitch 5.4 offset 2.16}
 set strap_m7   {width 0.544 spacing 0.128 pitch 10.8 offset 5.4}
 set cut_m6_m7  {0.078 0.078}
 
@@ -49,7 +55,10 @@ set top_layer  M7
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set place_density 0.60
+# The merge box of top_route_5 was placed at up to 0.74 of its area and
+# routed with 12,043 markers; the west region holds its cells at 28% of its
+# area, so the target leaves them room to spread
+set place_density 0.50
 # The common floorplan reports the area at this utilization; the top's
 # outline itself follows the slices
 set utilization   0.50

@@ -729,25 +729,54 @@ foreach tap $taps {
 }
 global_connect
 
-set slice_delays 0
-for {set round 0} {$round < $balance_rounds} {incr round} {
+# One delay buffer a round for each early tap. A buffer in front of the
+# slice pin added 25 to 30 ps at SS, not the 18 ps of a step in the tree, so
+# in top_route_5 the rounds that counted buffers from the error overshot the
+# target by up to 15.4 ps. A buffer that lands a tap beyond the target is
+# tried at the larger sizes, which add less, and taken out if it still does.
+set slice_delays  0
+set delay_sizes   [list $delay_buffer BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L]
+set settled       {}
+for {set round 0} {$round < 3 * $balance_rounds} {incr round} {
     estimate_parasitics -placement
-    set delayed 0
+    set added {}
     foreach tap $taps {
-        set iterm [[dict get $tap inst] findITerm clk]
-        set pin   [get_pins [[dict get $tap inst] getName]/clk]
+        set name  [[dict get $tap inst] getName]
+        if {$name in $settled} continue
+        set pin   [get_pins $name/clk]
         set error [expr {[pin_arrival $pin ss] - $core_target}]
         if {$error > -$tap_tolerance} continue
-        lassign [location $iterm] x y
-        set count [expr {max(1, int(-0.7 * $error / $delay_step))}]
-        for {set index 0} {$index < $count} {incr index} {
-            insert_buffer -buffer_cell $delay_buffer -load_pins $pin -location [list $x $y] \
-                -buffer_name clk_slice_delay_$slice_delays
-            incr slice_delays
-        }
-        incr delayed
+        lassign [location [[dict get $tap inst] findITerm clk]] x y
+        set buffer_name clk_slice_delay_$slice_delays
+        insert_buffer -buffer_cell $delay_buffer -load_pins $pin -location [list $x $y] \
+            -buffer_name $buffer_name
+        incr slice_delays
+        lappend added [list $name $buffer_name]
     }
-    if {$delayed == 0} break
+    if {[llength $added] == 0} break
+    estimate_parasitics -placement
+    foreach entry $added {
+        lassign $entry name buffer_name
+        set buffer [$block findInst $buffer_name]
+        foreach size $delay_sizes {
+            $buffer swapMaster [[ord::get_db] findMaster $size]
+            estimate_parasitics -placement
+            if {[pin_arrival [get_pins $name/clk] ss] <= $core_target + 2.0} break
+        }
+        if {[pin_arrival [get_pins $name/clk] ss] > $core_target + 2.0} {
+            set input  [[$buffer findITerm A] getNet]
+            set output [[$buffer findITerm Y] getNet]
+            foreach iterm [$output getITerms] {
+                if {[$iterm getInst] ne $buffer} {
+                    $iterm disconnect
+                    $iterm connect $input
+                }
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+            lappend settled $name
+        }
+    }
 }
 estimate_parasitics -placement
 foreach tap $taps {

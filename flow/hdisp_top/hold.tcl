@@ -48,11 +48,29 @@ proc insert_hold_cells {hold_margin setup_margin prefix} {
         list {*}$endpoint [get_property [lindex $endpoint 0] slack_max]
     }]
 
-    set inserted 0
-    set no_room  0
+    # Endpoints on one net share a cell: the eight parser registers behind
+    # each header input took 4,096 of the 12,723 cells that top_route_5's
+    # routed top asked for, one each, where 512 would do
+    set groups [dict create]
     foreach endpoint $endpoints {
         lassign $endpoint pin slack setup
-        set need   [expr {$hold_margin - $slack}]
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        dict lappend groups [$net getName] $endpoint
+    }
+
+    set inserted 0
+    set no_room  0
+    set shared   0
+    dict for {net_name members} $groups {
+        set need  -1e9
+        set setup 1e9
+        set pins  {}
+        foreach endpoint $members {
+            lassign $endpoint pin slack pin_setup
+            set need  [expr {max($need, $hold_margin - $slack)}]
+            set setup [expr {min($setup, $pin_setup)}]
+            lappend pins $pin
+        }
         set choice ""
         foreach cell $::hold_cells ff $::hold_ff ss $::hold_ss {
             if {$setup - $ss < $setup_margin} break
@@ -60,14 +78,19 @@ proc insert_hold_cells {hold_margin setup_margin prefix} {
             if {$ff >= $need} break
         }
         if {$choice eq ""} {
-            incr no_room
+            incr no_room [llength $pins]
             continue
         }
-        insert_buffer -buffer_cell $choice -load_pins [list $pin] -location [pin_location $pin] \
+        insert_buffer -buffer_cell $choice -load_pins $pins -location [pin_location [lindex $pins 0]] \
             -buffer_name ${prefix}_$::hold_index
         incr ::hold_index
         incr inserted
+        if {[llength $pins] > 1} {
+            incr shared [llength $pins]
+        }
     }
+    puts [format "hold round %s: %d endpoints on %d nets, %d shared a cell" \
+        $prefix [llength $endpoints] [dict size $groups] $shared]
     puts [format "hold round %s: %d endpoints below %.1f ps, %d cells inserted, %d without setup room, %d block or port pins" \
         $prefix [dict size $seen] $hold_margin $inserted $no_room $skipped]
     return $inserted

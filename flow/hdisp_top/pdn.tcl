@@ -19,7 +19,12 @@ foreach layer {M7} {
 }
 
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# Each rail drops to M7 over two cuts a layer. With the default arrays as
+# wide as the 0.544 um strap, each stack left 0.5 um pads on M3 to M6 at
+# every rail, a wall across M4 and M6 under each strap, and the detailed
+# route of top_route_5 left 81% of its 28,170 located markers in the west
+# region.
+add_pdn_connect -grid top -layers {M2 M7} -max_columns 2
 
 # ----------------------------------------------------------------------------
 # Slices

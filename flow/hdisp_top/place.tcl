@@ -48,18 +48,23 @@ set core [$block getCoreArea]
 set gap  [expr {round($slice_channel * $dbu)}]
 set halo [expr {round($macro_halo * $dbu)}]
 
-set west_xhi  [expr {$rows_xlo - $gap}]
+# The regions stop a guard short of the end channels: in top_route_5 the
+# legalizer and the repairs after global placement moved 68 logic cells of
+# the merge box up to 0.3 um over the region's edge into the west channel
+set guard     [expr {round(2.16 * $dbu)}]
+set west_xhi  [expr {$rows_xlo - $gap - $guard}]
 set merge_xlo [expr {$west_xhi - round([dict get $merge_box width] * $dbu)}]
-set middle_y  [expr {($south_yhi + $north_ylo) / 2}]
-set merge_ylo [expr {$middle_y - round([dict get $merge_box height] * $dbu / 2)}]
-set merge_yhi [expr {$middle_y + round([dict get $merge_box height] * $dbu / 2)}]
 
+# Every region is one rectangle. Global placement takes a region as its
+# bounding box and spreads each region's cells against its own cells only:
+# in top_route_5 the west region was the merge box's surround, so its bounding
+# box took the box in, and parser cells and merge cells were placed over each
+# other there, at 0.74 of the area in 30 x 60 um of the box (4_1_global),
+# where the detailed route left 12,043 of its markers.
 set boxes [dict create \
-    west   [list [list [$core xMin] [$core yMin] $merge_xlo [$core yMax]] \
-                 [list $merge_xlo [$core yMin] $west_xhi $merge_ylo] \
-                 [list $merge_xlo $merge_yhi $west_xhi [$core yMax]]] \
-    merge  [list [list $merge_xlo $merge_ylo $west_xhi $merge_yhi]] \
-    east   [list [list [expr {$rows_xhi + $gap}] [$core yMin] [$core xMax] [$core yMax]]] \
+    west   [list [list [$core xMin] [$core yMin] $merge_xlo [$core yMax]]] \
+    merge  [list [list $merge_xlo [$core yMin] $west_xhi [$core yMax]]] \
+    east   [list [list [expr {$rows_xhi + $gap + $guard}] [$core yMin] [$core xMax] [$core yMax]]] \
     north  [list [list $rows_xlo [expr {$rows_yhi + $halo}] $rows_xhi [$core yMax]]] \
     south  [list [list $rows_xlo [$core yMin] $rows_xhi [expr {$rows_ylo - $halo}]]]]
 

@@ -5,6 +5,7 @@
 source [file dirname [file dirname [file normalize [info script]]]]/open.tcl
 source $flow_dir/views.tcl
 source $level_dir/config.tcl
+source $level_dir/hold.tcl
 
 set ::clock_tree_built 1
 set step    $::env(ROUTE_STEP)
@@ -60,6 +61,21 @@ if {$step eq "global"} {
     estimate_parasitics -global_routing
     report_route_timing 6_1_before_repair
 
+    # Hold is repaired here, before the detailed route: on the routed top of
+    # top_route_5 the ECO stage put 12,380 delay cells in and its incremental
+    # global route of 21,339 nets ran single-threaded for over 25 minutes. A
+    # second round after the next route takes what one cell a net left, since
+    # a header input that misses by 58 ps at SS needs more than the largest
+    # delay cell gives at FF.
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set gr_hold_margin  10.0
+    set gr_setup_margin 20.0
+    set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    unset_dont_use $delay_cells
+    insert_hold_cells $gr_hold_margin $gr_setup_margin hold_gr
+    set_dont_use $delay_cells
+
     # The incremental router rebuilt the slices' pin access for every net it
     # touched, and ran for over 30 minutes on one thread after the repair, so
     # the repaired design is routed again whole.
@@ -67,6 +83,15 @@ if {$step eq "global"} {
     detailed_placement
     global_route -congestion_iterations 10 -allow_congestion -verbose \
         -congestion_report_file $reports/6_1_congestion_design.rpt
+    estimate_parasitics -global_routing
+    unset_dont_use $delay_cells
+    set second [insert_hold_cells $gr_hold_margin $gr_setup_margin hold_gr2]
+    set_dont_use $delay_cells
+    if {$second > 0} {
+        detailed_placement
+        global_route -congestion_iterations 10 -allow_congestion -verbose \
+            -congestion_report_file $reports/6_1_congestion_hold.rpt
+    }
 
     check_placement -verbose
     estimate_parasitics -global_routing

@@ -9,9 +9,12 @@ source $flow_dir/scan_stitch.tcl
 
 # Both ends of these chains are on the west edge, and the functional mode
 # times scan_out like any output, so a chain that ended in the east missed
-# setup by 200 ps. Each chain is walked again: nearest neighbour first from
-# its scan input over the upper half of its flops, then back over the lower
-# half, so that it ends near its scan output.
+# setup by 200 ps. Each chain is walked again, nearest neighbour first, from
+# its scan input over the upper half of its flops, and from its scan output
+# backwards over the lower half, so that it ends beside its scan output. A
+# walk that went on from the upper half's last flop left the farthest flops
+# to the end, and chain 8 ended at 588.8 um beside the east edge (placement
+# of the 5:2 regions, -114.4 ps to scan_out[8]).
 proc walk {entries x y} {
     set order {}
     while {[llength $entries]} {
@@ -47,8 +50,9 @@ foreach {chain clock} $scan_chains {
         }
     }
     lassign [port_centre "scan_in\[$chain\]"] x y
-    lassign [walk $upper $x $y] order x y
-    lassign [walk $lower $x $y] back x y
+    set order [lindex [walk $upper $x $y] 0]
+    lassign [port_centre "scan_out\[$chain\]"] x y
+    set back  [lreverse [lindex [walk $lower $x $y] 0]]
     set order [concat $order $back]
 
     set last [expr {[llength $order] - 1}]
