@@ -76,7 +76,7 @@
       "+test=reset_ring_access",
       "+test=protocol",
       "+test=reserve",
-      "+test=recirc_rate,recirc_stall,recirc_reset,recirc_release,run_drain,mixed +seed=2",
+      "+test=recirc_rate,recirc_stall,recirc_reset,recirc_release,run_drain,hop_meet,mixed +seed=2",
       "+test=fill +seed=3"
     ]
   },

@@ -144,13 +144,13 @@ T2   ``recirc_ready`` was said to fall only    medium    The interface states th
      when slice credits stop the arbiter, but            whenever the skid buffer fills.
      a burst of one vector a cycle fills the
      skid buffer with every credit present.
-T3   A new and a recirculated vector meeting   medium    Each edge of the hop is fixed in the    none                    open
+T3   A new and a recirculated vector meeting   medium    Each edge of the hop is fixed in the    test=hop_meet           passed
      at the arbiter gave a header latency of             specification, and the alternation
      10 or 12 cycles, since "no earlier than             rule decides a meeting.
      t + 3" left the order open.
 T4   The top floorplan section still put the   medium    Section 6.4 rewritten with the regions  floorplan check          open
      merge arbiter at the die center.                    and the repeaters.
-T5   The message model and its list of what    low       The hop is listed among what the        make model              open
+T5   The message model and its list of what    low       The hop is listed among what the        make model              passed
      it leaves out did not mention the hop.              models leave out, with its tests.
 T6   No run covered the hop's own claims:      low       Tests of the recirculated rate alone,   test=recirc_rate,       passed
      rate alone, back-pressure, ``run``                  the west buffer full, the core reset    test=recirc_stall,

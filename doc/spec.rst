@@ -177,10 +177,16 @@ a run and never written in mid-traffic. Credit return is one register in the
 cycle model, and resets, the ring, the parser and the data path widths are
 not modeled. Rumur's liveness check asks whether progress is possible, not
 whether it happens under fair scheduling, so how long a recirculated vector
-waits is not bounded by these models. The recirculation hop of section 5.3 (launch
-register, west buffer and hop credits) is not modeled: the message model
-keeps a two-entry skid beside the arbiter. The hop's rate, order and reset
-are covered by the testbench instead (section 11.1).
+waits is not bounded by these models.
+
+The recirculation hop of section 5.3 (launch register, west buffer and hop
+credits) is not modeled, and the message model keeps a two-entry skid beside
+the arbiter in its place. The hop is covered by the testbench runs of section
+11.1 instead. Its rate, order and back-pressure are checked by
+``test=recirc_rate`` and ``test=recirc_stall``, its reset by
+``test=recirc_reset`` and ``test=recirc_release``, a cleared ``run`` by
+``test=run_drain``, and a recirculated vector that meets a new header at the
+arbiter by ``test=hop_meet``.
 
 3.3.3 Findings
 ~~~~~~~~~~~~~~
@@ -791,11 +797,17 @@ Run                           Content
                               read links: no ready high and nothing taken after node 0 has
                               answered, every accepted vector delivered, every credit back,
                               then the sustained rates once ``run`` is set again
+``test=hop_meet``             a new header and a recirculated vector at the merge arbiter for
+                              the same edge, six times after a core reset with vectors issued
+                              alone between them: the alternation decides the order, the
+                              header's latency is 10 cycles when it is issued first and 12
+                              when it waits, and the recirculated vector is issued 3 or 5
+                              edges after it was taken
 ============================  ==================================================================
 
 The sign-off bench allows twelve runs, so its run with seed 2 takes the
-four recirculation tests and ``test=run_drain`` in turn before the mixed
-traffic. The revision B
+four recirculation tests, ``test=run_drain`` and ``test=hop_meet`` in turn
+before the mixed traffic. The revision B
 runs come as a patch of the testbench in ``eco/``, and revision B's bench
 takes its four reserve tests in turn as one run.
 

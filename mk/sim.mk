@@ -18,11 +18,11 @@ SIM_THREADS := 4
 # Runs, as the signoff design file lists them
 SIM_TESTS   := workload mixed latency bank_collision ring core_reset \
                ring_reset reset_ring_access protocol reserve recirc_rate \
-               recirc_stall recirc_reset recirc_release run_drain
+               recirc_stall recirc_reset recirc_release run_drain hop_meet
 SIM_SEEDS   := 2
 
 # The bench allows twelve runs, so the seeded mixed run takes these first
-SIM_SEED_LIST := recirc_rate,recirc_stall,recirc_reset,recirc_release,run_drain,mixed
+SIM_SEED_LIST := recirc_rate,recirc_stall,recirc_reset,recirc_release,run_drain,hop_meet,mixed
 SIM_FILL_SEED := 3
 
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \

@@ -41,6 +41,13 @@ module hdisp_tb;
   localparam int ACCEPT_TO_ISSUE = 3;
   localparam int ISSUE_TO_READ   = 6;
 
+  // A header's last beat taken at edge e is in the spine root register at
+  // e + 6 when it meets nothing, and the vector that loses a meeting two edges
+  // after the winner.
+  localparam int HEADER_TO_ISSUE = 6;
+  localparam int HEADER_LATENCY  = 10;
+  localparam int ISSUE_SPACING   = 2;
+
   // ==========================================================================
   // Run settings
   // ==========================================================================
@@ -3252,6 +3259,140 @@ module hdisp_tb;
       finish_run();
     endtask
 
+    // ==========================================================================
+    // New and recirculated vectors meeting at the arbiter
+    // ==========================================================================
+
+    // Every slice has read count more vectors since pos
+    task automatic wait_spine_reads(int pos, int count, string label);
+      int start = cycle;
+      bit done;
+      do begin
+        @(posedge clk);
+        done = 1;
+        for (int s = 0; s < NUM_SLICES; s++)
+          if (spine_pos[s] < pos + count) done = 0;
+      end while (!done && cycle - start < 200);
+      if (!done) fail($sformatf("%s: %0d vectors not read on every slice within 200 cycles", label, count));
+      wait_cycles(20);
+      for (int s = 0; s < NUM_SLICES; s++)
+        if (spine_pos[s] != pos + count)
+          fail($sformatf("%s: slice %0d read %0d vectors, expected %0d", label, s, spine_pos[s] - pos, count));
+    endtask
+
+    // One vector issued with nothing to meet, which must leave the preference as it was
+    task automatic hop_alone(bit recirc);
+      int pos = spine_kind.size();
+      after_core_step();
+      if (recirc) recirc_q.push_back(class_vector(active_classes[$urandom_range(0, active_classes.size() - 1)]));
+      else        queue_packet(1);
+      wait_spine_reads(pos, 1, recirc ? "recirculated vector alone" : "new header alone");
+    endtask
+
+    // The last beat of a header is taken at edge e and a recirculated vector at
+    // edge e + 3, so both reach the arbiter for edge e + 6. The winner is in
+    // the spine root register at e + 6 and the other at e + 8.
+    task automatic hop_meeting(int number, int beats, bit recirc_first);
+      string label = $sformatf("meeting %0d", number);
+      int    pos = spine_kind.size();
+      int    new_index = issued_new.size();
+      int    rec_index = issued_rec.size();
+      int    taken = recirc_accepted;
+      int    base [NUM_SLICES];
+      int    last_cycle;
+      int    meet_edge;
+      int    start;
+
+      for (int s = 0; s < NUM_SLICES; s++) base[s] = first_read_cycle[s].size();
+
+      // Header, then the recirculated vector three edges after its last beat
+      after_core_step();
+      start = cycle;
+      queue_packet(beats);
+      while (hdr_last_accept_cycle <= start && cycle - start < 50) after_core_step();
+      if (hdr_last_accept_cycle <= start) begin
+        fail($sformatf("%s: last beat not taken within 50 cycles", label));
+        return;
+      end
+      last_cycle = hdr_last_accept_cycle;
+      meet_edge = last_cycle + 1 + HEADER_TO_ISSUE;
+      repeat (ACCEPT_TO_ISSUE - 1) after_core_step();
+      recirc_q.push_back(class_vector(active_classes[$urandom_range(0, active_classes.size() - 1)]));
+      after_core_step();
+      if (recirc_accepted == taken || rec_accept_cycle[rec_index] != last_cycle + ACCEPT_TO_ISSUE) begin
+        fail($sformatf("%s: recirculated vector not taken at edge %0d, three edges after the last beat", label,
+                       last_cycle + 1 + ACCEPT_TO_ISSUE));
+        wait_spine_reads(pos, 2, label);
+        return;
+      end
+      wait_spine_reads(pos, 2, label);
+      if (spine_kind.size() < pos + 2) return;
+
+      // Order on the spine
+      if (spine_kind[pos] != (recirc_first ? KIND_REC : KIND_NEW) || spine_kind[pos+1] == spine_kind[pos]) begin
+        string got = (spine_kind[pos] == KIND_NEW) ? "new" : "recirculated";
+        string want = recirc_first ? "recirculated" : "new";
+        fail($sformatf("%s: %s vector issued first, expected the %s one", label, got, want));
+      end
+      for (int p = pos; p < pos + 2; p++)
+        if (spine_index[p] != (spine_kind[p] == KIND_NEW ? new_index : rec_index))
+          fail($sformatf("%s: spine vector %0d is not the one offered", label, p));
+
+      // Issue edges and latencies on every slice
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        int new_issue = -1;
+        int rec_issue = -1;
+        int latency;
+        int rec_delay;
+        for (int k = 0; k < 2; k++) begin
+          int issue = first_read_cycle[s][base[s] + k] + 1 - ISSUE_TO_READ;
+          if (spine_kind[pos + k] == KIND_NEW) new_issue = issue;
+          else                                 rec_issue = issue;
+        end
+        if (new_issue < 0 || rec_issue < 0) continue;
+        latency = new_issue + ISSUE_TO_READ - 1 - last_cycle - 2;
+        rec_delay = rec_issue - (last_cycle + 1 + ACCEPT_TO_ISSUE);
+        if (new_issue != meet_edge + (recirc_first ? ISSUE_SPACING : 0))
+          fail($sformatf("%s: slice %0d: new vector issued at edge %0d, expected %0d (header latency %0d cycles, expected %0d)",
+                         label, s, new_issue, meet_edge + (recirc_first ? ISSUE_SPACING : 0), latency,
+                         HEADER_LATENCY + (recirc_first ? ISSUE_SPACING : 0)));
+        if (rec_issue != meet_edge + (recirc_first ? 0 : ISSUE_SPACING))
+          fail($sformatf("%s: slice %0d: recirculated vector issued %0d edges after it was taken, expected %0d",
+                         label, s, rec_delay, ACCEPT_TO_ISSUE + (recirc_first ? 0 : ISSUE_SPACING)));
+        if (!recirc_first && latency > LATENCY_LIMIT)
+          fail($sformatf("%s: slice %0d: header latency %0d cycles where the header goes first, above %0d",
+                         label, s, latency, LATENCY_LIMIT));
+        if (s == 0) begin
+          string winner = (spine_kind[pos] == KIND_NEW) ? "new" : "recirculated";
+          $display("%s: %0d-beat header and recirculated vector at the arbiter for edge %0d, %s vector issued first; header latency %0d cycles, recirculated vector issued %0d edges after it was taken",
+                   label, beats, meet_edge, winner, latency, rec_delay);
+        end
+      end
+    endtask
+
+    // Meetings after a core reset, which starts the alternation with the
+    // recirculated vector, and vectors issued alone between them
+    task automatic test_hop_meet();
+      recirc_defaults();
+      drain();
+      recirc_reset_alone(1);
+      wait_cycles(50);
+
+      hop_meeting(1, 1, 1);
+      hop_meeting(2, 2, 0);
+      hop_alone(0);
+      hop_alone(1);
+      hop_meeting(3, 1, 1);
+      hop_alone(1);
+      hop_alone(1);
+      hop_meeting(4, 2, 0);
+      hop_alone(0);
+      hop_alone(0);
+      hop_meeting(5, 2, 1);
+      hop_meeting(6, 1, 0);
+      finish_run();
+    endtask
+
   endclass
 
   scenario run = new();
@@ -3355,6 +3496,7 @@ module hdisp_tb;
         "recirc_reset":      run.test_recirc_reset();
         "recirc_release":    run.test_recirc_release();
         "run_drain":         run.test_run_drain();
+        "hop_meet":          run.test_hop_meet();
         default:             fail($sformatf("unknown test %s", tests[i]));
       endcase
     end

@@ -83,8 +83,8 @@ below. Figures are the sign-off command's unless the source is an own check.
 | Scan shift | every chain | 0 mismatches through every chain of the slice, revision B and the top | scan-shift-slice, rev-b-scan, scan-shift-top | met |
 | Sign-off | SIGNOFF PASS | slice A and B: SIGNOFF PASS; top: not signed off, slack, electrical and ir open, drc and lvs not run, clocks and routing unfinished | record_slice_8, record_b_2, record_top_3 | slice met, top open |
 
-What is closed: the RTL of both levels at full size, the testbench (17 runs
-at revision A and 19 at revision B, all passing, with coverage and mutants
+What is closed: the RTL of both levels at full size, the testbench (18 runs
+at revision A and 21 at revision B, all passing, with coverage and mutants
 in CI), the two Murphi models, the constraints of both modes, the slice of
 both revisions from RTL to GDS with SIGNOFF PASS, revision B's ECO (44 cells
 added or removed, equivalence proved, frozen check passed), the hand-off of
