@@ -561,9 +561,9 @@ Region         Contents
 =============  ================================================================
 west           parser, top ring node, reset synchronizers, header, ring, scan
                and reset port buffers
-merge box      merge arbiter, credit counters, spine root register and the
-               hop's west buffer, 45 x 90 um at the east side of the west
-               region, level with the middle channel
+merge strip    merge arbiter, credit counters, spine root register and the
+               hop's west buffer, 30 um wide over the die's height at the
+               east side of the west region, 2.16 um clear of the west channel
 east           recirculation skid buffer, hop launch register, east credit
                count and the recirculation port buffers
 strips         match-engine port buffers, 2.16 um along the north and south

@@ -40,7 +40,11 @@ set bin_size       45.0
 set delay_buffer   BUFx4_ASAP7_75t_L
 set delay_step     18.0
 set balance_rounds 10
-set big_gate       100
+# Gates of 30 registers and more are split. On the full-height regions the
+# ring register file's 48 gates of 30 to 33 registers, each with a tree of
+# its own over up to 60 um, came 50 to 100 ps after the other branches (623.4
+# ps mean), and the balancing put every top register behind them at 630 ps.
+set big_gate       30
 set gate_cluster   16
 set cluster_gate   ICGx5_ASAP7_75t_R
 set balance_tolerance 10.0
@@ -564,7 +568,19 @@ write_branches $reports/5_cts_branches_before.rpt
 # Every branch is delayed to the latest one, in front of its feed pin: the
 # clock pin of its gate, or the input of its tap. Moving late branches up the
 # tree instead loaded the upper nets until every branch came later.
+# The target is capped where the top's registers keep the insertion limit,
+# and a branch that comes later is left as it is and listed.
 set target [tcl::mathfunc::max {*}[lmap branch $branches {branch_mean [lindex $branch 2]}]]
+set target_cap [expr {$insertion_limit - $insertion_guard - 10.0}]
+if {$target > $target_cap} {
+    foreach branch $branches {
+        if {[branch_mean [lindex $branch 2]] > $target_cap} {
+            puts [format "branch balancing: %s at %.1f ps is over the cap of %.1f ps" \
+                [lindex $branch 0] [branch_mean [lindex $branch 2]] $target_cap]
+        }
+    }
+    set target $target_cap
+}
 
 set delay_index 0
 for {set round 0} {$round < $balance_rounds} {incr round} {
@@ -751,13 +767,15 @@ for {set round 0} {$round < 3 * $balance_rounds} {incr round} {
         insert_buffer -buffer_cell $delay_buffer -load_pins $pin -location [list $x $y] \
             -buffer_name $buffer_name
         incr slice_delays
-        lappend added [list $name $buffer_name]
+        lappend added $name
     }
     if {[llength $added] == 0} break
     estimate_parasitics -placement
-    foreach entry $added {
-        lassign $entry name buffer_name
-        set buffer [$block findInst $buffer_name]
+    # The buffer is the driver of the slice pin's net, since insert_buffer
+    # adds a number to the name that it is given
+    foreach name $added {
+        set buffer [[[[$block findInst $name] findITerm clk] getNet] getFirstOutput]
+        set buffer [$buffer getInst]
         foreach size $delay_sizes {
             $buffer swapMaster [[ord::get_db] findMaster $size]
             estimate_parasitics -placement

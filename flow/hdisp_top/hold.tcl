@@ -48,6 +48,13 @@ proc insert_hold_cells {hold_margin setup_margin prefix} {
         list {*}$endpoint [get_property [lindex $endpoint 0] slack_max]
     }]
 
+    # With global route parasitics, every insert_buffer routed its nets
+    # again (30 minutes into the first round on the top, still inserting), so
+    # a stage may have the cells inserted on placement parasitics instead
+    if {[info exists ::hold_insert_parasitics]} {
+        estimate_parasitics $::hold_insert_parasitics
+    }
+
     # Endpoints on one net share a cell: the eight parser registers behind
     # each header input took 4,096 of the 12,723 cells that top_route_5's
     # routed top asked for, one each, where 512 would do

@@ -70,9 +70,14 @@ if {$step eq "global"} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set gr_hold_margin  10.0
+    set hold_insert_parasitics -placement
     set gr_setup_margin 20.0
     set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
     unset_dont_use $delay_cells
+
+    # insert_buffer legalizes each new cell, and the legalizer's grid is set up
+    # by a first placement run (without it, signal 8 in pointOffMacro)
+    detailed_placement
     insert_hold_cells $gr_hold_margin $gr_setup_margin hold_gr
     set_dont_use $delay_cells
 
