@@ -183,7 +183,7 @@ The block has one supply net pair, ``VDD`` and ``VSS``. The top's grid ends
 at M7, since the chip's grid runs over the block on M8 and M9. The top's
 supply pins are its M7 straps, 0.544 um wide for each net every 10.8 um
 across the whole die, and the chip's grid must join every one of them from
-M8. M6 straps of 0.288 um every 10.8 um run over the slices and drop onto
+M8. M6 straps of 0.576 um every 5.4 um run over the slices and drop onto
 the slices' M5 supply pins at every crossing. Signals route on M2 to M7.
 
 The IR-drop limit of 3% per rail is shared as 1.0% inside the slices and

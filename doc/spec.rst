@@ -674,9 +674,10 @@ supply pins are on M5.
 The top is a block of the chip, whose own grid runs over it on M8 and M9, so
 the top's grid ends at M7. Its rows take M1 and M2 followpins in its own
 regions, stacked straight up to M7 straps of 0.544 um for each net every
-10.8 um across the whole die. M6 straps of 0.288 um every 10.8 um run over
-the slices only and drop onto the slices' M5 supply pins at every crossing,
-and the middle channel keeps its M6 for the spine. The top's supply pins are
+10.8 um across the whole die, over two cuts on each layer. M6 straps of
+0.576 um every 5.4 um run over the slices only and drop onto the slices' M5
+supply pins at every crossing, and the middle channel keeps its M6 for the
+spine. The top's supply pins are
 its M7 straps, which the chip's grid joins from M8.
 
 The IR-drop limit of 3% per rail is shared between the levels because their

@@ -67,6 +67,11 @@ top_route_5     top    GR         -249.9    -20,570   -68.3      0         n/a  
 top_route_5     top    DR         n/a       n/a       n/a        0         32,329  603.5 x 239.8  top_closure.rst
 topcts_2        top    CTS        -31.8     -1,518    -52.8      n/a       n/a     603.5 x 239.8  top_closure.rst
 topcts_2        top    trial GR   -37.4     -3,008    -61.9      322       n/a     603.5 x 239.8  top_closure.rst
+pdn_ab_1        top    DR pass 0  n/a       n/a       n/a        0         42,945  603.5 x 239.8  top_closure.rst
+top_place_9     top    placement  -17.3     -39.3     n/a        n/a       n/a     603.5 x 239.8  top_closure.rst
+top_route_6     top    CTS        -141.8    -19,966   -91.5      n/a       n/a     603.5 x 239.8  top_closure.rst
+top_route_6     top    GR         -121.5    -26,129   -5.0       616       n/a     603.5 x 239.8  top_closure.rst
+sclk_1          slice  GDS        -17.5     -104.6    +11.1      n/a       n/a     n/a            top_closure.rst
 ==============  =====  =========  ========  ========  =========  ========  ======  =============  =========================
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/hdisp_slice.toml

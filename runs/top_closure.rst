@@ -289,12 +289,15 @@ Check         Result
 lock, size,   pass
 design,
 structure,
-bench, equiv,
+bench,
+equiv,
 coverage,
 crossings,
 placement,
-rtl, gatesim,
-grid, macros,
+rtl,
+gatesim,
+grid,
+macros,
 parasitics,
 corners,
 power
@@ -334,3 +337,107 @@ slice views. The clock tree of the landing commit (topcts_2) was not taken
 through a detailed route, and the cause of its latest register at 611.4 ps
 was not found. The slice tap delays that overshoot their target by up to
 15.4 ps (section 4) are not fixed in the flow.
+
+11 Second Floorplan
+===================
+
+Run top_route_6 rebuilt the top from its floorplan on the flow of commits
+``1d78e8b`` and ``23420a3`` (``make top-final TOP_THREADS=8 TOP_DR_PASSES=4
+TOP_HOLD_ECO=1``), the RTL and slice views unchanged. Each change answers a
+cause found in top_route_5's reports, as listed below.
+
+==========================  ==================================  ==================================
+Miss in top_route_5         Cause                               Change
+==========================  ==================================  ==================================
+22,714 markers in the       global placement took the west      one rectangle a region; the merge
+west region, 12,043 of      region as its bounding box, which   cells in a strip 30 um wide over
+them in 30 x 60 um of the   held the merge box, and spread      the die's height; density target
+merge box                   each region against its own cells   0.60 to 0.50
+                            only, so parser and merge cells
+                            lay over each other (0.74 of the
+                            area in ``4_1_global``)
+markers at every M7 strap   each rail's stack to M7 had arrays  two cuts a layer
+in the channels and the     as wide as the strap, 0.5 um pads
+west region                 on M3 to M6 at every rail
+68 logic cells in the       the merge box ended 0.34 um short   regions end 2.16 um short of the
+west channel                of the channel and the legalizer    end channels
+                            moved cells over its edge
+12,380 hold cells and a     one cell for every endpoint, put    hold cells before the detailed
+stopped incremental route   in after the detailed route         route, one for all failing loads
+                                                                of a net, on placement parasitics
+slice clk pins at 330.6     a delay buffer before a slice pin   one buffer a round, sized down or
+to 356.3 ps against 340.2   adds 25 to 30 ps, not 18            taken out when it passes the target
+VDD drop 4.06%              10 mA through each M6 to M7 via of  M6 straps 0.576 um every 5.4 um
+                            one M6 strap a slice                (0.288 um every 10.8 um)
+==========================  ==================================  ==================================
+
+A detailed route pass on top_route_5's own global routes with the new rail
+vias was run to judge the grid change alone (run pdn_ab_1): pass 0 ended
+with 42,945 markers against 58,320 on the old grid, still 34,389 of them in
+the west region, which the placement change addresses.
+
+Placement (top_place_9) gave -17.3 ps with ideal clocks, and the densest 10
+um bin of the west region held 0.52 of its area in cells (0.74 in the merge
+box before). Its first try ended chain 8 at the east edge (-114.4 ps to
+``scan_out[8]``), because the walk over the lower half of the flops left the
+farthest ones to the end. The chains are now walked back from their scan
+outputs, and all five end within 19 um of the west edge.
+
+The first clock tree on the new placement came at 630.5 ps, because the 48
+gates of the ring register file now lie in the north-west corner, the
+farthest point from the clock port, and each had a tree of its own over up
+to 60 um (623.4 ps mean). Splitting them like the big gates did not bring
+them forward, since the whole corner's taps come late. Balancing is now
+capped at 573 ps, and 95 branches of that corner stay later, up to 642.0 ps.
+At the end of the tree stage::
+
+    clock clk      ss: 11053 top sinks, insertion  509.4 to  599.1 ps, mean  547.9
+    clock clk      ff: 11053 top sinks, insertion  285.0 to  327.6 ps, mean  300.0
+    setup misses after repair: gate ENA   280 endpoints, worst  -141.8 ps, total  -16744.0 ps
+    setup misses after repair: registers  208 endpoints, worst  -132.3 ps, total   -3221.7 ps
+
+The worst path runs from ``hdr_valid`` through eleven repair buffers (343
+ps) to a split gate's enable, whose clock pin comes at 402.8 ps against the
+port's reference at 543.5 ps, with 73 ps of setup. The global route stage
+put in its hold cells in two rounds::
+
+    hold round hold_gr: 11340 endpoints on 7165 nets, 5183 shared a cell
+    hold round hold_gr2: 1223 endpoints on 958 nets, 529 shared a cell
+    worst slack max -121.5
+    worst slack min -5.0
+
+============================  =================  =================
+Figure (SS)                   top_route_5        top_route_6
+============================  =================  =================
+WNS at placement, ideal       -0.7 ps            -17.3 ps
+WNS at the tree               -242.3 ps          -141.8 ps
+WNS, hold at global route     -249.9, -68.3 ps   -121.5, -5.0 ps
+hold cells before the route   0                  8,123
+overflow at global route      0                  616
+slice clk pins                330.6 to 356.3 ps  330.5 to 342.1 ps
+============================  =================  =================
+
+12 Slice Clock Tree Trial
+=========================
+
+The slice's own clock pins spread over 101 ps at SS in the flat analysis of
+top_route_5, which alone fills the 100 ps skew budget of both levels. The
+tree of branch ``sclk`` (register file columns on branches of their own,
+leaves balanced by threshold flavour after the tree and on the routed wires)
+was merged with main and run from the slice's placement on six threads, in a
+build folder of its own (run sclk_1, ``make slice-final THREADS=6``, 58
+minutes to GDS). Its figures are listed below.
+
+==============================  =================  =================
+Figure (SS)                     slice_route_7      sclk_1
+==============================  =================  =================
+clock pins at the tree stage    241.3 to 298.7 ps  255.2 to 276.1 ps
+clock pins routed, before swap  n/a                258.3 to 292.1 ps
+setup at the final stage        +2.4 ps            -17.5 ps
+hold at the final stage         +1.7 ps            +11.1 ps
+==============================  =================  =================
+
+The routed leaves spread over 33.9 ps, and the swap stage's balancing round
+was taken back because it widened the spread. The slice misses setup by 17.5
+ps (104.6 ps in total), so the branch is not merged, and the slice stays as
+signed off in record_slice_8. Its sign-off command was not run.
