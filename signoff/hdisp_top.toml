@@ -69,7 +69,7 @@ reason = "run_value samples the held write data on every edge, and run takes it 
 [[crossing]]
 scheme = "qualified"
 from   = ["reg_addr[*]_reg", "reg_wdata[*]_reg", "u_ring_node.is_write_reg"]
-to     = ["run_write_reg", "entries[*]_reg", "u_regs.g_state[*].g_word[*].u_clock_gate.u_icg.ENA",
+to     = ["run_write_reg", "entries[*]_reg", "u_regs.g_state[*].g_word[*].u_clock_gate.u_icg*.ENA",
           "u_regs.status[*]_reg", "u_ring_node.rdata_hold[*]_reg", "u_ring_node.status_hold[*]_reg"]
 reason = "address, data and command are held while the request is pending, and the core acts on them only after the synchronized request"
 

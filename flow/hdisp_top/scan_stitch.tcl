@@ -55,8 +55,13 @@ foreach {chain clock} $scan_chains {
     set back  [lreverse [lindex [walk $lower $x $y] 0]]
     set order [concat $order $back]
 
+    # The first stage of a reset synchronizer may feed nothing but its second
+    # stage, so it never drives a scan output. Its data input is tied, so the
+    # search for crossing flops does not find it, and top_route_6 ended chain
+    # 9 on u_ring_reset.u_sync.stage1_reg.
     set last [expr {[llength $order] - 1}]
-    while {$last > 0 && [lindex $order $last] in $crossing} {
+    while {$last > 0 && ([lindex $order $last] in $crossing ||
+                         [string match *sync.stage1_reg* [[lindex $order $last] getName]])} {
         incr last -1
     }
     if {$last < [llength $order] - 1} {
