@@ -58,11 +58,19 @@ foreach object [concat [$block getNets] [$block getInsts]] {
 }
 puts "eco: $renamed repeater and net names without backslashes"
 
+# Extraction drops the router's patches from the database, and top_route_6,
+# written after it, failed the sign-off router check with 13,689 corner
+# spacing markers where the router had left 117. Without edits the database
+# is therefore written first.
+set hold_eco [expr {![info exists ::env(HOLD_ECO)] || $::env(HOLD_ECO) ne "0"}]
+if {!$hold_eco} {
+    write_stage 6_2_repair
+}
 extract_routed $build_dir/6_route.spef
 report_eco_timing 6_2_before_eco
 
 # HOLD_ECO = 0 leaves the routed top as it is, with its names mended
-if {![info exists ::env(HOLD_ECO)] || $::env(HOLD_ECO) ne "0"} {
+if {$hold_eco} {
     foreach net [$block getNets] {
         set signature([$net getName]) [net_signature $net]
     }
@@ -119,8 +127,7 @@ if {![info exists ::env(HOLD_ECO)] || $::env(HOLD_ECO) ne "0"} {
         set passes [list -droute_end_iter $::env(DR_PASSES)]
     }
     detailed_route -output_drc $reports/6_2_eco_drc.rpt -verbose 1 {*}$passes
+    write_stage 6_2_repair
 } else {
     puts "eco: no hold or slew edits (HOLD_ECO = 0)"
 }
-
-write_stage 6_2_repair
