@@ -148,7 +148,7 @@ T3   A new and a recirculated vector meeting   medium    Each edge of the hop is
      at the arbiter gave a header latency of             specification, and the alternation
      10 or 12 cycles, since "no earlier than             rule decides a meeting.
      t + 3" left the order open.
-T4   The top floorplan section still put the   medium    Section 6.4 rewritten with the regions  floorplan check          open
+T4   The top floorplan section still put the   medium    Section 6.4 rewritten with the regions  floorplan check          passed
      merge arbiter at the die center.                    and the repeaters.
 T5   The message model and its list of what    low       The hop is listed among what the        make model              passed
      it leaves out did not mention the hop.              models leave out, with its tests.

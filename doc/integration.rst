@@ -20,11 +20,11 @@ Interface, and sizes, floorplan and clocking in Augershell-HDISP
 Specification.
 
 Both revisions of the slice are routed and signed off. The top is built on
-its 605.7 x 241.9 um floorplan and routed to GDS (run top_route_5), but its
-detailed route left 32,329 markers and it is not signed off. The hand-off
-views are built by ``make handoff`` from the routed databases of that run and
-of the slice's two revisions, so the top's views carry its open items
-(section 10). A figure that no run has given yet is a plan value.
+its 605.7 x 241.9 um floorplan and routed to GDS (run top_route_6), but its
+detailed route left 117 markers and it is not signed off. The hand-off
+views were built by ``make handoff`` from the routed databases of the
+previous run, top_route_5, and of the slice's two revisions, so the top's
+views carry its open items (section 10). A figure that no run has given yet is a plan value.
 
 2 Clocks and Resets
 ===================
@@ -49,7 +49,7 @@ The clock periods and uncertainties are in the sign-off limits of both
 levels. The reset synchronizers and their distribution are in the RTL.
 
 The match engines balance their clock trees against the block's insertion.
-The insertion measured on the routed top of run top_route_5 is listed below.
+The insertion measured on the routed top of run top_route_6 is listed below.
 The ``clk`` figures are from flat timing of both levels over every register
 and macro clock pin, the ``ring_clk`` figures from the tree stage's estimate
 over the top's own ring registers, and they will change with the next top.
@@ -57,14 +57,14 @@ over the top's own ring registers, and they will change with the next top.
 ==============  ======  ==========================  =====================
 Pin             Corner  Insertion, min to max (ps)  Mean (ps)
 ==============  ======  ==========================  =====================
-``clk``         SS      477.7 to 608.3              527.5
-``clk``         FF      292.8 to 406.1              332.3
-``ring_clk``    SS      567.1 to 591.5              572.9, estimate
-``ring_clk``    FF      293.4 to 309.9              297.6, estimate
+``clk``         SS      455.9 to 586.8              503.2
+``clk``         FF      284.4 to 391.2              326.4
+``ring_clk``    SS      597.1 to 629.6              608.5, estimate
+``ring_clk``    FF      307.3 to 333.0              317.0, estimate
 ==============  ======  ==========================  =====================
 
-The limits are 595 ps of insertion and 100 ps of skew at SS, which this top
-misses (608.3 ps and 130.6 ps). In
+The limits are 595 ps of insertion and 100 ps of skew at SS. This top meets
+the insertion and misses the skew (130.9 ps). In
 shift mode the test clock controller drives both clock ports at 100 MHz with
 one clock. No scan chain crosses between the domains, but the capture cycle
 times the crossings inside the ring nodes as paths of that one clock, so the
@@ -190,11 +190,11 @@ The IR-drop limit of 3% per rail is shared as 1.0% inside the slices and
 2.0% at the top, above which the chip's grid and bumps take the rest. The
 top's analysis feeds each net at its M7 pins and loads each slice with the
 87.07 mW of its own sign-off run.
-On the top of run top_route_5 the static drop was 4.06% on VDD (28.4 mV
-over ``u_slice7``) and 3.66% on VSS, fed at the 56 M7 pin shapes of each
-net, so the top misses its 2.0% share and the chip's budget above M7 shrinks
-by as much until the top's M6 straps and their vias to the slices are
-widened. The current of each net was not summed from that analysis. The
+On the top of run top_route_6 the static drop was 3.05% on VDD (21.3 mV
+over ``u_slice7``) and 2.60% on VSS, fed at the 56 M7 pin shapes of each
+net (4.06% and 3.66% with the narrower M6 straps of run top_route_5), so the
+top misses its 2.0% share and the chip's budget above M7 shrinks by as
+much. The current of each net was not summed from that analysis. The
 sign-off run of the first floorplan (record_top_2) drew
 0.70 W, about 1.0 A a net at 0.70 V, of which the eight slices take 696.6 mW
 at 87.07 mW each, against the plan's 250 mW. The chip's grid should be

@@ -71,6 +71,8 @@ pdn_ab_1        top    DR pass 0  n/a       n/a       n/a        0         42,94
 top_place_9     top    placement  -17.3     -39.3     n/a        n/a       n/a     603.5 x 239.8  top_closure.rst
 top_route_6     top    CTS        -141.8    -19,966   -91.5      n/a       n/a     603.5 x 239.8  top_closure.rst
 top_route_6     top    GR         -121.5    -26,129   -5.0       616       n/a     603.5 x 239.8  top_closure.rst
+top_route_6     top    DR         n/a       n/a       n/a        616       117     603.5 x 239.8  top_closure.rst
+record_top_4    top    sign-off   -124.2    -39,130   -59.3      n/a       117     603.5 x 239.8  top_closure.rst
 sclk_1          slice  GDS        -17.5     -104.6    +11.1      n/a       n/a     n/a            top_closure.rst
 ==============  =====  =========  ========  ========  =========  ========  ======  =============  =========================
 

@@ -417,6 +417,94 @@ overflow at global route      0                  616
 slice clk pins                330.6 to 356.3 ps  330.5 to 342.1 ps
 ============================  =================  =================
 
+The detailed route was bounded to five passes and converged, with the
+markers falling by pass as listed below. The 117 left lie in the middle
+channel at the spine repeaters, and 2 in the west region
+(``runs/top_route_6_markers.png``).
+
+====  ===========  ===========
+Pass  top_route_5  top_route_6
+====  ===========  ===========
+0     58,320       24,200
+1     34,144       5,792
+2     32,329       4,354
+3     n/a          398
+4     n/a          117
+====  ===========  ===========
+
+On the extracted routed top the ECO stage found::
+
+    worst slack max -116.3
+    worst slack min -8.3
+    failing setup endpoints 757
+    failing hold endpoints 4
+    slew violations 244
+
+It put in 299 hold cells for 307 endpoints and repaired 331 slew misses,
+and routed 1,412 nets again. Its detailed route then counted 4,051,994
+markers at 70% of its first pass with 22 GB in use, and was stopped. Its
+cause was not traced. The top was finished without the ECO's edits
+(``make top-final TOP_THREADS=8 TOP_DR_PASSES=4 TOP_HOLD_ECO=0``), so its
+final database is the routed one with 117 markers, 4 hold misses and 244
+slew misses.
+
+Run record_top_4 is ``signoff run signoff/hdisp_top.toml -j 7`` on the final
+database of top_route_6, the whole command without ``--record``, started at
+the end of the route. The checks that had ended when the session closed are
+listed below against record_top_3.
+
+============  ==============================  ==============================================
+Check         record_top_3 (top_route_5)      record_top_4 (top_route_6)
+============  ==============================  ==============================================
+slack         setup -198.3 ps (419            setup -124.2 ps at SS (795 endpoints), from
+              endpoints); hold -84.7 ps at    ``hdr_valid`` into a split gate's enable; hold
+              SS, -59.2 ps at FF, about       -16.2 ps in functional mode (1 endpoint) and
+              5,000 to 7,000 endpoints        -59.3 ps at SS and -43.8 ps at FF in shift
+                                              mode (45 and 425 endpoints)
+electrical    300 slew pins at SS, worst      244 slew pins at SS, worst 462.1 ps at the
+              427.1 ps                        driver of a core reset leaf; 39 at TT, 43 at FF
+lvs           not run                         15 shorts, 9 M2 wires missing from the GDS
+drc           not run                         14 rules in the 305 windows of 1,525 run:
+                                              V1.M2.EN.2 41,563, M5.AUX.3 31,918, M3.S.6
+                                              5,276, M2.S.6 1,121 and 10 with fewer
+crossings     pass                            2,550 unlisted crossings into the split
+                                              register file gates; a reset synchronizer's
+                                              first stage ends scan chain 9
+============  ==============================  ==============================================
+
+lock, size, structure, design, bench, equiv, coverage, placement, rtl,
+gatesim, mutants, grid, power, macros, parasitics and corners passed. The
+port audit of the timing check in shift mode at SS was still running after
+45 minutes, so ir and routing were run alone on the same database, each
+with its own output folder::
+
+    FAIL  ir           0 of 2 items passed, 807 s
+            fail drop/VSS: 2.5951 % (at most 2), 18.2 mV at u_slice7 (515.916, 59.682)
+            fail drop/VDD: 3.0479 % (at most 2), 21.3 mV at u_slice7 (516.108, 59.682)
+    OPEN  routing      4 of 33 items passed, 756 s
+            note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The wider M6 straps took the drop from 4.06% to 3.05% on VDD (run top6_ir),
+still above the 2.0% share. The router check found 13,689 corner spacing
+markers on M2 to M6 and 79 others (run top6_routing), because the ECO stage
+wrote the database after its extraction had dropped the router's patches.
+Without edits the stage now writes the database first. That the same loss
+made the ECO's own detailed route count over four million markers is
+likely, but was not shown. clocks, sdc, constrained, exceptions, levels and
+goals had not ended when the session closed. The
+DRC markers lie mostly over the west region (173,264 of 275,238 marker
+shapes in the windows run, stock rules included), and rules M5.AUX.3 and
+V1.M2.EN.2 were not seen on the slice, which the same router routed. Their
+cause was not traced.
+
+The crossings configuration named the register file's gates before they
+were split, and now names their copies too (``u_icg*``). With it, the
+crossings check alone on the same database (run top6_crossings) passed 9 of
+10 items, and only the synchronizer's item failed. The flow now keeps
+the first stage of every synchronizer off the end of a scan chain; the
+search for crossing flops had missed the reset synchronizer, whose data
+input is tied. Neither change has been through a whole top run.
+
 12 Slice Clock Tree Trial
 =========================
 
