@@ -74,6 +74,9 @@ top_route_6     top    GR         -121.5    -26,129   -5.0       616       n/a  
 top_route_6     top    DR         n/a       n/a       n/a        616       117     603.5 x 239.8  top_closure.rst
 record_top_4    top    sign-off   -124.2    -39,130   -59.3      n/a       117     603.5 x 239.8  top_closure.rst
 sclk_1          slice  GDS        -17.5     -104.6    +11.1      n/a       n/a     n/a            top_closure.rst
+restream_drc    top    DRC, LVS   n/a       n/a       n/a        n/a       115k    603.5 x 239.8  top_closure.rst
+top_route_7     top    GR         -122.5    n/a       -0.3       n/a       n/a     603.5 x 239.8  top_closure.rst
+top_route_7     top    DR pass 2  n/a       n/a       n/a        n/a       4,924   603.5 x 239.8  top_closure.rst
 ==============  =====  =========  ========  ========  =========  ========  ======  =============  =========================
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/hdisp_slice.toml
@@ -107,3 +110,9 @@ The first synthesis (Yosys and ABC on the RVT slow-corner libraries, quick
 script, before scan and buffering) counted 22,782 cells a slice and 28,153
 for the top's own logic at NUM_CONTAINERS 16, and 21,157 and 25,433 at 12.
 NUM_CONTAINERS was set to 12 from these counts.
+
+Run restream_drc streamed the routed DEF of top_route_6 again with the
+slice's via cells renamed and ran ``--only drc,lvs`` on it; its DRC column
+gives the deck's 115,040 marker shapes of stock classes. Run top_route_7 was lost
+with the machine during the third pass of its detailed route; its rows are
+from its logs.

@@ -529,3 +529,90 @@ The routed leaves spread over 33.9 ps, and the swap stage's balancing round
 was taken back because it widened the spread. The slice misses setup by 17.5
 ps (104.6 ps in total), so the branch is not merged, and the slice stays as
 signed off in record_slice_8. Its sign-off command was not run.
+
+13 Layout Merge, ECO Split and Run top_route_7
+==============================================
+
+The DRC markers of record_top_4 were traced in the GDS of top_route_6.
+Rule M5.AUX.3 (31,918 markers) came from the merge: the slice's layout and
+the top's power stacks both use a via cell named ``VIA_VIA45_1_2_58_58``,
+the slice's with M5 bars of 0.12 um, and the merged GDS kept one cell for
+both, so the top's stacks took the slice's bars. The slice's via cells are
+now renamed with the prefix ``hdisp_slice_`` before the merge
+(``flow/gds_prefix.py``, commit ``bb7c665``). The same routed DEF of
+top_route_6 was streamed again with it and read by ``signoff run
+signoff/hdisp_top.toml --only drc,lvs`` in an output folder of its own
+(run restream_drc):
+
+================  ============  =============
+Rule              record_top_4  restream_drc
+================  ============  =============
+M5.AUX.3          31,918        0
+V1.M2.EN.2        41,563        41,563
+M3.S.6            5,276         5,276
+M2.S.6            1,121         1,121
+V6.S.1-2-3        7,954         7,954
+V1.S.3            147           147
+others            < 15 each     < 15 each
+gds/wires         9             9
+================  ============  =============
+
+The stock-class marker shapes fell from 130,984 to 115,040. LVS was
+unchanged: 15 shorts, at the router's markers in the middle channel, and 9
+M2 wires missing from the GDS. The remaining classes have these causes, as
+read from the marker positions and the router's reports:
+
+- V1.M2.EN.2, M2.S.6, M3.S.6 and V1.S.3 lie where the router had patched
+  its wires. The finishing stage wrote the routed DEF after extraction,
+  which drops the patches. The ECO stage is now split (``ECO_STEP=extract``
+  writes the named database before it extracts the SPEF, and
+  ``ECO_STEP=repair`` reads that SPEF in a session of its own), so that no
+  extraction comes before a write. Not yet read by the sign-off command.
+- V6.S.1-2-3 comes from the two V6 cuts of each M2 to M7 rail stack, 34 nm
+  apart; the stacks now take one cut a layer (commit ``d4e27e2``).
+- gds/wires: DEF segments on M2 shorter than a cut, which the stream drops.
+  Not fixed.
+- The shorts and the middle channel markers sit at the x of the M7 straps,
+  where the rail stacks' M6 pads leave the spine repeaters' nets no track.
+  The one-cut stacks are the first change aimed at them.
+
+Run top_route_7 took the flow of commit ``bb7c665`` from the top's
+placement (the same RTL and slice views as top_route_6) with a hold round in
+shift mode before the detailed route (``ROUTE_STEP=shift_hold``). Its
+figures until the machine was lost, during the third pass of the detailed
+route:
+
+==============================  ==============================
+Stage                           top_route_7
+==============================  ==============================
+placement, setup                -17.3 ps
+tree, setup after repair        -132.3 ps
+global route, setup             -122.5 ps
+global route, functional hold   11,308 endpoints and 7,165 hold
+                                cells in the first round, 1,364
+                                and 1,017 in the second; -0.3 ps
+shift hold before the route     -65.8 ps to -2.6 ps, 354 cells
+detailed route markers          29,988, 6,169 and 4,924 after
+                                passes 0, 1 and 2
+==============================  ==============================
+
+The run wrote no routed database, and its figures are from its logs; none
+was read by the sign-off command.
+
+Setup on the routed top_route_6 failed at 795 endpoints: 286 enables of
+split clock gates (245 of them from ``hdr_valid``), 493 register to
+register paths of the walkers (worst -109.8 ps routed, -36 ps placed), 7
+from ``hdr_side``, 4 into ``meN_rd_ready``, 2 into ``sp_vec`` and 1 into a
+core reset leaf. A placed fanout tree for the header gates' enables
+(``flow/hdisp_top/enable_tree.tcl``, trial on the tree database of
+top_route_6 with placement parasitics) took the worst enable from -144.5 ps
+to -86.6 ps (179 endpoints failing), and with the ``hdr_valid`` pin moved by
+hand to the middle of the west edge to -6.7 ps (21 failing). Both are in
+the flow of commit ``d4e27e2``, with the pins of ``hdr_valid``,
+``hdr_last`` and ``hdr_ready`` at the middle of the west edge.
+
+The clock of top_route_6 in the flat analysis arrived at 455.9 to 578.0 ps
+at the slices' sinks and at 502.9 to 586.8 ps at the top's registers, so
+the skew needs both the slice's own spread narrowed (run sclk_1: 33.9 ps,
+but setup -17.5 ps) and the top's registers moved into the slices' window.
+Neither is done.
