@@ -6,11 +6,12 @@ TOP_BUILD     ?= $(BUILD)/hdisp_top
 TOP_VIEWS     ?= $(TOP_BUILD)/views
 TOP_THREADS   ?= 4
 # Last pass of the detailed route and of its ECO, counted from 0. The router
-# stops early when no marker is left; the bound keeps a whole run inside a
-# working session (top_route_6 left 117 markers after pass 4, and each later
-# pass reworks only the windows that hold markers). Empty routes until no
-# marker is left or the router's own limit of 64 passes.
-TOP_DR_PASSES ?= 24
+# stops early when no marker is left. After pass 5 (61 markers in run
+# clean_1) the router turns to its guide tiles pass, which ran for 55
+# minutes on one thread without an end in the same run, so the bound keeps a
+# whole run inside a working session. Empty routes until no marker is left
+# or the router's own limit of 64 passes.
+TOP_DR_PASSES ?= 5
 # 0 takes the routed top through the ECO stage without edits
 TOP_HOLD_ECO  ?= 1
 SLICE_BUILD   ?= $(BUILD)/hdisp_slice
