@@ -77,6 +77,12 @@ sclk_1          slice  GDS        -17.5     -104.6    +11.1      n/a       n/a  
 restream_drc    top    DRC, LVS   n/a       n/a       n/a        n/a       115k    603.5 x 239.8  top_closure.rst
 top_route_7     top    GR         -122.5    n/a       -0.3       n/a       n/a     603.5 x 239.8  top_closure.rst
 top_route_7     top    DR pass 2  n/a       n/a       n/a        n/a       4,924   603.5 x 239.8  top_closure.rst
+record_slice_9  slice  sign-off   +2.4      0         +1.7       0         0       60.9%          top_closure.rst
+record_b_3      slice  sign-off   +2.1      0         +2.1       n/a       0       61.0%          top_closure.rst
+clean_1         top    placement  -0.4      -1.0      n/a        n/a       n/a     603.5 x 239.8  top_closure.rst
+clean_1         top    CTS        -130.6    -1,108    -98.6      n/a       n/a     603.5 x 239.8  top_closure.rst
+clean_1         top    GR         -47.9     -5,007    -3.9       832       n/a     603.5 x 239.8  top_closure.rst
+clean_1         top    DR pass 5  n/a       n/a       n/a        832       61      603.5 x 239.8  top_closure.rst
 ==============  =====  =========  ========  ========  =========  ========  ======  =============  =========================
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/hdisp_slice.toml
@@ -116,3 +122,6 @@ slice's via cells renamed and ran ``--only drc,lvs`` on it; its DRC column
 gives the deck's 115,040 marker shapes of stock classes. Run top_route_7 was lost
 with the machine during the third pass of its detailed route; its rows are
 from its logs.
+Run clean_1 rebuilt both levels and revision B from an empty build folder;
+record_slice_9 and record_b_3 are its sign-off runs of the two slice
+revisions (the whole command, without ``--record``).

@@ -616,3 +616,71 @@ at the slices' sinks and at 502.9 to 586.8 ps at the top's registers, so
 the skew needs both the slice's own spread narrowed (run sclk_1: 33.9 ps,
 but setup -17.5 ps) and the top's registers moved into the slices' window.
 Neither is done.
+
+14 Whole Run from an Empty Build Folder (clean_1)
+=================================================
+
+The machine's earlier build folder was lost, so run clean_1 built both
+levels and revision B again from an empty build folder, at commit
+``815505f`` (the flow of ``d4e27e2``, whose changes had not been run, with
+the detailed route bounded at pass 24). Its steps were the make targets and
+sign-off commands that ``make signoff`` runs, started side by side where
+they do not depend on each other, with eight threads for each flow and four
+or eight for each sign-off run. They are listed below.
+
+==========================================  =========  ===============================
+Step                                        Time       Result
+==========================================  =========  ===============================
+``make slice-final THREADS=8``              38 min     final stage's estimate: setup
+                                                       -1.5 ps, hold +6.8 ps
+``make top-synth``                          32 s
+``signoff run signoff/hdisp_slice.toml``    25 min     SIGNOFF PASS, 29 checks
+(record_slice_9, ``-j 4``)
+``make rev-b-final rev-b-tb`` (eco_b_5)     11 min
+``signoff run ... -D rev=b`` (record_b_3,   21 min     SIGNOFF PASS, 30 checks
+``-j 4``)
+``make top-abstract`` to the global route   55 min     see below
+detailed route, passes 0 to 5               71 min     61 markers
+detailed route, guide tiles pass            51 min     stopped, see below
+==========================================  =========  ===============================
+
+The slice's sign-off figures equal those of record_slice_8 (setup +2.4 ps,
+hold +1.7 ps, 24,596 timed endpoints, wire length 254,380 um, 87.066 mW), and
+revision B's those of record_b_2 (+2.1 ps and +2.1 ps). A first sign-off run
+of the slice, started in a checkout beside this one, could not reach the
+specification's limits file and judged the lock not applicable; the run was
+repeated as record_slice_9 with the limits in reach.
+
+The top's figures by stage, against top_route_6 and top_route_7 (the same
+RTL and slice views):
+
+=============================  ===============  ===============  =================
+Stage                          top_route_6      top_route_7      clean_1
+=============================  ===============  ===============  =================
+placement, setup               -17.3 ps         -17.3 ps         -0.4 ps
+tree, setup after repair       -141.8 ps        -132.3 ps        -130.6 ps (the
+                                                                 core reset leaf
+                                                                 of slice 3);
+                                                                 gate enables
+                                                                 -12.2 ps
+global route, setup            -121.5 ps        -122.5 ps        -47.9 ps
+global route, hold             -5.0 ps          -0.3 ps          -3.9 ps
+shift hold before the route    n/a              -2.6 ps          -17.6 ps
+detailed route markers         117 (pass 4)     4,924 (pass 2)   61 (pass 5)
+=============================  ===============  ===============  =================
+
+The enables of the header's clock gates, which had failed by 141.8 ps at
+the tree stage of top_route_6, came out at -12.2 ps after the tree stage's
+repair, with the handshake's pins at the middle of the west edge and the
+placed enable tree (96 enable gates, 44 of them copies, two levels below
+the root). At the global route the worst paths are the hop's valid into the
+recirculation buffer's split gates (-47.9 ps), a parser walker's rotate
+register (-45.6 ps) and ``hdr_side[63]`` (-44.9 ps). The global route left
+832 overflows, in the middle channel, where spine and hop repeater nets meet
+(top_route_6: 616).
+
+The detailed route took passes 0 to 5 from 30,065 markers to 6,396, 4,979,
+457, 158 and 61. The router then began its guide tiles pass, which ran on
+one thread for 51 minutes (23 GB) without ending, and was stopped. The bound
+of the route and of its ECO was set to pass 5 (``TOP_DR_PASSES``, commit
+``a474079``), and the route was run again from the same global route.

@@ -28,51 +28,43 @@ outline in `runs/top_route_markers.png`).
 ## Status
 
 The design as a whole is **not signed off**. Both revisions of the slice
-partition are. The slice was rebuilt from an empty build folder at commit
-`273ab97` and came out identical to run `slice_route_7`; its sign-off run
-`record_slice_8` ended in SIGNOFF PASS with 28 checks passed. Revision B,
-made by an ECO on that routed database, ended in SIGNOFF PASS with 30 checks
-passed (`record_b_2`).
+partition are. This machine's earlier build folder was lost, and run
+`clean_1` (`runs/top_closure.rst`, section 14) built every result again from
+an empty build folder, as the make targets and sign-off commands of `make
+signoff`, at commit `815505f` and, from the top's detailed route on, at
+`a474079`, which only bounds that route at pass 5. The slice came out with
+the sign-off figures of run `slice_route_7` and passed (`record_slice_9`,
+SIGNOFF PASS, 29 checks). Revision B, made again by its ECO on that
+database, passed too (`record_b_3`, SIGNOFF PASS, 30 checks). The slice's
+own checks passed in the same build folder: floorplan and scan check,
+four-state run, revision B's cell count (44 logic cells) and scan shift of
+both revisions, each check seen failing on its damaged input.
 
-The top was rebuilt from its floorplan in run `top_route_6` (flow of commits
-`1d78e8b` and `23420a3`, `make top-final TOP_THREADS=8 TOP_DR_PASSES=4
-TOP_HOLD_ECO=0`), on the same RTL and slice views. Each change answers a
-cause traced in the reports of `top_route_5` (`runs/top_closure.rst`,
-section 11): the west region had taken the merge box into its bounding box,
-so global placement laid parser and merge cells over each other; the rails'
-via stacks to M7 walled off M4 and M6 under every strap; and hold was
-repaired after the route, one cell an endpoint. The detailed route now
-converges, from 24,200 markers after its first pass to 117 after its fifth,
-115 of them at the spine repeaters in the middle channel (32,329 after three
-passes in `top_route_5`). Hold cells go in before the detailed route, 8,123
-of them, one for all the failing loads of a net. The ECO stage after the
-route was tried and its detailed route stopped at over four million markers,
-so the top was finished without it. Its sign-off run `record_top_4` (the
-whole command, without `--record`) passed 16 checks and left slack,
-electrical, DRC, LVS and crossings open. ir and routing, each run alone on
-the same database, are open too: the drop is 3.05% on VDD against 2.0%
-(4.06% before the M6 straps were widened), and the router check found
-13,689 corner spacing markers, because the finishing stage wrote the
-database after extraction, which drops the router's patches. clocks, sdc,
-constrained, exceptions, levels and goals had not ended when the session
-closed.
+The top was built in the same run with the changes of commit `d4e27e2`,
+its first run: the header handshake's pins at the middle of the west edge,
+a placed tree for the header clock gates' enables, and rail stacks of one
+cut a layer. It reached the global route at -47.9 ps of setup and -3.9 ps
+of hold (top_route_6: -121.5 ps and -5.0 ps), and its detailed route left
+61 markers after pass 5. The router's guide tiles pass that followed ran
+on one thread for 51 minutes without ending and was stopped, so the route
+was run again from the same global route with its last pass at 5. The
+top's rows of the table below are still those of run `top_route_6` and its
+sign-off run `record_top_4` until the top of `clean_1` is signed.
 
 The figures below come from the RTL frozen at `c915493` with the later
 changes listed in the specification's section 12. The slice's are from the
-flow of commit `273ab97` (unchanged since), revision B's from its ECO flow,
-and the top's from run `top_route_6`. The flow at the landing commit also
-keeps the reset synchronizers' first stages off the ends of the top's scan
-chains, which changes the top's placement, and was not run to the end.
-Figures that rest on the register file's typical-only view are estimates.
+flow of commit `273ab97` (unchanged since), rebuilt in `clean_1`, revision
+B's from its ECO flow, and the top's from run `top_route_6`. Figures that
+rest on the register file's typical-only view are estimates.
 
 The targets of the specification against the measured results are listed
 below. Figures are the sign-off command's unless the source is an own check.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, slice | 943 ps | setup +2.4 ps at SS, hold +1.7 ps (shift, FF); revision B +2.1 ps and +2.1 ps | record_slice_8, record_b_2 | met |
+| Core clock, slice | 943 ps | setup +2.4 ps at SS, hold +1.7 ps (shift, FF); revision B +2.1 ps and +2.1 ps | record_slice_9, record_b_3 (clean_1) | met |
 | Core clock, top | 943 ps | setup -124.2 ps at SS (795 endpoints, split clock gates' enables from `hdr_valid`); hold -16.2 ps functional (1 endpoint), -59.3 ps at SS and -43.8 ps at FF in shift mode (45 and 425 endpoints) | record_top_4 | open |
-| Routing, DRC, LVS, slice | clean | 0 router markers, DRC no class beyond stock blocks, LVS pass, both revisions | record_slice_8, record_b_2 | met |
+| Routing, DRC, LVS, slice | clean | 0 router markers, DRC no class beyond stock blocks, LVS pass, both revisions | record_slice_9, record_b_3 | met |
 | Routing, DRC, LVS, top | clean | 117 router markers after five passes, in the middle channel; DRC 14 rules in the 305 windows run, mostly over the west region; LVS 15 shorts and 9 M2 wires missing from the GDS | top_route_6, record_top_4 | open |
 | Sustained rate | 2.0 cycles per vector | 2.000, recirculated alone 2.000 | bench, test=workload, test=recirc_rate | met |
 | Write latency | 11 cycles | 10 | bench, test=latency; targets-check | met |
@@ -80,19 +72,19 @@ below. Figures are the sign-off command's unless the source is an own check.
 | Clock skew | 100 ps flat | 130.9 ps at SS, 106.7 ps at FF | flat-timing on top_route_6 | missed |
 | Flat timing | met at SS and FF in both modes | setup -649.9 ps (func, SS, a core reset leaf into slice 3), hold -22.5 ps (func, FF) and -114.8 ps (shift, SS); one dead inverter without parasitics | flat-timing on top_route_6 | missed |
 | Outline | about 5:2 | die 605.664 x 241.920 um, 2.50:1 | targets-check | met |
-| Die area | goals 11,526 and 147,000 um2 | slice 11,525 um2, top 146,522 um2 | record_slice_8, targets-check | met |
+| Die area | goals 11,526 and 147,000 um2 | slice 11,525 um2, top 146,522 um2 | record_slice_9, targets-check | met |
 | Partition utilization | 52% | 52.0% at floorplan, 60.0% routed | targets-check | met at floorplan |
 | Channels | 12 um, nothing but repeaters, drops, clock buffers and taps | 11.664 um between slices, 10.248 um between rows; no other cell in a channel | targets-check on top_route_6 | met |
-| Slice routing layers | M1 to M5 | M2 to M5 | record_slice_8 | met |
+| Slice routing layers | M1 to M5 | M2 to M5 | record_slice_9 | met |
 | Top supply | M7 at most | grid and supply pins on M7 | record_top_4 (grid) | met |
-| IR drop | 1.0% slice, 2.0% top | slice 0.55%; top 3.05% on VDD and 2.60% on VSS, fed at its M7 pins, worst over `u_slice7` (4.06% and 3.66% in top_route_5) | record_slice_8, top6_ir | slice met, top missed |
+| IR drop | 1.0% slice, 2.0% top | slice 0.55%; top 3.05% on VDD and 2.60% on VSS, fed at its M7 pins, worst over `u_slice7` (4.06% and 3.66% in top_route_5) | record_slice_9, top6_ir | slice met, top missed |
 | SLVT share | 32% | 8.8% of the whole block | targets-check on top_route_6 | met |
 | Cells, whole block | about 177,000 | 315,537 (60,097 + 8 x 31,930) as targets-check counts them | targets-check on top_route_6 | above plan, NUM_CONTAINERS 12 |
 | Revision B ECO | fewer than 300 cells | 40 added, 4 removed, 0 moved, 67 resized in place | rev-b-count | met |
-| Mutants | 26 of 30, 14 of 20 | slice 30 of 30 and 18 of 20, the two control survivors proved equivalent; revision B 29 of 30 and 18 of 20, its survivor proved equivalent; top 29 of 30 and 20 of 20 | record_slice_8, record_b_2, record_top_4, mutant-proofs | met |
-| Coverage | 90% lines and branches | slice 100% and 100% (270 lines, 152 branches); revision B 100% and 100% | record_slice_8, record_b_2 | met |
+| Mutants | 26 of 30, 14 of 20 | slice 30 of 30 and 18 of 20, the two control survivors proved equivalent; revision B 29 of 30 and 18 of 20, its survivor proved equivalent; top 29 of 30 and 20 of 20 | record_slice_9, record_b_3, record_top_4, mutant-proofs | met |
+| Coverage | 90% lines and branches | slice 100% and 100% (270 lines, 152 branches); revision B 100% and 100% | record_slice_9, record_b_3 | met |
 | Scan shift | every chain | 0 mismatches through every chain of the slice, revision B and the top | scan-shift-slice, rev-b-scan, scan-shift-top | met |
-| Sign-off | SIGNOFF PASS | slice A and B: SIGNOFF PASS; top: not signed off, slack, electrical, DRC, LVS, crossings, ir and routing open, clocks and the constraint checks unfinished | record_slice_8, record_b_2, record_top_4 | slice met, top open |
+| Sign-off | SIGNOFF PASS | slice A and B: SIGNOFF PASS (record_slice_9 and record_b_3 in clean_1); top: not signed off, slack, electrical, DRC, LVS, crossings, ir and routing open, clocks and the constraint checks unfinished | record_slice_9, record_b_3, record_top_4 | slice met, top open |
 
 What is closed: the RTL of both levels at full size, the testbench (18 runs
 at revision A and 21 at revision B, all passing, with coverage and mutants
