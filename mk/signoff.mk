@@ -8,7 +8,7 @@ SIGNOFF_THREADS ?= 8
 # The project's own checks, each with its run on a damaged input
 OWN_CHECKS := flat-timing flat-timing-bad scan-shift-slice scan-shift-top scan-shift-bad \
               targets-check targets-check-bad slice-check slice-check-bad sim-x sim-x-bad \
-              rev-b-count rev-b-count-bad rev-b-scan
+              rev-b-count rev-b-count-bad rev-b-scan ir-spread ir-spread-bad
 
 .PHONY: signoff signoff-slice signoff-top signoff-rev-b own-checks
 

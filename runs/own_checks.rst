@@ -36,6 +36,10 @@ hand-off SDC        ``handoff``                 the flow's own SDC, and constrai
                                                 (``handoff-sdc-check-bad``)
 frozen pins         ``handoff``                 revision B's pin order with one pin moved
                                                 (``handoff-pins-check-bad``)
+top drop, slices'   ``ir-spread``               the slices' supply pins left whole, the sign-off
+current spread                                  command's model (``ir-spread-bad``: 3.05% on VDD
+                                                against 2.0%, on the global route database of
+                                                clean_1)
 ==================  ==========================  =====================================================
 
 2 Results

@@ -684,3 +684,38 @@ The detailed route took passes 0 to 5 from 30,065 markers to 6,396, 4,979,
 one thread for 51 minutes (23 GB) without ending, and was stopped. The bound
 of the route and of its ECO was set to pass 5 (``TOP_DR_PASSES``, commit
 ``a474079``), and the route was run again from the same global route.
+
+15 Cause of the Top's Drop
+==========================
+
+The sign-off drop analysis of the top (3.05% on VDD in top6_ir) was
+repeated on the global route database of clean_1 with the same resistances
+and sources (the 56 M7 pin straps of the net, each 0.544 um wide and the
+die's height long) and only the eight slices drawing current, 87.066 mW
+each (run irprobe_1, an OpenROAD session outside the flow). It gave the
+same 3.05% (21.3 mV) at the same place, ``u_slice7`` at (516.108, 59.682).
+Its current file shows why:
+
+- the solver has one node a slice supply pin, at the middle of each 108.6
+  um M5 pin (y = 59.682 is 55.35 um above slice 7's origin), and each of the
+  37 VDD pins of a slice takes 3.4 mA there;
+- from there the current runs on the 0.12 um M5 pin to the two M6 straps
+  next to that point (1.16 mA down to y = 55.797 and 2.2 mA up to
+  y = 61.197), and not to the other 18 straps over the slice;
+- those two straps carry it to the M7 straps, 8.7 mA through each V6
+  crossing.
+
+In the slice, the current enters its M5 straps along their whole length
+through the rails' via stacks, and the slice's own analysis (0.55%) feeds
+its M5 pins along that length. The same session with each slice supply pin
+cut into pieces of 2.7 um, each a pin of its own so that the solver puts a
+node in each (run irprobe_2, 3,034 pieces), gave 0.10% (0.68 mV) on VDD.
+The drop that the top's sign-off analysis reports is therefore mostly the
+0.12 um M5 pin between the point where the solver puts the slice's whole
+current and the two nearest M6 straps, not the top's grid. The row stays
+open as a tool item. ``make ir-spread`` (``flow/ir_spread.tcl``) stands in
+for it: the sign-off analysis's resistances, sources and instance power,
+with the slice pins in pieces, at most 2.0% on each net; ``make
+ir-spread-bad`` runs it with the pins whole and must fail (3.05% on VDD on
+the same database). The slice's own drop of 0.55% comes on top of the
+figure that it reports.
