@@ -642,6 +642,11 @@ Step                                        Time       Result
 ``make top-abstract`` to the global route   55 min     see below
 detailed route, passes 0 to 5               71 min     61 markers
 detailed route, guide tiles pass            51 min     stopped, see below
+detailed route again, passes 0 to 5         62 min     61 markers, the same
+ECO stage, hold and slew edits              17 min     stopped by the router,
+                                                       DRT-1231
+finish without the ECO's edits              6 min      GDS
+(``TOP_HOLD_ECO=0``)
 ==========================================  =========  ===============================
 
 The slice's sign-off figures equal those of record_slice_8 (setup +2.4 ps,
@@ -719,3 +724,47 @@ with the slice pins in pieces, at most 2.0% on each net; ``make
 ir-spread-bad`` runs it with the pins whole and must fail (3.05% on VDD on
 the same database). The slice's own drop of 0.55% comes on top of the
 figure that it reports.
+
+The second detailed route from the same global route, bounded at pass 5,
+gave the same 61 markers. The routed and extracted top, before any edit
+(the ECO stage's first session, ``6_2_before_eco``), read:
+
+::
+
+    worst slack max -74.1
+    worst slack min -12.4
+    tns max -16138.5
+    slew violations 419
+
+The ECO stage then put in 452 hold cells for 1,663 endpoints, repaired 291
+slew misses and routed 1,694 changed nets again. Its detailed route went
+from 5,757 markers after pass 0 to 318 after pass 1, and stopped in pass 2::
+
+    [ERROR DRT-1231] Pin entries\[583\]_reg/SE does not have access point
+    [ERROR DRT-1231] Pin u_parser.g_walker\[0\].u_walker.containers\[50\]_reg/D does not have access point
+
+Both pins belong to cells whose nets the stage did not change, beside new
+hold cells. A variant that also routed again every net of a cell within
+2 um of a new or resized cell chose 27,782 nets, and was stopped for its
+memory while the sign-off run needed it; it is not in the flow. The top was
+finished without the ECO's edits (``make top-final TOP_HOLD_ECO=0``), so its
+final database is the routed one with 61 markers, the hold misses and the
+slew misses listed above.
+
+The five worst setup misses of the routed top (the finish stage's report) are
+register to register paths inside the parser's walkers. The worst::
+
+    643.1  clock network delay (propagated), launch
+    815.5  u_parser.g_walker[0].u_walker.word_pick[32]_reg/QN, fanout 18, slew 288.6
+   1540.8  u_parser.g_walker[0].u_walker.next_onehot[14]_reg/D
+    532.2  clock network delay (propagated), capture
+     44.5  clock reconvergence pessimism
+    -74.1  slack (VIOLATED)
+
+The launching register is clocked 110.9 ps after the capturing one, and
+drives 18 loads from a scan flop of the smallest drive. At the tree stage the
+branches behind the parser's split gates came up to 634.8 ps against the
+balancing cap of 573 ps (72 branches over it, all of the north-west corner
+and the register file), while the top's registers spread over 572.4 to
+655.6 ps at SS (mean 596.5 ps). The fix is at the tree: those branches are
+the farthest from the clock root in the west region.
