@@ -20,11 +20,11 @@ Interface, and sizes, floorplan and clocking in Augershell-HDISP
 Specification.
 
 Both revisions of the slice are routed and signed off. The top is built on
-its 605.7 x 241.9 um floorplan and routed to GDS (run top_route_6), but its
-detailed route left 117 markers and it is not signed off. The hand-off
-views were built by ``make handoff`` from the routed databases of the
-previous run, top_route_5, and of the slice's two revisions, so the top's
-views carry its open items (section 10). A figure that no run has given yet is a plan value.
+its 605.7 x 241.9 um floorplan and routed to GDS (run clean_1, from an empty
+build folder), but its detailed route left 61 markers and it is not signed
+off. The hand-off views were built by ``make handoff`` from the routed
+databases of clean_1, so the top's views carry its open items (section 10).
+A figure that no run has given yet is a plan value.
 
 2 Clocks and Resets
 ===================
@@ -49,7 +49,7 @@ The clock periods and uncertainties are in the sign-off limits of both
 levels. The reset synchronizers and their distribution are in the RTL.
 
 The match engines balance their clock trees against the block's insertion.
-The insertion measured on the routed top of run top_route_6 is listed below.
+The insertion measured on the routed top of run clean_1 is listed below.
 The ``clk`` figures are from flat timing of both levels over every register
 and macro clock pin, the ``ring_clk`` figures from the tree stage's estimate
 over the top's own ring registers, and they will change with the next top.
@@ -57,14 +57,16 @@ over the top's own ring registers, and they will change with the next top.
 ==============  ======  ==========================  =====================
 Pin             Corner  Insertion, min to max (ps)  Mean (ps)
 ==============  ======  ==========================  =====================
-``clk``         SS      455.9 to 586.8              503.2
-``clk``         FF      284.4 to 391.2              326.4
-``ring_clk``    SS      597.1 to 629.6              608.5, estimate
-``ring_clk``    FF      307.3 to 333.0              317.0, estimate
+``clk``         SS      471.6 to 648.1              533.9
+``clk``         FF      286.4 to 408.8              337.2
+``ring_clk``    SS      594.4 to 630.1              605.3, estimate
+``ring_clk``    FF      306.5 to 334.8              314.9, estimate
 ==============  ======  ==========================  =====================
 
-The limits are 595 ps of insertion and 100 ps of skew at SS. This top meets
-the insertion and misses the skew (130.9 ps). In
+The limits are 595 ps of insertion and 100 ps of skew at SS. This top misses
+both: its registers behind the parser's split gates in the north-west
+corner of the west region arrive up to 648.1 ps, and the skew is 176.5 ps
+(top_route_6: 586.8 ps and 130.9 ps).In
 shift mode the test clock controller drives both clock ports at 100 MHz with
 one clock. No scan chain crosses between the domains, but the capture cycle
 times the crossings inside the ring nodes as paths of that one clock, so the
@@ -192,9 +194,13 @@ top's analysis feeds each net at its M7 pins and loads each slice with the
 87.07 mW of its own sign-off run.
 On the top of run top_route_6 the static drop was 3.05% on VDD (21.3 mV
 over ``u_slice7``) and 2.60% on VSS, fed at the 56 M7 pin shapes of each
-net (4.06% and 3.66% with the narrower M6 straps of run top_route_5), so the
-top misses its 2.0% share and the chip's budget above M7 shrinks by as
-much. The current of each net was not summed from that analysis. The
+net (4.06% and 3.66% with the narrower M6 straps of run top_route_5). That
+analysis feeds each slice's current into one point on each of its supply
+pins, so the current reaches the top's grid through the two M6 straps next
+to that point; with the current spread along the pins (``make ir-spread``)
+the top's drop on the routed top of clean_1 is 1.09% on VDD and 1.07% on
+VSS, and with the slices' own 0.55% within the 2.0% share. That figure is
+an estimate, and the sign-off analysis's figure stays open. The current of each net was not summed from that analysis. The
 sign-off run of the first floorplan (record_top_2) drew
 0.70 W, about 1.0 A a net at 0.70 V, of which the eight slices take 696.6 mW
 at 87.07 mW each, against the plan's 250 mW. The chip's grid should be

@@ -83,6 +83,10 @@ clean_1         top    placement  -0.4      -1.0      n/a        n/a       n/a  
 clean_1         top    CTS        -130.6    -1,108    -98.6      n/a       n/a     603.5 x 239.8  top_closure.rst
 clean_1         top    GR         -47.9     -5,007    -3.9       832       n/a     603.5 x 239.8  top_closure.rst
 clean_1         top    DR pass 5  n/a       n/a       n/a        832       61      603.5 x 239.8  top_closure.rst
+clean_1         top    GDS        -74.1     -16,139   -12.4      n/a       61      603.5 x 239.8  top_closure.rst
+record_top_5    top    sign-off   -264.3    -17,430   -55.4      n/a       61      603.5 x 239.8  top_closure.rst
+irprobe_1       top    IR only    n/a       n/a       n/a        n/a       n/a     603.5 x 239.8  top_closure.rst
+irprobe_2       top    IR only    n/a       n/a       n/a        n/a       n/a     603.5 x 239.8  top_closure.rst
 ==============  =====  =========  ========  ========  =========  ========  ======  =============  =========================
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/hdisp_slice.toml
@@ -125,3 +129,9 @@ from its logs.
 Run clean_1 rebuilt both levels and revision B from an empty build folder;
 record_slice_9 and record_b_3 are its sign-off runs of the two slice
 revisions (the whole command, without ``--record``).
+record_top_5 is the sign-off run of its top; its hold is the worst over
+both modes (shift mode at FF), and its DRC column gives the router's
+markers. Runs irprobe_1 and irprobe_2 are OpenROAD sessions outside the
+flow on the global route database of clean_1, with only the slices
+drawing current: 3.05% on VDD with whole supply pins and 0.10% with the
+pins in pieces.

@@ -768,3 +768,80 @@ balancing cap of 573 ps (72 branches over it, all of the north-west corner
 and the register file), while the top's registers spread over 572.4 to
 655.6 ps at SS (mean 596.5 ps). The fix is at the tree: those branches are
 the farthest from the clock root in the west region.
+
+16 Own Checks of clean_1
+========================
+
+``make own-checks`` ran on the build folder of clean_1 beside the top's
+sign-off run:
+
+==================  ======  ==============================================
+Check               Result  Figure
+==================  ======  ==============================================
+flat-timing         fail    func SS: setup -996.5 ps (674 endpoints),
+                            hold -29.9 ps; func FF: hold -37.7 ps (3,219);
+                            shift SS and FF: hold -133.1 ps and -136.5 ps;
+                            insertion 471.6 to 648.1 ps and skew 176.5 ps
+                            at SS, 286.4 to 408.8 ps and 122.4 ps at FF;
+                            one driver without parasitics (a dead inverter)
+flat-timing-bad     pass    the damaged inputs fail
+scan-shift-slice    pass    5 chains, 0 mismatches
+scan-shift-top      fail    no simulation model of ICGx5; with the model
+                            of commit ``d8870b4``, run alone on the same
+                            netlists: pass, 10 chains, 0 mismatches
+scan-shift-bad      pass    the damaged chains fail
+targets-check       pass    outline 2.50:1, channels 11.664 and 10.248 um
+                            with no other cell, utilization 52.0%, SLVT
+                            8.7% of 316,162 cells, latency 10 cycles
+targets-check-bad   pass    the damaged inputs fail
+slice-check(-bad)   pass    and fails on the damaged slice
+sim-x(-bad)         pass    and fails with ``hdr_ready`` forced unknown
+rev-b-count(-bad)   pass    44 logic cells; the damaged database 344
+rev-b-scan          pass    5 chains, 0 mismatches
+ir-spread           pass    VDD 1.09%, VSS 1.07% (run after the sign-off
+                            run's power check, from commit ``220f16f``)
+ir-spread-bad       pass    the whole pins give 3.05% on VDD and fail
+==================  ======  ==============================================
+
+The flat setup miss is the core reset leaf of slice 7: the leaf register
+lies in the west region, its inverter drives 123.7 fF of wire to the slice
+pin, and the slew there is 2,311.9 ps, so the slice's first cell behind the
+pin (a hold buffer) takes 796.4 ps. The top's own analysis reads the slice
+through its timing view, which states no slew limit at that pin, so the
+flow's repair leaves the wire as it is. The view needs the pin's
+capacitance and a maximum transition, or the leaves repeaters like the
+spine's.
+
+17 Sign-off Run record_top_5
+============================
+
+Run record_top_5 is ``signoff run signoff/hdisp_top.toml -j 8`` on the final
+top of clean_1 (the whole command, without ``--record``), started when the
+top's GDS was written. Its checks against record_top_4:
+
+============  ==============================  ==============================================
+Check         record_top_4 (top_route_6)      record_top_5 (clean_1)
+============  ==============================  ==============================================
+slack         setup -124.2 ps at SS (795      setup -264.3 ps at SS, the core reset leaf
+              endpoints); hold -16.2 ps       into slice 7 (600 endpoints); hold -7.8 ps at
+              functional, -59.3 ps at SS and  FF functional (37), -26.1 ps at SS and -55.4
+              -43.8 ps at FF in shift mode    ps at FF in shift mode (148 and 1,162)
+electrical    244 slew pins at SS, worst      419 slew pins at SS, worst 791 ps at the
+              462.1 ps                        parser buffers' scan enables; 1 capacitance
+                                              pin (the reset leaf's inverter) and 4 shift
+                                              hold cells
+lvs           15 shorts, 9 M2 wires missing   8 shorts, no wire missing
+drc           14 rules in the windows run     4 rules, 31 markers, all at x 136 um, y 119
+                                              to 121 um in the middle channel
+crossings     a synchronizer's first stage    all items pass; only the stale pending row
+              ends scan chain 9               failed, and it is removed
+============  ==============================  ==============================================
+
+lock, size, design, structure, bench, equiv, coverage, gatesim, rtl,
+mutants, power, placement, grid, parasitics, corners and macros passed;
+antenna, frozen and rebuilt are not applicable.
+
+ir gave 2.59% on VSS before the record was written; ir on VDD, routing,
+clocks, sdc, constrained, exceptions, levels and goals had not ended, the
+clocks check's port audit in shift mode at SS running on one thread for
+over 28 minutes.

@@ -41,21 +41,42 @@ four-state run, revision B's cell count (44 logic cells) and scan shift of
 both revisions, each check seen failing on its damaged input.
 
 The top was built in the same run with the changes of commit `d4e27e2`,
-its first run: the header handshake's pins at the middle of the west edge,
-a placed tree for the header clock gates' enables, and rail stacks of one
-cut a layer. It reached the global route at -47.9 ps of setup and -3.9 ps
-of hold (top_route_6: -121.5 ps and -5.0 ps), and its detailed route left
-61 markers after pass 5. The router's guide tiles pass that followed ran
-on one thread for 51 minutes without ending and was stopped, so the route
-was run again from the same global route with its last pass at 5. The
-top's rows of the table below are still those of run `top_route_6` and its
-sign-off run `record_top_4` until the top of `clean_1` is signed.
+their first run: the header handshake's pins at the middle of the west
+edge, a placed tree for the header clock gates' enables, and rail stacks of
+one cut a layer. It reached the global route at -47.9 ps of setup and -3.9
+ps of hold (top_route_6: -121.5 ps and -5.0 ps). Its detailed route left 61
+markers after pass 5 (117 after pass 4 in top_route_6); the router's guide
+tiles pass that followed ran on one thread for 51 minutes without ending and
+was stopped, and the route was run again with its last pass at 5, with the
+same 61 markers. The ECO stage after the route put in 452 hold cells and
+repaired 291 slew misses, and its detailed route stopped in its third pass
+on pins without access points next to the new cells (DRT-1231), so the top
+was finished without the ECO's edits: setup -74.1 ps (parser walkers, whose
+launching registers are clocked 110.9 ps after the capturing ones), hold
+-12.4 ps, 419 slew misses by the flow's count. Its sign-off run
+`record_top_5` (the whole command) passed lock, size, design, structure,
+bench, equiv, coverage, gatesim, rtl, mutants, power, placement, grid,
+parasitics, corners, macros and the crossings items, and left slack (setup
+-264.3 ps at SS from the core reset leaf of slice 7, hold -7.8 ps
+functional and -55.4 ps in shift mode), electrical (419 slew pins), DRC (4
+rules, 31 markers in the middle channel) and LVS (8 shorts) open; ir (VSS 2.59% by its first net's analysis), routing, clocks and the constraint checks had not ended when this was written (the port audit of the clocks check in shift mode at SS had run for over 28 minutes on one thread).
+
+The own checks on the same build folder: targets (outline 2.50:1, channels
+and their contents, utilization, SLVT 8.7%, latency 10 cycles) pass; scan
+shift of the top failed to build on the first try, since its simulation
+had no model of the split clock gates' ICGx5 cell, and passes with one (10
+chains, 0 mismatches); flat timing fails in all four sessions (setup -996.5
+ps at SS from the core reset leaf of slice 7, whose 123.7 fF wire reaches
+the slice pin at 2.3 ns of slew, which the slice's timing view lets the
+top's repair miss; insertion up to 648.1 ps and skew 176.5 ps at SS). The
+top's drop, which the sign-off analysis puts at 3.05%, comes mostly from
+the way that analysis feeds a hardened block's current (one point on each
+supply pin); `make ir-spread` stands in for it: 1.09% on VDD and 1.07% on VSS on the final top with its sign-off power, to which the slice's own 0.55% adds (against 2.0%); with the pins whole it gives 3.05% on VDD and fails (`ir-spread-bad`).
 
 The figures below come from the RTL frozen at `c915493` with the later
-changes listed in the specification's section 12. The slice's are from the
-flow of commit `273ab97` (unchanged since), rebuilt in `clean_1`, revision
-B's from its ECO flow, and the top's from run `top_route_6`. Figures that
-rest on the register file's typical-only view are estimates.
+changes listed in the specification's section 12, and from run `clean_1`
+at commits `815505f` to `a474079` unless a row names another run. Figures
+that rest on the register file's typical-only view are estimates.
 
 The targets of the specification against the measured results are listed
 below. Figures are the sign-off command's unless the source is an own check.
@@ -63,60 +84,67 @@ below. Figures are the sign-off command's unless the source is an own check.
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Core clock, slice | 943 ps | setup +2.4 ps at SS, hold +1.7 ps (shift, FF); revision B +2.1 ps and +2.1 ps | record_slice_9, record_b_3 (clean_1) | met |
-| Core clock, top | 943 ps | setup -124.2 ps at SS (795 endpoints, split clock gates' enables from `hdr_valid`); hold -16.2 ps functional (1 endpoint), -59.3 ps at SS and -43.8 ps at FF in shift mode (45 and 425 endpoints) | record_top_4 | open |
+| Core clock, top | 943 ps | setup -264.3 ps at SS (600 endpoints, the core reset leaf into slice 7; the parser walkers at -74.1 ps by the flow); hold -7.8 ps functional at FF (37 endpoints), -26.1 ps at SS and -55.4 ps at FF in shift mode (148 and 1,162 endpoints) | record_top_5 | open |
 | Routing, DRC, LVS, slice | clean | 0 router markers, DRC no class beyond stock blocks, LVS pass, both revisions | record_slice_9, record_b_3 | met |
-| Routing, DRC, LVS, top | clean | 117 router markers after five passes, in the middle channel; DRC 14 rules in the 305 windows run, mostly over the west region; LVS 15 shorts and 9 M2 wires missing from the GDS | top_route_6, record_top_4 | open |
+| Routing, DRC, LVS, top | clean | 61 router markers after pass 5, in the middle channel; DRC 4 rules, 31 markers at x 136 um in the middle channel, in the 305 windows run; LVS 8 shorts | clean_1, record_top_5 | open |
 | Sustained rate | 2.0 cycles per vector | 2.000, recirculated alone 2.000 | bench, test=workload, test=recirc_rate | met |
 | Write latency | 11 cycles | 10 | bench, test=latency; targets-check | met |
-| Insertion delay | 595 ps flat | 455.9 to 586.8 ps at SS, 284.4 to 391.2 ps at FF | flat-timing on top_route_6 | met |
-| Clock skew | 100 ps flat | 130.9 ps at SS, 106.7 ps at FF | flat-timing on top_route_6 | missed |
-| Flat timing | met at SS and FF in both modes | setup -649.9 ps (func, SS, a core reset leaf into slice 3), hold -22.5 ps (func, FF) and -114.8 ps (shift, SS); one dead inverter without parasitics | flat-timing on top_route_6 | missed |
-| Outline | about 5:2 | die 605.664 x 241.920 um, 2.50:1 | targets-check | met |
+| Insertion delay | 595 ps flat | 471.6 to 648.1 ps at SS, 286.4 to 408.8 ps at FF | flat-timing on clean_1 | missed |
+| Clock skew | 100 ps flat | 176.5 ps at SS, 122.4 ps at FF | flat-timing on clean_1 | missed |
+| Flat timing | met at SS and FF in both modes | setup -996.5 ps (func, SS, the core reset leaf into slice 7, 674 endpoints), hold -37.7 ps (func, FF) and -136.5 ps (shift, FF); one dead inverter without parasitics | flat-timing on clean_1 | missed |
+| Outline | about 5:2 | die 605.664 x 241.920 um, 2.50:1 | targets-check on clean_1 | met |
 | Die area | goals 11,526 and 147,000 um2 | slice 11,525 um2, top 146,522 um2 | record_slice_9, targets-check | met |
-| Partition utilization | 52% | 52.0% at floorplan, 60.0% routed | targets-check | met at floorplan |
-| Channels | 12 um, nothing but repeaters, drops, clock buffers and taps | 11.664 um between slices, 10.248 um between rows; no other cell in a channel | targets-check on top_route_6 | met |
+| Partition utilization | 52% | 52.0% at floorplan, 60.0% routed | targets-check on clean_1 | met at floorplan |
+| Channels | 12 um, nothing but repeaters, drops, clock buffers and taps | 11.664 um between slices, 10.248 um between rows; no other cell in a channel | targets-check on clean_1 | met |
 | Slice routing layers | M1 to M5 | M2 to M5 | record_slice_9 | met |
 | Top supply | M7 at most | grid and supply pins on M7 | record_top_4 (grid) | met |
-| IR drop | 1.0% slice, 2.0% top | slice 0.55%; top 3.05% on VDD and 2.60% on VSS, fed at its M7 pins, worst over `u_slice7` (4.06% and 3.66% in top_route_5) | record_slice_9, top6_ir | slice met, top missed |
-| SLVT share | 32% | 8.8% of the whole block | targets-check on top_route_6 | met |
-| Cells, whole block | about 177,000 | 315,537 (60,097 + 8 x 31,930) as targets-check counts them | targets-check on top_route_6 | above plan, NUM_CONTAINERS 12 |
+| IR drop | 1.0% slice, 2.0% top | slice 0.55%; top by the sign-off analysis VSS 2.59% (record_top_5, VDD not ended; 3.05% on VDD in top6_ir and on the same database by `ir-spread-bad`), by `ir-spread` with the slices' current spread along their pins 1.09% on VDD and 1.07% on VSS | record_slice_9, record_top_5, ir-spread on clean_1 | slice met; top open as a tool item |
+| SLVT share | 32% | 8.7% of the whole block | targets-check on clean_1 | met |
+| Cells, whole block | about 177,000 | 316,162 (60,722 + 8 x 31,930) as targets-check counts them | targets-check on clean_1 | above plan, NUM_CONTAINERS 12 |
 | Revision B ECO | fewer than 300 cells | 40 added, 4 removed, 0 moved, 67 resized in place | rev-b-count | met |
 | Mutants | 26 of 30, 14 of 20 | slice 30 of 30 and 18 of 20, the two control survivors proved equivalent; revision B 29 of 30 and 18 of 20, its survivor proved equivalent; top 29 of 30 and 20 of 20 | record_slice_9, record_b_3, record_top_4, mutant-proofs | met |
 | Coverage | 90% lines and branches | slice 100% and 100% (270 lines, 152 branches); revision B 100% and 100% | record_slice_9, record_b_3 | met |
-| Scan shift | every chain | 0 mismatches through every chain of the slice, revision B and the top | scan-shift-slice, rev-b-scan, scan-shift-top | met |
-| Sign-off | SIGNOFF PASS | slice A and B: SIGNOFF PASS (record_slice_9 and record_b_3 in clean_1); top: not signed off, slack, electrical, DRC, LVS, crossings, ir and routing open, clocks and the constraint checks unfinished | record_slice_9, record_b_3, record_top_4 | slice met, top open |
+| Scan shift | every chain | 0 mismatches through every chain of the slice, revision B and the top | scan-shift-slice, rev-b-scan, scan-shift-top on clean_1 (the top with the ICGx5 model of d8870b4) | met |
+| Sign-off | SIGNOFF PASS | slice A and B: SIGNOFF PASS (record_slice_9 and record_b_3 in clean_1); top: not signed off, slack, electrical, DRC and LVS open, ir, routing, clocks and the constraint checks not ended | record_slice_9, record_b_3, record_top_5 | slice met, top open |
 
 What is closed: the RTL of both levels at full size, the testbench (18 runs
 at revision A and 21 at revision B, all passing, with coverage and mutants
 in CI), the two Murphi models, the constraints of both modes, the slice of
-both revisions from RTL to GDS with SIGNOFF PASS, revision B's ECO (44 cells
-added or removed, equivalence proved, frozen check passed), the hand-off of
-both slice revisions and of the top (`make handoff`, run on `top_route_5`,
-whose top views carry the top's open items), the top from
-RTL to GDS on the 5:2 floorplan with its scan chains through the slices,
-its outline, channels, SLVT share and flat insertion delay within their
-limits, and the test of a new and a recirculated vector meeting at the
-arbiter (`test=hop_meet`, design review T3).
-The four slice mutants that survived the first sign-off now have tests that
-kill them, and the two that remain are proved equivalent (`make
-mutant-proofs`), as is revision B's one survivor.
+both revisions from RTL to GDS with SIGNOFF PASS, rebuilt from an empty
+build folder in `clean_1`, revision B's ECO (44 cells added or removed,
+equivalence proved, frozen check passed), the hand-off views of both slice
+revisions and of the top (`make handoff` on `clean_1`, whose top views carry
+the top's open items), the top from RTL to GDS on
+the 5:2 floorplan with its scan chains through the slices, its outline,
+channels and SLVT share within their limits, the crossings check of the
+top (which now passes), and the test of a new and a recirculated vector
+meeting at the arbiter (`test=hop_meet`, design review T3). The four slice
+mutants that survived the first sign-off now have tests that kill them, and
+the two that remain are proved equivalent (`make mutant-proofs`), as is
+revision B's one survivor.
 
 What is open, each with its figure in `signoff/pending` and its cause in
-`runs/top_closure.rst`: setup at the top, where the enables of the split
-clock gates come from `hdr_valid` through about 340 ps of repair buffers and
-the gates are clocked about 140 ps ahead of the port's reference; the ECO
-stage after the route, whose detailed route does not converge, so the
-routed top keeps 117 markers, 15 LVS shorts, 244 slew misses and a few hold
-misses; shift-mode hold; the north-west corner of the west region, whose
-clock branches come up to 642 ps because the ring register file now lies
-there, farthest from the clock port; the core reset leaves, which are in the
-west region and reach the far slices over one unrepeated net (-649.9 ps in
-the flat analysis); the crossings check, which names the ring register
-file's unsplit gates and found a reset synchronizer's first stage at the end
-of scan chain 9; the flat skew (the slice's own spread of 101 ps at SS
-leaves no room for the 100 ps flat limit; the slice tree of run `sclk_1`
-brought it to 33.9 ps but missed setup by 17.5 ps); the top's handoff views
-and its timing with revision B's slice views.
+`runs/top_closure.rst` (sections 14 and 15):
+
+- the ECO stage after the top's route, whose detailed route stops on pins
+  without access points next to the new hold cells (DRT-1231), so that the
+  top keeps its hold misses (-12.4 ps functional by the flow, -136.5 ps in
+  shift mode flat) and 419 slew misses;
+- setup at the top, where the parser walkers' launching registers sit on
+  tree branches up to 110.9 ps later than their capturing registers
+  (-74.1 ps), and the north-west corner of the west region, whose branches
+  come up to 634.8 ps against the balancing cap of 573 ps;
+- the core reset leaves, which reach the far slices over one unrepeated
+  wire each (123.7 fF to slice 7, 2.3 ns of slew at the pin), which the
+  slice's timing view hides from the top's repair (-996.5 ps flat);
+- the flat insertion (648.1 ps) and skew (176.5 ps at SS);
+- the 61 markers that the top's detailed route leaves after pass 5, with
+  31 DRC markers of 4 rules and 8 LVS shorts;
+- the top's drop by the sign-off analysis, which is a tool item (the
+  analysis feeds each slice's current into one point a supply pin), with
+  `make ir-spread` standing in;
+- the top's timing with revision B's slice views, which was not run;
+- release 1.0, which waits for the top's sign-off.
 
 Weaknesses that are known and listed: the Murphi models are cut to two rows
 a bank and one slice and leave out resets and the ring; the slice's repair
@@ -126,7 +154,7 @@ stage after routing routes the whole slice again; the slice's hold margin
 and ring node that the sign-off draw does not, and no test was added for
 them; the top's draw leaves one survivor in a slice's scoreboard
 (`state_taken[1]` of slot 84 of `u_slice2` stuck at 1), with no test added; the proof of revision B's credit mutant assumes that a release hits
-only an occupied slot.
+only an occupied slot. The drop that `ir-spread` reports rests on its model of a slice's draw, spread evenly along each supply pin in pieces of 2.7 um, and is an estimate; the flat drop through a slice's own grid is not computed. The top's flow reads the slice's timing view without a limit on the slew at its input pins, so long wires into a slice are not repaired (the core reset leaves).
 
 ## Building
 
@@ -167,6 +195,7 @@ Other targets:
 | `make handoff`, `handoff-sdc-check-bad`, `handoff-pins-check-bad` | hand-off views of the top and both slice revisions in `build/handoff`, with a manifest: database, GDS, LEF, Liberty and SPEF at SS, TT and FF (one session a corner), netlist, stand-alone SDC of both modes and pin order; the SDC check seen failing on constraints that source the sign-off helpers, read the environment or name a lost port; and the comparison of both revisions' pin orders seen failing on a moved pin |
 | `make flat-timing`, `flat-timing-bad` | both levels timed flat at SS and FF in both modes, with insertion and skew over every clock pin |
 | `make scan-shift-slice`, `scan-shift-top`, `scan-shift-bad` | a pattern shifted through every traced chain of the gate netlists |
+| `make ir-spread`, `ir-spread-bad` | the top's static drop by the sign-off analysis's resistances, sources and power, with each slice's current spread along its supply pins (stands in for the sign-off drop analysis of the top); and the same with the pins whole, which must fail |
 | `make targets-check`, `targets-check-bad` | utilization, channel widths and contents, outline, SLVT share, cell count and write latency |
 
 `build/` holds every result. A stage is redone when the content of its
