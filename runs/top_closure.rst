@@ -841,7 +841,8 @@ lock, size, design, structure, bench, equiv, coverage, gatesim, rtl,
 mutants, power, placement, grid, parasitics, corners and macros passed;
 antenna, frozen and rebuilt are not applicable.
 
-ir gave 2.59% on VSS before the record was written; ir on VDD, routing,
-clocks, sdc, constrained, exceptions, levels and goals had not ended, the
-clocks check's port audit in shift mode at SS running on one thread for
-over 28 minutes.
+Its drop analysis gave 3.05% on VDD and 2.59% on VSS, as ``ir-spread-bad``
+and top6_ir did. routing, clocks, sdc, constrained, exceptions, levels and
+goals had not ended when the session closed: the timing port audit in shift
+mode at SS ran for about 50 minutes on one thread, and the one in
+functional mode at SS was running.

@@ -59,7 +59,7 @@ bench, equiv, coverage, gatesim, rtl, mutants, power, placement, grid,
 parasitics, corners, macros and the crossings items, and left slack (setup
 -264.3 ps at SS from the core reset leaf of slice 7, hold -7.8 ps
 functional and -55.4 ps in shift mode), electrical (419 slew pins), DRC (4
-rules, 31 markers in the middle channel) and LVS (8 shorts) open; ir (VSS 2.59% by its first net's analysis), routing, clocks and the constraint checks had not ended when this was written (the port audit of the clocks check in shift mode at SS had run for over 28 minutes on one thread).
+rules, 31 markers in the middle channel) and LVS (8 shorts) open; its drop analysis gave 3.05% on VDD and 2.59% on VSS (the tool item above), and routing, clocks and the constraint checks had not ended when the session closed: the timing port audits in shift mode at SS took about 50 minutes on one thread, and the one in functional mode at SS was running.
 
 The own checks on the same build folder: targets (outline 2.50:1, channels
 and their contents, utilization, SLVT 8.7%, latency 10 cycles) pass; scan
@@ -98,14 +98,14 @@ below. Figures are the sign-off command's unless the source is an own check.
 | Channels | 12 um, nothing but repeaters, drops, clock buffers and taps | 11.664 um between slices, 10.248 um between rows; no other cell in a channel | targets-check on clean_1 | met |
 | Slice routing layers | M1 to M5 | M2 to M5 | record_slice_9 | met |
 | Top supply | M7 at most | grid and supply pins on M7 | record_top_4 (grid) | met |
-| IR drop | 1.0% slice, 2.0% top | slice 0.55%; top by the sign-off analysis VSS 2.59% (record_top_5, VDD not ended; 3.05% on VDD in top6_ir and on the same database by `ir-spread-bad`), by `ir-spread` with the slices' current spread along their pins 1.09% on VDD and 1.07% on VSS | record_slice_9, record_top_5, ir-spread on clean_1 | slice met; top open as a tool item |
+| IR drop | 1.0% slice, 2.0% top | slice 0.55%; top by the sign-off analysis 3.05% on VDD and 2.59% on VSS (record_top_5), by `ir-spread` with the slices' current spread along their pins 1.09% on VDD and 1.07% on VSS | record_slice_9, record_top_5, ir-spread on clean_1 | slice met; top open as a tool item |
 | SLVT share | 32% | 8.7% of the whole block | targets-check on clean_1 | met |
 | Cells, whole block | about 177,000 | 316,162 (60,722 + 8 x 31,930) as targets-check counts them | targets-check on clean_1 | above plan, NUM_CONTAINERS 12 |
 | Revision B ECO | fewer than 300 cells | 40 added, 4 removed, 0 moved, 67 resized in place | rev-b-count | met |
 | Mutants | 26 of 30, 14 of 20 | slice 30 of 30 and 18 of 20, the two control survivors proved equivalent; revision B 29 of 30 and 18 of 20, its survivor proved equivalent; top 29 of 30 and 20 of 20 | record_slice_9, record_b_3, record_top_4, mutant-proofs | met |
 | Coverage | 90% lines and branches | slice 100% and 100% (270 lines, 152 branches); revision B 100% and 100% | record_slice_9, record_b_3 | met |
 | Scan shift | every chain | 0 mismatches through every chain of the slice, revision B and the top | scan-shift-slice, rev-b-scan, scan-shift-top on clean_1 (the top with the ICGx5 model of d8870b4) | met |
-| Sign-off | SIGNOFF PASS | slice A and B: SIGNOFF PASS (record_slice_9 and record_b_3 in clean_1); top: not signed off, slack, electrical, DRC and LVS open, ir, routing, clocks and the constraint checks not ended | record_slice_9, record_b_3, record_top_5 | slice met, top open |
+| Sign-off | SIGNOFF PASS | slice A and B: SIGNOFF PASS (record_slice_9 and record_b_3 in clean_1); top: not signed off, slack, electrical, DRC, LVS and ir (tool item) open, routing, clocks and the constraint checks not ended | record_slice_9, record_b_3, record_top_5 | slice met, top open |
 
 What is closed: the RTL of both levels at full size, the testbench (18 runs
 at revision A and 21 at revision B, all passing, with coverage and mutants
