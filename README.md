@@ -86,7 +86,7 @@ below. Figures are the sign-off command's unless the source is an own check.
 | Core clock, slice | 943 ps | setup +2.4 ps at SS, hold +1.7 ps (shift, FF); revision B +2.1 ps and +2.1 ps | record_slice_9, record_b_3 (clean_1) | met |
 | Core clock, top | 943 ps | setup -264.3 ps at SS (600 endpoints, the core reset leaf into slice 7; the parser walkers at -74.1 ps by the flow); hold -7.8 ps functional at FF (37 endpoints), -26.1 ps at SS and -55.4 ps at FF in shift mode (148 and 1,162 endpoints) | record_top_5 | open |
 | Routing, DRC, LVS, slice | clean | 0 router markers, DRC no class beyond stock blocks, LVS pass, both revisions | record_slice_9, record_b_3 | met |
-| Routing, DRC, LVS, top | clean | 61 router markers after pass 5, in the middle channel; DRC 4 rules, 31 markers at x 136 um in the middle channel, in the 305 windows run; LVS 8 shorts | clean_1, record_top_5 | open |
+| Routing, DRC, LVS, top | clean | 61 router markers after pass 5; DRC 4 rules, 31 markers at x 136 um in the middle channel, in the 305 windows run; LVS 8 shorts | clean_1, record_top_5 | open |
 | Sustained rate | 2.0 cycles per vector | 2.000, recirculated alone 2.000 | bench, test=workload, test=recirc_rate | met |
 | Write latency | 11 cycles | 10 | bench, test=latency; targets-check | met |
 | Insertion delay | 595 ps flat | 471.6 to 648.1 ps at SS, 286.4 to 408.8 ps at FF | flat-timing on clean_1 | missed |
