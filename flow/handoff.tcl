@@ -63,3 +63,8 @@ close $target
 read_sdc $view_sdc
 
 write_timing_model -library_name ${design}_$view $out_dir/${design}_$view.lib
+
+# The same input slew budget as the top's own slice views (200 ps, under the
+# specification's 320 ps), which the level above must meet
+source $flow_dir/view_limits.tcl
+limit_input_slew $out_dir/${design}_$view.lib 200.0 {clk ring_clk}

@@ -55,7 +55,7 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/synth
 # Slice abstract and timing views, one session each
 top-abstract: $(TOP_VIEWS)/hdisp_slice.lef $(foreach corner,ss tt ff,$(TOP_VIEWS)/hdisp_slice_$(corner).lib)
 
-$(TOP_VIEWS)/stamps/abstract: FORCE $(SLICE_ABSTRACT_DB) $(SLICE_ABSTRACT_SPEF) flow/hdisp_top/abstract.tcl \
+$(TOP_VIEWS)/stamps/abstract: FORCE $(SLICE_ABSTRACT_DB) $(SLICE_ABSTRACT_SPEF) flow/hdisp_top/abstract.tcl flow/view_limits.tcl \
                               constraints/hdisp_slice.func.sdc
 	$(call stamp,abstract)
 
@@ -142,17 +142,20 @@ $(TOP_BUILD)/stamps/detail_route: FORCE $(TOP_BUILD)/6_1_global.odb $(TOP_COMMON
 $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/stamps/detail_route
 	$(call top_stage,6_route,ROUTE_STEP=detail openroad -no_init -exit flow/hdisp_top/route.tcl)
 
-# Hold and slew are repaired by an ECO on the routed database, which routes
-# only the nets that it changed
+# Setup, hold and slew are repaired by an ECO on the routed database, in a
+# session for each mode, which routes only the nets that it changed
 top-repair: $(TOP_BUILD)/6_2_repair.odb
 
 $(TOP_BUILD)/stamps/repair: FORCE $(TOP_BUILD)/6_route.odb $(TOP_COMMON) flow/hdisp_top/route_eco.tcl \
-                            flow/hdisp_top/hold.tcl flow/extract.tcl flow/views.tcl constraints/hdisp_top.func.sdc
+                            flow/hdisp_top/hold.tcl flow/extract.tcl flow/views.tcl constraints/hdisp_top.func.sdc \
+                            constraints/hdisp_top.shift.sdc
 	$(call stamp,top repair)
 
 $(TOP_BUILD)/6_2_repair.odb: $(TOP_BUILD)/stamps/repair
 	$(call top_stage,6_2_extract,ECO_STEP=extract openroad -no_init -exit flow/hdisp_top/route_eco.tcl)
 	$(call top_stage,6_2_repair,ECO_STEP=repair openroad -no_init -exit flow/hdisp_top/route_eco.tcl)
+	$(call top_stage,6_2_shift,ECO_STEP=shift SDC_FILE=constraints/hdisp_top.shift.sdc \
+	    openroad -no_init -exit flow/hdisp_top/route_eco.tcl)
 
 $(TOP_BUILD)/6_3_swap.odb: $(TOP_BUILD)/6_2_repair.odb
 	cp $< $@

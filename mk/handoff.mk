@@ -13,7 +13,7 @@ HANDOFF_TOP   ?= $(TOP_BUILD)
 
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func shift
-HANDOFF_SCRIPTS := flow/handoff.tcl flow/extract.tcl flow/open.tcl flow/platform.tcl
+HANDOFF_SCRIPTS := flow/handoff.tcl flow/extract.tcl flow/open.tcl flow/platform.tcl flow/view_limits.tcl
 
 .PHONY: handoff handoff-rev-a handoff-rev-b handoff-slice handoff-top handoff-sdc-check-bad handoff-pins-check-bad
 

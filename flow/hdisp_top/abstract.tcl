@@ -8,6 +8,7 @@
 source [file dirname [file dirname [file normalize [info script]]]]/open.tcl
 
 set views_dir $::env(VIEWS_DIR)
+set slice_input_slew 200.0
 set corner    $::env(CORNER)
 file mkdir $views_dir
 read_db $::env(SLICE_DB)
@@ -46,3 +47,9 @@ set timing_view 1
 read_sdc $::env(SLICE_SDC)
 
 write_timing_model -library_name hdisp_slice_$corner $views_dir/hdisp_slice_$corner.lib
+
+# The slice's input slew budget: its own analysis drove each input from a
+# BUFx2, and the budget leaves the pin's wire inside the slice room under the
+# specification's 320 ps
+source $flow_dir/view_limits.tcl
+limit_input_slew $views_dir/hdisp_slice_$corner.lib $slice_input_slew {clk ring_clk}

@@ -403,6 +403,38 @@ proc bin_centroid {sinks} {
     return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
 }
 
+# A node of the trunk drives at most node_taps taps. In clean_1 the rib node
+# of the north-west bin of the west region (the ring register file) drove 66
+# loads at 99 ps of slew and came 79 ps after the node below it, and that
+# bin's gate branches came at 620 to 649 ps against the cap of 573 ps, the
+# latest of the tree. A node with more taps gets copies of its buffer, on
+# the same input and at the same place, each taking the next node_taps taps.
+set node_taps 16
+array set feeder_count {}
+array set feeder_net {}
+array set feeder_copies {}
+proc node_feeder {node} {
+    set key [$node getName]
+    if {![info exists ::feeder_count($key)]} {
+        set ::feeder_count($key)  0
+        set ::feeder_net($key)    $node
+        set ::feeder_copies($key) 0
+    }
+    if {$::feeder_count($key) >= $::node_taps} {
+        set driver [[$node getFirstOutput] getInst]
+        set input  [[$driver findITerm A] getNet]
+        lassign [$driver getLocation] x y
+        incr ::feeder_copies($key)
+        set ::feeder_net($key) [add_buffer [$driver getName]_copy$::feeder_copies($key) \
+            [[$driver getMaster] getName] $input [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+        set ::feeder_count($key) 0
+        incr ::node_copies
+    }
+    incr ::feeder_count($key)
+    return $::feeder_net($key)
+}
+set node_copies 0
+
 set tap_nets     {}
 set cluster_taps {}
 foreach direction {west east} {
@@ -445,7 +477,7 @@ foreach direction {west east} {
                     set sinks [lsearch -all -inline -exact -index 1 [dict get $bins $key] $kind]
                     lassign [bin_centroid $sinks] tap_x tap_y
                     set tap_name [expr {$kind in {register gate} ? "${kind}_$name" : "gate_${name}_[llength $tap_nets]"}]
-                    set tap [add_buffer clk_tap_$tap_name $trunk_tap $rib $tap_x $tap_y]
+                    set tap [add_buffer clk_tap_$tap_name $trunk_tap [node_feeder $rib] $tap_x $tap_y]
                     foreach sink $sinks {
                         [lindex $sink 0] connect $tap
                     }
@@ -458,7 +490,7 @@ foreach direction {west east} {
         }
     }
 }
-puts [format "clock trunk: %d bins, %d taps" [dict size $bins] [llength $tap_nets]]
+puts [format "clock trunk: %d bins, %d taps, %d copies of trunk nodes for their taps" [dict size $bins] [llength $tap_nets] $node_copies]
 
 # ----------------------------------------------------------------------------
 # Trees below the taps and the clock gates

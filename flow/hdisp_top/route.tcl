@@ -93,6 +93,7 @@ if {$step eq "global"} {
     set second [insert_hold_cells $gr_hold_margin $gr_setup_margin hold_gr2]
     set_dont_use $delay_cells
     if {$second > 0} {
+        repair_design
         detailed_placement
         global_route -congestion_iterations 10 -allow_congestion -verbose \
             -congestion_report_file $reports/6_1_congestion_hold.rpt
@@ -132,7 +133,12 @@ if {$step eq "shift_hold"} {
     detailed_placement
     set shifted [insert_hold_cells $shift_hold_margin $shift_setup_margin hold_shift]
     set_dont_use $delay_cells
+
+    # Endpoints on one net share a delay cell, and in clean_1 one cell on a
+    # scan enable net drove 37 enables of the parser's buffer registers at
+    # 791 ps of slew (record_top_5): the shared cells' nets are repaired here
     if {$shifted > 0} {
+        repair_design
         detailed_placement
         global_route -congestion_iterations 10 -allow_congestion -verbose \
             -congestion_report_file $reports/6_1_congestion_shift.rpt
