@@ -155,6 +155,13 @@ other ports                    both   40% of      BUFx2_ASAP7_75t_R  10 fF
 
 The ring ports are timed against ``ring_clk`` and the others against ``clk``.
 Every switching port has a buffer at the top level, the scan ports included.
+
+The slice's Liberty views state a maximum transition of 200 ps on each data
+input, the clock inputs aside. The slice was signed off with each input
+driven by a BUFx2, and the limit leaves the wire from the pin to its first
+cell inside the slice room under the specification's 320 ps. The level that
+places a slice must meet it; the top's flow repairs its nets to it, and the
+sign-off run of the top checks it.
 The budgets are applied by the top's constraints of both modes and checked by
 its sign-off runs.
 

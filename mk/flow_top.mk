@@ -5,13 +5,16 @@
 TOP_BUILD     ?= $(BUILD)/hdisp_top
 TOP_VIEWS     ?= $(TOP_BUILD)/views
 TOP_THREADS   ?= 4
-# Last pass of the detailed route and of its ECO, counted from 0. The router
+# Last pass of the detailed route, counted from 0. The router
 # stops early when no marker is left. After pass 5 (61 markers in run
 # clean_1) the router turns to its guide tiles pass, which ran for 55
 # minutes on one thread without an end in the same run, so the bound keeps a
 # whole run inside a working session. Empty routes until no marker is left
 # or the router's own limit of 64 passes.
 TOP_DR_PASSES ?= 5
+# The ECO's detailed route stops after its fourth pass (0 to 3), ahead of the
+# guide tiles pass that stalled it in run top_n
+TOP_ECO_DR_PASSES ?= 3
 # 0 takes the routed top through the ECO stage without edits
 TOP_HOLD_ECO  ?= 1
 SLICE_BUILD   ?= $(BUILD)/hdisp_slice
@@ -26,7 +29,8 @@ TOP_RTL_FILES := rtl/hdisp_pkg.sv rtl/hdisp_parser_pkg.sv \
 TOP_COMMON    := flow/open.tcl flow/platform.tcl flow/hdisp_top/config.tcl
 
 TOP_ENV = DESIGN=hdisp_top BUILD_DIR=$(TOP_BUILD) THREADS=$(TOP_THREADS) \
-          SDC_FILE=constraints/hdisp_top.func.sdc VIEWS_DIR=$(TOP_VIEWS) DR_PASSES=$(TOP_DR_PASSES) HOLD_ECO=$(TOP_HOLD_ECO)
+          SDC_FILE=constraints/hdisp_top.func.sdc VIEWS_DIR=$(TOP_VIEWS) DR_PASSES=$(TOP_DR_PASSES) HOLD_ECO=$(TOP_HOLD_ECO) \
+          ECO_DR_PASSES=$(TOP_ECO_DR_PASSES)
 
 .PHONY: top-synth top-abstract top-scan top-floorplan top-pdn top-place top-picture \
         top-cts top-global-route top-route top-repair top-final
@@ -142,8 +146,8 @@ $(TOP_BUILD)/stamps/detail_route: FORCE $(TOP_BUILD)/6_1_global.odb $(TOP_COMMON
 $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/stamps/detail_route
 	$(call top_stage,6_route,ROUTE_STEP=detail openroad -no_init -exit flow/hdisp_top/route.tcl)
 
-# Setup, hold and slew are repaired by an ECO on the routed database, in a
-# session for each mode, which routes only the nets that it changed
+# Hold of both modes and slew are repaired by an ECO on the routed database,
+# which routes only the nets that it changed
 top-repair: $(TOP_BUILD)/6_2_repair.odb
 
 $(TOP_BUILD)/stamps/repair: FORCE $(TOP_BUILD)/6_route.odb $(TOP_COMMON) flow/hdisp_top/route_eco.tcl \
@@ -153,9 +157,9 @@ $(TOP_BUILD)/stamps/repair: FORCE $(TOP_BUILD)/6_route.odb $(TOP_COMMON) flow/hd
 
 $(TOP_BUILD)/6_2_repair.odb: $(TOP_BUILD)/stamps/repair
 	$(call top_stage,6_2_extract,ECO_STEP=extract openroad -no_init -exit flow/hdisp_top/route_eco.tcl)
-	$(call top_stage,6_2_repair,ECO_STEP=repair openroad -no_init -exit flow/hdisp_top/route_eco.tcl)
-	$(call top_stage,6_2_shift,ECO_STEP=shift SDC_FILE=constraints/hdisp_top.shift.sdc \
+	$(call top_stage,6_2_shift_list,ECO_STEP=shift_list SDC_FILE=constraints/hdisp_top.shift.sdc \
 	    openroad -no_init -exit flow/hdisp_top/route_eco.tcl)
+	$(call top_stage,6_2_repair,ECO_STEP=repair openroad -no_init -exit flow/hdisp_top/route_eco.tcl)
 
 $(TOP_BUILD)/6_3_swap.odb: $(TOP_BUILD)/6_2_repair.odb
 	cp $< $@

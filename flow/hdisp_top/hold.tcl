@@ -20,7 +20,7 @@ proc pin_location {pin} {
 # One round: each endpoint below the margin gets the cell whose FF delay
 # covers the miss best, and none where setup at SS would fall below the
 # setup margin
-proc insert_hold_cells {hold_margin setup_margin prefix} {
+proc hold_misses {hold_margin} {
     # Path ends go stale once the timer searches again, for a setup slack or
     # after an edit, and reading one then crashes it (signal 11 in
     # getProperty), so each endpoint and its hold slack are read first
@@ -43,6 +43,52 @@ proc insert_hold_cells {hold_margin setup_margin prefix} {
             continue
         }
         lappend endpoints [list $pin [get_property $path slack]]
+    }
+    return [list $endpoints $seen $skipped]
+}
+
+# The hold misses of one mode, by pin name, for a session of another mode
+proc write_hold_misses {hold_margin file} {
+    lassign [hold_misses $hold_margin] endpoints seen skipped
+    set handle [open $file w]
+    foreach endpoint $endpoints {
+        puts $handle [list [get_full_name [lindex $endpoint 0]] [lindex $endpoint 1]]
+    }
+    close $handle
+    puts [format "hold misses: %d endpoints below %.1f ps written to %s" [llength $endpoints] $hold_margin [file tail $file]]
+}
+
+# The misses of another mode (pin name and slack there) join this mode's, at
+# the worse slack of the two, and every cell still keeps this mode's setup
+proc insert_hold_cells {hold_margin setup_margin prefix {extra {}}} {
+    lassign [hold_misses $hold_margin] endpoints seen skipped
+    set index [dict create]
+    set position 0
+    foreach endpoint $endpoints {
+        dict set index [get_full_name [lindex $endpoint 0]] $position
+        incr position
+    }
+    set joined 0
+    foreach entry $extra {
+        lassign $entry name slack
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            error "hold: the pin $name of the other mode's misses is not in the design"
+        }
+        if {[dict exists $index $name]} {
+            set position [dict get $index $name]
+            set old [lindex $endpoints $position 1]
+            lset endpoints $position 1 [expr {min($old, $slack)}]
+        } else {
+            dict set index $name [llength $endpoints]
+            lappend endpoints [list $pin $slack]
+            dict set seen $name 1
+            incr joined
+        }
+    }
+    if {[llength $extra]} {
+        puts [format "hold round %s: %d misses of the other mode, %d of them on pins that this mode passes" \
+            $prefix [llength $extra] $joined]
     }
     set endpoints [lmap endpoint $endpoints {
         list {*}$endpoint [get_property [lindex $endpoint 0] slack_max]

@@ -67,13 +67,15 @@ if {$step eq "extract"} {
 }
 
 # ----------------------------------------------------------------------------
-# Edits in two sessions, one a mode
+# Edits
 # ----------------------------------------------------------------------------
-# The functional session repairs setup, hold and slew and writes the edited
-# database unrouted; the shift session reads it with the shift constraints,
-# adds the shift mode's hold cells, and routes every net that either session
-# changed. In clean_1 the ECO saw the functional mode only, and the top's
-# sign-off run then failed shift hold by 55.4 ps at FF (record_top_5).
+# The shift mode's hold misses are read in a session of their own, with the
+# shift constraints, and repaired with the functional ones in the session
+# that routes, so that every cell keeps the functional setup margin. In
+# clean_1 the ECO saw the functional mode only, and the top's sign-off run
+# failed shift hold by 55.4 ps at FF (record_top_5). A first try of run top_n
+# edited the two modes in two sessions, and the incremental router of the
+# second left 549 nets of the first without a route.
 proc open_eco {odb} {
     open_stage $odb
     read_block_views
@@ -86,13 +88,94 @@ proc open_eco {odb} {
     set_global_routing_layer_adjustment M6 0.0
 }
 
-# Only new and resized cells move while the legalizer runs
-proc legalize_new {} {
+# HOLD_ECO = 0 leaves the routed top as it is, with its names mended
+set hold_eco    [expr {![info exists ::env(HOLD_ECO)] || $::env(HOLD_ECO) ne "0"}]
+# ECO_SETUP = 1 tries a setup repair first; in run top_n it stopped with
+# RSZ-0074 on the first sized gate, so it is off by default
+set eco_setup   [expr {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP) eq "1"}]
+set shift_file  $build_dir/6_2_shift_misses.tcl
+set hold_margin 10.0
+
+if {$step eq "shift_list"} {
+    open_eco $build_dir/6_2_named.odb
+    write_hold_misses $hold_margin $shift_file
+}
+
+if {$step eq "repair" && !$hold_eco} {
+    open_eco $build_dir/6_2_named.odb
+    write_stage 6_2_repair
+    puts "eco: no hold or slew edits (HOLD_ECO = 0)"
+}
+if {$step eq "repair" && $hold_eco} {
+    open_eco $build_dir/6_2_named.odb
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    foreach net [$block getNets] {
+        set signature([$net getName]) [net_signature $net]
+    }
+    foreach inst [$block getInsts] {
+        set master_before([$inst getName]) [[$inst getMaster] getName]
+    }
+    set shift_misses {}
+    set handle [open $shift_file]
+    while {[gets $handle line] >= 0} {
+        lappend shift_misses $line
+    }
+    close $handle
+
+    global_route -start_incremental
+
+    # Gates that drive nothing: in clean_1 the repairs left one inverter of
+    # the recirculation credit without a load, whose net the extraction then
+    # skipped, and the flat analysis failed on its unannotated driver
+    set dead 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential] || [$inst isDoNotTouch]} continue
+        if {![regexp {^(INV|BUF|HB|AND|OR|NAND|NOR|XOR|XNOR|AO|OA|AOI|OAI|MAJ)} [$master getName]]} continue
+        set outputs {}
+        set loaded 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            lappend outputs $net
+            if {[llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1} {
+                set loaded 1
+            }
+        }
+        if {$loaded || [llength $outputs] == 0} continue
+        puts "eco: [$inst getName] ([$master getName]) drives nothing, removed"
+        odb::dbInst_destroy $inst
+        foreach net $outputs {
+            odb::dbNet_destroy $net
+        }
+        incr dead
+    }
+    puts "eco: $dead gates without loads removed"
+
+    if {$eco_setup} {
+        # Sizing and threshold swaps only. Even so the resizer rebuilt a
+        # sized gate's net from the global routes, which the routed database
+        # no longer matches, and stopped (RSZ-0074 on _34037_/Y in run top_n)
+        repair_timing -setup -setup_margin 5 -max_iterations 300 -skip_pin_swap \
+            -skip_buffering -skip_gate_cloning
+        report_worst_slack -max -digits 1
+    }
+
+    # Hold of both modes is repaired to 10 ps, where setup at SS keeps 20 ps
+    set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    unset_dont_use $delay_cells
+    insert_hold_cells $hold_margin 20.0 hold_eco $shift_misses
+    set_dont_use $delay_cells
+    repair_design -slew_margin 25
+
+    # Only new and resized cells move while the legalizer runs
     set locked {}
-    foreach inst [$::block getInsts] {
+    foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [info exists ::master_before($name)] &&
-            $::master_before($name) eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED" && [info exists master_before($name)] &&
+            $master_before($name) eq [[$inst getMaster] getName]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -102,144 +185,34 @@ proc legalize_new {} {
         $inst setPlacementStatus PLACED
     }
     check_placement -verbose
-}
-
-proc remember_masters {} {
-    array unset ::master_before
-    foreach inst [$::block getInsts] {
-        set ::master_before([$inst getName]) [[$inst getMaster] getName]
-    }
-}
-
-# HOLD_ECO = 0 leaves the routed top as it is, with its names mended
-set hold_eco  [expr {![info exists ::env(HOLD_ECO)] || $::env(HOLD_ECO) ne "0"}]
-set eco_setup [expr {![info exists ::env(ECO_SETUP)] || $::env(ECO_SETUP) ne "0"}]
-set signature_file $build_dir/6_2_signatures.tcl
-set delay_cells_pattern */HB*xp67_ASAP7_75t_*
-
-# ----------------------------------------------------------------------------
-# Functional session
-# ----------------------------------------------------------------------------
-if {$step eq "repair"} {
-    open_eco $build_dir/6_2_named.odb
-    set block [ord::get_db_block]
-    set dbu   [$block getDbUnitsPerMicron]
-
-    # Every net's pins, places and masters before the ECO, for the shift
-    # session to find the nets that changed
-    set handle [open $signature_file w]
-    foreach net [$block getNets] {
-        puts $handle [list [$net getName] [net_signature $net]]
-    }
-    close $handle
-
-    if {$hold_eco} {
-        remember_masters
-
-        # Setup first, on the extracted wires: the parser walkers' register
-        # paths (about 910 ps of logic) missed by up to 74.1 ps on the routed
-        # top of clean_1, against 31.8 ps at the tree stage
-        if {$eco_setup} {
-            repair_timing -setup -setup_margin 5 -max_iterations 300 -skip_pin_swap
-            report_worst_slack -max -digits 1
-        }
-
-        # Hold is repaired to 10 ps, where setup at SS keeps 20 ps
-        set delay_cells [get_lib_cells $delay_cells_pattern]
-        unset_dont_use $delay_cells
-        insert_hold_cells 10.0 20.0 hold_eco
-        set_dont_use $delay_cells
-        repair_design -slew_margin 25
-        legalize_new
-    } else {
-        puts "eco: no setup, hold or slew edits (HOLD_ECO = 0)"
-    }
-    write_stage 6_2_func
-}
-
-# ----------------------------------------------------------------------------
-# Shift session and the route of the changed nets
-# ----------------------------------------------------------------------------
-if {$step eq "shift"} {
-    open_eco $build_dir/6_2_func.odb
-    set block [ord::get_db_block]
-    set dbu   [$block getDbUnitsPerMicron]
-    if {!$hold_eco} {
-        write_stage 6_2_repair
-        puts "eco: no shift hold edits and no route (HOLD_ECO = 0)"
-        exit
-    }
-
-    set handle [open $signature_file]
-    while {[gets $handle line] >= 0} {
-        lassign $line name value
-        set signature($name) $value
-    }
-    close $handle
-    puts "eco: [array size signature] net signatures from before the ECO"
-
-    # The incremental router reroutes the nets that change in its session.
-    # The functional session's nets changed in a session of their own, so
-    # each is touched here, one pin off and on again, to be rerouted too.
-    global_route -start_incremental
-    set touched 0
-    foreach net [$block getNets] {
-        set name [$net getName]
-        if {[info exists signature($name)] && $signature($name) eq [net_signature $net]} continue
-        set iterm [lindex [$net getITerms] 0]
-        if {$iterm eq ""} continue
-        $iterm disconnect
-        $iterm connect $net
-        incr touched
-    }
-    puts "eco: $touched nets changed by the functional session"
-
-    remember_masters
-    set delay_cells [get_lib_cells $delay_cells_pattern]
-    unset_dont_use $delay_cells
-    set shifted [insert_hold_cells 10.0 20.0 hold_eco_shift]
-    set_dont_use $delay_cells
-    if {$shifted > 0} {
-        repair_design -slew_margin 25
-        legalize_new
-    }
 
     # ----------------------------------------------------------------------------
     # Routing of the changed nets
     # ----------------------------------------------------------------------------
-    set changed_nets {}
+    set changed 0
     foreach net [$block getNets] {
         set name [$net getName]
         if {[info exists signature($name)] && $signature($name) eq [net_signature $net]} continue
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
-        lappend changed_nets $net
+        incr changed
     }
-    puts "eco: [llength $changed_nets] nets with new or moved pins rerouted"
+    puts "eco: $changed nets with new or moved pins rerouted"
     global_route -end_incremental
-    set unguided 0
-    foreach net $changed_nets {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-        if {[llength [$net getGuides]] == 0} {
-            incr unguided
-            if {$unguided <= 5} { puts "eco: no global route for [$net getName]" }
-        }
-    }
-    if {$unguided > 0} {
-        error "eco: $unguided changed nets have no global route"
-    }
-
+    # The ECO's route has its own bound: in run top_n its fifth pass was the
+    # router's guide tiles pass, which ran on one thread for over 20 minutes
+    # at 43 markers and was stopped (45 after its fourth pass)
     set passes {}
-    if {[info exists ::env(DR_PASSES)] && $::env(DR_PASSES) ne ""} {
-        set passes [list -droute_end_iter $::env(DR_PASSES)]
+    if {[info exists ::env(ECO_DR_PASSES)] && $::env(ECO_DR_PASSES) ne ""} {
+        set passes [list -droute_end_iter $::env(ECO_DR_PASSES)]
     }
 
     # The router can stop with DRT-1231 on a pin beside a new cell whose net
     # the stage did not change (clean_1: entries[583]_reg/SE and a walker
     # register's D, in pass 2). Those nets lose their wires too, and the
-    # route runs again, at most three times.
+    # route runs again, at most three times. A stopped route leaves the
+    # database without its wires, so the next one routes the whole top.
     proc eco_detailed_route {attempt passes} {
         set log $::reports/6_2_eco_route_$attempt.log
         proc eco_route_once {} [list detailed_route -output_drc $::reports/6_2_eco_drc.rpt -verbose 1 {*}$passes]
@@ -277,8 +250,6 @@ if {$step eq "shift"} {
                     odb::dbWire_destroy [$net getWire]
                     incr freed
                 }
-                $iterm disconnect
-                $iterm connect $net
             }
         }
         puts "eco: route attempt $attempt stopped on [llength $pins] pins without access ([lrange $pins 0 4]); $freed of their cells' nets rerouted"
