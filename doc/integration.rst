@@ -19,11 +19,12 @@ edge and 4 to 7 on its south edge. It is delivered as one hardened top level,
 Interface, and sizes, floorplan and clocking in Augershell-HDISP
 Specification.
 
-Both revisions of the slice are routed and signed off. The top is built on
-its 605.7 x 241.9 um floorplan and routed to GDS (run clean_1, from an empty
-build folder), but its detailed route left 61 markers and it is not signed
-off. The hand-off views were built by ``make handoff`` from the routed
-databases of clean_1, so the top's views carry its open items (section 10).
+Both revisions of the slice are routed and signed off (run clean_1, from an
+empty build folder). The top is built on its 605.7 x 241.9 um floorplan and
+routed to GDS (run top_n, finished without its ECO as run top_f), but its
+detailed route left 43 markers and it is not signed off. The hand-off views
+were built by ``make handoff`` from the slices of clean_1 and the top of
+top_f, so the top's views carry its open items (section 10).
 A figure that no run has given yet is a plan value.
 
 2 Clocks and Resets
@@ -49,26 +50,32 @@ The clock periods and uncertainties are in the sign-off limits of both
 levels. The reset synchronizers and their distribution are in the RTL.
 
 The match engines balance their clock trees against the block's insertion.
-The insertion measured on the routed top of run clean_1 is listed below.
-The ``clk`` figures are from flat timing of both levels over every register
-and macro clock pin, the ``ring_clk`` figures from the tree stage's estimate
-over the top's own ring registers, and they will change with the next top.
+The insertion measured on the routed top of run top_f (the top of run top_n
+without its ECO) is listed below. The ``clk`` figures are from flat timing
+of both levels over every register and macro clock pin, the ``ring_clk``
+figures from the tree stage's estimate over the top's own ring registers,
+and they will change with the next top.
 
 ==============  ======  ==========================  =====================
 Pin             Corner  Insertion, min to max (ps)  Mean (ps)
 ==============  ======  ==========================  =====================
-``clk``         SS      471.6 to 648.1              533.9
-``clk``         FF      286.4 to 408.8              337.2
+``clk``         SS      454.4 to 576.5              505.7
+``clk``         FF      279.2 to 393.9              328.7
 ``ring_clk``    SS      594.4 to 630.1              605.3, estimate
 ``ring_clk``    FF      306.5 to 334.8              314.9, estimate
 ==============  ======  ==========================  =====================
 
-The limits are 595 ps of insertion and 100 ps of skew at SS. This top misses
-both: its registers behind the parser's split gates in the north-west
-corner of the west region arrive up to 648.1 ps, and the skew is 176.5 ps
-(top_route_6: 586.8 ps and 130.9 ps).In
-shift mode the test clock controller drives both clock ports at 100 MHz with
-one clock. No scan chain crosses between the domains, but the capture cycle
+The limits are 595 ps of insertion and 100 ps of skew at SS. This top meets
+the insertion and misses the skew, 122.1 ps at SS and 114.7 ps at FF
+(clean_1: 648.1 ps and 176.5 ps); the latest registers are still those of
+the ring register file in the north-west corner of the west region. On the
+routed top of clean_1 the ring_clk pins of the east column's slices arrived
+about 77 ps after their clk pins at SS and FF, where the tree's estimate put
+them 24 ps apart, and shift hold inside those slices fails by up to 132.1 ps
+in flat timing of top_f.
+
+In shift mode the test clock controller drives both clock ports at 100 MHz
+with one clock. No scan chain crosses between the domains, but the capture cycle
 times the crossings inside the ring nodes as paths of that one clock, so the
 block balances each level's ring tree to its core tree and the two ports
 must be driven in phase in shift mode.
@@ -294,20 +301,19 @@ number of their strap shapes.
 The items below are open in the delivered views. Each is listed in the
 project's pending list with its figure.
 
-- The top's detailed route left 32,329 markers, most of them in the merge
-  box at the east side of the west region, so the top's GDS is not clean
-  and its DRC and LVS are open.
-- Setup at the top misses by up to 208 ps at SS, at the enables of the
-  parser's split clock gates, and hold by up to 74 ps at the port inputs,
-  unrepaired. Flat timing of both levels misses by 517 ps (setup) and 107 ps
-  (hold) at SS.
-- The flat insertion reaches 608.3 ps and the skew 130.6 ps at SS, against
-  595 ps and 100 ps. The slice's own sinks spread over 101 ps at SS.
-- 68 logic cells of the merge box lie in the channel west of the first
-  slice column.
-- One inverter of the recirculation credit drives no load after the hop's
-  repeaters were inserted, and has no parasitics.
+- The top's detailed route (run top_n) left 43 markers, all in the middle
+  channel at two clock trunk buffers among the spine repeaters, so the top's
+  GDS is not clean: the sign-off router check finds about 45 markers and 5
+  shorts there, DRC 16 markers of 3 rules and LVS 4 shorts.
+- Setup at the top misses by 84.7 ps at SS in the parser walkers' register
+  paths. Hold misses by 4.6 ps (functional, FF) and 41.5 ps (shift, FF), and
+  324 pins exceed the slew limit at SS: the ECO that repairs them did not
+  land on this top. Flat timing of both levels misses by 84.7 ps (setup) and
+  by 132.1 ps (shift hold inside the east column's slices).
+- The flat skew is 122.1 ps at SS and 114.7 ps at FF, against 100 ps; the
+  insertion (576.5 ps at SS) meets its limit.
+- One inverter of the recirculation credit drives no load, and has no
+  parasitics; the ECO removes it, and did not land on this top.
 - The top's timing views were written with revision A's slice views only.
 - The register file's timing is typical only, so every path through it is
   an estimate.
-

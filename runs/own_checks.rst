@@ -116,3 +116,54 @@ slice SPEF, a slice that does not link, a cut parasitic and the clock cut by
 300 ps), ``scan-shift-bad``, ``sim-x-bad`` (296 unknown samples of
 ``hdr_ready``), ``targets-check-bad``, ``slice-check-bad`` and
 ``rev-b-count-bad`` (344 cells against the limit of 300).
+
+3 Results on the Top of Run top_f
+=================================
+
+``make own-checks`` ran again with its top checks only (``flat-timing``,
+``scan-shift-top`` and ``targets-check`` with their damaged runs) on the top
+of run top_f: the top of run top_n (commits ``64cd46d`` and ``82467ff``),
+finished without its ECO (Top Closure, section 18), with the slice and
+revision B of clean_1. The slice's own checks were not run again, since the
+slice did not change; their results of clean_1 stand (Top Closure, section
+16). ``ir-spread`` needs the top's sign-off power and is listed with the
+sign-off run.
+
+======================  =================================================  =========
+Check                   Result                                             Verdict
+======================  =================================================  =========
+scan-shift-top          10 chains, 0 mismatches                            PASS
+scan-shift-bad          the damaged chains fail                            PASS
+utilization             52.0% at floorplan                                 PASS
+channels                11.664 um between slices, 10.248 um between rows   PASS
+channel_cells           repeaters, clock buffers, taps and fill only       PASS
+outline                 die 605.664 x 241.920 um, 2.50:1                   PASS
+SLVT share              27,526 of 316,581 cells, 8.7%                      PASS
+latency                 10 cycles                                          PASS
+targets-check-bad       the damaged inputs fail                            PASS
+flat-timing             see the table below                                FAIL
+flat-timing-bad         each damaged input fails                           PASS
+======================  =================================================  =========
+
+==========  ==================  ==================  ====================  ===============
+Session     Setup WNS (ps)      Hold WNS (ps)       Insertion (ps)        Skew (ps)
+==========  ==================  ==================  ====================  ===============
+func SS     -84.7 (554)         -9.7 (20)           454.4 to 576.5        122.1
+func FF     +124.5              -28.8 (1,778)       279.2 to 393.9        114.7
+shift SS    +856.4              -132.1 (451)        454.4 to 576.5        122.1
+shift FF    +901.8              -129.1 (2,895)      279.2 to 393.9        114.7
+==========  ==================  ==================  ====================  ===============
+
+Against clean_1 (setup -996.5 ps, insertion up to 648.1 ps, skew 176.5 ps at
+SS): the core reset leaves no longer fail, the insertion meets its limit of
+595 ps, and the skew is still over 100 ps. The setup misses are the parser
+walkers' register paths. The functional hold misses at FF are header input
+paths into the parser's buffer registers (worst ``buffer_low[745]_reg/SI``).
+The shift hold misses of -129 to -132 ps lie inside the slices of the east
+column (``u_slice3`` and ``u_slice7``, ``u_ring_node.rdata_hold`` into
+``reg_wdata``, from the slice's clk tree into its ring_clk tree): their
+ring_clk pins arrive 76 ps after their clk pins at FF and 78 ps at SS on the
+routed top of clean_1 (an OpenROAD session outside the flow on its final
+database), where the tree stage's estimate put them 24 ps apart. Each
+session still fails its parasitics item on the dead inverter ``_31410_``,
+which the ECO removes but whose edits did not land on this top.

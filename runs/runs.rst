@@ -85,6 +85,12 @@ clean_1         top    GR         -47.9     -5,007    -3.9       832       n/a  
 clean_1         top    DR pass 5  n/a       n/a       n/a        832       61      603.5 x 239.8  top_closure.rst
 clean_1         top    GDS        -74.1     -16,139   -12.4      n/a       61      603.5 x 239.8  top_closure.rst
 record_top_5    top    sign-off   -264.3    -17,430   -55.4      n/a       61      603.5 x 239.8  top_closure.rst
+top_n           top    placement  -0.4      -1.0      n/a        n/a       n/a     603.5 x 239.8  top_closure.rst
+top_n           top    CTS        -31.8     -2,206    -76.8      n/a       n/a     603.5 x 239.8  top_closure.rst
+top_n           top    GR         -68.0     -6,936    +3.9       17        n/a     603.5 x 239.8  top_closure.rst
+top_n           top    DR pass 5  n/a       n/a       n/a        17        43      603.5 x 239.8  top_closure.rst
+top_n           top    ECO pass 3 n/a       n/a       n/a        n/a       45      603.5 x 239.8  top_closure.rst
+top_f           top    GDS        -84.7     -16,278   -5.0       n/a       43      603.5 x 239.8  top_closure.rst
 irprobe_1       top    IR only    n/a       n/a       n/a        n/a       n/a     603.5 x 239.8  top_closure.rst
 irprobe_2       top    IR only    n/a       n/a       n/a        n/a       n/a     603.5 x 239.8  top_closure.rst
 ==============  =====  =========  ========  ========  =========  ========  ======  =============  =========================
@@ -135,3 +141,9 @@ markers. Runs irprobe_1 and irprobe_2 are OpenROAD sessions outside the
 flow on the global route database of clean_1, with only the slices
 drawing current: 3.05% on VDD with whole supply pins and 0.10% with the
 pins in pieces.
+Run top_n built the top again on the slice of clean_1 with commits
+``64cd46d`` and ``82467ff``; its ECO stage stopped in the router's guide
+tiles pass after pass 3 (45 markers) and wrote no database, so its row
+gives that pass's markers only. Run top_f is top_n's routed database
+finished without the ECO's edits; its row is the finish stage's estimate
+on the extracted top, and its DRC column the detailed route's markers.
