@@ -194,7 +194,7 @@ coverage and mutants at both levels, lock, design and bench of revision B,
 the slice flow through placement with the floorplan and scan check (and that
 check failing on a damaged copy), the early sign-off of the placed slice, and
 the top's synthesis and slice views with the top's early sign-off. On a clean
-checkout with an empty HOME it took 10 min 47 s (commit `3cf1d13`).
+checkout with an empty HOME it took 11 min 23 s (commit `82467ff`).
 
 Other targets:
 
