@@ -160,6 +160,10 @@ $(TOP_BUILD)/6_2_repair.odb: $(TOP_BUILD)/stamps/repair
 	$(call top_stage,6_2_shift_list,ECO_STEP=shift_list SDC_FILE=constraints/hdisp_top.shift.sdc \
 	    openroad -no_init -exit flow/hdisp_top/route_eco.tcl)
 	$(call top_stage,6_2_repair,ECO_STEP=repair openroad -no_init -exit flow/hdisp_top/route_eco.tcl)
+	$(call top_stage,6_2_reroute_1,ECO_STEP=reroute ECO_ATTEMPT=1 openroad -no_init -exit flow/hdisp_top/route_eco.tcl)
+	$(call top_stage,6_2_reroute_2,ECO_STEP=reroute ECO_ATTEMPT=2 openroad -no_init -exit flow/hdisp_top/route_eco.tcl)
+	$(call top_stage,6_2_reroute_3,ECO_STEP=reroute ECO_ATTEMPT=3 openroad -no_init -exit flow/hdisp_top/route_eco.tcl)
+	$(call top_stage,6_2_check,ECO_STEP=check openroad -no_init -exit flow/hdisp_top/route_eco.tcl)
 
 $(TOP_BUILD)/6_3_swap.odb: $(TOP_BUILD)/6_2_repair.odb
 	cp $< $@

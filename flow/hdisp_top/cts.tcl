@@ -569,6 +569,69 @@ read_constraints
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Wide leaves
+# ----------------------------------------------------------------------------
+# The tree builder's clustering left some leaves much wider than its span:
+# in top_p one leaf of the top's ring tree, clkbuf_3_0_0_ring_clk, drove 13
+# registers over 33 by 63 um of the west region, and its routed wire gave
+# 82.2 ps of clock slew at TT against 60 (record_top_7, clocks). A leaf whose
+# sinks span more than leaf_span is split in two by a copy of its driver,
+# each half by the longer side of its box, and the copy stands at the middle
+# of its half, until every leaf fits (a span is the width plus the height).
+set leaf_span 60.0
+proc leaf_box {sinks} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+proc wide_leaves {} {
+    set leaves {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set master [[[$driver getInst] getMaster] getName]
+        if {![string match BUF* $master]} continue
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+            lappend sinks [list $iterm {*}[location $iterm]]
+        }
+        if {[llength $sinks] < 2} continue
+        lassign [leaf_box $sinks] x0 y0 x1 y1
+        if {($x1 - $x0) + ($y1 - $y0) > $::leaf_span} {
+            lappend leaves [list $net $sinks]
+        }
+    }
+    return $leaves
+}
+set leaf_splits 0
+for {set round 0} {$round < 6} {incr round} {
+    set leaves [wide_leaves]
+    if {[llength $leaves] == 0} break
+    foreach entry $leaves {
+        lassign $entry net sinks
+        lassign [leaf_box $sinks] x0 y0 x1 y1
+        set index [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+        set sorted [lsort -real -index $index $sinks]
+        set half   [lrange $sorted [expr {[llength $sorted] / 2}] end]
+        set driver [[$net getFirstOutput] getInst]
+        lassign [middle $half] x y
+        set copy [add_buffer [$driver getName]_leaf$leaf_splits [[$driver getMaster] getName] \
+            [[$driver findITerm A] getNet] $x $y]
+        foreach sink $half {
+            [lindex $sink 0] disconnect
+            [lindex $sink 0] connect $copy
+        }
+        incr leaf_splits
+    }
+}
+estimate_parasitics -placement
+puts "wide leaves: $leaf_splits split, [llength [wide_leaves]] still wider than $leaf_span um"
+
+# ----------------------------------------------------------------------------
 # Branch balancing
 # ----------------------------------------------------------------------------
 # The branches behind the clock gates and the register branches of each tap
@@ -693,273 +756,143 @@ puts [format "branch balancing: %d delay buffers, branches %.1f to %.1f ps" \
     $delay_index [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 
 # ----------------------------------------------------------------------------
-# Slice core clock taps
+# Slice core clock H-tree
 # ----------------------------------------------------------------------------
-# Each slice's clk pin gets a buffer of its own in front of the pin, fed from
-# one net on the tree's path from the root to the leaf nearest the pin. All
-# slices are tuned together in rounds, one estimate a round: a slice whose
-# registers would arrive late against the mean of the top's registers moves
-# its feed one level up, one that is early moves one level down, and the
-# last step within a level is the buffer's size.
+# The slices' clk pins get a tree of their own, an H along the middle
+# channel from a root beside the clk port: every pin has the same stages and
+# the same lengths of wire, and no leg is longer than slice_leg. In top_p
+# each slice's tap hung on the core trunk net that arrived nearest the
+# target, which was clk_spine_2's at x 96 um for the four western slices: a
+# net of 14 loads reaching back 188 um east to the taps at x 284 um, whose
+# routed wire gave 377.7 ps of slew at clkbuf_slice_5/A at TT (record_top_7)
+# and brought the slices' clk pins 40 to 107 ps later than the tree stage's
+# estimate. The column node drives its two slices' pins, which face the
+# middle channel at the column's middle, straight. The whole tree is then
+# delayed at its root to the target.
 set core_mean      [mean_arrival clk ss]
 set core_insertion [view_insertion clk ss]
 set core_latest    [view_insertion clk ss late]
 set core_target    [expr {min($core_mean - $core_insertion, $insertion_limit - $insertion_guard - $core_latest)}]
-set tree           [tree_nets clk]
-puts [format "slice clk taps: top registers at %.1f ps, slice insertion %.1f ps mean and %.1f ps latest, target %.1f ps" \
+puts [format "slice clk tree: top registers at %.1f ps, slice insertion %.1f ps mean and %.1f ps latest, target %.1f ps" \
     $core_mean $core_insertion $core_latest $core_target]
 
+set slice_leg 80.0
+proc slice_run {name input x0 y0 x1 y1} {
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set steps  [expr {max(1, int(ceil($length / $::slice_leg - 1e-6)))}]
+    set net $input
+    for {set step 1} {$step < $steps} {incr step} {
+        set fraction [expr {double($step) / $steps}]
+        set net [add_buffer ${name}_$step $::trunk_buffer $net \
+            [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
+    }
+    return [add_buffer $name $::trunk_buffer $net $x1 $y1]
+}
 
-set taps {}
-set tap_index 0
+set slice_columns [dict create]
 foreach entry $slice_taps {
     lassign $entry inst iterm
     lassign [location $iterm] pin_x pin_y
-    set box  [$inst getBBox]
-    set side [expr {abs($pin_y - [$box yMin] / double($dbu)) < abs($pin_y - [$box yMax] / double($dbu)) ? -1 : 1}]
-    set tap_y [expr {$pin_y + $side * $tap_offset}]
-
-    set nearest ""
-    foreach net $tree {
-        if {[$net getFirstOutput] eq "NULL"} continue
-        if {[net_arrival $net] + $tap_delay < $core_target - $tap_tolerance} continue
-        lassign [net_origin $net] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $tap_y)}]
-        if {$nearest eq "" || $distance < $nearest_distance} {
-            set nearest $net
-            set nearest_distance $distance
-        }
-    }
-    set path  [net_path $nearest]
-    set level [expr {[llength $path] - 1}]
-    while {$level > 0 && [net_arrival [lindex $path $level]] + $tap_delay > $core_target} {
-        incr level -1
-    }
-
-    set name   clkbuf_slice_$tap_index
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tap_buffers end]] $name]
-    set net    [odb::dbNet_create $block clknet_slice_$tap_index]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    [$buffer findITerm A] connect [lindex $path $level]
-    $iterm connect $net
-    $buffer setLocation [expr {round($pin_x * $dbu)}] [expr {round($tap_y * $dbu)}]
-    $buffer setPlacementStatus PLACED
-    incr tap_index
-    lappend taps [dict create inst $inst buffer $buffer path $path level $level size [expr {[llength $tap_buffers] - 1}] best {}]
+    dict lappend slice_columns [format %.3f $pin_x] $iterm
 }
-
-# Every tap tries each size on each level whose net starts within 120 ps
-# ahead of the target, all taps at once, one estimate a trial. It keeps the
-# latest setting that arrives by the target, since a late slice puts its
-# latest sinks over the insertion limit, and is then brought to the target
-# by delay buffers in front of its slice pin.
-set trials 0
-foreach tap $taps {
-    set levels {}
-    set path [dict get $tap path]
-    for {set level 0} {$level < [llength $path]} {incr level} {
-        set start [net_arrival [lindex $path $level]]
-        if {$start + $tap_delay <= $core_target + $tap_tolerance && $start + $tap_delay >= $core_target - 120.0} {
-            lappend levels $level
+proc slice_htree {name input from_x xs {columns slice_columns}} {
+    set center [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
+    set node $input
+    if {abs($center - $from_x) > 1.0} {
+        set node [slice_run $name $input $from_x $::trunk_y $center $::trunk_y]
+    }
+    if {[llength $xs] == 1} {
+        foreach iterm [dict get [set ::$columns] [lindex $xs 0]] {
+            $iterm connect $node
         }
+        return
     }
-    if {[llength $levels] == 0} {
-        lappend levels [dict get $tap level]
-    }
-    set trials [expr {max($trials, [llength $levels])}]
+    set half [expr {[llength $xs] / 2}]
+    slice_htree ${name}_w $node $center [lrange $xs 0 $half-1] $columns
+    slice_htree ${name}_e $node $center [lrange $xs $half end] $columns
 }
-set updated {}
-foreach tap $taps {
-    set levels {}
-    set path [dict get $tap path]
-    for {set level 0} {$level < [llength $path]} {incr level} {
-        set start [net_arrival [lindex $path $level]]
-        if {$start + $tap_delay <= $core_target + $tap_tolerance && $start + $tap_delay >= $core_target - 120.0} {
-            lappend levels $level
-        }
-    }
-    if {[llength $levels] == 0} {
-        lappend levels [dict get $tap level]
-    }
-    dict set tap levels $levels
-    dict set tap trials {}
-    lappend updated $tap
-}
-set taps $updated
+set slice_root [add_buffer clk_slices_root $root_buffer $clock_net $port_x $port_y]
+set slice_center [slice_run clk_slices_center $slice_root $port_x $port_y $port_x $trunk_y]
+slice_htree clk_slices_h $slice_center $port_x [lsort -real [dict keys $slice_columns]]
 
-for {set trial 0} {$trial < $trials} {incr trial} {
-    for {set size 0} {$size < [llength $tap_buffers]} {incr size} {
-        foreach tap $taps {
-            set levels [dict get $tap levels]
-            set level  [lindex $levels [expr {min($trial, [llength $levels] - 1)}]]
-            set buffer [dict get $tap buffer]
-            [$buffer findITerm A] disconnect
-            [$buffer findITerm A] connect [lindex [dict get $tap path] $level]
-            $buffer swapMaster [[ord::get_db] findMaster [lindex $tap_buffers $size]]
-        }
-        estimate_parasitics -placement
-        set updated {}
-        foreach tap $taps {
-            set levels  [dict get $tap levels]
-            set level   [lindex $levels [expr {min($trial, [llength $levels] - 1)}]]
-            set arrival [pin_arrival [get_pins [[dict get $tap inst] getName]/clk] ss]
-            dict lappend tap trials [list $arrival $level $size]
-            lappend updated $tap
-        }
-        set taps $updated
-    }
-}
-
-foreach tap $taps {
-    set early [lsort -real -index 0 -decreasing \
-        [lmap trial [dict get $tap trials] {expr {[lindex $trial 0] <= $core_target + 2.0 ? $trial : [continue]}}]]
-    set choice [expr {[llength $early] ? [lindex $early 0] : [lindex [lsort -real -index 0 [dict get $tap trials]] 0]}]
-    lassign $choice arrival level size
-    set buffer [dict get $tap buffer]
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [lindex [dict get $tap path] $level]
-    $buffer swapMaster [[ord::get_db] findMaster [lindex $tap_buffers $size]]
-    puts [format "%-9s clk fed from %-30s level %d of %d by %-20s at %6.1f ps, %d trials" \
-        [[dict get $tap inst] getName] [[lindex [dict get $tap path] $level] getName] \
-        $level [expr {[llength [dict get $tap path]] - 1}] [lindex $tap_buffers $size] $arrival \
-        [llength [dict get $tap trials]]]
-}
-global_connect
-
-# One delay buffer a round for each early tap. A buffer in front of the
-# slice pin added 25 to 30 ps at SS, not the 18 ps of a step in the tree, so
-# in top_route_5 the rounds that counted buffers from the error overshot the
-# target by up to 15.4 ps. A buffer that lands a tap beyond the target is
-# tried at the larger sizes, which add less, and taken out if it still does.
-set slice_delays  0
-set delay_sizes   [list $delay_buffer BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L]
-set settled       {}
-for {set round 0} {$round < 3 * $balance_rounds} {incr round} {
-    estimate_parasitics -placement
-    set added {}
-    foreach tap $taps {
-        set name  [[dict get $tap inst] getName]
-        if {$name in $settled} continue
-        set pin   [get_pins $name/clk]
-        set error [expr {[pin_arrival $pin ss] - $core_target}]
-        if {$error > -$tap_tolerance} continue
-        lassign [location [[dict get $tap inst] findITerm clk]] x y
-        set buffer_name clk_slice_delay_$slice_delays
-        insert_buffer -buffer_cell $delay_buffer -load_pins $pin -location [list $x $y] \
-            -buffer_name $buffer_name
-        incr slice_delays
-        lappend added $name
-    }
-    if {[llength $added] == 0} break
-    estimate_parasitics -placement
-    # The buffer is the driver of the slice pin's net, since insert_buffer
-    # adds a number to the name that it is given
-    foreach name $added {
-        set buffer [[[[$block findInst $name] findITerm clk] getNet] getFirstOutput]
-        set buffer [$buffer getInst]
-        foreach size $delay_sizes {
-            $buffer swapMaster [[ord::get_db] findMaster $size]
-            estimate_parasitics -placement
-            if {[pin_arrival [get_pins $name/clk] ss] <= $core_target + 2.0} break
-        }
-        if {[pin_arrival [get_pins $name/clk] ss] > $core_target + 2.0} {
-            set input  [[$buffer findITerm A] getNet]
-            set output [[$buffer findITerm Y] getNet]
-            foreach iterm [$output getITerms] {
-                if {[$iterm getInst] ne $buffer} {
-                    $iterm disconnect
-                    $iterm connect $input
-                }
-            }
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $output
-            lappend settled $name
-        }
-    }
+proc slice_clk_arrivals {} {
+    return [lmap entry $::slice_taps {pin_arrival [get_pins [[lindex $entry 0] getName]/clk] ss}]
 }
 estimate_parasitics -placement
-foreach tap $taps {
-    set name [[dict get $tap inst] getName]
+set arrivals [slice_clk_arrivals]
+puts [format "slice clk tree: pins at %.1f to %.1f ps before its delay" \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+
+# Delay buffers behind the root until the pins reach the target; the last
+# one takes the size that lands nearest it
+set slice_delays 0
+proc slice_delay_cells {} {
+    return [lmap inst [[ord::get_db_block] getInsts] {
+        expr {[string match clk_slices_delay_* [$inst getName]] ? $inst : [continue]}
+    }]
+}
+set delay_cells {}
+while {[mean [slice_clk_arrivals]] < $core_target - $tap_tolerance && $slice_delays < 40} {
+    insert_buffer -buffer_cell $delay_buffer -net net_clk_slices_root -location [list $port_x $port_y] \
+        -buffer_name clk_slices_delay_$slice_delays
+    estimate_parasitics -placement
+    set cells [slice_delay_cells]
+    set buffer [lindex [lmap inst $cells {expr {$inst in $delay_cells ? [continue] : $inst}}] 0]
+    set delay_cells $cells
+    incr slice_delays
+}
+if {$slice_delays > 0} {
+    set best ""
+    foreach size [list $delay_buffer BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L] {
+        $buffer swapMaster [[ord::get_db] findMaster $size]
+        estimate_parasitics -placement
+        set error [expr {abs([mean [slice_clk_arrivals]] - $core_target)}]
+        if {$best eq "" || $error < [lindex $best 1]} {
+            set best [list $size $error]
+        }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    estimate_parasitics -placement
+}
+set arrivals [slice_clk_arrivals]
+foreach entry $slice_taps {
+    set name [[lindex $entry 0] getName]
     puts [format "%-9s clk at %6.1f ps against %6.1f ps" $name [pin_arrival [get_pins $name/clk] ss] $core_target]
 }
-puts "slice clk taps: $slice_delays delay buffers"
+puts [format "slice clk tree: %d delay buffers, pins at %.1f to %.1f ps against %.1f ps" \
+    $slice_delays [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $core_target]
 
 # ----------------------------------------------------------------------------
-# Slice ring clock trunk
+# Slice ring clock H-tree
 # ----------------------------------------------------------------------------
 # The tree builder spread the eight slices' ring_clk pins over branches of
-# 430 um on average, which arrived at 890 ps. A trunk of repeaters runs along
-# the middle channel instead, from a root beside the port, with a node west
-# of each column of slices. Each node drives one buffer for each slice of its
-# column, and the nearer columns are delayed to the farthest.
+# 430 um on average, which arrived at 890 ps. They get an H-tree of their
+# own like the clk pins', from a root beside the ring_clk port along the
+# middle channel, with a node in each channel between slice columns, where
+# the columns' ring_clk pins face it, driving its two slices' pins. In top_p
+# this was a chain of nodes with the nearer columns delayed by up to six
+# buffers, so that the slices' two clock pins came through trees of
+# different make, and the routed wires moved them apart: the slices' clk
+# pins came up to 95 ps after their ring_clk pins at SS (make flat-timing on
+# top_p), and at FF the ring pins were 14 to 39 ps early.
 set ring_box [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
 set ring_location [list [expr {([$ring_box xMin] + [$ring_box xMax]) / 2.0 / $dbu + 2.0}] \
                         [expr {([$ring_box yMin] + [$ring_box yMax]) / 2.0 / $dbu}]]
 
-set columns [dict create]
+set ring_columns [dict create]
 foreach iterm $slice_ring_pins {
-    dict lappend columns [[[$iterm getInst] getBBox] xMin] $iterm
+    set node_x [expr {[[[$iterm getInst] getBBox] xMin] / double($dbu) - $slice_channel / 2.0}]
+    dict lappend ring_columns [format %.3f $node_x] $iterm
 }
-
-
-set trunk [add_buffer ring_clk_slices_root $root_buffer [[$block findBTerm ring_clk] getNet] {*}$ring_location]
-set trunk_x [lindex $ring_location 0]
-set column_taps {}
-set node 0
-foreach column_x [lsort -integer [dict keys $columns]] {
-    set node_x [expr {$column_x / double($dbu) - $slice_channel / 2.0}]
-    set step 0
-    while {$node_x - $trunk_x > 1.5 * $trunk_step} {
-        set trunk_x [expr {$trunk_x + $trunk_step}]
-        set trunk [add_buffer ring_trunk_${node}_$step $trunk_buffer $trunk $trunk_x $trunk_y]
-        incr step
-    }
-    set trunk   [add_buffer ring_node_$node $trunk_buffer $trunk $node_x $trunk_y]
-    set trunk_x $node_x
-    set taps {}
-    foreach iterm [dict get $columns $column_x] {
-        set inst [$iterm getInst]
-        set tap  [add_buffer ring_tap_[$inst getName] $trunk_tap $trunk $node_x $trunk_y]
-        $iterm connect $tap
-        lappend taps [$block findInst ring_tap_[$inst getName]]
-    }
-    lappend column_taps [list $trunk $taps]
-    incr node
-}
+set ring_xs       [lsort -real [dict keys $ring_columns]]
+set ring_center_x [expr {([lindex $ring_xs 0] + [lindex $ring_xs end]) / 2.0}]
+set ring_root     [add_buffer ring_clk_slices_root $root_buffer [[$block findBTerm ring_clk] getNet] {*}$ring_location]
+set ring_center   [slice_run ring_slices_center $ring_root {*}$ring_location $ring_center_x $trunk_y]
+slice_htree ring_slices_h $ring_center $ring_center_x $ring_xs ring_columns
 estimate_parasitics -placement
-
-proc column_mean {taps} {
-    set arrivals {}
-    foreach tap $taps {
-        foreach iterm [[[$tap findITerm Y] getNet] getITerms] {
-            if {[[$iterm getInst] getName] ne [$tap getName]} {
-                lappend arrivals [pin_arrival [get_pins [[$iterm getInst] getName]/ring_clk] ss]
-            }
-        }
-    }
-    return [mean $arrivals]
-}
-
-set latest 0
-foreach entry $column_taps {
-    set latest [expr {max($latest, [column_mean [lindex $entry 1]])}]
-}
-set column_index 0
-foreach entry $column_taps {
-    lassign $entry net taps
-    set count 0
-    while {[column_mean $taps] < $latest - $ring_tolerance && $count < 20} {
-        set loads [lmap tap $taps {get_pins [$tap getName]/A}]
-        lassign [location [[lindex $taps 0] findITerm A]] x y
-        insert_buffer -buffer_cell $ring_buffer -net [[[lindex $taps 0] findITerm A] getNet] \
-            -load_pins $loads -location [list $x $y] -buffer_name ring_column_${column_index}_delay_$count
-        estimate_parasitics -placement
-        incr count
-    }
-    puts [format "ring column %d: %d delay buffers, slices at %.1f ps" $column_index $count [column_mean $taps]]
-    incr column_index
-}
+set arrivals [lmap iterm $slice_ring_pins {pin_arrival [get_pins [[$iterm getInst] getName]/ring_clk] ss}]
+puts [format "slice ring clock tree: pins at %.1f to %.1f ps before its delay" \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 
 # ----------------------------------------------------------------------------
 # Ring clock trees balanced to the core tree
@@ -1005,7 +938,41 @@ if {$top_root eq ""} {
     error "no root of the top's ring tree on the ring_clk port net"
 }
 set top_delays [delay_branch ring_clk $top_root {mean_arrival ring_clk ss} [mean_arrival clk ss] ring_clk_delay]
-set slice_delays [delay_branch net_ring_clk_slices_root "" {slice_mean ring_clk} [slice_mean clk] ring_clk_slices_delay]
+# The slices' ring tree is delayed at its root to their clk pins, and the
+# last buffer takes the size that lands nearest them
+set ring_target [slice_mean clk]
+puts [format "ring clock: slice pins %.1f ps against clk pins %.1f ps before the slices' delay" \
+    [slice_mean ring_clk] $ring_target]
+proc ring_delay_cells {} {
+    return [lmap inst [[ord::get_db_block] getInsts] {
+        expr {[string match ring_clk_slices_delay_* [$inst getName]] ? $inst : [continue]}
+    }]
+}
+set slice_delays 0
+set delay_cells  {}
+set buffer       ""
+while {[slice_mean ring_clk] < $ring_target - $ring_tolerance && $slice_delays < 40} {
+    insert_buffer -buffer_cell $ring_buffer -net net_ring_clk_slices_root -location $ring_location \
+        -buffer_name ring_clk_slices_delay_$slice_delays
+    estimate_parasitics -placement
+    set cells  [ring_delay_cells]
+    set buffer [lindex [lmap inst $cells {expr {$inst in $delay_cells ? [continue] : $inst}}] 0]
+    set delay_cells $cells
+    incr slice_delays
+}
+if {$buffer ne ""} {
+    set best ""
+    foreach size [list $ring_buffer BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L] {
+        $buffer swapMaster [[ord::get_db] findMaster $size]
+        estimate_parasitics -placement
+        set error [expr {abs([slice_mean ring_clk] - $ring_target)}]
+        if {$best eq "" || $error < [lindex $best 1]} {
+            set best [list $size $error]
+        }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    estimate_parasitics -placement
+}
 puts [format "ring clock: %d delay buffers before the top's tree, %d before the slices'" $top_delays $slice_delays]
 puts [format "ring clock: top registers %.1f ps against clk %.1f ps, slice pins %.1f ps against clk pins %.1f ps at SS" \
     [mean_arrival ring_clk ss] [mean_arrival clk ss] [slice_mean ring_clk] [slice_mean clk]]

@@ -94,13 +94,58 @@ set hold_eco    [expr {![info exists ::env(HOLD_ECO)] || $::env(HOLD_ECO) ne "0"
 # RSZ-0074 on the first sized gate, so it is off by default
 set eco_setup   [expr {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP) eq "1"}]
 set shift_file  $build_dir/6_2_shift_misses.tcl
+set eco_pins_file $build_dir/6_2_eco_pins.txt
+# The ECO's route has its own bound: in run top_n its fifth pass was the
+# router's guide tiles pass, which ran on one thread for over 20 minutes at
+# 43 markers and was stopped (45 after its fourth pass)
+set passes {}
+if {[info exists ::env(ECO_DR_PASSES)] && $::env(ECO_DR_PASSES) ne ""} {
+    set passes [list -droute_end_iter $::env(ECO_DR_PASSES)]
+}
 set hold_margin 10.0
+
+# ----------------------------------------------------------------------------
+# Detailed route, and the sessions that route again
+# ----------------------------------------------------------------------------
+# The router can stop with DRT-1231 on a pin beside a new cell whose net the
+# stage did not change (clean_1 and top_p: entries[583]_reg/SE, in pass 2).
+# A stopped route leaves the database in memory without its wires: in top_p
+# the retry in the same session routed the whole top and was stopped. The
+# pins that it names are therefore written to a file, and a new session
+# (ECO_STEP = reroute, at most three) opens the edited database that was
+# written ahead of the route, takes the wires off every net of those pins'
+# cells, and routes again.
+proc eco_detailed_route {attempt passes} {
+    set log $::reports/6_2_eco_route_$attempt.log
+    proc eco_route_once {} [list detailed_route -output_drc $::reports/6_2_eco_drc.rpt -verbose 1 {*}$passes]
+    if {![catch {tee -file $log eco_route_once} message]} {
+        write_stage 6_2_repair
+        return
+    }
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    set pins [lmap {whole pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {set pin}]
+    set pins [lsort -unique $pins]
+    if {[llength $pins] == 0} {
+        error "eco: detailed route stopped without a pin to free: $message"
+    }
+    set handle [open $::eco_pins_file a]
+    foreach pin $pins {
+        puts $handle $pin
+    }
+    close $handle
+    puts "eco: route attempt $attempt stopped on [llength $pins] pins without access ([lrange $pins 0 4]); a new session routes again"
+}
 
 if {$step eq "shift_list"} {
     open_eco $build_dir/6_2_named.odb
     write_hold_misses $hold_margin $shift_file
 }
 
+if {$step eq "repair"} {
+    file delete -force $build_dir/6_2_repair.odb $build_dir/6_2_eco_edit.odb $eco_pins_file
+}
 if {$step eq "repair" && !$hold_eco} {
     open_eco $build_dir/6_2_named.odb
     write_stage 6_2_repair
@@ -180,6 +225,14 @@ if {$step eq "repair" && $hold_eco} {
             lappend locked $inst
         }
     }
+    # New cells keep a site free at each side, so that the pins of the
+    # locked cells beside them keep their access points (DRT-1231 in top_p)
+    set new_masters [lsort -unique [lmap inst [$block getInsts] {
+        expr {[info exists master_before([$inst getName])] && $master_before([$inst getName]) eq [[$inst getMaster] getName] ? [continue] : [[$inst getMaster] getName]}
+    }]]
+    if {[llength $new_masters]} {
+        set_placement_padding -masters $new_masters -left 1 -right 1
+    }
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
@@ -200,41 +253,25 @@ if {$step eq "repair" && $hold_eco} {
     }
     puts "eco: $changed nets with new or moved pins rerouted"
     global_route -end_incremental
-    # The ECO's route has its own bound: in run top_n its fifth pass was the
-    # router's guide tiles pass, which ran on one thread for over 20 minutes
-    # at 43 markers and was stopped (45 after its fourth pass)
-    set passes {}
-    if {[info exists ::env(ECO_DR_PASSES)] && $::env(ECO_DR_PASSES) ne ""} {
-        set passes [list -droute_end_iter $::env(ECO_DR_PASSES)]
-    }
 
-    # The router can stop with DRT-1231 on a pin beside a new cell whose net
-    # the stage did not change (clean_1: entries[583]_reg/SE and a walker
-    # register's D, in pass 2). Those nets lose their wires too, and the
-    # route runs again, at most three times. A stopped route leaves the
-    # database without its wires, so the next one routes the whole top.
-    proc eco_detailed_route {attempt passes} {
-        set log $::reports/6_2_eco_route_$attempt.log
-        proc eco_route_once {} [list detailed_route -output_drc $::reports/6_2_eco_drc.rpt -verbose 1 {*}$passes]
-        if {![catch {tee -file $log eco_route_once} message]} {
-            return {}
-        }
-        set handle [open $log]
-        set text [read $handle]
+    # The database goes to disk before the detailed route, for the sessions
+    # that route again if the router stops (see below)
+    write_stage 6_2_eco_edit
+    eco_detailed_route 0 $passes
+}
+
+if {$step eq "reroute"} {
+    set attempt $::env(ECO_ATTEMPT)
+    if {[file exists $build_dir/6_2_repair.odb]} {
+        puts "eco: routed, no new session needed"
+    } elseif {![file exists $eco_pins_file]} {
+        error "eco: no routed database and no pins to free"
+    } else {
+        set handle [open $eco_pins_file]
+        set pins [lsort -unique [split [string trim [read $handle]] "\n"]]
         close $handle
-        set pins [lmap {whole pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {set pin}]
-        set pins [lsort -unique $pins]
-        if {[llength $pins] == 0} {
-            error "eco: detailed route stopped without a pin to free: $message"
-        }
-        return $pins
-    }
-    for {set attempt 0} {1} {incr attempt} {
-        set pins [eco_detailed_route $attempt $passes]
-        if {[llength $pins] == 0} break
-        if {$attempt >= 3} {
-            error "eco: detailed route still stops on pins without access after $attempt retries: [lrange $pins 0 4]"
-        }
+        open_eco $build_dir/6_2_eco_edit.odb
+        set block [ord::get_db_block]
         global_route -start_incremental
         set freed 0
         foreach pin $pins {
@@ -252,8 +289,15 @@ if {$step eq "repair" && $hold_eco} {
                 }
             }
         }
-        puts "eco: route attempt $attempt stopped on [llength $pins] pins without access ([lrange $pins 0 4]); $freed of their cells' nets rerouted"
+        puts "eco: attempt $attempt frees $freed nets of the cells of [llength $pins] pins"
         global_route -end_incremental
+        eco_detailed_route $attempt $passes
     }
-    write_stage 6_2_repair
+}
+
+if {$step eq "check"} {
+    if {![file exists $build_dir/6_2_repair.odb]} {
+        error "eco: the detailed route still stopped on pins without access after three new sessions"
+    }
+    puts "eco: routed"
 }
