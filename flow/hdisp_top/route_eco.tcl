@@ -225,15 +225,19 @@ if {$step eq "repair" && $hold_eco} {
             lappend locked $inst
         }
     }
-    # New cells keep a site free at each side, so that the pins of the
-    # locked cells beside them keep their access points (DRT-1231 in top_p)
-    set new_masters [lsort -unique [lmap inst [$block getInsts] {
-        expr {[info exists master_before([$inst getName])] && $master_before([$inst getName]) eq [[$inst getMaster] getName] ? [continue] : [[$inst getMaster] getName]}
-    }]]
-    if {[llength $new_masters]} {
-        set_placement_padding -masters $new_masters -left 1 -right 1
-    }
+    # New and resized cells keep a site free at each side, so that the pins
+    # of the locked cells beside them keep their access points (DRT-1231 in
+    # top_p). The padding is set on those cells only and taken off again
+    # before the placement check: set on their masters it bound the locked
+    # cells of the same masters too, which then failed it (DPL-0033 in run
+    # top_r).
+    set moving [lmap inst [$block getInsts] {
+        expr {[$inst getPlacementStatus] eq "PLACED" ? [$inst getName] : [continue]}
+    }]
+    puts "eco: [llength $moving] new or resized cells to legalize"
+    set_placement_padding -instances [get_cells $moving] -left 1 -right 1
     detailed_placement
+    set_placement_padding -instances [get_cells $moving] -left 0 -right 0
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
