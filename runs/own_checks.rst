@@ -217,3 +217,60 @@ first stage, from the clk tree into the ring_clk tree), whose clk pins now
 come up to 95 ps after their ring_clk pins at SS. The one unannotated driver is
 the dead inverter ``_31410_``, which the ECO removes, and the ECO's edits
 are not on this top.
+
+5 Results on the Top of Run top_r
+=================================
+
+The top checks ran on the top of run top_r (commits ``ad463a9`` and
+``9c71483``, finished without its ECO, Top Closure section 22), with the
+slice and revision B of clean_1: ``flat-timing`` (four sessions, two
+threads each), ``flat-timing-bad``, ``scan-shift-top`` and
+``targets-check`` by make, one after the other, beside the sign-off run
+record_top_8.
+
+======================  =================================================  =========
+Check                   Result                                             Verdict
+======================  =================================================  =========
+scan-shift-top          10 chains, 0 mismatches                            PASS
+utilization             52.0% at floorplan                                 PASS
+channels                11.664 um between slices, 10.248 um between rows   PASS
+channel_cells           repeaters, clock buffers, taps and fill only       PASS
+outline                 die 605.664 x 241.920 um, 2.50:1                   PASS
+SLVT share              28,110 of 317,026 cells, 8.9%                      PASS
+latency                 10 cycles                                          PASS
+flat-timing             see the table below                                FAIL
+flat-timing-bad         each damaged input fails                           PASS
+======================  =================================================  =========
+
+==========  ==================  ==================  ====================  ===============
+Session     Setup WNS (ps)      Hold WNS (ps)       Insertion (ps)        Skew (ps)
+==========  ==================  ==================  ====================  ===============
+func SS     -91.3 (615)         -28.6 (260)         471.5 to 570.1        98.6
+func FF     +131.5              -48.0 (4,606)       298.7 to 391.0        92.3
+shift SS    +859.1              -127.1 (588)        471.5 to 570.1        98.6
+shift FF    +902.9              -124.7 (6,435)      298.7 to 391.0        92.3
+==========  ==================  ==================  ====================  ===============
+
+The insertion and skew pass for the first time on a routed top: 570.1 ps
+(limit 595) and 98.6 ps (limit 100) at SS, 391.0 and 92.3 ps at FF, over
+46,221 clock pins (667.9 and 161.9 ps at SS on top_p). The slices' clk
+pins now come through the H-tree, and an OpenROAD session on the final
+database with its extracted parasitics puts them at 302.9 to 307.8 ps at
+SS and 188.5 to 192.7 ps at FF, all eight within 5 ps.
+
+The shift hold misses are the ring_clk tree's: the slices' ring_clk pins
+came at 350.6 to 366.5 ps at SS and 241.2 to 255.7 ps at FF in the same
+session, 48 to 63 ps after their clk pins, where the tree stage had them
+within 17 ps. The worst path, at FF, runs inside ``u_slice2`` from
+``u_ring_node.rdata_hold[16]_reg`` (clk tree, 290.5 ps) into
+``reg_wdata[16]_reg`` (ring_clk tree, 454.2 ps; the slice pin at 291.5
+ps, then the slice's own eight ring delay buffers). The routed wires of
+the ring H-tree's nets are up to 59% longer than their legs and wander
+over M4 to M7 (``net_ring_slices_h_w`` 184 um for two legs of 58 um), and
+its two western leaves run 110 um on M3 to the slices' ring_clk pins while
+the eastern two run on M7 (an OpenROAD session on the final database
+reading each net's wire by layer). The clk H-tree's nets are at most 20%
+longer than their legs and run mostly on M5 and M6. The functional hold and setup misses are those of a top without the
+ECO's edits (section 22 of Top Closure): setup -91.3 ps in the parser
+walkers. The one unannotated driver is the dead inverter ``_31410_``,
+which the ECO removes.

@@ -95,6 +95,9 @@ top_p           top    CTS        -28.0     -1,141    -66.8      n/a       n/a  
 top_p           top    GR         -47.7     -5,198    +0.6       34        n/a     603.5 x 239.8  top_closure.rst
 top_p           top    DR pass 5  -80.0     -18,027   -9.3       34        63      603.5 x 239.8  top_closure.rst
 record_top_7    top    sign-off   -80.0     -17,930   -68.2      n/a       63      603.5 x 239.8  top_closure.rst
+top_r           top    CTS        -27.8     -1,275    -68.0      n/a       n/a     603.5 x 239.8  top_closure.rst
+top_r           top    GR         -49.0     -5,542    +5.5       220       n/a     603.5 x 239.8  top_closure.rst
+top_r           top    DR pass 5  -91.3     -20,086   -13.4      220       90      603.5 x 239.8  top_closure.rst
 irprobe_1       top    IR only    n/a       n/a       n/a        n/a       n/a     603.5 x 239.8  top_closure.rst
 irprobe_2       top    IR only    n/a       n/a       n/a        n/a       n/a     603.5 x 239.8  top_closure.rst
 ==============  =====  =========  ========  ========  =========  ========  ======  =============  =========================
@@ -158,3 +161,9 @@ and hold of the ECO stage's first step on the routed database.
 record_top_7 is the sign-off run of top_p (the whole command with
 ``--record``); its hold is the worst over both modes (shift mode at FF),
 and its DRC column gives the router check's markers.
+Run top_r built the top again from top_p's placement with commits
+``ad463a9`` and ``9c71483`` (H-trees for the slices' clk and ring_clk
+pins, wide clock leaves split, the ECO's route retried in new sessions);
+its ECO stopped on DRT-1231 in each of three sessions and the top was
+finished without the ECO's edits, so its DR row is the finish stage's
+estimate on the extracted top, with the detailed route's markers.

@@ -25,9 +25,10 @@ floorplan is in `runs/top_placement.png`, and the router's 117 markers on it
 in `runs/top_route_6_markers.png` (those of the first try on the 2.50:1
 outline in `runs/top_route_markers.png`). The routed tops of runs `top_f`
 and `top_p` are in `runs/top_f_routed.png` and `runs/top_p_routed.png`
-(written by `flow/picture.tcl` from their final databases), and the 63
-router markers of `top_p` in `runs/top_p_markers.png` (written by
-`flow/marker_map.py`).
+(written by `flow/picture.tcl` from their final databases), that of run
+`top_r` in `runs/top_r_routed.png` (written by `flow/picture.py`, which
+`flow/picture.tcl` calls, from its final DEF), and the 63 router markers of
+`top_p` in `runs/top_p_markers.png` (written by `flow/marker_map.py`).
 
 ## Status
 
@@ -39,61 +40,48 @@ revision B, made again by its ECO on that database (`record_b_3`, SIGNOFF
 PASS, 30 checks). The slice's own checks passed in the same build folder,
 each seen failing on its damaged input.
 
-The top of this release's figures is run `top_p` (`runs/top_closure.rst`,
-section 20), built from run `top_n`'s placement with commit `003c0c2`,
-whose changes answer a cause found in `top_n`'s tree stage: the setup
-repair after the branch
-balancing swapped 14 of the tree's LVT trunk cells to SLVT, which spread
-the top's registers from 563-596 ps to 506.4-588.1 ps at SS and put the
-slices' clk pins 14 to 55 ps ahead of their ring_clk pins. The trunk is now
-built in SLVT and every clock buffer is held dont_touch before any repair;
-its middle-channel repeaters stand where the channels between the slice
-columns cross it; and a shared hold cell drives at most 8 pins. At the tree
-stage the top's registers came at 519.8 to 561.7 ps at SS, and the global
-route read setup -47.7 ps (-68.0 in `top_n`). Routed, the longer trunk legs
-(116 to 130 um) came out much slower than estimated, so the slices' clk
-pins arrived 45 to 107 ps late and the flat insertion rose to 667.9 ps
-(576.5 in `top_f`); the 63 router markers after pass 5 lie in the middle
-channel over slice column 0, among the spine nets, no longer at a trunk
-buffer. The ECO stage stopped on DRT-1231 at `entries[583]_reg/SE`, the pin
-of `clean_1`, and its retry rerouted the whole top, so `top_p` was finished
-without the ECO's edits, as `top_f` was. A setup repair at the global route
-crashed once and stalled once and is off.
+The top of this release's figures is run `top_r` (`runs/top_closure.rst`,
+section 22), built from run `top_p`'s placement with commits `ad463a9` and
+`9c71483`, whose changes answer a cause found in `top_p`: each slice's clk
+tap hung on the core trunk net that arrived nearest its target, for the
+western slices a net reaching back 188 um with 377.7 ps of slew, so the
+routed clk pins came 40 to 107 ps after their estimate. The slices' clk
+and ring_clk pins now have H-trees of their own along the middle channel,
+legs of at most 80 um and equal for every pin, each delayed at its root;
+clock leaves wider than 60 um are split; and the ECO's route, if it stops,
+is retried in a new session from the database written ahead of it.
+Routed, the eight clk pins came within 5 ps of each other, and flat the
+insertion (570.1 ps at SS) and skew (98.6 ps at SS, 92.3 ps at FF) pass
+for the first time. The ring H-tree's routed wires wander (up to 59% longer
+than its legs, its western leaves on M3), so the slices' ring_clk pins came
+48 to 63 ps after their clk pins, and flat shift hold inside the slices is
+-124.7 ps at FF. The ECO's route stopped on DRT-1231 in all three of its
+sessions, each time at another register pin that no edit touched, so
+`top_r` was finished without the ECO's edits, as `top_p` was: setup -91.3
+ps at SS (the parser walkers), hold -13.4 ps at FF and 342 slew pins at SS
+by the finish stage's estimate.
 
-Its sign-off is run `record_top_7`, the whole command with `--record` on
-the final top of `top_p` (`runs/top_closure.rst`, section 21): SIGNOFF FAIL, 21
-checks passed, among them sdc, constrained and exceptions on the routed top
-for the first time. grid failed: the tree stage held the clock trees
-dont_touch before it joined the ring trunk's supply pins, and
-`global_connect` leaves a held cell alone, so 88 supply pins were on no net
-(commit `d521055` joins them first; not yet run). record failed only on its
-pending row, which is removed; the run wrote the top's figures to
-`runs/signoff.csv`. Open: slack (setup -80.0 ps at SS, the walkers; hold
--50.7 ps functional and -68.2 ps in shift mode at FF), electrical (341 slew
-pins at SS), routing (63 markers, 13 rules), DRC (5 rules, 34 markers) and
-LVS (9 shorts), all in the middle channel over slice column 0, clocks
-(clock slew 82.2 ps at TT at 11 of the ring node's register pins, the
-first run in which the check ended) and ir, which could not count the
-ring trunk's current without its supply pins.
+Its sign-off run `record_top_8` (the whole command with `--record`) was
+running at this commit. The sign-off figures in the table below are those
+of `record_top_7` on the top of run `top_p` (`runs/top_closure.rst`,
+section 21: SIGNOFF FAIL, 21 passed; grid failed on the ring trunk's 88
+supply pins, whose cause commit `d521055` removes and which `top_r` is the
+first run to carry; routing, ir, drc, lvs, slack, clocks and electrical
+open).
 
-The own checks on the same top (`runs/own_checks.rst`, section 4): targets
-(outline 2.50:1, channels and their contents, utilization, SLVT 8.9%,
-latency 10 cycles) and scan shift of the top pass; flat timing fails in all
-four sessions: setup -80.0 ps (the walkers), insertion 505.9 to 667.9 ps at
-SS (limit 595), skew 161.9 ps at SS and 164.5 ps at FF, hold -37.2 ps
-functional at FF and -88.8 ps in shift mode at FF inside the west column's
-slices, whose clk pins now come up to 95 ps after their ring_clk pins.
-`make ir-spread`, which stands in for the drop's tool item, gives 1.24% on
-VDD and 1.25% on VSS with record_top_7's power, and `ir-spread-bad` fails
-at 3.05% as it must.
+The own checks on `top_r` (`runs/own_checks.rst`, section 5): targets
+(outline 2.50:1, channels, utilization 52.0%, SLVT 8.9%, latency 10
+cycles), scan shift of the top and `flat-timing-bad` pass; flat timing
+fails on setup -91.3 ps and hold (-48.0 ps functional and -124.7 ps in
+shift mode at FF), with insertion and skew within their limits.
 
 The figures below come from the RTL frozen at `c915493` with the later
 changes listed in the specification's section 12: the slice's from run
-`clean_1` (commits `815505f` to `a474079`), the top's from run `top_p`
-(commit `003c0c2`) and its sign-off run `record_top_7`, unless a row names
-another run. Commit `d521055` came after `top_p` and changes only where
-the tree stage joins the trees' supply pins; it has not been run. Figures that rest on the register file's
-typical-only view are estimates.
+`clean_1` (commits `815505f` to `a474079`), the top's own-check figures
+from run `top_r` (commits `ad463a9` and `9c71483`), the top's sign-off
+figures from run `top_p` (commit `003c0c2`) and its sign-off run
+`record_top_7`, unless a row names another run. Figures that rest on the
+register file's typical-only view are estimates.
 
 The targets of the specification against the measured results are listed
 below. Figures are the sign-off command's unless the source is an own check.
@@ -106,22 +94,22 @@ below. Figures are the sign-off command's unless the source is an own check.
 | Routing, DRC, LVS, top | clean | router check: 13 rules, 63 markers, 12 shorts, in the middle channel over slice column 0 (x 120 to 200 um) and at x 250 and 400 um; DRC 5 rules, 34 markers (M6.S.1 22); LVS 9 shorts | record_top_7 on top_p | open |
 | Sustained rate | 2.0 cycles per vector | 2.000, recirculated alone 2.000 | bench, test=workload, test=recirc_rate | met |
 | Write latency | 11 cycles | 10 | bench, test=latency; targets-check | met |
-| Insertion delay | 595 ps flat | 505.9 to 667.9 ps at SS, 334.3 to 498.8 ps at FF: the west column's slices' clk pins came 45 to 107 ps after the tree's estimate (454.4 to 576.5 ps on top_f) | flat-timing on top_p | missed |
-| Clock skew | 100 ps flat | 161.9 ps at SS, 164.5 ps at FF (122.1 and 114.7 ps on top_f) | flat-timing on top_p | missed |
-| Flat timing | met at SS and FF in both modes | setup -80.0 ps (func, SS, the walkers, 679 endpoints), hold -37.2 ps (func, FF), -62.8 ps (shift, SS) and -88.8 ps (shift, FF) inside the west column's slices; one dead inverter without parasitics | flat-timing on top_p | missed |
-| Outline | about 5:2 | die 605.664 x 241.920 um, 2.50:1 | targets-check on clean_1 and top_p | met |
+| Insertion delay | 595 ps flat | 471.5 to 570.1 ps at SS, 298.7 to 391.0 ps at FF over 46,221 clock pins (505.9 to 667.9 ps at SS on top_p) | flat-timing on top_r | met |
+| Clock skew | 100 ps flat | 98.6 ps at SS, 92.3 ps at FF (161.9 and 164.5 ps on top_p) | flat-timing on top_r | met |
+| Flat timing | met at SS and FF in both modes | setup -91.3 ps (func, SS, the walkers, 615 endpoints), hold -28.6 ps (func, SS) and -48.0 ps (func, FF), -127.1 ps (shift, SS) and -124.7 ps (shift, FF) inside the slices, from their clk registers into their ring_clk registers, whose pins came 48 to 63 ps late; the ECO's edits not in; one dead inverter without parasitics | flat-timing on top_r | missed |
+| Outline | about 5:2 | die 605.664 x 241.920 um, 2.50:1 | targets-check on clean_1 and top_r | met |
 | Die area | goals 11,526 and 147,000 um2 | slice 11,525 um2, top 146,522 um2 | record_slice_9, targets-check | met |
 | Partition utilization | 52% | 52.0% at floorplan, 60.0% routed | targets-check on clean_1 | met at floorplan |
-| Channels | 12 um, nothing but repeaters, drops, clock buffers and taps | 11.664 um between slices, 10.248 um between rows; no other cell in a channel | targets-check on clean_1 and top_p | met |
+| Channels | 12 um, nothing but repeaters, drops, clock buffers and taps | 11.664 um between slices, 10.248 um between rows; no other cell in a channel | targets-check on clean_1 and top_r | met |
 | Slice routing layers | M1 to M5 | M2 to M5 | record_slice_9 | met |
 | Top supply | M7 at most | grid and supply pins on M7 | record_top_4 (grid) | met |
 | IR drop | 1.0% slice, 2.0% top | slice 0.55%; top by the sign-off analysis 3.05% on VDD and 2.60% on VSS on top_f (signoff 1.6d, top_rest; on top_p it could not count the ring trunk's current), by `ir-spread` with the slices' current spread along their pins 1.24% on VDD and 1.25% on VSS | record_slice_9, top_rest, ir-spread on top_p with record_top_7's power | slice met; top open as a tool item |
-| SLVT share | 32% | 8.9% of the whole block (28,085 of 317,164) | targets-check on top_p | met |
-| Cells, whole block | about 177,000 | 317,164 (61,724 + 8 x 31,930) as targets-check counts them | targets-check on top_p | above plan, NUM_CONTAINERS 12 |
+| SLVT share | 32% | 8.9% of the whole block (28,110 of 317,026) | targets-check on top_r | met |
+| Cells, whole block | about 177,000 | 317,026 (61,586 + 8 x 31,930) as targets-check counts them | targets-check on top_r | above plan, NUM_CONTAINERS 12 |
 | Revision B ECO | fewer than 300 cells | 40 added, 4 removed, 0 moved, 67 resized in place | rev-b-count | met |
 | Mutants | 26 of 30, 14 of 20 | slice 30 of 30 and 18 of 20, the two control survivors proved equivalent; revision B 29 of 30 and 18 of 20, its survivor proved equivalent; top 29 of 30 and 20 of 20 | record_slice_9, record_b_3, record_top_4, mutant-proofs | met |
 | Coverage | 90% lines and branches | slice 100% and 100% (270 lines, 152 branches); revision B 100% and 100% | record_slice_9, record_b_3 | met |
-| Scan shift | every chain | 0 mismatches through every chain of the slice, revision B and the top | scan-shift-slice, rev-b-scan on clean_1, scan-shift-top on top_p | met |
+| Scan shift | every chain | 0 mismatches through every chain of the slice, revision B and the top | scan-shift-slice, rev-b-scan on clean_1, scan-shift-top on top_r | met |
 | Sign-off | SIGNOFF PASS | slice A and B: SIGNOFF PASS (record_slice_9 and record_b_3 in clean_1); top: SIGNOFF FAIL, 21 passed, grid failing (88 supply pins of the ring trunk), slack, electrical, routing, DRC, LVS, clocks and ir open | record_slice_9, record_b_3, record_top_7 | slice met, top open |
 
 What is closed: the RTL of both levels at full size, the testbench (18 runs
@@ -138,47 +126,48 @@ channels and SLVT share within their limits, the crossings check of the
 top, the core reset leaves and the spine into the slices at SS (the slice
 views' slew limit), the clock tree held as balanced through the repairs
 (the top's registers at 519.8 to 561.7 ps at SS at the tree stage of
-`top_p`), and the test of a new and a recirculated vector meeting at the
+`top_p`), the flat insertion and skew over every clock pin of both levels
+(570.1 ps and 98.6 ps at SS on `top_r`), and the test of a new and a recirculated vector meeting at the
 arbiter (`test=hop_meet`, design review T3). The four slice
 mutants that survived the first sign-off now have tests that kill them, and
 the two that remain are proved equivalent (`make mutant-proofs`), as is
 revision B's one survivor.
 
 What is open, each with its figure in `signoff/pending` and its cause in
-`runs/top_closure.rst` (sections 18 to 21):
+`runs/top_closure.rst` (sections 18 to 22):
 
-- the ECO stage after the top's route: in `top_p` it stopped on DRT-1231 at
-  `entries[583]_reg/SE` in its route's pass 2, and its retry, on a database
-  that the stopped route had left without wires, routed the whole top and
-  was stopped; the retry needs the database written ahead of the route. So
-  the top keeps its hold misses (-68.2 ps in shift mode at FF) and 341 slew
-  pins at SS; in `top_n` the same stage ran through (45 markers after its
-  pass 3) but left 85 slew pins, 69 of them behind one shared delay cell,
-  which the cap of 8 pins a shared cell now addresses;
-- setup at the top, -80.0 ps at SS in the parser walkers' paths: about 16
-  ps of it is logic and the rest the derated skew between their taps; the
-  setup repair on the global route's parasitics crashed once and stalled
-  once;
-- the flat insertion (667.9 ps) and skew (161.9 ps) at SS, and the shift
-  hold inside the west column's slices (-88.8 ps flat at FF): the slice taps
-  hang on trunk legs of 116 to 130 um along the middle channel, whose
-  routed wires came out far slower than their estimate, so the slices'
-  clk pins arrived 45 to 107 ps late; the legs need to be short again, or
-  the slice taps balanced on the global route's parasitics;
-- the 63 router markers over slice column 0, where the 450 spine nets
-  enter the middle channel and climb to M6 between the supply straps, with
-  the DRC's 34 markers and LVS's 9 shorts at them;
-- the grid check on `top_p` (88 supply pins of the ring trunk's cells on no
-  net), whose cause commit `d521055` removes, not yet run;
+- the ECO stage after the top's route: in `top_r` its route stopped on
+  DRT-1231 in each of three sessions, at `u_recirc_skid.entry[259]_reg/SE`
+  and then at two walker registers' SI pins, none of them touched by an
+  edit; each new session started from the database written ahead of the
+  route, as it should, but the router named a new pin each time. So the top
+  keeps its hold misses and its 342 slew pins at SS. The next try routes
+  the whole top again from the ECO's guides, as the closing notes suggest;
+- setup at the top, -91.3 ps at SS in the parser walkers' paths (-80.0 ps
+  in `top_p`): about 16 ps of it is logic and the rest the derated skew
+  between their taps; the setup repair on the global route's parasitics
+  crashed once and stalled once;
+- the ring_clk H-tree: its routed wires wander, so the slices' ring_clk
+  pins came 48 to 63 ps after their clk pins and flat shift hold inside the
+  slices is -124.7 ps at FF; the next run should route both H-trees' nets
+  first, on a rule of their own, and balance the two roots on the global
+  route's parasitics;
+- the router markers in the middle channel (90 after pass 5 in `top_r`, 63
+  over slice column 0 in `top_p`, where the 450 spine nets enter the
+  channel and climb to M6 between the supply straps), with the DRC
+  markers and LVS shorts at them (record_top_7: 34 and 9);
+- the grid check (88 supply pins of the ring trunk's cells on no net in
+  `top_p`), whose cause commit `d521055` removes; `top_r` is the first
+  run that carries it;
 - the top's drop by the sign-off analysis, a tool item (3.05% from its
   one-point feed of each slice supply pin on `top_f`), with `make
   ir-spread` standing in (1.24% on `top_p`);
 - the clocks check: clock slew 82.2 ps at TT (limit 60) at 11 register
-  pins of the top's ring node;
+  pins of the top's ring node in `top_p`, whose wide leaf `top_r` splits;
 - the top's timing with revision B's slice views, which was not run;
 - `make signoff` from a clean checkout as one command, which was not run
   this session either (about six hours of runs; the top's stages ran as
-  make targets on a copy of `top_n`'s placement);
+  make targets on a copy of `top_p`'s placement);
 - release 1.0, which waits for the top's sign-off.
 
 Weaknesses that are known and listed: the Murphi models are cut to two rows
