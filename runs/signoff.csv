@@ -42,11 +42,11 @@ hdisp_top-a,core_area_um2,144696
 hdisp_top-a,die_area_um2,146522
 hdisp_top-a,excepted_endpoints,3548
 hdisp_top-a,exceptions,13
-hdisp_top-a,hold_slack_ns,-0.068245
+hdisp_top-a,hold_slack_ns,-0.059779
 hdisp_top-a,max_delays_ns,4.943
 hdisp_top-a,period_ns,0.943
-hdisp_top-a,power_mw,711.466
-hdisp_top-a,setup_slack_ns,-0.079975
+hdisp_top-a,power_mw,711.563
+hdisp_top-a,setup_slack_ns,-0.091259
 hdisp_top-a,synth_cells,33475
 hdisp_top-a,timed_endpoints,76156
-hdisp_top-a,wire_length_um,1.19774e+06
+hdisp_top-a,wire_length_um,1.19891e+06

@@ -61,8 +61,13 @@ sessions, each time at another register pin that no edit touched, so
 ps at SS (the parser walkers), hold -13.4 ps at FF and 342 slew pins at SS
 by the finish stage's estimate.
 
-Its sign-off run `record_top_8` (the whole command with `--record`) was
-running at this commit. The sign-off figures in the table below are those
+Its sign-off run `record_top_8` (the whole command with `--record`, 126
+minutes) ended SIGNOFF FAIL, 21 passed: grid and clocks now pass and
+failed only on their pending rows, which are removed; slack (setup -91.3
+ps at SS, hold -37.1 ps functional and -59.8 ps in shift mode at FF),
+electrical (342 slew pins at SS), routing, DRC (5 rules, 48 markers), LVS
+(8 shorts) and ir (3.05%, the tool item) stay open. It wrote
+`runs/signoff.csv`. The other sign-off figures in the table below are those
 of `record_top_7` on the top of run `top_p` (`runs/top_closure.rst`,
 section 21: SIGNOFF FAIL, 21 passed; grid failed on the ring trunk's 88
 supply pins, whose cause commit `d521055` removes and which `top_r` is the
