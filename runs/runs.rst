@@ -98,6 +98,7 @@ record_top_7    top    sign-off   -80.0     -17,930   -68.2      n/a       63   
 top_r           top    CTS        -27.8     -1,275    -68.0      n/a       n/a     603.5 x 239.8  top_closure.rst
 top_r           top    GR         -49.0     -5,542    +5.5       220       n/a     603.5 x 239.8  top_closure.rst
 top_r           top    DR pass 5  -91.3     -20,086   -13.4      220       90      603.5 x 239.8  top_closure.rst
+record_top_8    top    sign-off   -91.3     n/a       -59.8      n/a       90      603.5 x 239.8  top_closure.rst
 irprobe_1       top    IR only    n/a       n/a       n/a        n/a       n/a     603.5 x 239.8  top_closure.rst
 irprobe_2       top    IR only    n/a       n/a       n/a        n/a       n/a     603.5 x 239.8  top_closure.rst
 ==============  =====  =========  ========  ========  =========  ========  ======  =============  =========================
@@ -167,3 +168,6 @@ pins, wide clock leaves split, the ECO's route retried in new sessions);
 its ECO stopped on DRT-1231 in each of three sessions and the top was
 finished without the ECO's edits, so its DR row is the finish stage's
 estimate on the extracted top, with the detailed route's markers.
+record_top_8 is the sign-off run of top_r (the whole command with
+``--record``); its hold is the worst over both modes (shift mode at FF),
+and its DRC column gives the router check's markers.

@@ -82,10 +82,9 @@ shift mode at FF), with insertion and skew within their limits.
 
 The figures below come from the RTL frozen at `c915493` with the later
 changes listed in the specification's section 12: the slice's from run
-`clean_1` (commits `815505f` to `a474079`), the top's own-check figures
-from run `top_r` (commits `ad463a9` and `9c71483`), the top's sign-off
-figures from run `top_p` (commit `003c0c2`) and its sign-off run
-`record_top_7`, unless a row names another run. Figures that rest on the
+`clean_1` (commits `815505f` to `a474079`), the top's figures from run
+`top_r` (commits `ad463a9` and `9c71483`) and its sign-off run
+`record_top_8`, unless a row names another run. Figures that rest on the
 register file's typical-only view are estimates.
 
 The targets of the specification against the measured results are listed
@@ -94,9 +93,9 @@ below. Figures are the sign-off command's unless the source is an own check.
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Core clock, slice | 943 ps | setup +2.4 ps at SS, hold +1.7 ps (shift, FF); revision B +2.1 ps and +2.1 ps | record_slice_9, record_b_3 (clean_1) | met |
-| Core clock, top | 943 ps | setup -80.0 ps at SS (553 endpoints, the parser walkers' register paths); hold -18.2 ps at TT and -50.7 ps at FF functional (a match-engine input into a slice), -9.2, -35.6 and -68.2 ps in shift mode at SS, TT and FF; the ECO's hold cells not in | record_top_7 on top_p | missed |
+| Core clock, top | 943 ps | setup -91.3 ps at SS (564 endpoints, the parser walkers' register paths); hold -37.1 ps at FF functional (17 endpoints, the ring node's reset leaf into a slice), -9.0, -26.9 and -59.8 ps in shift mode at SS, TT and FF; the ECO's hold cells not in | record_top_8 on top_r | missed |
 | Routing, DRC, LVS, slice | clean | 0 router markers, DRC no class beyond stock blocks, LVS pass, both revisions | record_slice_9, record_b_3 | met |
-| Routing, DRC, LVS, top | clean | router check: 13 rules, 63 markers, 12 shorts, in the middle channel over slice column 0 (x 120 to 200 um) and at x 250 and 400 um; DRC 5 rules, 34 markers (M6.S.1 22); LVS 9 shorts | record_top_7 on top_p | open |
+| Routing, DRC, LVS, top | clean | router check: 13 rules, 90 markers, 13 shorts, in the middle channel at x 125 to 440 um; DRC 5 rules, 48 markers (M6.S.1 26); LVS 8 shorts | record_top_8 on top_r | open |
 | Sustained rate | 2.0 cycles per vector | 2.000, recirculated alone 2.000 | bench, test=workload, test=recirc_rate | met |
 | Write latency | 11 cycles | 10 | bench, test=latency; targets-check | met |
 | Insertion delay | 595 ps flat | 471.5 to 570.1 ps at SS, 298.7 to 391.0 ps at FF over 46,221 clock pins (505.9 to 667.9 ps at SS on top_p) | flat-timing on top_r | met |
@@ -108,14 +107,14 @@ below. Figures are the sign-off command's unless the source is an own check.
 | Channels | 12 um, nothing but repeaters, drops, clock buffers and taps | 11.664 um between slices, 10.248 um between rows; no other cell in a channel | targets-check on clean_1 and top_r | met |
 | Slice routing layers | M1 to M5 | M2 to M5 | record_slice_9 | met |
 | Top supply | M7 at most | grid and supply pins on M7 | record_top_4 (grid) | met |
-| IR drop | 1.0% slice, 2.0% top | slice 0.55%; top by the sign-off analysis 3.05% on VDD and 2.60% on VSS on top_f (signoff 1.6d, top_rest; on top_p it could not count the ring trunk's current), by `ir-spread` with the slices' current spread along their pins 1.24% on VDD and 1.25% on VSS | record_slice_9, top_rest, ir-spread on top_p with record_top_7's power | slice met; top open as a tool item |
+| IR drop | 1.0% slice, 2.0% top | slice 0.55%; top by the sign-off analysis 3.05% on VDD and 2.60% on VSS on top_r (signoff 1.6d, record_top_8; the same on top_f), by `ir-spread` with the slices' current spread along their pins 1.24% on VDD and 1.25% on VSS | record_slice_9, record_top_8, ir-spread on top_p with record_top_7's power | slice met; top open as a tool item |
 | SLVT share | 32% | 8.9% of the whole block (28,110 of 317,026) | targets-check on top_r | met |
 | Cells, whole block | about 177,000 | 317,026 (61,586 + 8 x 31,930) as targets-check counts them | targets-check on top_r | above plan, NUM_CONTAINERS 12 |
 | Revision B ECO | fewer than 300 cells | 40 added, 4 removed, 0 moved, 67 resized in place | rev-b-count | met |
 | Mutants | 26 of 30, 14 of 20 | slice 30 of 30 and 18 of 20, the two control survivors proved equivalent; revision B 29 of 30 and 18 of 20, its survivor proved equivalent; top 29 of 30 and 20 of 20 | record_slice_9, record_b_3, record_top_4, mutant-proofs | met |
 | Coverage | 90% lines and branches | slice 100% and 100% (270 lines, 152 branches); revision B 100% and 100% | record_slice_9, record_b_3 | met |
 | Scan shift | every chain | 0 mismatches through every chain of the slice, revision B and the top | scan-shift-slice, rev-b-scan on clean_1, scan-shift-top on top_r | met |
-| Sign-off | SIGNOFF PASS | slice A and B: SIGNOFF PASS (record_slice_9 and record_b_3 in clean_1); top: SIGNOFF FAIL, 21 passed, grid failing (88 supply pins of the ring trunk), slack, electrical, routing, DRC, LVS, clocks and ir open | record_slice_9, record_b_3, record_top_7 | slice met, top open |
+| Sign-off | SIGNOFF PASS | slice A and B: SIGNOFF PASS (record_slice_9 and record_b_3 in clean_1); top: SIGNOFF FAIL, 21 passed, grid and clocks failing only on their pending rows (removed), slack, electrical, routing, DRC, LVS and ir open | record_slice_9, record_b_3, record_top_8 | slice met, top open |
 
 What is closed: the RTL of both levels at full size, the testbench (18 runs
 at revision A and 21 at revision B, all passing, with coverage and mutants
@@ -157,18 +156,13 @@ What is open, each with its figure in `signoff/pending` and its cause in
   slices is -124.7 ps at FF; the next run should route both H-trees' nets
   first, on a rule of their own, and balance the two roots on the global
   route's parasitics;
-- the router markers in the middle channel (90 after pass 5 in `top_r`, 63
-  over slice column 0 in `top_p`, where the 450 spine nets enter the
-  channel and climb to M6 between the supply straps), with the DRC
-  markers and LVS shorts at them (record_top_7: 34 and 9);
-- the grid check (88 supply pins of the ring trunk's cells on no net in
-  `top_p`), whose cause commit `d521055` removes; `top_r` is the first
-  run that carries it;
+- the router markers in the middle channel (90 after pass 5 in `top_r`,
+  where the 450 spine nets and their repeaters climb to M6 between the
+  supply straps), with the DRC markers and LVS shorts at them
+  (record_top_8: 48 and 8);
 - the top's drop by the sign-off analysis, a tool item (3.05% from its
-  one-point feed of each slice supply pin on `top_f`), with `make
+  one-point feed of each slice supply pin on `top_r`, record_top_8), with `make
   ir-spread` standing in (1.24% on `top_p`);
-- the clocks check: clock slew 82.2 ps at TT (limit 60) at 11 register
-  pins of the top's ring node in `top_p`, whose wide leaf `top_r` splits;
 - the top's timing with revision B's slice views, which was not run;
 - `make signoff` from a clean checkout as one command, which was not run
   this session either (about six hours of runs; the top's stages ran as
