@@ -2,6 +2,8 @@
 # hdisp_top.rev_a.toml  Files and slice views of revision A
 # ============================================================================
 
+design = "designs/hdisp_top.json"
+
 [files]
 synth = "build/hdisp_top/1_synth.v"
 odb   = "build/hdisp_top/6_final.odb"

@@ -4,7 +4,6 @@
 
 include = ["signoff/hdisp_top.limits.toml", "signoff/hdisp_top.rev_$rev.toml"]
 name    = "hdisp_top-$rev"
-design  = "designs/hdisp_top.json"
 patience = 4
 
 [vars]
