@@ -12,9 +12,9 @@ TOP_THREADS   ?= 4
 # whole run inside a working session. Empty routes until no marker is left
 # or the router's own limit of 64 passes.
 TOP_DR_PASSES ?= 5
-# The ECO's detailed route stops after its fourth pass (0 to 3), ahead of the
-# guide tiles pass that stalled it in run top_n
-TOP_ECO_DR_PASSES ?= 3
+# The ECO routes the whole top again and stops after its sixth pass (0 to
+# 5), ahead of the guide tiles pass that stalled it in runs top_n and top_s
+TOP_ECO_DR_PASSES ?= 5
 # 0 takes the routed top through the ECO stage without edits
 TOP_HOLD_ECO  ?= 1
 SLICE_BUILD   ?= $(BUILD)/hdisp_slice
@@ -32,7 +32,7 @@ TOP_ENV = DESIGN=hdisp_top BUILD_DIR=$(TOP_BUILD) THREADS=$(TOP_THREADS) \
           SDC_FILE=constraints/hdisp_top.func.sdc VIEWS_DIR=$(TOP_VIEWS) DR_PASSES=$(TOP_DR_PASSES) HOLD_ECO=$(TOP_HOLD_ECO) \
           ECO_DR_PASSES=$(TOP_ECO_DR_PASSES)
 
-.PHONY: top-synth top-abstract top-scan top-floorplan top-pdn top-place top-picture \
+.PHONY: top-tree-route top-synth top-abstract top-scan top-floorplan top-pdn top-place top-picture \
         top-cts top-global-route top-route top-repair top-final
 
 # ----------------------------------------------------------------------------
@@ -151,7 +151,7 @@ $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/stamps/detail_route
 top-repair: $(TOP_BUILD)/6_2_repair.odb
 
 $(TOP_BUILD)/stamps/repair: FORCE $(TOP_BUILD)/6_route.odb $(TOP_COMMON) flow/hdisp_top/route_eco.tcl \
-                            flow/hdisp_top/hold.tcl flow/extract.tcl flow/views.tcl constraints/hdisp_top.func.sdc \
+                            flow/hdisp_top/tree_guides.tcl flow/hdisp_top/hold.tcl flow/extract.tcl flow/views.tcl constraints/hdisp_top.func.sdc \
                             constraints/hdisp_top.shift.sdc
 	$(call stamp,top repair)
 
@@ -164,6 +164,14 @@ $(TOP_BUILD)/6_2_repair.odb: $(TOP_BUILD)/stamps/repair
 	$(call top_stage,6_2_reroute_2,ECO_STEP=reroute ECO_ATTEMPT=2 openroad -no_init -exit flow/hdisp_top/route_eco.tcl)
 	$(call top_stage,6_2_reroute_3,ECO_STEP=reroute ECO_ATTEMPT=3 openroad -no_init -exit flow/hdisp_top/route_eco.tcl)
 	$(call top_stage,6_2_check,ECO_STEP=check openroad -no_init -exit flow/hdisp_top/route_eco.tcl)
+
+# The ECO's edited database (written ahead of its route) routed again by
+# the ring tree stage, whose guides keep the slices' ring_clk H-tree on M6
+# and M7, as a 6_2_repair.odb of its own; run top_t was made so from top_s's
+# edits. The ECO stage above lays the same guides itself.
+top-tree-route: $(TOP_BUILD)/6_2_eco_edit.odb flow/hdisp_top/tree_route.tcl flow/hdisp_top/tree_guides.tcl
+	$(call top_stage,6_2_trees,TREE_IN=$(TOP_BUILD)/6_2_eco_edit.odb TREE_OUT=6_2_repair TREE_DR_PASSES=$(TOP_ECO_DR_PASSES) \
+	    openroad -no_init -exit flow/hdisp_top/tree_route.tcl)
 
 $(TOP_BUILD)/6_3_swap.odb: $(TOP_BUILD)/6_2_repair.odb
 	cp $< $@

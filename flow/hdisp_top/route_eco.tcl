@@ -7,6 +7,7 @@ source $flow_dir/views.tcl
 source $flow_dir/extract.tcl
 source $level_dir/config.tcl
 source $level_dir/hold.tcl
+source $level_dir/tree_guides.tcl
 
 set ::clock_tree_built 1
 set step    [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
@@ -103,6 +104,15 @@ if {[info exists ::env(ECO_DR_PASSES)] && $::env(ECO_DR_PASSES) ne ""} {
     set passes [list -droute_end_iter $::env(ECO_DR_PASSES)]
 }
 set hold_margin 10.0
+# ECO_CLOCK_TREES = 1 (the default) gives the slices' ring_clk H-tree
+# guides of its own on M6 and M7 for the whole top's route (tree_guides.tcl).
+set clock_trees [expr {![info exists ::env(ECO_CLOCK_TREES)] || $::env(ECO_CLOCK_TREES) ne "0"}]
+set tree_pattern {^net_(ring_slices|ring_clk_slices)}
+# ECO_FULL_ROUTE = 1 (the default) takes every wire off after the edits and
+# routes the whole top from the guides. The incremental route stopped on
+# DRT-1231 in all three sessions of top_r, each time on a new pin that no
+# edit had touched.
+set full_route [expr {![info exists ::env(ECO_FULL_ROUTE)] || $::env(ECO_FULL_ROUTE) ne "0"}]
 
 # ----------------------------------------------------------------------------
 # Detailed route, and the sessions that route again
@@ -257,6 +267,23 @@ if {$step eq "repair" && $hold_eco} {
     }
     puts "eco: $changed nets with new or moved pins rerouted"
     global_route -end_incremental
+    if {$full_route} {
+        set freed 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr freed
+            }
+        }
+        puts "eco: every wire taken off ($freed nets), the whole top routed from its guides"
+    }
+    if {$clock_trees} {
+        if {!$full_route} {
+            error "eco: the ring_clk H-tree's own guides need the whole top routed (ECO_FULL_ROUTE = 1)"
+        }
+        lay_tree_guides $tree_pattern
+    }
 
     # The database goes to disk before the detailed route, for the sessions
     # that route again if the router stops (see below)
