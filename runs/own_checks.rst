@@ -274,3 +274,49 @@ longer than their legs and run mostly on M5 and M6. The functional hold and setu
 ECO's edits (section 22 of Top Closure): setup -91.3 ps in the parser
 walkers. The one unannotated driver is the dead inverter ``_31410_``,
 which the ECO removes.
+
+6 Results on the Top of Run top_t
+=================================
+
+The top checks ran on the top of run top_t (commit ``767a212``: the ECO's
+edits, the whole top routed again with the ring_clk H-tree on guides of
+its own, Top Closure section 24), with the slice and revision B of
+clean_1: ``flat-timing`` (four sessions, two threads each), then
+``scan-shift-top``, ``targets-check`` and ``flat-timing-bad``, beside the
+sign-off runs of both revisions.
+
+======================  =================================================  =========
+Check                   Result                                             Verdict
+======================  =================================================  =========
+scan-shift-top          10 chains, 0 mismatches                            PASS
+utilization             52.0% at floorplan                                 PASS
+channels                11.664 um between slices, 10.248 um between rows   PASS
+channel_cells           repeaters, clock buffers, taps and fill only       PASS
+outline                 die 605.664 x 241.920 um, 2.50:1                   PASS
+SLVT share              28,286 of 318,671 cells, 8.9%                      PASS
+latency                 10 cycles                                          PASS
+flat-timing             see the table below                                FAIL
+flat-timing-bad         each damaged input fails                           PASS
+======================  =================================================  =========
+
+==========  ==================  ==================  ====================  ===============
+Session     Setup WNS (ps)      Hold WNS (ps)       Insertion (ps)        Skew (ps)
+==========  ==================  ==================  ====================  ===============
+func SS     -90.6 (643)         -19.9 (82)          473.9 to 585.3        111.3
+func FF     +145.2              -52.0 (4,835)       300.3 to 404.9        104.5
+shift SS    +857.7              -67.7 (454)         473.9 to 585.3        111.3
+shift FF    +902.5              -71.2 (6,367)       300.3 to 404.9        104.5
+==========  ==================  ==================  ====================  ===============
+
+Every driver now has parasitics (the ECO removed the dead inverter). The
+shift hold misses are still the ring_clk tree's inside the slices (the
+worst, ``u_slice2/reg_wdata[17]_reg`` at FF, -71.1 ps against -124.7 ps on
+top_r): on M6 and M7 the ring tree is faster, but its root keeps the delay
+that balanced it on the tree stage's estimate. The functional hold misses
+at FF are the parser's header input registers, whose external delay flat
+timing takes at the mean of all 46,221 sinks (313.2 ps at FF) while they
+are clocked at about 423 ps. The skew fails (111.3 ps at SS) and the
+insertion passes (585.3 ps) with the top's latest registers
+(``u_parser.buffer_low[1794]_reg``, 583.8 ps at SS) later than on top_r
+(570.1 ps): the whole route moved them.
+

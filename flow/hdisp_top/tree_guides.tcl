@@ -129,7 +129,9 @@ proc wire_lengths {net} {
     return $result
 }
 
-# Mean arrival of the slices' clk and ring_clk pins at a corner, and each pin
+# Arrival of the clock at each slice's clk and ring_clk pins at a corner, as
+# the earliest path there (the latest unconstrained path to a slice pin ran
+# through other logic in run top_t and read 849.6 ps for a clk pin)
 proc slice_clock_pins {corner} {
     set lines {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -137,7 +139,7 @@ proc slice_clock_pins {corner} {
         set line [$inst getName]
         foreach port {clk ring_clk} {
             set path [lindex [find_timing_paths -corner $corner -to [get_pins [$inst getName]/$port] \
-                -path_delay max -unconstrained] 0]
+                -path_delay min -unconstrained] 0]
             append line [format " %s %.1f" $port [sta::time_sta_ui [$path data_arrival_time]]]
         }
         lappend lines $line
