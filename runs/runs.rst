@@ -101,6 +101,7 @@ top_r           top    DR pass 5  -91.3     -20,086   -13.4      220       90   
 record_top_8    top    sign-off   -91.3     n/a       -59.8      n/a       90      603.5 x 239.8  top_closure.rst
 top_s           top    ECO DR 5   n/a       n/a       n/a        n/a       53      603.5 x 239.8  top_closure.rst
 top_t           top    GDS        -88.7     -16,339   -7.4       n/a       70      603.5 x 239.8  top_closure.rst
+record_top_9    top    sign-off   -88.7     n/a       -39.2      n/a       n/a     603.5 x 239.8  top_closure.rst
 irprobe_1       top    IR only    n/a       n/a       n/a        n/a       n/a     603.5 x 239.8  top_closure.rst
 irprobe_2       top    IR only    n/a       n/a       n/a        n/a       n/a     603.5 x 239.8  top_closure.rst
 ==============  =====  =========  ========  ========  =========  ========  ======  =============  =========================
@@ -175,7 +176,10 @@ record_top_8 is the sign-off run of top_r (the whole command with
 and its DRC column gives the router check's markers.
 Run top_s took top_r's routed top through the ECO of commit ``767a212``
 with the whole top routed again; its route was stopped in the router's
-guide tiles pass, and its row gives the markers after pass 5. Run top_t
+guide tiles pass, and its row gives the markers after pass 5. record_top_9 is the sign-off run of top_t; its row
+gives the slack checks' figures (hold the worst over both modes, shift mode
+at FF), which had ended when the row was written, and its routing check had
+not. Run top_t
 routed top_s's edited database again with the ring_clk H-tree on guides
 of its own (``make top-tree-route``) and was finished; its GDS row is the
 finish stage's estimate on the extracted top, with the detailed route's

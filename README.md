@@ -26,8 +26,9 @@ in `runs/top_route_6_markers.png` (those of the first try on the 2.50:1
 outline in `runs/top_route_markers.png`). The routed tops of runs `top_f`
 and `top_p` are in `runs/top_f_routed.png` and `runs/top_p_routed.png`
 (written by `flow/picture.tcl` from their final databases), that of run
-`top_r` in `runs/top_r_routed.png` (written by `flow/picture.py`, which
-`flow/picture.tcl` calls, from its final DEF), and the 63 router markers of
+`top_r` and `top_t` in `runs/top_r_routed.png` and `runs/top_t_routed.png`
+(written by `flow/picture.py`, which `flow/picture.tcl` calls, from their
+final DEFs), and the 63 router markers of
 `top_p` in `runs/top_p_markers.png` (written by `flow/marker_map.py`).
 
 ## Status
@@ -40,51 +41,53 @@ revision B, made again by its ECO on that database (`record_b_3`, SIGNOFF
 PASS, 30 checks). The slice's own checks passed in the same build folder,
 each seen failing on its damaged input.
 
-The top of this release's figures is run `top_r` (`runs/top_closure.rst`,
-section 22), built from run `top_p`'s placement with commits `ad463a9` and
-`9c71483`, whose changes answer a cause found in `top_p`: each slice's clk
-tap hung on the core trunk net that arrived nearest its target, for the
-western slices a net reaching back 188 um with 377.7 ps of slew, so the
-routed clk pins came 40 to 107 ps after their estimate. The slices' clk
-and ring_clk pins now have H-trees of their own along the middle channel,
-legs of at most 80 um and equal for every pin, each delayed at its root;
-clock leaves wider than 60 um are split; and the ECO's route, if it stops,
-is retried in a new session from the database written ahead of it.
-Routed, the eight clk pins came within 5 ps of each other, and flat the
-insertion (570.1 ps at SS) and skew (98.6 ps at SS, 92.3 ps at FF) pass
-for the first time. The ring H-tree's routed wires wander (up to 59% longer
-than its legs, its western leaves on M3), so the slices' ring_clk pins came
-48 to 63 ps after their clk pins, and flat shift hold inside the slices is
--124.7 ps at FF. The ECO's route stopped on DRT-1231 in all three of its
-sessions, each time at another register pin that no edit touched, so
-`top_r` was finished without the ECO's edits, as `top_p` was: setup -91.3
-ps at SS (the parser walkers), hold -13.4 ps at FF and 342 slew pins at SS
-by the finish stage's estimate.
+The top of this release's figures is run `top_t` (`runs/top_closure.rst`,
+section 24), made from run `top_r` (section 22: the slices' clk and
+ring_clk pins on H-trees of their own, routed clk pins within 5 ps, flat
+insertion 570.1 ps and skew 98.6 ps at SS). Its changes (commit `767a212`)
+answer two causes found this session: the ECO's incremental route stops
+with DRT-1231 on this routed database even with no edit at all
+(`u_recirc_skid.entry[259]_reg/SE`, at the start of pass 0), so the ECO now
+takes every wire off after its edits and routes the whole top from its
+guides; and the ring H-tree's guides sent its western leaves 113 um down
+M3 and its legs along M4, so its nets now get guides of their own on M6
+and M7. `top_t` carries the ECO's edits (1,292 hold cells for both modes,
+272 slew misses repaired, the dead inverter removed), its whole route
+left 70 markers after pass 5, and the ring tree's nets came out on M6 and
+M7 as long as their legs. The finish stage reads setup -88.7 ps and hold
+-7.4 ps, with 27 slew misses (342 on `top_r`).
 
-Its sign-off run `record_top_8` (the whole command with `--record`, 126
-minutes) ended SIGNOFF FAIL, 21 passed: grid and clocks now pass and
-failed only on their pending rows, which are removed; slack (setup -91.3
-ps at SS, hold -37.1 ps functional and -59.8 ps in shift mode at FF),
-electrical (342 slew pins at SS), routing, DRC (5 rules, 48 markers), LVS
-(8 shorts) and ir (3.05%, the tool item) stay open. It wrote
-`runs/signoff.csv`. The other sign-off figures in the table below are those
-of `record_top_7` on the top of run `top_p` (`runs/top_closure.rst`,
-section 21: SIGNOFF FAIL, 21 passed; grid failed on the ring trunk's 88
-supply pins, whose cause commit `d521055` removes and which `top_r` is the
-first run to carry; routing, ir, drc, lvs, slack, clocks and electrical
-open).
+Its sign-off run `record_top_9` (the whole command with `--record`, on
+8 threads) read: slack open (setup -88.7 ps at SS in the parser walkers,
+588 endpoints; hold -11.3 ps functional at FF at 37 header input
+registers, -4.6 and -39.2 ps in shift mode at TT and FF, 902 endpoints
+from the top's ring registers into the recirculation buffer's entries,
+since the ECO's hold cells were sized on `top_r`'s wires before the whole
+route); electrical open (27, 10 and 6 slew pins at SS, TT and FF, worst
+449.9 ps at a first spine repeater's input); DRC open (4 rules, 20
+markers in the middle channel, in the 305 of 1,525 windows the deck
+drew); LVS open (12 shorts among spine repeater nets); grid, parasitics,
+corners, macros and the design, bench, equivalence and mutant checks
+pass. The routing, clocks, constraint and ir checks had not ended when
+these records were written; `runs/signoff.csv` is written by the run when
+it ends. The top with revision B's slice views (`signoff run
+signoff/hdisp_top.toml -D rev=b`, run `record_top_b_1`, the same database
+with revision B's RTL, bench, stream and hand-off views) read the same
+slack, electrical and LVS figures at the same point. The sign-off figures
+of `top_r` are those of `record_top_8` (section 23).
 
-The own checks on `top_r` (`runs/own_checks.rst`, section 5): targets
+The own checks on `top_t` (`runs/own_checks.rst`, section 6): targets
 (outline 2.50:1, channels, utilization 52.0%, SLVT 8.9%, latency 10
 cycles), scan shift of the top and `flat-timing-bad` pass; flat timing
-fails on setup -91.3 ps and hold (-48.0 ps functional and -124.7 ps in
-shift mode at FF), with insertion and skew within their limits.
+fails on setup -90.6 ps, hold (-52.0 ps functional and -71.2 ps in shift
+mode at FF, -124.7 ps on `top_r`) and skew (111.3 ps at SS against 100;
+98.6 ps on `top_r`), with insertion (585.3 ps) within its limit.
 
 The figures below come from the RTL frozen at `c915493` with the later
 changes listed in the specification's section 12: the slice's from run
 `clean_1` (commits `815505f` to `a474079`), the top's figures from run
-`top_r` (commits `ad463a9` and `9c71483`) and its sign-off run
-`record_top_8`, unless a row names another run. Figures that rest on the
+`top_t` (commit `767a212`) and its sign-off run `record_top_9`, unless a
+row names another run. Figures that rest on the
 register file's typical-only view are estimates.
 
 The targets of the specification against the measured results are listed
@@ -93,14 +96,14 @@ below. Figures are the sign-off command's unless the source is an own check.
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Core clock, slice | 943 ps | setup +2.4 ps at SS, hold +1.7 ps (shift, FF); revision B +2.1 ps and +2.1 ps | record_slice_9, record_b_3 (clean_1) | met |
-| Core clock, top | 943 ps | setup -91.3 ps at SS (564 endpoints, the parser walkers' register paths); hold -37.1 ps at FF functional (17 endpoints, the ring node's reset leaf into a slice), -9.0, -26.9 and -59.8 ps in shift mode at SS, TT and FF; the ECO's hold cells not in | record_top_8 on top_r | missed |
+| Core clock, top | 943 ps | setup -88.7 ps at SS (588 endpoints, the parser walkers' register paths, their logic depth); hold -11.3 ps at FF functional (37 header input registers), -4.6 and -39.2 ps in shift mode at TT and FF (902 endpoints, the top's ring registers into the recirculation buffer) | record_top_9 on top_t | missed |
 | Routing, DRC, LVS, slice | clean | 0 router markers, DRC no class beyond stock blocks, LVS pass, both revisions | record_slice_9, record_b_3 | met |
-| Routing, DRC, LVS, top | clean | router check: 13 rules, 90 markers, 13 shorts, in the middle channel at x 125 to 440 um; DRC 5 rules, 48 markers (M6.S.1 26); LVS 8 shorts | record_top_8 on top_r | open |
+| Routing, DRC, LVS, top | clean | detailed route: 70 markers after pass 5; DRC 4 rules, 20 markers in the middle channel; LVS 12 shorts (router check: 13 rules, 90 markers on top_r, record_top_8) | top_t, record_top_9 on top_t | open |
 | Sustained rate | 2.0 cycles per vector | 2.000, recirculated alone 2.000 | bench, test=workload, test=recirc_rate | met |
 | Write latency | 11 cycles | 10 | bench, test=latency; targets-check | met |
-| Insertion delay | 595 ps flat | 471.5 to 570.1 ps at SS, 298.7 to 391.0 ps at FF over 46,221 clock pins (505.9 to 667.9 ps at SS on top_p) | flat-timing on top_r | met |
-| Clock skew | 100 ps flat | 98.6 ps at SS, 92.3 ps at FF (161.9 and 164.5 ps on top_p) | flat-timing on top_r | met |
-| Flat timing | met at SS and FF in both modes | setup -91.3 ps (func, SS, the walkers, 615 endpoints), hold -28.6 ps (func, SS) and -48.0 ps (func, FF), -127.1 ps (shift, SS) and -124.7 ps (shift, FF) inside the slices, from their clk registers into their ring_clk registers, whose pins came 48 to 63 ps late; the ECO's edits not in; one dead inverter without parasitics | flat-timing on top_r | missed |
+| Insertion delay | 595 ps flat | 473.9 to 585.3 ps at SS, 300.3 to 404.9 ps at FF over 46,221 clock pins (570.1 ps at SS on top_r) | flat-timing on top_t | met |
+| Clock skew | 100 ps flat | 111.3 ps at SS, 104.5 ps at FF (98.6 and 92.3 ps on top_r: the whole route moved the top's latest registers) | flat-timing on top_t | missed |
+| Flat timing | met at SS and FF in both modes | setup -90.6 ps (func, SS, the walkers, 643 endpoints), hold -19.9 ps (func, SS) and -52.0 ps (func, FF, the header input registers against the flat mean of all sinks), -67.7 ps (shift, SS) and -71.2 ps (shift, FF) inside the slices, whose ring_clk pins still come after their clk pins (-124.7 ps on top_r) | flat-timing on top_t | missed |
 | Outline | about 5:2 | die 605.664 x 241.920 um, 2.50:1 | targets-check on clean_1 and top_r | met |
 | Die area | goals 11,526 and 147,000 um2 | slice 11,525 um2, top 146,522 um2 | record_slice_9, targets-check | met |
 | Partition utilization | 52% | 52.0% at floorplan, 60.0% routed | targets-check on clean_1 | met at floorplan |
@@ -108,13 +111,13 @@ below. Figures are the sign-off command's unless the source is an own check.
 | Slice routing layers | M1 to M5 | M2 to M5 | record_slice_9 | met |
 | Top supply | M7 at most | grid and supply pins on M7 | record_top_4 (grid) | met |
 | IR drop | 1.0% slice, 2.0% top | slice 0.55%; top by the sign-off analysis 3.05% on VDD and 2.60% on VSS on top_r (signoff 1.6d, record_top_8; the same on top_f), by `ir-spread` with the slices' current spread along their pins 1.24% on VDD and 1.25% on VSS | record_slice_9, record_top_8, ir-spread on top_p with record_top_7's power | slice met; top open as a tool item |
-| SLVT share | 32% | 8.9% of the whole block (28,110 of 317,026) | targets-check on top_r | met |
-| Cells, whole block | about 177,000 | 317,026 (61,586 + 8 x 31,930) as targets-check counts them | targets-check on top_r | above plan, NUM_CONTAINERS 12 |
+| SLVT share | 32% | 8.9% of the whole block (28,286 of 318,671) | targets-check on top_t | met |
+| Cells, whole block | about 177,000 | 318,671 (63,231 + 8 x 31,930) as targets-check counts them | targets-check on top_t | above plan, NUM_CONTAINERS 12 |
 | Revision B ECO | fewer than 300 cells | 40 added, 4 removed, 0 moved, 67 resized in place | rev-b-count | met |
 | Mutants | 26 of 30, 14 of 20 | slice 30 of 30 and 18 of 20, the two control survivors proved equivalent; revision B 29 of 30 and 18 of 20, its survivor proved equivalent; top 29 of 30 and 20 of 20 | record_slice_9, record_b_3, record_top_4, mutant-proofs | met |
 | Coverage | 90% lines and branches | slice 100% and 100% (270 lines, 152 branches); revision B 100% and 100% | record_slice_9, record_b_3 | met |
-| Scan shift | every chain | 0 mismatches through every chain of the slice, revision B and the top | scan-shift-slice, rev-b-scan on clean_1, scan-shift-top on top_r | met |
-| Sign-off | SIGNOFF PASS | slice A and B: SIGNOFF PASS (record_slice_9 and record_b_3 in clean_1); top: SIGNOFF FAIL, 21 passed, grid and clocks failing only on their pending rows (removed), slack, electrical, routing, DRC, LVS and ir open | record_slice_9, record_b_3, record_top_8 | slice met, top open |
+| Scan shift | every chain | 0 mismatches through every chain of the slice, revision B and the top | scan-shift-slice, rev-b-scan on clean_1, scan-shift-top on top_t | met |
+| Sign-off | SIGNOFF PASS | slice A and B: SIGNOFF PASS (record_slice_9 and record_b_3 in clean_1); top: slack, electrical, DRC and LVS open on top_t with both revisions' slice views, the other checks that had ended passing (record_top_9, record_top_b_1, not ended when recorded); SIGNOFF FAIL, 21 passed on top_r (record_top_8) | record_slice_9, record_b_3, record_top_8, record_top_9 | slice met, top open |
 
 What is closed: the RTL of both levels at full size, the testbench (18 runs
 at revision A and 21 at revision B, all passing, with coverage and mutants
@@ -138,35 +141,45 @@ the two that remain are proved equivalent (`make mutant-proofs`), as is
 revision B's one survivor.
 
 What is open, each with its figure in `signoff/pending` and its cause in
-`runs/top_closure.rst` (sections 18 to 22):
+`runs/top_closure.rst` (sections 18 to 24):
 
-- the ECO stage after the top's route: in `top_r` its route stopped on
-  DRT-1231 in each of three sessions, at `u_recirc_skid.entry[259]_reg/SE`
-  and then at two walker registers' SI pins, none of them touched by an
-  edit; each new session started from the database written ahead of the
-  route, as it should, but the router named a new pin each time. So the top
-  keeps its hold misses and its 342 slew pins at SS. The next try routes
-  the whole top again from the ECO's guides, as the closing notes suggest;
-- setup at the top, -91.3 ps at SS in the parser walkers' paths (-80.0 ps
-  in `top_p`): about 16 ps of it is logic and the rest the derated skew
-  between their taps; the setup repair on the global route's parasitics
-  crashed once and stalled once;
-- the ring_clk H-tree: its routed wires wander, so the slices' ring_clk
-  pins came 48 to 63 ps after their clk pins and flat shift hold inside the
-  slices is -124.7 ps at FF; the next run should route both H-trees' nets
-  first, on a rule of their own, and balance the two roots on the global
-  route's parasitics;
-- the router markers in the middle channel (90 after pass 5 in `top_r`,
+- hold after the ECO: its hold cells are sized on the wires of the route
+  before it, and the whole route that follows moves the top's clock and
+  data wires, so `top_t` keeps 902 shift-mode misses at FF (-39.2 ps, the
+  top's ring registers into the recirculation buffer) and 37 functional
+  ones (-11.3 ps, header inputs); the next step is a second hold round on
+  the routed `top_t`, routed whole again;
+- setup at the top, -88.7 ps at SS in the parser walkers' paths: the worst
+  path has 931 ps of logic, so it misses by about 10 ps even with equal
+  clocks. Three trials missed: the setup repair on the global route's
+  parasitics (crashed once, stalled once), SDFHx4 launch registers (10 ps
+  gained, trial on `top_r`), and useful skew at the capture leaves (no
+  room: the walker's key registers feed themselves). The fix is in the
+  walker's RTL or synthesis;
+- the ring_clk H-tree: on M6 and M7 since `top_t`, but its root keeps the
+  delay set on the tree stage's estimate, so the slices' ring_clk pins
+  still come about 50 ps after their clk pins at FF (u_slice2: 240.0
+  against 189.8 ps) and flat shift hold inside the slices is -71.2 ps at
+  FF; removing the root's two delay buffers (32 ps at FF) leaves about
+  18 ps, so the ring root also needs a shorter path from the west edge;
+- flat skew (111.3 ps at SS on `top_t`, 98.6 ps on `top_r`) and the flat
+  hold of the header input registers, which flat timing times from the
+  mean of all 46,221 sinks;
+- 27 slew pins at SS, at first spine repeaters' inputs driven from the
+  west region;
+- the router markers in the middle channel (70 after pass 5 in `top_t`,
   where the 450 spine nets and their repeaters climb to M6 between the
-  supply straps), with the DRC markers and LVS shorts at them
-  (record_top_8: 48 and 8);
+  supply straps), with the DRC markers and LVS shorts at them (record_top_9:
+  20 and 12); the router's later guide tiles pass runs on one thread
+  without an end (73 minutes in `top_s`), so the route stops after pass 5;
 - the top's drop by the sign-off analysis, a tool item (3.05% from its
-  one-point feed of each slice supply pin on `top_r`, record_top_8), with `make
-  ir-spread` standing in (1.24% on `top_p`);
-- the top's timing with revision B's slice views, which was not run;
+  one-point feed of each slice supply pin on `top_r`, record_top_8, and the
+  same in a retry with `--only ir` this session), with `make ir-spread`
+  standing in (1.24% on `top_p`);
+- the top's hand-off views, last built from `top_f`;
 - `make signoff` from a clean checkout as one command, which was not run
-  this session either (about six hours of runs; the top's stages ran as
-  make targets on a copy of `top_p`'s placement);
+  (about six hours of runs; the top's stages ran as make targets and
+  scripted stages on copies of `top_r`'s build folder);
 - release 1.0, which waits for the top's sign-off.
 
 Weaknesses that are known and listed: the Murphi models are cut to two rows
