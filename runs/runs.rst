@@ -176,11 +176,11 @@ record_top_8 is the sign-off run of top_r (the whole command with
 and its DRC column gives the router check's markers.
 Run top_s took top_r's routed top through the ECO of commit ``767a212``
 with the whole top routed again; its route was stopped in the router's
-guide tiles pass, and its row gives the markers after pass 5. record_top_9 is the sign-off run of top_t; its row
-gives the slack checks' figures (hold the worst over both modes, shift mode
-at FF), which had ended when the row was written, and its routing check had
-not. Run top_t
+guide tiles pass, and its row gives the markers after pass 5. Run top_t
 routed top_s's edited database again with the ring_clk H-tree on guides
 of its own (``make top-tree-route``) and was finished; its GDS row is the
 finish stage's estimate on the extracted top, with the detailed route's
 markers after pass 5.
+record_top_9 is the sign-off run of top_t; its row gives the slack
+checks' figures (hold the worst over both modes, shift mode at FF), which
+had ended when the row was written, and its routing check had not.
