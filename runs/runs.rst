@@ -101,7 +101,7 @@ top_r           top    DR pass 5  -91.3     -20,086   -13.4      220       90   
 record_top_8    top    sign-off   -91.3     n/a       -59.8      n/a       90      603.5 x 239.8  top_closure.rst
 top_s           top    ECO DR 5   n/a       n/a       n/a        n/a       53      603.5 x 239.8  top_closure.rst
 top_t           top    GDS        -88.7     -16,339   -7.4       n/a       70      603.5 x 239.8  top_closure.rst
-record_top_9    top    sign-off   -88.7     n/a       -39.2      n/a       n/a     603.5 x 239.8  top_closure.rst
+record_top_9    top    sign-off   -88.7     n/a       -39.2      n/a       70      603.5 x 239.8  top_closure.rst
 irprobe_1       top    IR only    n/a       n/a       n/a        n/a       n/a     603.5 x 239.8  top_closure.rst
 irprobe_2       top    IR only    n/a       n/a       n/a        n/a       n/a     603.5 x 239.8  top_closure.rst
 ==============  =====  =========  ========  ========  =========  ========  ======  =============  =========================
@@ -181,6 +181,6 @@ routed top_s's edited database again with the ring_clk H-tree on guides
 of its own (``make top-tree-route``) and was finished; its GDS row is the
 finish stage's estimate on the extracted top, with the detailed route's
 markers after pass 5.
-record_top_9 is the sign-off run of top_t; its row gives the slack
-checks' figures (hold the worst over both modes, shift mode at FF), which
-had ended when the row was written, and its routing check had not.
+record_top_9 is the sign-off run of top_t (the whole command with
+``--record``); its hold is the worst over both modes (shift mode at FF),
+and its DRC column gives the router check's markers.

@@ -37,16 +37,16 @@ hdisp_top-a,bench_cycles_per_vector,2
 hdisp_top-a,bench_latency_cycles,10
 hdisp_top-a,bench_recirc_cycles_per_vector,2
 hdisp_top-a,bench_recirc_shared_cycles_per_vector,4
-hdisp_top-a,cell_area_um2,10402.9
+hdisp_top-a,cell_area_um2,10518.4
 hdisp_top-a,core_area_um2,144696
 hdisp_top-a,die_area_um2,146522
 hdisp_top-a,excepted_endpoints,3548
 hdisp_top-a,exceptions,13
-hdisp_top-a,hold_slack_ns,-0.059779
+hdisp_top-a,hold_slack_ns,-0.039196
 hdisp_top-a,max_delays_ns,4.943
 hdisp_top-a,period_ns,0.943
-hdisp_top-a,power_mw,711.563
-hdisp_top-a,setup_slack_ns,-0.091259
+hdisp_top-a,power_mw,711.587
+hdisp_top-a,setup_slack_ns,-0.088745
 hdisp_top-a,synth_cells,33475
 hdisp_top-a,timed_endpoints,76156
-hdisp_top-a,wire_length_um,1.19891e+06
+hdisp_top-a,wire_length_um,1.21771e+06

@@ -68,12 +68,14 @@ route); electrical open (27, 10 and 6 slew pins at SS, TT and FF, worst
 markers in the middle channel, in the 305 of 1,525 windows the deck
 drew); LVS open (12 shorts among spine repeater nets); grid, parasitics,
 corners, macros and the design, bench, equivalence and mutant checks
-pass. The routing, clocks, constraint and ir checks had not ended when
-these records were written; `runs/signoff.csv` is written by the run when
-it ends. The top with revision B's slice views (`signoff run
+pass, as do clocks, crossings, sdc, constrained and exceptions. It ended
+SIGNOFF OPEN, 23 passed; open: routing (14 rules, 70 markers, 14 shorts,
+in the middle channel), ir (3.05%, the tool item), drc, lvs, slack and
+electrical, and wrote `runs/signoff.csv`. The top with revision B's slice views (`signoff run
 signoff/hdisp_top.toml -D rev=b`, run `record_top_b_1`, the same database
 with revision B's RTL, bench, stream and hand-off views) read the same
-slack, electrical and LVS figures at the same point. The sign-off figures
+slack, electrical and LVS figures; it had not ended when these records
+were written. The sign-off figures
 of `top_r` are those of `record_top_8` (section 23).
 
 The own checks on `top_t` (`runs/own_checks.rst`, section 6): targets
@@ -98,7 +100,7 @@ below. Figures are the sign-off command's unless the source is an own check.
 | Core clock, slice | 943 ps | setup +2.4 ps at SS, hold +1.7 ps (shift, FF); revision B +2.1 ps and +2.1 ps | record_slice_9, record_b_3 (clean_1) | met |
 | Core clock, top | 943 ps | setup -88.7 ps at SS (588 endpoints, the parser walkers' register paths, their logic depth); hold -11.3 ps at FF functional (37 header input registers), -4.6 and -39.2 ps in shift mode at TT and FF (902 endpoints, the top's ring registers into the recirculation buffer) | record_top_9 on top_t | missed |
 | Routing, DRC, LVS, slice | clean | 0 router markers, DRC no class beyond stock blocks, LVS pass, both revisions | record_slice_9, record_b_3 | met |
-| Routing, DRC, LVS, top | clean | detailed route: 70 markers after pass 5; DRC 4 rules, 20 markers in the middle channel; LVS 12 shorts (router check: 13 rules, 90 markers on top_r, record_top_8) | top_t, record_top_9 on top_t | open |
+| Routing, DRC, LVS, top | clean | router check: 14 rules, 70 markers, 14 shorts in the middle channel; DRC 4 rules, 20 markers; LVS 12 shorts (90 markers, 48 and 8 on top_r) | record_top_9 on top_t | open |
 | Sustained rate | 2.0 cycles per vector | 2.000, recirculated alone 2.000 | bench, test=workload, test=recirc_rate | met |
 | Write latency | 11 cycles | 10 | bench, test=latency; targets-check | met |
 | Insertion delay | 595 ps flat | 473.9 to 585.3 ps at SS, 300.3 to 404.9 ps at FF over 46,221 clock pins (570.1 ps at SS on top_r) | flat-timing on top_t | met |
@@ -117,7 +119,7 @@ below. Figures are the sign-off command's unless the source is an own check.
 | Mutants | 26 of 30, 14 of 20 | slice 30 of 30 and 18 of 20, the two control survivors proved equivalent; revision B 29 of 30 and 18 of 20, its survivor proved equivalent; top 29 of 30 and 20 of 20 | record_slice_9, record_b_3, record_top_4, mutant-proofs | met |
 | Coverage | 90% lines and branches | slice 100% and 100% (270 lines, 152 branches); revision B 100% and 100% | record_slice_9, record_b_3 | met |
 | Scan shift | every chain | 0 mismatches through every chain of the slice, revision B and the top | scan-shift-slice, rev-b-scan on clean_1, scan-shift-top on top_t | met |
-| Sign-off | SIGNOFF PASS | slice A and B: SIGNOFF PASS (record_slice_9 and record_b_3 in clean_1); top: slack, electrical, DRC and LVS open on top_t with both revisions' slice views, the other checks that had ended passing (record_top_9, record_top_b_1, not ended when recorded); SIGNOFF FAIL, 21 passed on top_r (record_top_8) | record_slice_9, record_b_3, record_top_8, record_top_9 | slice met, top open |
+| Sign-off | SIGNOFF PASS | slice A and B: SIGNOFF PASS (record_slice_9 and record_b_3 in clean_1); top: SIGNOFF OPEN, 23 passed on top_t (record_top_9): routing, ir, DRC, LVS, slack and electrical open; with revision B's views the same slack, electrical and LVS figures (record_top_b_1, not ended when recorded) | record_slice_9, record_b_3, record_top_9, record_top_b_1 | slice met, top open |
 
 What is closed: the RTL of both levels at full size, the testbench (18 runs
 at revision A and 21 at revision B, all passing, with coverage and mutants
