@@ -74,8 +74,8 @@ in the middle channel), ir (3.05%, the tool item), drc, lvs, slack and
 electrical, and wrote `runs/signoff.csv`. The top with revision B's slice views (`signoff run
 signoff/hdisp_top.toml -D rev=b`, run `record_top_b_1`, the same database
 with revision B's RTL, bench, stream and hand-off views) read the same
-slack, electrical and LVS figures; it had not ended when these records
-were written. The sign-off figures
+slack, electrical and LVS figures and ended the same way: SIGNOFF OPEN,
+23 passed, with the same six checks open. The sign-off figures
 of `top_r` are those of `record_top_8` (section 23).
 
 The own checks on `top_t` (`runs/own_checks.rst`, section 6): targets
@@ -119,7 +119,7 @@ below. Figures are the sign-off command's unless the source is an own check.
 | Mutants | 26 of 30, 14 of 20 | slice 30 of 30 and 18 of 20, the two control survivors proved equivalent; revision B 29 of 30 and 18 of 20, its survivor proved equivalent; top 29 of 30 and 20 of 20 | record_slice_9, record_b_3, record_top_4, mutant-proofs | met |
 | Coverage | 90% lines and branches | slice 100% and 100% (270 lines, 152 branches); revision B 100% and 100% | record_slice_9, record_b_3 | met |
 | Scan shift | every chain | 0 mismatches through every chain of the slice, revision B and the top | scan-shift-slice, rev-b-scan on clean_1, scan-shift-top on top_t | met |
-| Sign-off | SIGNOFF PASS | slice A and B: SIGNOFF PASS (record_slice_9 and record_b_3 in clean_1); top: SIGNOFF OPEN, 23 passed on top_t (record_top_9): routing, ir, DRC, LVS, slack and electrical open; with revision B's views the same slack, electrical and LVS figures (record_top_b_1, not ended when recorded) | record_slice_9, record_b_3, record_top_9, record_top_b_1 | slice met, top open |
+| Sign-off | SIGNOFF PASS | slice A and B: SIGNOFF PASS (record_slice_9 and record_b_3 in clean_1); top: SIGNOFF OPEN, 23 passed on top_t (record_top_9): routing, ir, DRC, LVS, slack and electrical open; with revision B's views the same, SIGNOFF OPEN, 23 passed (record_top_b_1) | record_slice_9, record_b_3, record_top_9, record_top_b_1 | slice met, top open |
 
 What is closed: the RTL of both levels at full size, the testbench (18 runs
 at revision A and 21 at revision B, all passing, with coverage and mutants
