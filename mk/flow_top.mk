@@ -5,13 +5,13 @@
 TOP_BUILD     ?= $(BUILD)/hdisp_top
 TOP_VIEWS     ?= $(TOP_BUILD)/views
 TOP_THREADS   ?= 4
-# Last pass of the detailed route, counted from 0. The router
-# stops early when no marker is left. After pass 5 (61 markers in run
-# clean_1) the router turns to its guide tiles pass, which ran for 55
-# minutes on one thread without an end in the same run, so the bound keeps a
-# whole run inside a working session. Empty routes until no marker is left
-# or the router's own limit of 64 passes.
-TOP_DR_PASSES ?= 5
+# Last pass of the first detailed route, counted from 0. That route only
+# gives the ECO stage its extracted wires, since the ECO takes every wire
+# off and routes the whole top again (route_eco.tcl); after pass 2 every net
+# has its wires on its final layers (4,979 markers left in run clean_1, 61
+# after pass 5), and passes 3 to 5 are left to the ECO's route. Empty routes
+# until no marker is left or the router's own limit of 64 passes.
+TOP_DR_PASSES ?= 2
 # The ECO routes the whole top again and stops after its sixth pass (0 to
 # 5), ahead of the guide tiles pass that stalled it in runs top_n and top_s
 TOP_ECO_DR_PASSES ?= 5
@@ -140,7 +140,8 @@ $(TOP_BUILD)/6_1_global.odb: $(TOP_BUILD)/stamps/global_route
 
 top-route: $(TOP_BUILD)/6_route.odb
 
-$(TOP_BUILD)/stamps/detail_route: FORCE $(TOP_BUILD)/6_1_global.odb $(TOP_COMMON) flow/hdisp_top/route.tcl flow/views.tcl
+$(TOP_BUILD)/stamps/detail_route: FORCE $(TOP_BUILD)/6_1_global.odb $(TOP_COMMON) flow/hdisp_top/route.tcl flow/hdisp_top/tree_guides.tcl \
+                                  flow/views.tcl
 	$(call stamp,top detail route)
 
 $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/stamps/detail_route

@@ -6,6 +6,7 @@ source [file dirname [file dirname [file normalize [info script]]]]/open.tcl
 source $flow_dir/views.tcl
 source $level_dir/config.tcl
 source $level_dir/hold.tcl
+source $level_dir/tree_guides.tcl
 
 set ::clock_tree_built 1
 set step    $::env(ROUTE_STEP)
@@ -177,6 +178,13 @@ if {$step eq "detail"} {
     if {![grt::have_routes]} {
         error "6_1_global.odb holds no global routes"
     }
+    # The slices' ring_clk H-tree gets its own guides here as in the ECO's
+    # whole route (tree_guides.tcl), so that the ECO reads the ring pins'
+    # arrivals and sizes its hold cells on the tree's final layers. In top_t
+    # the ECO's cells were sized on top_r's wires, where the tree ran on M3
+    # and M4, and the top then missed shift hold by 39.2 ps at FF on its own
+    # wires (record_top_9).
+    lay_tree_guides {^net_(ring_slices|ring_clk_slices)}
     detailed_route -output_drc $reports/6_route_drc.rpt -verbose 1 {*}[route_passes]
     write_stage 6_route
 }

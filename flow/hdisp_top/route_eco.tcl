@@ -37,6 +37,113 @@ proc net_signature {net} {
 }
 
 # ----------------------------------------------------------------------------
+# Ring root balance on the routed wires
+# ----------------------------------------------------------------------------
+# The tree stage delays the slices' ring_clk H-tree at its root
+# (ring_clk_slices_delay_*) until its pins meet the slices' clk pins on the
+# placement estimate at SS. Routed, the ring pins came later than that: in
+# top_t 50.2 ps after the clk pins at FF (u_slice2, 240.0 against 189.8 ps,
+# flat timing), with the two delay cells giving 32 ps of it, and flat shift
+# hold inside the slices missed by 71.2 ps at FF, since inside a slice the
+# two trees meet with 1.7 ps of hold margin. The extract step therefore reads
+# both pins of every slice on the extracted top at SS and FF, and the delay
+# of each root delay cell, and picks the cells to take out: as many as fit
+# inside the ring pins' lateness at both corners (with 3 ps of tolerance).
+# The later sessions take them out (bypass_ring_delays), and the ECO's whole
+# route then routes the root's net again.
+set ring_bypass_file $build_dir/6_2_ring_bypass.txt
+set ring_bypass_tolerance 3.0
+
+# The clock's arrival at a pin: the latest at SS, the earliest at FF, as the
+# tree stage reads it
+proc clock_arrival {pin corner} {
+    set value [get_property [get_pins $pin] [dict get {ss arrival_max_rise ff arrival_min_rise} $corner]]
+    if {![string is double -strict $value]} {
+        error "eco: no arrival at $pin at $corner ($value)"
+    }
+    return $value
+}
+
+proc choose_ring_bypass {file} {
+    set block [ord::get_db_block]
+    foreach corner {ss ff} {
+        set late($corner) {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne $::slice_master} continue
+            set name [$inst getName]
+            set clk  [clock_arrival $name/clk $corner]
+            set ring [clock_arrival $name/ring_clk $corner]
+            lappend late($corner) [expr {$ring - $clk}]
+            puts [format "eco: ring balance %s %-9s clk %6.1f ps, ring_clk %6.1f ps" $corner $name $clk $ring]
+        }
+        set late($corner) [tcl::mathfunc::min {*}$late($corner)]
+    }
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {![string match ring_clk_slices_delay_* [$inst getName]]} continue
+        set name [$inst getName]
+        set delays {}
+        foreach corner {ss ff} {
+            lappend delays [expr {[clock_arrival $name/Y $corner] - [clock_arrival $name/A $corner]}]
+        }
+        lappend cells [list $name {*}$delays]
+    }
+    # Largest first, each taken while the sum stays inside the lateness of
+    # the earliest ring pin at both corners
+    set chosen {}
+    set sum_ss 0.0
+    set sum_ff 0.0
+    foreach cell [lsort -real -decreasing -index 2 $cells] {
+        lassign $cell name delay_ss delay_ff
+        puts [format "eco: ring balance %s delays %.1f ps at SS, %.1f ps at FF" $name $delay_ss $delay_ff]
+        if {$sum_ss + $delay_ss <= $late(ss) + $::ring_bypass_tolerance &&
+            $sum_ff + $delay_ff <= $late(ff) + $::ring_bypass_tolerance} {
+            lappend chosen $name
+            set sum_ss [expr {$sum_ss + $delay_ss}]
+            set sum_ff [expr {$sum_ff + $delay_ff}]
+        }
+    }
+    puts [format "eco: ring balance: earliest ring pin %.1f ps after its clk pin at SS, %.1f ps at FF; %d of %d root delay cells taken out (%.1f and %.1f ps)" \
+        $late(ss) $late(ff) [llength $chosen] [llength $cells] $sum_ss $sum_ff]
+    set handle [open $file w]
+    foreach name $chosen {
+        puts $handle $name
+    }
+    close $handle
+}
+
+# Each chosen cell's loads go onto its input net, and the cell and its output
+# net are removed
+proc bypass_ring_delays {file} {
+    if {![file exists $file]} {
+        error "eco: no ring balance file $file (the extract step writes it)"
+    }
+    set handle [open $file]
+    set names [split [string trim [read $handle]] "\n"]
+    close $handle
+    set block [ord::get_db_block]
+    set count 0
+    foreach name $names {
+        if {$name eq ""} continue
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "eco: ring delay cell $name not found"
+        }
+        set in_net  [[$inst findITerm A] getNet]
+        set out_net [[$inst findITerm Y] getNet]
+        foreach iterm [$out_net getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            $iterm disconnect
+            $iterm connect $in_net
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out_net
+        incr count
+    }
+    puts "eco: $count ring root delay cells taken out"
+}
+
+# ----------------------------------------------------------------------------
 # Extracted timing
 # ----------------------------------------------------------------------------
 # Extraction drops the router's patches from the database in memory: the top
@@ -65,6 +172,7 @@ if {$step eq "extract"} {
     write_stage 6_2_named
     extract_routed $build_dir/6_2_named.spef
     report_eco_timing 6_2_before_eco
+    choose_ring_bypass $::ring_bypass_file
 }
 
 # ----------------------------------------------------------------------------
@@ -77,7 +185,7 @@ if {$step eq "extract"} {
 # failed shift hold by 55.4 ps at FF (record_top_5). A first try of run top_n
 # edited the two modes in two sessions, and the incremental router of the
 # second left 549 nets of the first without a route.
-proc open_eco {odb} {
+proc open_eco {odb {bypass 1}} {
     open_stage $odb
     read_block_views
     foreach corner {ss ff} {
@@ -87,6 +195,9 @@ proc open_eco {odb} {
     set_routing_layers -signal M2-$::top_layer -clock M4-$::top_layer
     set_global_routing_layer_adjustment M2-$::top_layer 0.15
     set_global_routing_layer_adjustment M6 0.0
+    if {$bypass} {
+        bypass_ring_delays $::ring_bypass_file
+    }
 }
 
 # HOLD_ECO = 0 leaves the routed top as it is, with its names mended
@@ -157,7 +268,7 @@ if {$step eq "repair"} {
     file delete -force $build_dir/6_2_repair.odb $build_dir/6_2_eco_edit.odb $eco_pins_file
 }
 if {$step eq "repair" && !$hold_eco} {
-    open_eco $build_dir/6_2_named.odb
+    open_eco $build_dir/6_2_named.odb 0
     write_stage 6_2_repair
     puts "eco: no hold or slew edits (HOLD_ECO = 0)"
 }
@@ -301,7 +412,7 @@ if {$step eq "reroute"} {
         set handle [open $eco_pins_file]
         set pins [lsort -unique [split [string trim [read $handle]] "\n"]]
         close $handle
-        open_eco $build_dir/6_2_eco_edit.odb
+        open_eco $build_dir/6_2_eco_edit.odb 0
         set block [ord::get_db_block]
         global_route -start_incremental
         set freed 0
