@@ -47,12 +47,11 @@ proc net_signature {net} {
 # hold inside the slices missed by 71.2 ps at FF, since inside a slice the
 # two trees meet with 1.7 ps of hold margin. The extract step therefore reads
 # both pins of every slice on the extracted top at SS and FF, and the delay
-# of each root delay cell, and picks the cells to take out: as many as fit
-# inside the ring pins' lateness at both corners (with 3 ps of tolerance).
+# of each root delay cell, and picks the cells to take out,
+# so that the imbalance left at the worse corner is the smallest.
 # The later sessions take them out (bypass_ring_delays), and the ECO's whole
 # route then routes the root's net again.
 set ring_bypass_file $build_dir/6_2_ring_bypass.txt
-set ring_bypass_tolerance 3.0
 
 # The clock's arrival at a pin: the latest at SS, the earliest at FF, as the
 # tree stage reads it
@@ -76,7 +75,7 @@ proc choose_ring_bypass {file} {
             lappend late($corner) [expr {$ring - $clk}]
             puts [format "eco: ring balance %s %-9s clk %6.1f ps, ring_clk %6.1f ps" $corner $name $clk $ring]
         }
-        set late($corner) [tcl::mathfunc::min {*}$late($corner)]
+        set late($corner) [expr {[tcl::mathop::+ {*}$late($corner)] / double([llength $late($corner)])}]
     }
     set cells {}
     foreach inst [$block getInsts] {
@@ -88,23 +87,37 @@ proc choose_ring_bypass {file} {
         }
         lappend cells [list $name {*}$delays]
     }
-    # Largest first, each taken while the sum stays inside the lateness of
-    # the earliest ring pin at both corners
-    set chosen {}
-    set sum_ss 0.0
-    set sum_ff 0.0
-    foreach cell [lsort -real -decreasing -index 2 $cells] {
-        lassign $cell name delay_ss delay_ff
-        puts [format "eco: ring balance %s delays %.1f ps at SS, %.1f ps at FF" $name $delay_ss $delay_ff]
-        if {$sum_ss + $delay_ss <= $late(ss) + $::ring_bypass_tolerance &&
-            $sum_ff + $delay_ff <= $late(ff) + $::ring_bypass_tolerance} {
-            lappend chosen $name
+    # Of every subset of the cells (at most 2^10), the one that leaves the
+    # smallest imbalance at the worse of the two corners, either way: a ring
+    # pin early by as much misses hold inside the slice the other way
+    # round, from the ring_clk registers into the clk registers
+    if {[llength $cells] > 10} {
+        error "eco: [llength $cells] ring root delay cells, more than the subsets tried"
+    }
+    set best ""
+    for {set mask 0} {$mask < (1 << [llength $cells])} {incr mask} {
+        set names {}
+        set sum_ss 0.0
+        set sum_ff 0.0
+        for {set index 0} {$index < [llength $cells]} {incr index} {
+            if {!($mask & (1 << $index))} continue
+            lassign [lindex $cells $index] name delay_ss delay_ff
+            lappend names $name
             set sum_ss [expr {$sum_ss + $delay_ss}]
             set sum_ff [expr {$sum_ff + $delay_ff}]
         }
+        set error [expr {max(abs($late(ss) - $sum_ss), abs($late(ff) - $sum_ff))}]
+        if {$best eq "" || $error < [lindex $best 0] - 0.1} {
+            set best [list $error $names $sum_ss $sum_ff]
+        }
     }
-    puts [format "eco: ring balance: earliest ring pin %.1f ps after its clk pin at SS, %.1f ps at FF; %d of %d root delay cells taken out (%.1f and %.1f ps)" \
-        $late(ss) $late(ff) [llength $chosen] [llength $cells] $sum_ss $sum_ff]
+    lassign $best error chosen sum_ss sum_ff
+    foreach cell $cells {
+        lassign $cell name delay_ss delay_ff
+        puts [format "eco: ring balance %s delays %.1f ps at SS, %.1f ps at FF" $name $delay_ss $delay_ff]
+    }
+    puts [format "eco: ring balance: ring pins on average %.1f ps after their clk pins at SS, %.1f ps at FF; %d of %d root delay cells taken out (%.1f and %.1f ps), %.1f ps left at the worse corner" \
+        $late(ss) $late(ff) [llength $chosen] [llength $cells] $sum_ss $sum_ff $error]
     set handle [open $file w]
     foreach name $chosen {
         puts $handle $name
@@ -131,13 +144,24 @@ proc bypass_ring_delays {file} {
         }
         set in_net  [[$inst findITerm A] getNet]
         set out_net [[$inst findITerm Y] getNet]
+        # The tree's cells and nets are marked dont_touch, which stops
+        # odb's edits; the marks are lifted for the edit and set again
+        $inst setDoNotTouch 0
+        set in_touch [$in_net isDoNotTouch]
+        $in_net setDoNotTouch 0
+        $out_net setDoNotTouch 0
         foreach iterm [$out_net getITerms] {
-            if {[$iterm getInst] eq $inst} continue
+            set load [$iterm getInst]
+            if {$load eq $inst} continue
+            set touch [$load isDoNotTouch]
+            $load setDoNotTouch 0
             $iterm disconnect
             $iterm connect $in_net
+            $load setDoNotTouch $touch
         }
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $out_net
+        $in_net setDoNotTouch $in_touch
         incr count
     }
     puts "eco: $count ring root delay cells taken out"
