@@ -320,3 +320,33 @@ insertion passes (585.3 ps) with the top's latest registers
 (``u_parser.buffer_low[1794]_reg``, 583.8 ps at SS) later than on top_r
 (570.1 ps): the whole route moved them.
 
+
+7 Results of Run clean_2
+========================
+
+Run clean_2 built both levels and revision B from an empty build folder
+(Top Closure, section 26). The slice's checks ran at 01:30 to 01:33 on its
+slice and revision B, one after the other (``THREADS=2``), with their logs
+in ``build/signoff``:
+
+======================  =================================================  =========
+Check                   Result                                             Verdict
+======================  =================================================  =========
+scan-shift-slice        5 chains (4 of 1,094 flops, 1 of 74), 0 mismatches PASS
+scan-shift-bad          fails on the damaged chains 1 and 3 (trace and     PASS
+                        testbench)
+slice-check             chains, coverage (0 of 4,450 flops on no chain),   PASS
+                        enables
+slice-check-bad         fails on the damaged slice (chain ends, 6 flops    PASS
+                        on no chain)
+sim-x                   no unknown at the core control outputs             PASS
+sim-x-bad               296 unknown samples with hdr_ready forced unknown  PASS
+rev-b-count             44 logic cells added, removed or moved (40 added,  PASS
+                        4 removed, 0 moved; 67 resized in place)
+rev-b-count-bad         344 on the damaged database                        PASS
+rev-b-scan              5 chains of revision B, 0 mismatches               PASS
+======================  =================================================  =========
+
+The top's checks (``flat-timing``, ``flat-timing-bad``, ``scan-shift-top``,
+``targets-check``, ``targets-check-bad``) started at 03:26 on the top of
+clean_2, beside its sign-off run, and had not ended when this was written.

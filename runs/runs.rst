@@ -102,6 +102,13 @@ record_top_8    top    sign-off   -91.3     n/a       -59.8      n/a       90   
 top_s           top    ECO DR 5   n/a       n/a       n/a        n/a       53      603.5 x 239.8  top_closure.rst
 top_t           top    GDS        -88.7     -16,339   -7.4       n/a       70      603.5 x 239.8  top_closure.rst
 record_top_9    top    sign-off   -88.7     n/a       -39.2      n/a       70      603.5 x 239.8  top_closure.rst
+record_slice_10 slice  sign-off   +2.4      0         +1.7       0         0       60.9%          top_closure.rst
+record_b_4      slice  sign-off   +2.1      0         +2.1       n/a       0       61.0%          top_closure.rst
+clean_2         top    placement  -0.4      -1.0      n/a        n/a       n/a     603.5 x 239.8  top_closure.rst
+clean_2         top    CTS        -27.8     -1,275    -68.0      n/a       n/a     603.5 x 239.8  top_closure.rst
+clean_2         top    GR         -49.0     -5,542    +5.5       220       n/a     603.5 x 239.8  top_closure.rst
+clean_2         top    DR pass 2  -88.7     -20,368   -14.2      220       5,019   603.5 x 239.8  top_closure.rst
+clean_2         top    GDS        -89.4     -15,183   -10.7      n/a       63      603.5 x 239.8  top_closure.rst
 irprobe_1       top    IR only    n/a       n/a       n/a        n/a       n/a     603.5 x 239.8  top_closure.rst
 irprobe_2       top    IR only    n/a       n/a       n/a        n/a       n/a     603.5 x 239.8  top_closure.rst
 ==============  =====  =========  ========  ========  =========  ========  ======  =============  =========================
@@ -184,3 +191,11 @@ markers after pass 5.
 record_top_9 is the sign-off run of top_t (the whole command with
 ``--record``); its hold is the worst over both modes (shift mode at FF),
 and its DRC column gives the router check's markers.
+Run clean_2 rebuilt both levels and revision B from an empty build folder
+with the flow of commit ``6c790ad`` (the first detailed route bounded at
+pass 2 with the ring tree's own guides, and the ECO's ring root balance);
+record_slice_10 and record_b_4 are its sign-off runs of the two slice
+revisions (the whole command with ``--record``). Its DR pass 2 row gives
+the ECO's extracted figures on that route, and its GDS row the finish
+stage's estimate on the extracted top, with the markers of the ECO's whole
+route after pass 5.
