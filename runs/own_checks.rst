@@ -347,6 +347,24 @@ rev-b-count-bad         344 on the damaged database                        PASS
 rev-b-scan              5 chains of revision B, 0 mismatches               PASS
 ======================  =================================================  =========
 
-The top's checks (``flat-timing``, ``flat-timing-bad``, ``scan-shift-top``,
-``targets-check``, ``targets-check-bad``) started at 03:26 on the top of
-clean_2, beside its sign-off run, and had not ended when this was written.
+The top's checks started at 03:26 on the top of clean_2, beside its
+sign-off run, one after the other: ``flat-timing`` (four sessions, two at a
+time, two threads each, 03:26 to 03:33), then ``flat-timing-bad``,
+``scan-shift-top``, ``targets-check`` and ``targets-check-bad``.
+
+==========  ==================  ==================  ====================  ===============
+Session     Setup WNS (ps)      Hold WNS (ps)       Insertion (ps)        Skew (ps)
+==========  ==================  ==================  ====================  ===============
+func SS     -89.4 (593)         -18.9 (70)          472.4 to 581.2        108.8
+func FF     +144.3              -52.5 (5,013)       299.3 to 401.7        102.5
+shift SS    +858.0              -40.9 (408)         472.4 to 581.2        108.8
+shift FF    +902.5              -55.7 (6,266)       299.3 to 401.7        102.5
+==========  ==================  ==================  ====================  ===============
+
+Every driver has parasitics, and every one of the 46,221 sinks is clocked.
+The shift misses are inside the slices, from ``u_ring_node.rdata_hold``
+(clk) into ``reg_wdata`` (ring_clk); their cause, the slice's clk port
+driver in its own constraints, is given in Top Closure, section 26. The
+functional misses at FF are the parser's header input registers, and the
+skew is the top's latest registers against the slices' earliest sinks, as
+on top_t.

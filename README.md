@@ -34,62 +34,51 @@ final DEFs), and the 63 router markers of
 ## Status
 
 The design as a whole is **not signed off**. Both revisions of the slice
-partition are: run `clean_1` (`runs/top_closure.rst`, section 14) built
-every result from an empty build folder at commits `815505f` to `a474079`,
-and the slice passed (`record_slice_9`, SIGNOFF PASS, 29 checks), as did
-revision B, made again by its ECO on that database (`record_b_3`, SIGNOFF
-PASS, 30 checks). The slice's own checks passed in the same build folder,
-each seen failing on its damaged input.
+partition are. Run `clean_2` (`runs/top_closure.rst`, section 26) built
+every result again from an empty build folder, at commit `d07c14c` for the
+slice and revision B and `6c790ad` for the top, with the make targets and
+sign-off commands that `make signoff` runs, side by side: the slice passed
+(`record_slice_10`, SIGNOFF PASS, 28 passed), as did revision B, made again
+by its ECO on that database (`record_b_4`, SIGNOFF PASS, 29 passed), each
+with the figures of `clean_1`, and every own check of the slice passed,
+each seen failing on its damaged input (`runs/own_checks.rst`, section 7).
 
-The top of this release's figures is run `top_t` (`runs/top_closure.rst`,
-section 24), made from run `top_r` (section 22: the slices' clk and
-ring_clk pins on H-trees of their own, routed clk pins within 5 ps, flat
-insertion 570.1 ps and skew 98.6 ps at SS). Its changes (commit `767a212`)
-answer two causes found this session: the ECO's incremental route stops
-with DRT-1231 on this routed database even with no edit at all
-(`u_recirc_skid.entry[259]_reg/SE`, at the start of pass 0), so the ECO now
-takes every wire off after its edits and routes the whole top from its
-guides; and the ring H-tree's guides sent its western leaves 113 um down
-M3 and its legs along M4, so its nets now get guides of their own on M6
-and M7. `top_t` carries the ECO's edits (1,292 hold cells for both modes,
-272 slew misses repaired, the dead inverter removed), its whole route
-left 70 markers after pass 5, and the ring tree's nets came out on M6 and
-M7 as long as their legs. The finish stage reads setup -88.7 ps and hold
--7.4 ps, with 27 slew misses (342 on `top_r`).
+The top of this release's figures is the top of `clean_2`. Its flow
+changed in two places (commits `3ec664d` and `6c790ad`): the first
+detailed route lays the ring_clk H-tree's own guides, so that the ECO sizes
+its hold cells on the tree's final layers, and stops after pass 2, since
+the ECO routes the whole top again; and the ECO takes the ring root's delay
+cells out as far as the ring pins' lateness on the extracted top allows
+(one of two: the pins came 8.7 ps after the clk pins at SS and 17.5 ps at
+FF, against 48 to 63 ps on `top_r`). The ECO put 1,039 hold cells in and
+repaired 271 slew misses, and its whole route left 63 markers after pass 5
+(70 on `top_t`). The finish stage reads setup -89.4 ps and hold -10.7 ps.
 
-Its sign-off run `record_top_9` (the whole command with `--record`, on
-8 threads) read: slack open (setup -88.7 ps at SS in the parser walkers,
-588 endpoints; hold -11.3 ps functional at FF at 37 header input
-registers, -4.6 and -39.2 ps in shift mode at TT and FF, 902 endpoints
-from the top's ring registers into the recirculation buffer's entries,
-since the ECO's hold cells were sized on `top_r`'s wires before the whole
-route); electrical open (27, 10 and 6 slew pins at SS, TT and FF, worst
-449.9 ps at a first spine repeater's input); DRC open (4 rules, 20
-markers in the middle channel, in the 305 of 1,525 windows the deck
-drew); LVS open (12 shorts among spine repeater nets); grid, parasitics,
-corners, macros and the design, bench, equivalence and mutant checks
-pass, as do clocks, crossings, sdc, constrained and exceptions. It ended
-SIGNOFF OPEN, 23 passed; open: routing (14 rules, 70 markers, 14 shorts,
-in the middle channel), ir (3.05%, the tool item), drc, lvs, slack and
-electrical, and wrote `runs/signoff.csv`. The top with revision B's slice views (`signoff run
-signoff/hdisp_top.toml -D rev=b`, run `record_top_b_1`, the same database
-with revision B's RTL, bench, stream and hand-off views) read the same
-slack, electrical and LVS figures and ended the same way: SIGNOFF OPEN,
-23 passed, with the same six checks open. The sign-off figures
-of `top_r` are those of `record_top_8` (section 23).
+Flat timing of `clean_2` (`make flat-timing`): setup -89.4 ps at SS in
+the parser walkers; hold -18.9 ps (SS) and -52.5 ps (FF) in functional
+mode at the header input registers, -40.9 ps (SS) and -55.7 ps (FF) in
+shift mode inside the slices (-67.7 and -71.2 ps on `top_t`); insertion
+581.2 ps (passes), skew 108.8 ps at SS and 102.5 ps at FF (limit 100).
+The cause of the slices' shift misses was found in this run: the slice's
+own constraints drive its clk port from a BUFx2, which starts its clock
+29.4 ps late at FF, and its tree balanced the ring_clk branch against
+that; at the top a BUFx12f drives the pin. With the derates on two trees
+from two ports and the ring pins' 5.6 ps, that is about 57 ps against the
+slice's 1.7 ps of margin. The fix is in the slice's constraints and tree,
+with the slice signed off again (section 27 of `runs/top_closure.rst`
+gives the trial).
 
-The own checks on `top_t` (`runs/own_checks.rst`, section 6): targets
-(outline 2.50:1, channels, utilization 52.0%, SLVT 8.9%, latency 10
-cycles), scan shift of the top and `flat-timing-bad` pass; flat timing
-fails on setup -90.6 ps, hold (-52.0 ps functional and -71.2 ps in shift
-mode at FF, -124.7 ps on `top_r`) and skew (111.3 ps at SS against 100;
-98.6 ps on `top_r`), with insertion (585.3 ps) within its limit.
+The top's sign-off run `record_top_10` (the whole command with `--record`)
+started at 03:26 and had not ended when this was written; the sign-off
+figures of the top below are those of `record_top_9` on `top_t` (section
+25) where they name it.
 
 The figures below come from the RTL frozen at `c915493` with the later
 changes listed in the specification's section 12: the slice's from run
-`clean_1` (commits `815505f` to `a474079`), the top's figures from run
-`top_t` (commit `767a212`) and its sign-off run `record_top_9`, unless a
-row names another run. Figures that rest on the
+`clean_2` (`record_slice_10`, `record_b_4`), the top's from run `clean_2`
+(finish stage, flat timing and own checks) where a row names it, and from
+run `top_t` (commit `767a212`) and its sign-off run `record_top_9`
+otherwise, unless a row names another run. Figures that rest on the
 register file's typical-only view are estimates.
 
 The targets of the specification against the measured results are listed
@@ -97,15 +86,15 @@ below. Figures are the sign-off command's unless the source is an own check.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, slice | 943 ps | setup +2.4 ps at SS, hold +1.7 ps (shift, FF); revision B +2.1 ps and +2.1 ps | record_slice_9, record_b_3 (clean_1) | met |
-| Core clock, top | 943 ps | setup -88.7 ps at SS (588 endpoints, the parser walkers' register paths, their logic depth); hold -11.3 ps at FF functional (37 header input registers), -4.6 and -39.2 ps in shift mode at TT and FF (902 endpoints, the top's ring registers into the recirculation buffer) | record_top_9 on top_t | missed |
-| Routing, DRC, LVS, slice | clean | 0 router markers, DRC no class beyond stock blocks, LVS pass, both revisions | record_slice_9, record_b_3 | met |
+| Core clock, slice | 943 ps | setup +2.4 ps at SS, hold +1.7 ps (shift, FF); revision B +2.1 ps and +2.1 ps | record_slice_10, record_b_4 (clean_2) | met |
+| Core clock, top | 943 ps | setup -88.7 ps at SS (588 endpoints, the parser walkers' register paths, their logic depth); hold -11.3 ps at FF functional (37 header input registers), -4.6 and -39.2 ps in shift mode at TT and FF (902 endpoints, the top's ring registers into the parse table) | record_top_9 on top_t | missed |
+| Routing, DRC, LVS, slice | clean | 0 router markers, DRC no class beyond stock blocks, LVS pass, both revisions | record_slice_10, record_b_4 | met |
 | Routing, DRC, LVS, top | clean | router check: 14 rules, 70 markers, 14 shorts in the middle channel; DRC 4 rules, 20 markers; LVS 12 shorts (90 markers, 48 and 8 on top_r) | record_top_9 on top_t | open |
 | Sustained rate | 2.0 cycles per vector | 2.000, recirculated alone 2.000 | bench, test=workload, test=recirc_rate | met |
 | Write latency | 11 cycles | 10 | bench, test=latency; targets-check | met |
-| Insertion delay | 595 ps flat | 473.9 to 585.3 ps at SS, 300.3 to 404.9 ps at FF over 46,221 clock pins (570.1 ps at SS on top_r) | flat-timing on top_t | met |
-| Clock skew | 100 ps flat | 111.3 ps at SS, 104.5 ps at FF (98.6 and 92.3 ps on top_r: the whole route moved the top's latest registers) | flat-timing on top_t | missed |
-| Flat timing | met at SS and FF in both modes | setup -90.6 ps (func, SS, the walkers, 643 endpoints), hold -19.9 ps (func, SS) and -52.0 ps (func, FF, the header input registers against the flat mean of all sinks), -67.7 ps (shift, SS) and -71.2 ps (shift, FF) inside the slices, whose ring_clk pins still come after their clk pins (-124.7 ps on top_r) | flat-timing on top_t | missed |
+| Insertion delay | 595 ps flat | 472.4 to 581.2 ps at SS, 299.3 to 401.7 ps at FF over 46,221 clock pins (585.3 ps at SS on top_t) | flat-timing on clean_2 | met |
+| Clock skew | 100 ps flat | 108.8 ps at SS, 102.5 ps at FF (111.3 and 104.5 ps on top_t): the top's latest registers against the slices' earliest sinks | flat-timing on clean_2 | missed |
+| Flat timing | met at SS and FF in both modes | setup -89.4 ps (func, SS, the walkers, 593 endpoints), hold -18.9 ps (func, SS) and -52.5 ps (func, FF, the header input registers against the flat mean of all sinks), -40.9 ps (shift, SS) and -55.7 ps (shift, FF) inside the slices, from the slice's clk port driver in its own constraints (-67.7 and -71.2 ps on top_t) | flat-timing on clean_2 | missed |
 | Outline | about 5:2 | die 605.664 x 241.920 um, 2.50:1 | targets-check on clean_1 and top_r | met |
 | Die area | goals 11,526 and 147,000 um2 | slice 11,525 um2, top 146,522 um2 | record_slice_9, targets-check | met |
 | Partition utilization | 52% | 52.0% at floorplan, 60.0% routed | targets-check on clean_1 | met at floorplan |
@@ -125,7 +114,7 @@ What is closed: the RTL of both levels at full size, the testbench (18 runs
 at revision A and 21 at revision B, all passing, with coverage and mutants
 in CI), the two Murphi models, the constraints of both modes, the slice of
 both revisions from RTL to GDS with SIGNOFF PASS, rebuilt from an empty
-build folder in `clean_1`, revision B's ECO (44 cells added or removed,
+build folder in `clean_1` and again in `clean_2`, revision B's ECO (44 cells added or removed,
 equivalence proved, frozen check passed), the hand-off views of both slice
 revisions and of the top (`make handoff` on the slices of `clean_1` and the
 top of `top_f`, whose views carry the top's open items), the top from RTL
@@ -136,52 +125,55 @@ top, the core reset leaves and the spine into the slices at SS (the slice
 views' slew limit), the clock tree held as balanced through the repairs
 (the top's registers at 519.8 to 561.7 ps at SS at the tree stage of
 `top_p`), the flat insertion and skew over every clock pin of both levels
-(570.1 ps and 98.6 ps at SS on `top_r`), and the test of a new and a recirculated vector meeting at the
+(570.1 ps and 98.6 ps at SS on `top_r`; insertion 581.2 ps on `clean_2`), and the test of a new and a recirculated vector meeting at the
 arbiter (`test=hop_meet`, design review T3). The four slice
 mutants that survived the first sign-off now have tests that kill them, and
 the two that remain are proved equivalent (`make mutant-proofs`), as is
 revision B's one survivor.
 
 What is open, each with its figure in `signoff/pending` and its cause in
-`runs/top_closure.rst` (sections 18 to 24):
+`runs/top_closure.rst` (sections 18 to 26):
 
-- hold after the ECO: its hold cells are sized on the wires of the route
-  before it, and the whole route that follows moves the top's clock and
-  data wires, so `top_t` keeps 902 shift-mode misses at FF (-39.2 ps, the
-  top's ring registers into the recirculation buffer) and 37 functional
-  ones (-11.3 ps, header inputs); the next step is a second hold round on
-  the routed `top_t`, routed whole again;
-- setup at the top, -88.7 ps at SS in the parser walkers' paths: the worst
+- hold inside the slices in flat timing (shift mode, -55.7 ps at FF on
+  `clean_2`): the slice's constraints drive its clk port from a BUFx2, so
+  its own tree balanced the ring_clk branch against a clock 29.4 ps late;
+  the slice's clock port drivers, its tree and its sign-off must be done
+  again, and the top rebuilt on its new views;
+- hold at the top after the ECO, whose hold cells are sized on the first
+  route's wires before the whole route: `top_t` kept 902 shift-mode misses
+  at FF (-39.2 ps, record_top_9, the top's ring registers into the parse
+  table) and 37 functional ones (-11.3 ps, header inputs); `clean_2`'s ECO
+  read the ring tree on its final layers (its sign-off run had not ended
+  when this was written);
+- setup at the top, -89.4 ps at SS in the parser walkers' paths (finish
+  stage and flat timing of `clean_2`; -88.7 ps in record_top_9): the worst
   path has 931 ps of logic, so it misses by about 10 ps even with equal
   clocks. Three trials missed: the setup repair on the global route's
   parasitics (crashed once, stalled once), SDFHx4 launch registers (10 ps
   gained, trial on `top_r`), and useful skew at the capture leaves (no
   room: the walker's key registers feed themselves). The fix is in the
   walker's RTL or synthesis;
-- the ring_clk H-tree: on M6 and M7 since `top_t`, but its root keeps the
-  delay set on the tree stage's estimate, so the slices' ring_clk pins
-  still come about 50 ps after their clk pins at FF (u_slice2: 240.0
-  against 189.8 ps) and flat shift hold inside the slices is -71.2 ps at
-  FF; removing the root's two delay buffers (32 ps at FF) leaves about
-  18 ps, so the ring root also needs a shorter path from the west edge;
-- flat skew (111.3 ps at SS on `top_t`, 98.6 ps on `top_r`) and the flat
-  hold of the header input registers, which flat timing times from the
-  mean of all 46,221 sinks;
-- 27 slew pins at SS, at first spine repeaters' inputs driven from the
-  west region;
-- the router markers in the middle channel (70 after pass 5 in `top_t`,
-  where the 450 spine nets and their repeaters climb to M6 between the
-  supply straps), with the DRC markers and LVS shorts at them (record_top_9:
-  20 and 12); the router's later guide tiles pass runs on one thread
-  without an end (73 minutes in `top_s`), so the route stops after pass 5;
+- flat skew (108.8 ps at SS on `clean_2`: the top's registers, placed in
+  the tree at 519 to 561 ps at SS, end up to 581.2 ps after the route,
+  while the slices' earliest sinks are at 472.4 ps), and the flat hold of
+  the header input registers, which flat timing times from the mean of all
+  46,221 sinks (they are clocked about 110 ps after it at FF);
+- slew pins at first spine repeaters' inputs driven from the west region
+  (27 at SS in record_top_9);
+- the router markers in the middle channel (63 after pass 5 in `clean_2`,
+  70 in `top_t`, where the 450 spine nets and their repeaters climb to M6
+  between the supply straps), with the DRC markers and LVS shorts at them
+  (record_top_9: 20 and 12); the router's later guide tiles pass runs on
+  one thread without an end (73 minutes in `top_s`), so the route stops
+  after pass 5;
 - the top's drop by the sign-off analysis, a tool item (3.05% from its
-  one-point feed of each slice supply pin on `top_r`, record_top_8, and the
-  same in a retry with `--only ir` this session), with `make ir-spread`
-  standing in (1.24% on `top_p`);
-- the top's hand-off views, last built from `top_f`;
-- `make signoff` from a clean checkout as one command, which was not run
-  (about six hours of runs; the top's stages ran as make targets and
-  scripted stages on copies of `top_r`'s build folder);
+  one-point feed of each slice supply pin, record_top_8 and record_top_9),
+  with `make ir-spread` standing in (1.24% on `top_p`);
+- the top's hand-off views, last built from `top_f` (the slices' were
+  built again from `clean_2` with `make handoff-slice`);
+- `make signoff` as one command from a clean checkout: `clean_2` ran its
+  targets and sign-off commands side by side from an empty build folder,
+  and the top's sign-off run had not ended when this was written;
 - release 1.0, which waits for the top's sign-off.
 
 Weaknesses that are known and listed: the Murphi models are cut to two rows
