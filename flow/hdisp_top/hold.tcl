@@ -124,6 +124,7 @@ proc insert_hold_cells {hold_margin setup_margin prefix {extra {}}} {
     set inserted 0
     set no_room  0
     set shared   0
+    set chains   0
     dict for {net_name members} $groups {
         set need  -1e9
         set setup 1e9
@@ -134,29 +135,62 @@ proc insert_hold_cells {hold_margin setup_margin prefix {extra {}}} {
             set setup [expr {min($setup, $pin_setup)}]
             lappend pins $pin
         }
-        set choice ""
-        foreach cell $::hold_cells ff $::hold_ff ss $::hold_ss {
-            if {$setup - $ss < $setup_margin} break
-            set choice $cell
-            if {$ff >= $need} break
+        # A chain of cells where one does not cover the miss: in run clean_2
+        # the shift misses into the parse table registers reached -62.7 ps
+        # at FF on the routed top, one HB4xp67 gives about 35 ps, and the
+        # top missed by 35.9 ps after its ECO (record_top_10). Each further
+        # cell drives the input of the one before, while setup at SS keeps
+        # its margin, up to hold_chain cells.
+        set load_pins $pins
+        set left      $need
+        set room      $setup
+        set chain     0
+        while {$left > 0 && $chain < $::hold_chain} {
+            set choice ""
+            foreach cell $::hold_cells ff $::hold_ff ss $::hold_ss {
+                if {$room - $ss < $setup_margin} break
+                set choice [list $cell $ff $ss]
+                if {$ff >= $left} break
+            }
+            if {$choice eq ""} break
+            lassign $choice cell ff ss
+            insert_buffer -buffer_cell $cell -load_pins $load_pins -location [pin_location [lindex $pins 0]] \
+                -buffer_name ${prefix}_$::hold_index
+            incr ::hold_index
+            incr inserted
+            incr chain
+            # The new cell drives the load pins; the next one goes in front of
+            # its input
+            set driver ""
+            foreach iterm [[[sta::sta_to_db_pin [lindex $load_pins 0]] getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || [[$driver getMaster] getName] ne $cell} {
+                error "hold: no new $cell in front of [get_full_name [lindex $load_pins 0]]"
+            }
+            set load_pins [get_pins [$driver getName]/A]
+            set left [expr {$left - $ff}]
+            set room [expr {$room - $ss}]
         }
-        if {$choice eq ""} {
+        if {$chain == 0} {
             incr no_room [llength $pins]
             continue
         }
-        insert_buffer -buffer_cell $choice -load_pins $pins -location [pin_location [lindex $pins 0]] \
-            -buffer_name ${prefix}_$::hold_index
-        incr ::hold_index
-        incr inserted
+        if {$chain > 1} {
+            incr chains
+        }
         if {[llength $pins] > 1} {
             incr shared [llength $pins]
         }
     }
     puts [format "hold round %s: %d endpoints on %d nets, %d shared a cell" \
         $prefix [llength $endpoints] [dict size $groups] $shared]
-    puts [format "hold round %s: %d endpoints below %.1f ps, %d cells inserted, %d without setup room, %d block or port pins" \
-        $prefix [dict size $seen] $hold_margin $inserted $no_room $skipped]
+    puts [format "hold round %s: %d endpoints below %.1f ps, %d cells inserted (%d chains of more than one), %d without setup room, %d block or port pins" \
+        $prefix [dict size $seen] $hold_margin $inserted $chains $no_room $skipped]
     return $inserted
 }
 set hold_index 0
 set hold_share 8
+set hold_chain 3
