@@ -78,3 +78,28 @@ tried on a copy of the placed top with placeholder parasitics, and its LEF
 and pin order on the same copy (6,346 pins), to check the top's arguments
 only. The manifest script was run by hand on the slice folders, and
 ``sha256sum -c`` passed on its checksums.
+
+4 Run handoff_2
+===============
+
+Run handoff_2 is ``make handoff THREADS=2`` in the build folder of run
+clean_2 (Top Closure, section 26), 03:46 to 04:07, after ``make
+handoff-slice THREADS=3`` (01:38 to 01:45): the views of both slice
+revisions and, for the first time, of a routed top (clean_2's), with the
+manifest. Revision A's routed database has the same sha256
+(``cdcbd979...9d66ea``) as in handoff_1 and clean_1, so the slice rebuilds
+bit for bit.
+
+- The top's pin order: 6,346 pins (north 2,637, east 450, south 2,636, west
+  621, two supply rows).
+- The top's stand-alone SDC: every item passes, functional 19,041
+  statements and shift 19,034 read back unchanged.
+- The top's LEF, Liberty at SS, TT and FF (one session a corner), SPEF,
+  netlist and both streams (``hdisp_top.gds`` with revision A slices,
+  ``hdisp_top_rev_b.gds`` with revision B slices) are in the manifest with
+  their checksums.
+- ``handoff-sdc-check-bad`` and ``handoff-pins-check-bad`` failed their
+  damaged inputs, as they must (the lost port, the missing clock and the
+  moved pin among them).
+
+The top's views carry the top's open items (Top Closure, section 26).

@@ -116,8 +116,8 @@ in CI), the two Murphi models, the constraints of both modes, the slice of
 both revisions from RTL to GDS with SIGNOFF PASS, rebuilt from an empty
 build folder in `clean_1` and again in `clean_2`, revision B's ECO (44 cells added or removed,
 equivalence proved, frozen check passed), the hand-off views of both slice
-revisions and of the top (`make handoff` on the slices of `clean_1` and the
-top of `top_f`, whose views carry the top's open items), the top from RTL
+revisions and of the top (`make handoff` in `clean_2`, run handoff_2,
+whose top views carry the top's open items), the top from RTL
 to GDS on
 the 5:2 floorplan with its scan chains through the slices, its outline,
 channels and SLVT share within their limits, the crossings check of the
@@ -169,8 +169,6 @@ What is open, each with its figure in `signoff/pending` and its cause in
 - the top's drop by the sign-off analysis, a tool item (3.05% from its
   one-point feed of each slice supply pin, record_top_8 and record_top_9),
   with `make ir-spread` standing in (1.24% on `top_p`);
-- the top's hand-off views, last built from `top_f` (the slices' were
-  built again from `clean_2` with `make handoff-slice`);
 - `make signoff` as one command from a clean checkout: `clean_2` ran its
   targets and sign-off commands side by side from an empty build folder,
   and the top's sign-off run had not ended when this was written;
