@@ -28,7 +28,9 @@ and `top_p` are in `runs/top_f_routed.png` and `runs/top_p_routed.png`
 (written by `flow/picture.tcl` from their final databases), that of run
 `top_r` and `top_t` in `runs/top_r_routed.png` and `runs/top_t_routed.png`
 (written by `flow/picture.py`, which `flow/picture.tcl` calls, from their
-final DEFs), and the 63 router markers of
+final DEFs), that of run `clean_2` in `runs/clean_2_routed.png`
+(written by `flow/picture.tcl` from its routed database ahead of the
+finish stage's fill, whose cell outlines would cover the picture), and the 63 router markers of
 `top_p` in `runs/top_p_markers.png` (written by `flow/marker_map.py`).
 
 ## Status
