@@ -19,12 +19,13 @@ edge and 4 to 7 on its south edge. It is delivered as one hardened top level,
 Interface, and sizes, floorplan and clocking in Augershell-HDISP
 Specification.
 
-Both revisions of the slice are routed and signed off (run clean_1, from an
-empty build folder). The top is built on its 605.7 x 241.9 um floorplan and
-routed to GDS (run top_n, finished without its ECO as run top_f), but its
-detailed route left 43 markers and it is not signed off. The hand-off views
-were built by ``make handoff`` from the slices of clean_1 and the top of
-top_f, so the top's views carry its open items (section 10).
+Both revisions of the slice are routed and signed off (runs clean_1 and
+clean_2, each from an empty build folder). The top is built on its 605.7 x
+241.9 um floorplan and routed to GDS (run clean_2, with its hold and slew
+ECO), but its detailed route left 63 markers and it is not signed off. The
+hand-off views were built by ``make handoff`` from the slices and the top of
+clean_2 (run handoff_2), so the top's views carry its open items (section
+10).
 A figure that no run has given yet is a plan value.
 
 2 Clocks and Resets
@@ -50,29 +51,29 @@ The clock periods and uncertainties are in the sign-off limits of both
 levels. The reset synchronizers and their distribution are in the RTL.
 
 The match engines balance their clock trees against the block's insertion.
-The insertion measured on the routed top of run top_f (the top of run top_n
-without its ECO) is listed below. The ``clk`` figures are from flat timing
-of both levels over every register and macro clock pin, the ``ring_clk``
-figures from the tree stage's estimate over the top's own ring registers,
+The insertion measured on the routed top of run clean_2 is listed below.
+The ``clk`` figures are from flat timing of both levels over every register
+and macro clock pin (``make flat-timing``), the ``ring_clk`` figures from
+the tree stage's estimate of run top_f over the top's own ring registers,
 and they will change with the next top.
 
 ==============  ======  ==========================  =====================
 Pin             Corner  Insertion, min to max (ps)  Mean (ps)
 ==============  ======  ==========================  =====================
-``clk``         SS      454.4 to 576.5              505.7
-``clk``         FF      279.2 to 393.9              328.7
+``clk``         SS      472.4 to 581.2              510.6
+``clk``         FF      299.3 to 401.7              332.7
 ``ring_clk``    SS      594.4 to 630.1              605.3, estimate
 ``ring_clk``    FF      306.5 to 334.8              314.9, estimate
 ==============  ======  ==========================  =====================
 
 The limits are 595 ps of insertion and 100 ps of skew at SS. This top meets
-the insertion and misses the skew, 122.1 ps at SS and 114.7 ps at FF
-(clean_1: 648.1 ps and 176.5 ps); the latest registers are still those of
-the ring register file in the north-west corner of the west region. On the
-routed top of clean_1 the ring_clk pins of the east column's slices arrived
-about 77 ps after their clk pins at SS and FF, where the tree's estimate put
-them 24 ps apart, and shift hold inside those slices fails by up to 132.1 ps
-in flat timing of top_f.
+the insertion and misses the skew, 108.8 ps at SS and 102.5 ps at FF
+(top_f: 122.1 and 114.7 ps); the latest registers are the top's (581.2 ps
+at SS), the earliest the slices' (472.4 ps). On the routed top of clean_2
+the slices' ring_clk pins arrive within 6 ps of their clk pins at FF, but
+shift hold inside the slices still fails by up to 55.7 ps in flat timing:
+the slice's own constraints drive its clk port from a BUFx2, and its tree
+balanced the ring_clk branch against that late clock (section 10).
 
 In shift mode the test clock controller drives both clock ports at 100 MHz
 with one clock. No scan chain crosses between the domains, but the capture cycle
@@ -301,19 +302,20 @@ number of their strap shapes.
 The items below are open in the delivered views. Each is listed in the
 project's pending list with its figure.
 
-- The top's detailed route (run top_n) left 43 markers, all in the middle
-  channel at two clock trunk buffers among the spine repeaters, so the top's
-  GDS is not clean: the sign-off router check finds about 45 markers and 5
-  shorts there, DRC 16 markers of 3 rules and LVS 4 shorts.
-- Setup at the top misses by 84.7 ps at SS in the parser walkers' register
-  paths. Hold misses by 4.6 ps (functional, FF) and 41.5 ps (shift, FF), and
-  324 pins exceed the slew limit at SS: the ECO that repairs them did not
-  land on this top. Flat timing of both levels misses by 84.7 ps (setup) and
-  by 132.1 ps (shift hold inside the east column's slices).
-- The flat skew is 122.1 ps at SS and 114.7 ps at FF, against 100 ps; the
-  insertion (576.5 ps at SS) meets its limit.
-- One inverter of the recirculation credit drives no load, and has no
-  parasitics; the ECO removes it, and did not land on this top.
+- The top's detailed route (run clean_2) left 63 markers after its pass 5,
+  in the middle channel among the spine repeaters and the supply straps, so
+  the top's GDS is not clean: its sign-off run (record_top_10) reads 10
+  LVS shorts there, among spine repeater nets, the supply and one clock
+  trunk net.
+- Setup at the top misses by 89.4 ps at SS in the parser walkers' register
+  paths. Hold misses by 12.0 ps (functional, FF, header inputs) and 35.9 ps
+  (shift, FF, the top's ring registers into the parse table), and 13 pins
+  exceed the slew limit at SS (record_top_10). Flat timing of both levels
+  misses by 89.4 ps (setup), 52.5 ps (functional hold at FF, header inputs
+  against the mean of all sinks) and 55.7 ps (shift hold inside the slices,
+  the slice's clk port driver in its own constraints).
+- The flat skew is 108.8 ps at SS and 102.5 ps at FF, against 100 ps; the
+  insertion (581.2 ps at SS) meets its limit.
 - The top's timing views were written with revision A's slice views only.
 - The register file's timing is typical only, so every path through it is
   an estimate.
