@@ -361,6 +361,31 @@ shift SS    +858.0              -40.9 (408)         472.4 to 581.2        108.8
 shift FF    +902.5              -55.7 (6,266)       299.3 to 401.7        102.5
 ==========  ==================  ==================  ====================  ===============
 
+The other checks of the top, on the same database (``targets-check`` reads
+the slice's floorplan and final databases as well; ``ir-spread`` reads the
+power of the sign-off runs record_slice_10 and record_top_10):
+
+======================  =================================================  =========
+Check                   Result                                             Verdict
+======================  =================================================  =========
+flat-timing             see the table above                                FAIL
+flat-timing-bad         each damaged input fails (missing SPEF, unlinked   PASS
+                        netlist, an unannotated driver, setup)
+scan-shift-top          10 chains, 0 mismatches                            PASS
+utilization             52.0% at floorplan, 60.0% routed                   PASS
+channels                11.664 um between slices, 10.248 um between rows   PASS
+channel_cells           repeaters, clock buffers, taps and fill only       PASS
+outline                 die 605.664 x 241.920 um, 2.50:1                   PASS
+SLVT share              28,287 of 318,407 cells, 8.9%                      PASS
+latency                 10 cycles                                          PASS
+targets-check-bad       every check fails its damaged input                PASS
+ir-spread               VDD 1.24%, VSS 1.25% (at most 2.0%)                PASS
+ir-spread-bad           fails with each slice's current at one point a pin PASS
+======================  =================================================  =========
+
+The cell count that ``targets-check`` reports is 318,407 (top 62,967 and 8
+x 31,930), against about 177,000 in the plan.
+
 Every driver has parasitics, and every one of the 46,221 sinks is clocked.
 The shift misses are inside the slices, from ``u_ring_node.rdata_hold``
 (clk) into ``reg_wdata`` (ring_clk); their cause, the slice's clk port

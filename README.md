@@ -103,9 +103,9 @@ below. Figures are the sign-off command's unless the source is an own check.
 | Channels | 12 um, nothing but repeaters, drops, clock buffers and taps | 11.664 um between slices, 10.248 um between rows; no other cell in a channel | targets-check on clean_1 and top_r | met |
 | Slice routing layers | M1 to M5 | M2 to M5 | record_slice_9 | met |
 | Top supply | M7 at most | grid and supply pins on M7 | record_top_4 (grid) | met |
-| IR drop | 1.0% slice, 2.0% top | slice 0.55%; top by the sign-off analysis 3.05% on VDD and 2.60% on VSS on top_r (signoff 1.6d, record_top_8; the same on top_f), by `ir-spread` with the slices' current spread along their pins 1.24% on VDD and 1.25% on VSS | record_slice_9, record_top_8, ir-spread on top_p with record_top_7's power | slice met; top open as a tool item |
-| SLVT share | 32% | 8.9% of the whole block (28,286 of 318,671) | targets-check on top_t | met |
-| Cells, whole block | about 177,000 | 318,671 (63,231 + 8 x 31,930) as targets-check counts them | targets-check on top_t | above plan, NUM_CONTAINERS 12 |
+| IR drop | 1.0% slice, 2.0% top | slice 0.55%; top by the sign-off analysis 3.05% on VDD and 2.60% on VSS (record_top_10 on clean_2, tried again: the same as record_top_8 and record_top_9), by `ir-spread` with the slices' current spread along their pins 1.24% on VDD and 1.25% on VSS | record_slice_10, record_top_10, ir-spread on clean_2 | slice met; top open as a tool item |
+| SLVT share | 32% | 8.9% of the whole block (28,287 of 318,407) | targets-check on clean_2 | met |
+| Cells, whole block | about 177,000 | 318,407 (62,967 + 8 x 31,930) as targets-check counts them | targets-check on clean_2 | above plan, NUM_CONTAINERS 12 |
 | Revision B ECO | fewer than 300 cells | 40 added, 4 removed, 0 moved, 67 resized in place | rev-b-count | met |
 | Mutants | 26 of 30, 14 of 20 | slice 30 of 30 and 18 of 20, the two control survivors proved equivalent; revision B 29 of 30 and 18 of 20, its survivor proved equivalent; top 29 of 30 and 20 of 20 | record_slice_9, record_b_3, record_top_4, mutant-proofs | met |
 | Coverage | 90% lines and branches | slice 100% and 100% (270 lines, 152 branches); revision B 100% and 100% | record_slice_9, record_b_3 | met |
@@ -169,8 +169,9 @@ What is open, each with its figure in `signoff/pending` and its cause in
   one thread without an end (73 minutes in `top_s`), so the route stops
   after pass 5;
 - the top's drop by the sign-off analysis, a tool item (3.05% from its
-  one-point feed of each slice supply pin, record_top_8 and record_top_9),
-  with `make ir-spread` standing in (1.24% on `top_p`);
+  one-point feed of each slice supply pin, record_top_8, record_top_9 and
+  again record_top_10),
+  with `make ir-spread` standing in (1.24% on VDD and 1.25% on VSS on `clean_2`);
 - `make signoff` as one command from a clean checkout: `clean_2` ran its
   targets and sign-off commands side by side from an empty build folder,
   and the top's sign-off run had not ended when this was written;
