@@ -89,9 +89,9 @@ below. Figures are the sign-off command's unless the source is an own check.
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Core clock, slice | 943 ps | setup +2.4 ps at SS, hold +1.7 ps (shift, FF); revision B +2.1 ps and +2.1 ps | record_slice_10, record_b_4 (clean_2) | met |
-| Core clock, top | 943 ps | setup -88.7 ps at SS (588 endpoints, the parser walkers' register paths, their logic depth); hold -11.3 ps at FF functional (37 header input registers), -4.6 and -39.2 ps in shift mode at TT and FF (902 endpoints, the top's ring registers into the parse table) | record_top_9 on top_t | missed |
+| Core clock, top | 943 ps | setup -89.4 ps at SS (552 endpoints, the parser walkers' register paths, their logic depth); hold -12.0 ps at FF functional (24 header input registers), -35.9 ps in shift mode at FF (585 endpoints, the top's ring registers into the parse table, misses larger than one delay cell) | record_top_10 on clean_2 | missed |
 | Routing, DRC, LVS, slice | clean | 0 router markers, DRC no class beyond stock blocks, LVS pass, both revisions | record_slice_10, record_b_4 | met |
-| Routing, DRC, LVS, top | clean | router check: 14 rules, 70 markers, 14 shorts in the middle channel; DRC 4 rules, 20 markers; LVS 12 shorts (90 markers, 48 and 8 on top_r) | record_top_9 on top_t | open |
+| Routing, DRC, LVS, top | clean | 63 router markers after pass 5; DRC 6 rules, 29 markers; LVS 10 shorts, all in the middle channel (top_t: 70, 20 and 12) | clean_2 route, record_top_10 | open |
 | Sustained rate | 2.0 cycles per vector | 2.000, recirculated alone 2.000 | bench, test=workload, test=recirc_rate | met |
 | Write latency | 11 cycles | 10 | bench, test=latency; targets-check | met |
 | Insertion delay | 595 ps flat | 472.4 to 581.2 ps at SS, 299.3 to 401.7 ps at FF over 46,221 clock pins (585.3 ps at SS on top_t) | flat-timing on clean_2 | met |
@@ -141,12 +141,13 @@ What is open, each with its figure in `signoff/pending` and its cause in
   its own tree balanced the ring_clk branch against a clock 29.4 ps late;
   the slice's clock port drivers, its tree and its sign-off must be done
   again, and the top rebuilt on its new views;
-- hold at the top after the ECO, whose hold cells are sized on the first
-  route's wires before the whole route: `top_t` kept 902 shift-mode misses
-  at FF (-39.2 ps, record_top_9, the top's ring registers into the parse
-  table) and 37 functional ones (-11.3 ps, header inputs); `clean_2`'s ECO
-  read the ring tree on its final layers (its sign-off run had not ended
-  when this was written);
+- hold at the top after the ECO (record_top_10: -35.9 ps in shift mode at
+  FF, 585 endpoints, the top's ring registers into the parse table; -12.0
+  ps functional at FF, 24 header inputs): those misses were up to -62.7 ps
+  before the ECO, which gives each net one delay cell of at most about
+  35 ps at FF. Hold cells now go in chains of up to three (commit
+  `a4d4388`, tried on `clean_2`'s extracted route: 1,192 cells, 149
+  chains), which no full run has used yet;
 - setup at the top, -89.4 ps at SS in the parser walkers' paths (finish
   stage and flat timing of `clean_2`; -88.7 ps in record_top_9): the worst
   path has 931 ps of logic, so it misses by about 10 ps even with equal
@@ -161,7 +162,8 @@ What is open, each with its figure in `signoff/pending` and its cause in
   the header input registers, which flat timing times from the mean of all
   46,221 sinks (they are clocked about 110 ps after it at FF);
 - slew pins at first spine repeaters' inputs driven from the west region
-  (27 at SS in record_top_9);
+  and at hop repeaters (13 at SS, 7 at TT and 2 at FF in record_top_10;
+  27, 10 and 6 in record_top_9);
 - the router markers in the middle channel (63 after pass 5 in `clean_2`,
   70 in `top_t`, where the 450 spine nets and their repeaters climb to M6
   between the supply straps), with the DRC markers and LVS shorts at them
