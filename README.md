@@ -70,10 +70,20 @@ slice's 1.7 ps of margin. The fix is in the slice's constraints and tree,
 with the slice signed off again (section 27 of `runs/top_closure.rst`
 gives the trial).
 
-The top's sign-off run `record_top_10` (the whole command with `--record`)
-started at 03:26 and had not ended when this was written; the sign-off
-figures of the top below are those of `record_top_9` on `top_t` (section
-25) where they name it.
+The top's sign-off run `record_top_10` (the whole command with `--record`,
+started at 03:26) had not ended when this was written: slack open (setup
+-89.4 ps at SS in the walkers, 552 endpoints; hold -12.0 ps functional at
+FF at 24 header inputs, -35.9 ps in shift mode at FF at 585 endpoints,
+misses larger than the one delay cell a net that the ECO gives; shift
+passes at TT), electrical open (13, 7 and 2 slew pins at SS, TT and FF),
+DRC open (6 rules, 29 markers in the middle channel), LVS open (10
+shorts), ir open (the tool item, 3.05%); lock, size, design, structure,
+equivalence, bench, coverage, placement, rtl, gatesim, mutants,
+parasitics, corners, power, grid and crossings pass (section 26). Its
+routing, clocks, sdc, constrained and exceptions checks had not ended, and
+it wrote no row to `runs/signoff.csv`; the verdicts of `record_top_9` on
+`top_t` (section 25: SIGNOFF OPEN, 23 passed; clocks, sdc, constrained and
+exceptions passed) are the last whole ones.
 
 The figures below come from the RTL frozen at `c915493` with the later
 changes listed in the specification's section 12: the slice's from run
@@ -110,7 +120,7 @@ below. Figures are the sign-off command's unless the source is an own check.
 | Mutants | 26 of 30, 14 of 20 | slice 30 of 30 and 18 of 20, the two control survivors proved equivalent; revision B 29 of 30 and 18 of 20, its survivor proved equivalent; top 29 of 30 and 20 of 20 | record_slice_9, record_b_3, record_top_4, mutant-proofs | met |
 | Coverage | 90% lines and branches | slice 100% and 100% (270 lines, 152 branches); revision B 100% and 100% | record_slice_9, record_b_3 | met |
 | Scan shift | every chain | 0 mismatches through every chain of the slice, revision B and the top | scan-shift-slice, rev-b-scan on clean_1, scan-shift-top on top_t | met |
-| Sign-off | SIGNOFF PASS | slice A and B: SIGNOFF PASS (record_slice_9 and record_b_3 in clean_1); top: SIGNOFF OPEN, 23 passed on top_t (record_top_9): routing, ir, DRC, LVS, slack and electrical open; with revision B's views the same, SIGNOFF OPEN, 23 passed (record_top_b_1) | record_slice_9, record_b_3, record_top_9, record_top_b_1 | slice met, top open |
+| Sign-off | SIGNOFF PASS | slice A and B: SIGNOFF PASS (record_slice_10 and record_b_4 in clean_2, as record_slice_9 and record_b_3 in clean_1); top, record_top_10 on clean_2 not ended (slack, electrical, DRC, LVS and ir open); top: SIGNOFF OPEN, 23 passed on top_t (record_top_9): routing, ir, DRC, LVS, slack and electrical open; with revision B's views the same, SIGNOFF OPEN, 23 passed (record_top_b_1) | record_slice_10, record_b_4, record_top_10, record_top_9, record_top_b_1 | slice met, top open |
 
 What is closed: the RTL of both levels at full size, the testbench (18 runs
 at revision A and 21 at revision B, all passing, with coverage and mutants
