@@ -110,6 +110,7 @@ clean_2         top    GR         -49.0     -5,542    +5.5       220       n/a  
 clean_2         top    DR pass 2  -88.7     -20,368   -14.2      220       5,019   603.5 x 239.8  top_closure.rst
 clean_2         top    GDS        -89.4     -15,183   -10.7      n/a       63      603.5 x 239.8  top_closure.rst
 sclk_drv_1      slice  GR         +0.2      0         +20.1      n/a       n/a     52.0%          top_closure.rst
+sclk_drv_1      slice  GDS        -33.3     -627      +3.8       n/a       n/a     52.0%          top_closure.rst
 irprobe_1       top    IR only    n/a       n/a       n/a        n/a       n/a     603.5 x 239.8  top_closure.rst
 irprobe_2       top    IR only    n/a       n/a       n/a        n/a       n/a     603.5 x 239.8  top_closure.rst
 ==============  =====  =========  ========  ========  =========  ========  ======  =============  =========================
@@ -201,8 +202,8 @@ the ECO's extracted figures on that route, and its GDS row the finish
 stage's estimate on the extracted top, with the markers of the ECO's whole
 route after pass 5.
 Run sclk_drv_1 is a trial of the slice with its clock ports driven by a
-BUFx12f in its constraints, in a checkout beside this one; its row gives
-the global route stage's estimate after repair, and it had not ended when
-this was written. record_top_10, the sign-off run of clean_2's top, had not
+BUFx12f in its constraints, in a checkout beside this one; its rows give
+the global route stage's estimate after repair and the finish stage's
+estimate on the extracted slice; it was not signed off. record_top_10, the sign-off run of clean_2's top, had not
 ended either and has no row; its ended checks are in Top Closure, section
 26.

@@ -67,8 +67,12 @@ own constraints drive its clk port from a BUFx2, which starts its clock
 that; at the top a BUFx12f drives the pin. With the derates on two trees
 from two ports and the ring pins' 5.6 ps, that is about 57 ps against the
 slice's 1.7 ps of margin. The fix is in the slice's constraints and tree,
-with the slice signed off again (section 27 of `runs/top_closure.rst`
-gives the trial).
+with the slice signed off again. A trial with the clock ports driven by
+a BUFx12f (run `sclk_drv_1`, section 27 of `runs/top_closure.rst`, not in
+the flow) took the slice's ring branch from eight delay cells to five and
+its global route hold from -12.1 to +20.1 ps, but its finish stage read
+setup -33.3 ps (-1.5 ps on `clean_2`), since the slice's port budgets move
+with its earlier clock; it was not signed off.
 
 The top's sign-off run `record_top_10` (the whole command with `--record`,
 started at 03:26) had not ended when this was written: slack open (setup
