@@ -63,14 +63,14 @@ proc clock_arrival {pin corner} {
     return $value
 }
 
-proc choose_ring_bypass {file} {
+proc choose_ring_bypass {file {clk_shift {ss 0.0 ff 0.0}}} {
     set block [ord::get_db_block]
     foreach corner {ss ff} {
         set late($corner) {}
         foreach inst [$block getInsts] {
             if {[[$inst getMaster] getName] ne $::slice_master} continue
             set name [$inst getName]
-            set clk  [clock_arrival $name/clk $corner]
+            set clk  [expr {[clock_arrival $name/clk $corner] + [dict get $clk_shift $corner]}]
             set ring [clock_arrival $name/ring_clk $corner]
             lappend late($corner) [expr {$ring - $clk}]
             puts [format "eco: ring balance %s %-9s clk %6.1f ps, ring_clk %6.1f ps" $corner $name $clk $ring]
@@ -125,46 +125,270 @@ proc choose_ring_bypass {file} {
     close $handle
 }
 
-# Each chosen cell's loads go onto its input net, and the cell and its output
-# net are removed
-proc bypass_ring_delays {file} {
+# A cell of a clock tree taken out: its loads go onto its input net, and the
+# cell and its output net are removed
+proc bypass_cell {inst} {
+    set in_net  [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    # The tree's cells and nets are marked dont_touch, which stops odb's
+    # edits; the marks are lifted for the edit and set again
+    $inst setDoNotTouch 0
+    set in_touch [$in_net isDoNotTouch]
+    $in_net setDoNotTouch 0
+    $out_net setDoNotTouch 0
+    foreach iterm [$out_net getITerms] {
+        set load [$iterm getInst]
+        if {$load eq $inst} continue
+        set touch [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $in_net
+        $load setDoNotTouch $touch
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    $in_net setDoNotTouch $in_touch
+}
+
+proc read_names {file what} {
     if {![file exists $file]} {
-        error "eco: no ring balance file $file (the extract step writes it)"
+        error "eco: no $what file $file (the extract step writes it)"
     }
     set handle [open $file]
-    set names [split [string trim [read $handle]] "\n"]
+    set lines [split [string trim [read $handle]] "\n"]
     close $handle
+    return [lmap line $lines {expr {[string trim $line] eq "" ? [continue] : [string trim $line]}}]
+}
+
+proc bypass_ring_delays {file} {
     set block [ord::get_db_block]
     set count 0
-    foreach name $names {
-        if {$name eq ""} continue
+    foreach name [read_names $file "ring balance"] {
         set inst [$block findInst $name]
         if {$inst eq "NULL"} {
             error "eco: ring delay cell $name not found"
         }
-        set in_net  [[$inst findITerm A] getNet]
-        set out_net [[$inst findITerm Y] getNet]
-        # The tree's cells and nets are marked dont_touch, which stops
-        # odb's edits; the marks are lifted for the edit and set again
-        $inst setDoNotTouch 0
-        set in_touch [$in_net isDoNotTouch]
-        $in_net setDoNotTouch 0
-        $out_net setDoNotTouch 0
-        foreach iterm [$out_net getITerms] {
-            set load [$iterm getInst]
-            if {$load eq $inst} continue
-            set touch [$load isDoNotTouch]
-            $load setDoNotTouch 0
-            $iterm disconnect
-            $iterm connect $in_net
-            $load setDoNotTouch $touch
-        }
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $out_net
-        $in_net setDoNotTouch $in_touch
+        bypass_cell $inst
         incr count
     }
     puts "eco: $count ring root delay cells taken out"
+}
+
+# ----------------------------------------------------------------------------
+# Slice clk pins against the top's registers on the routed wires
+# ----------------------------------------------------------------------------
+# Flat skew over every clk sink of both levels missed its 100 ps in run
+# clean_2: 108.8 ps at SS and 102.5 ps at FF, between the slices' earliest
+# sinks (u_alloc.spine_word registers, 472.4 ps at SS) and the top's latest
+# (the parser's header buffer, 581.2 ps). The tree stage sets the slices'
+# clk pins to the top registers' mean less the slice's mean insertion on the
+# placement estimate; routed, the top's registers came 14 to 20 ps later
+# than that estimate and the pins about 13 ps earlier. The extract step
+# therefore reads, at SS and FF on the extracted top, the top's register
+# clock pins and the slices' clk pins, adds the slice's earliest and latest
+# sink from its timing view, and picks how many root delay cells of the
+# slices' clk H-tree (clk_slices_delay_*) to add or take out, so that the
+# worse corner's skew is the smallest while the latest sink keeps the
+# insertion limit less a guard. Arrivals are taken midway between early and
+# late, as flat timing takes them: the constraints derate every delay of a
+# clock path alike (0.95 early, 1.05 late), so the late arrival at SS over
+# 1.05 and the early one at FF over 0.95.
+set slice_clk_file  $build_dir/6_2_slice_clk.txt
+set insertion_limit 595.0
+set insertion_guard 8.0
+set clk_shift_cells 2
+set derate {ss 1.05 ff 0.95}
+
+proc nominal_arrival {pin corner} {
+    return [expr {[clock_arrival $pin $corner] / [dict get $::derate $corner]}]
+}
+
+# The same for a pin object, whose name may hold brackets
+proc nominal_pin_arrival {pin corner} {
+    set value [get_property $pin [dict get {ss arrival_max_rise ff arrival_min_rise} $corner]]
+    if {![string is double -strict $value]} {
+        error "eco: no arrival at [get_full_name $pin] at $corner ($value)"
+    }
+    return [expr {$value / [dict get $::derate $corner]}]
+}
+
+# The earliest and latest sink inside the slice, from the clock tree path
+# arcs of its view, made nominal like the arrivals
+proc view_sinks {port corner} {
+    set file [open $::env(VIEWS_DIR)/hdisp_slice_$corner.lib]
+    set text [read $file]
+    close $file
+    set start [string first "pin(\"$port\")" $text]
+    set pattern {_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
+    if {$start < 0 ||
+        ![regexp -start $start "min$pattern" $text -> early] ||
+        ![regexp -start $start "max$pattern" $text -> late]} {
+        error "eco: no clock tree path arcs for $port in the $corner view"
+    }
+    return [list [expr {$early / 0.95}] [expr {$late / 1.05}]]
+}
+
+proc choose_slice_clk {file} {
+    set block [ord::get_db_block]
+    set last ""
+    set middle {}
+    foreach inst [$block getInsts] {
+        if {![string match clk_slices_delay_* [$inst getName]]} continue
+        if {[[[$inst findITerm Y] getNet] getName] eq "net_clk_slices_root"} {
+            set last $inst
+        } else {
+            lappend middle $inst
+        }
+    }
+    set middle [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $middle]
+    if {$last eq "" || ![llength $middle]} {
+        error "eco: the slices' clk H-tree has no root delay chain to balance with"
+    }
+    foreach corner {ss ff} {
+        set top {}
+        foreach clock_pin [all_registers -edge_triggered -clock_pins -clock clk] {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $clock_pin]]
+            if {[[$inst getMaster] isBlock]} continue
+            lappend top [nominal_pin_arrival $clock_pin $corner]
+        }
+        set pins {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne $::slice_master} continue
+            lappend pins [nominal_arrival [$inst getName]/clk $corner]
+        }
+        if {![llength $top] || ![llength $pins]} {
+            error "eco: no top register or slice clk pin to balance at $corner"
+        }
+        lassign [view_sinks clk $corner] early late
+        set top_min($corner)   [tcl::mathfunc::min {*}$top]
+        set top_max($corner)   [tcl::mathfunc::max {*}$top]
+        set slice_min($corner) [expr {[tcl::mathfunc::min {*}$pins] + $early}]
+        set slice_max($corner) [expr {[tcl::mathfunc::max {*}$pins] + $late}]
+        set step($corner) 0.0
+        foreach inst $middle {
+            set name [$inst getName]
+            set delay($name,$corner) [expr {[nominal_arrival $name/Y $corner] - [nominal_arrival $name/A $corner]}]
+            set step($corner) [expr {$step($corner) + $delay($name,$corner) / [llength $middle]}]
+        }
+        puts [format "eco: slice clk %s: top registers %.1f to %.1f ps (%d), slice sinks %.1f to %.1f ps (pins %.1f to %.1f), a root delay cell %.1f ps" \
+            $corner $top_min($corner) $top_max($corner) [llength $top] $slice_min($corner) $slice_max($corner) \
+            [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] $step($corner)]
+    }
+    # Candidates: up to clk_shift_cells cells more of the chain's own kind,
+    # or middle cells of the chain taken out, first to last. A change must
+    # keep the limit where no change does not, or gain more than 0.5 ps
+    set best ""
+    for {set count -[llength $middle]} {$count <= $::clk_shift_cells} {incr count} {
+        set removed [expr {$count < 0 ? [lrange $middle 0 [expr {-$count - 1}]] : {}}]
+        set worst 0.0
+        set latest 0.0
+        set figures {}
+        foreach corner {ss ff} {
+            if {$count >= 0} {
+                set shift($corner) [expr {$count * $step($corner)}]
+            } else {
+                set shift($corner) [expr {-[tcl::mathop::+ 0.0 {*}[lmap inst $removed {set delay([$inst getName],$corner)}]]}]
+            }
+            set high [expr {max($top_max($corner), $slice_max($corner) + $shift($corner))}]
+            set low  [expr {min($top_min($corner), $slice_min($corner) + $shift($corner))}]
+            set worst [expr {max($worst, $high - $low)}]
+            if {$corner eq "ss"} {
+                set latest $high
+            }
+            lappend figures [format "%s skew %.1f ps, latest %.1f ps" $corner [expr {$high - $low}] $high]
+        }
+        set fits [expr {$latest <= $::insertion_limit - $::insertion_guard}]
+        puts [format "eco: slice clk %+d cells: %s; %s" $count [join $figures ", "] \
+            [expr {$fits ? "inside the limit" : "over the limit less its guard"}]]
+        set candidate($count) [list $fits $worst $count $removed $shift(ss) $shift(ff)]
+    }
+    set best $candidate(0)
+    foreach count [lsort -integer [array names candidate]] {
+        lassign $candidate($count) fits worst
+        lassign $best best_fits best_worst
+        if {($fits && !$best_fits) || ($fits == $best_fits && $worst < $best_worst - 0.5)} {
+            set best $candidate($count)
+        }
+    }
+    lassign $best fits worst count removed shift_ss shift_ff
+    puts [format "eco: slice clk: %+d root delay cells, pins %+.1f ps at SS and %+.1f ps at FF, skew %.1f ps at the worse corner%s" \
+        $count $shift_ss $shift_ff $worst [expr {$fits ? "" : ", over the insertion limit less its guard"}]]
+    set handle [open $file w]
+    puts $handle "master [[$last getMaster] getName]"
+    puts $handle "after [$last getName]"
+    for {set index 0} {$index < $count} {incr index} {
+        puts $handle "add"
+    }
+    foreach inst $removed {
+        puts $handle "remove [$inst getName]"
+    }
+    close $handle
+    # The shift as the ring balance reads arrivals: late at SS, early at FF
+    return [list ss [expr {$shift_ss * 1.05}] ff [expr {$shift_ff * 0.95}]]
+}
+
+# The chosen cells go in behind the chain's last cell, of its kind and
+# beside it, or are taken out; new cells are dont_touch like the tree's
+proc apply_slice_clk {file} {
+    set block [ord::get_db_block]
+    set added 0
+    set removed 0
+    set master ""
+    set after ""
+    foreach line [read_names $file "slice clk balance"] {
+        lassign $line word name
+        switch -- $word {
+            master { set master $name }
+            after  { set after [$block findInst $name] }
+            remove {
+                set inst [$block findInst $name]
+                if {$inst eq "NULL"} {
+                    error "eco: slice clk delay cell $name not found"
+                }
+                bypass_cell $inst
+                incr removed
+            }
+            add {
+                if {$master eq "" || $after eq "" || $after eq "NULL"} {
+                    error "eco: slice clk balance file $file names no chain end"
+                }
+                set net [$block findNet net_clk_slices_root]
+                set touched {}
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    if {[$inst isDoNotTouch]} {
+                        lappend touched $inst
+                        $inst setDoNotTouch 0
+                    }
+                }
+                set net_touch [$net isDoNotTouch]
+                $net setDoNotTouch 0
+                lassign [$after getLocation] x y
+                set dbu [$block getDbUnitsPerMicron]
+                insert_buffer -buffer_cell $master -net net_clk_slices_root \
+                    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                    -buffer_name clk_slices_eco_delay_$added
+                # The new cell drives the H-tree now; it takes a plain name
+                # (the resizer appends one of its own) and the tree's marks
+                set net [$block findNet net_clk_slices_root]
+                set new [[$net getFirstOutput] getInst]
+                if {$new eq "NULL" || [$new getName] eq [$after getName]} {
+                    error "eco: no new delay cell in front of the slices' clk H-tree"
+                }
+                $new rename clk_slices_eco_delay_$added
+                $new setDoNotTouch 1
+                [[$new findITerm A] getNet] setDoNotTouch $net_touch
+                foreach inst $touched {
+                    $inst setDoNotTouch 1
+                }
+                $net setDoNotTouch $net_touch
+                set after $new
+                incr added
+            }
+            default { error "eco: unread line in $file: $line" }
+        }
+    }
+    puts "eco: slices' clk H-tree root: $added delay cells added, $removed taken out"
 }
 
 # ----------------------------------------------------------------------------
@@ -196,7 +420,7 @@ if {$step eq "extract"} {
     write_stage 6_2_named
     extract_routed $build_dir/6_2_named.spef
     report_eco_timing 6_2_before_eco
-    choose_ring_bypass $::ring_bypass_file
+    choose_ring_bypass $::ring_bypass_file [choose_slice_clk $::slice_clk_file]
 }
 
 # ----------------------------------------------------------------------------
@@ -221,6 +445,7 @@ proc open_eco {odb {bypass 1}} {
     set_global_routing_layer_adjustment M6 0.0
     if {$bypass} {
         bypass_ring_delays $::ring_bypass_file
+        apply_slice_clk $::slice_clk_file
     }
 }
 
