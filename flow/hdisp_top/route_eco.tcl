@@ -449,6 +449,80 @@ proc open_eco {odb {bypass 1}} {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Drivers of the pins still over the slew limit
+# ----------------------------------------------------------------------------
+# After the ECO's repair_design, 13 pins stayed over the 320 ps limit at SS
+# on clean_2's routed top (record_top_10): the first spine repeaters' inputs
+# (415.1 ps at spine_repeater_sp_vec_175_0/A), each driven by an INVx2 of
+# the merge logic over the wire to the middle channel, and the hop
+# repeaters' inputs. Those nets are the repeater script's and marked
+# dont_touch, so the resizer leaves them whole. Their drivers take the next
+# larger size of their own function and threshold, up to slew_rounds times,
+# where the driver is neither a register, a block, nor marked dont_touch.
+set slew_rounds 4
+proc next_size {master} {
+    if {![regexp {^([A-Z0-9]+)x(p?)([0-9]+)(f?)_ASAP7_75t_(L|R|SL)$} [$master getName] -> base point size suffix flavour]} {
+        return ""
+    }
+    set strength [expr {$point eq "p" ? double("0.$size") : double($size)}]
+    set best ""
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            if {![regexp {^([A-Z0-9]+)x(p?)([0-9]+)(f?)_ASAP7_75t_(L|R|SL)$} [$candidate getName] -> c_base c_point c_size c_suffix c_flavour]} continue
+            if {$c_base ne $base || $c_flavour ne $flavour || $c_point eq "p"} continue
+            if {[llength [lmap pattern $::dont_use_cells {expr {[string match $pattern [$candidate getName]] ? 1 : [continue]}}]]} continue
+            set c_strength [expr {double($c_size)}]
+            if {$c_strength <= $strength} continue
+            if {$best eq "" || $c_strength < [lindex $best 0]} {
+                set best [list $c_strength $candidate]
+            }
+        }
+    }
+    return [expr {$best eq "" ? "" : [lindex $best 1]}]
+}
+
+proc upsize_slew_drivers {report} {
+    set block [ord::get_db_block]
+    set total 0
+    for {set round 0} {$round < $::slew_rounds} {incr round} {
+        report_check_types -max_slew -violators > $report
+        set handle [open $report]
+        set lines [split [read $handle] "\n"]
+        close $handle
+        set drivers [dict create]
+        set stuck 0
+        foreach line $lines {
+            if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> cell pin]} continue
+            set inst [$block findInst [string map {\\ {}} $cell]]
+            if {$inst eq "NULL"} continue
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set driver [$driver getInst]
+            set master [$driver getMaster]
+            if {[$driver isDoNotTouch] || [$master isBlock] || [$master isSequential]} {
+                incr stuck
+                continue
+            }
+            dict set drivers [$driver getName] $driver
+        }
+        set resized 0
+        dict for {name driver} $drivers {
+            set larger [next_size [$driver getMaster]]
+            if {$larger eq ""} continue
+            $driver swapMaster $larger
+            incr resized
+        }
+        puts [format "eco: slew round %d: %d drivers resized, %d violators behind a fixed driver, %d slew violations before" \
+            $round $resized $stuck [sta::max_slew_violation_count]]
+        incr total $resized
+        if {$resized == 0} break
+    }
+    puts "eco: slew drivers resized: $total, slew violations left [sta::max_slew_violation_count]"
+}
+
 # HOLD_ECO = 0 leaves the routed top as it is, with its names mended
 set hold_eco    [expr {![info exists ::env(HOLD_ECO)] || $::env(HOLD_ECO) ne "0"}]
 # ECO_SETUP = 1 tries a setup repair first; in run top_n it stopped with
@@ -584,6 +658,7 @@ if {$step eq "repair" && $hold_eco} {
     insert_hold_cells $hold_margin 20.0 hold_eco $shift_misses
     set_dont_use $delay_cells
     repair_design -slew_margin 25
+    upsize_slew_drivers $::reports/6_2_eco_slew.rpt
 
     # Only new and resized cells move while the legalizer runs
     set locked {}
