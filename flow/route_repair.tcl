@@ -6,13 +6,18 @@ source [file dirname [file normalize [info script]]]/open.tcl
 source $flow_dir/views.tcl
 source $level_dir/config.tcl
 source $flow_dir/extract.tcl
+source $flow_dir/hold.tcl
 
 set ::clock_tree_built 1
 open_stage $build_dir/6_route.odb
 read_block_views
 set_dont_use $dont_use_cells
 set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
 set reports $build_dir/reports
+# REPAIR_STEP = shift_list reads the shift mode's crossings in a session of
+# its own, with the shift constraints; the default repairs
+set step    [expr {[info exists ::env(REPAIR_STEP)] ? $::env(REPAIR_STEP) : "repair"}]
 
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.15
@@ -42,6 +47,95 @@ proc net_signature {net} {
 }
 
 # ----------------------------------------------------------------------------
+# Shift mode crossings into the ring registers
+# ----------------------------------------------------------------------------
+# In shift mode one scan clock drives both clock ports, and the paths from
+# clk registers into ring_clk registers (the ring node's read data and
+# status into reg_wdata and answer, the acknowledge into its synchronizer)
+# become hold paths between two trees. The slice alone passed them by 1.7
+# ps at FF (record_slice_10), while flat timing of the whole block failed
+# them by 55.7 ps at FF (run clean_2, rdata_hold[16] into reg_wdata[16]):
+# the slice's own constraints drive the clk port from the specification's
+# BUFx2, which starts the core tree about 29 ps late at FF, where the top's
+# H-tree drives it; the derates of the top's two separate trees (clk and
+# ring_clk have no common path there) take about 20 ps more; and the ring
+# pins came up to 10 ps after the clk pins on the routed top. Those
+# endpoints get delay cells to the margin below, read in the shift mode and
+# placed in the repair session with the functional mode's setup kept. In
+# the functional mode these crossings are bounded by a set_max_delay of one
+# core period and have no hold check. Paths from ring registers into ring
+# registers share the ring tree and keep their slack at the top.
+set shift_ring_margin 65.0
+set shift_ring_file   $build_dir/6_2_shift_ring.txt
+
+# Registers clocked from the ring_clk port, through the tree's buffers and
+# any clock gate
+proc ring_tree_registers {} {
+    set block [ord::get_db_block]
+    set registers [dict create]
+    set visited   [dict create]
+    set queue [list [[$block findBTerm ring_clk] getNet]]
+    while {[llength $queue]} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL" || [dict exists $visited [$net getName]]} continue
+        dict set visited [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst   [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} continue
+            if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+                dict set registers [$inst getName] 1
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $registers
+}
+
+if {$step eq "shift_list"} {
+    extract_routed $build_dir/6_2_shift.spef
+    set ring [ring_tree_registers]
+    if {[dict size $ring] == 0} {
+        error "shift list: no register on the ring_clk tree"
+    }
+    # Path ends go stale once the timer searches again, so each is read
+    # whole first
+    set found {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max $shift_ring_margin] {
+        lappend found [list [get_property $path endpoint] [get_property $path startpoint] [get_property $path slack]]
+    }
+    set entries {}
+    set inside  0
+    set handle [open $shift_ring_file w]
+    foreach entry $found {
+        lassign $entry end start slack
+        if {[get_property $end is_port]} continue
+        set end_inst [sta::sta_to_db_inst [get_cells -of_objects $end]]
+        if {![dict exists $ring [$end_inst getName]]} continue
+        if {![get_property $start is_port] &&
+            [dict exists $ring [[sta::sta_to_db_inst [get_cells -of_objects $start]] getName]]} {
+            incr inside
+            continue
+        }
+        puts $handle [list [get_full_name $end] $slack]
+        lappend entries $slack
+    }
+    close $handle
+    puts [format "shift list: %d ring registers; %d endpoints into them below %.1f ps from outside the ring tree (worst %.1f ps), %d from inside it left as they are" \
+        [dict size $ring] [llength $entries] $shift_ring_margin \
+        [expr {[llength $entries] ? [tcl::mathfunc::min {*}$entries] : 0.0}] $inside]
+    exit
+}
+
+# ----------------------------------------------------------------------------
 # Extracted timing
 # ----------------------------------------------------------------------------
 extract_routed $build_dir/6_route.spef
@@ -67,6 +161,23 @@ repair_timing -setup -setup_margin 20 -repair_tns 100
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 15
+# The shift mode's crossings into the ring registers, listed by the
+# shift_list session, get cells to their own margin
+if {![file exists $shift_ring_file]} {
+    error "repair: no list of the shift mode's ring crossings ($shift_ring_file)"
+}
+set shift_entries {}
+set handle [open $shift_ring_file]
+while {[gets $handle line] >= 0} {
+    lassign $line name slack
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        error "repair: the shift list's pin $name is not in the design"
+    }
+    lappend shift_entries [list $pin $slack]
+}
+close $handle
+place_hold_cells $shift_entries $shift_ring_margin 20.0 shift_ring
 set_dont_use $delay_cells
 
 # Outputs that a register drives directly get a buffer of their own, so the

@@ -31,10 +31,15 @@ $(SLICE_DIR)/stamps/detail_route: FORCE $(SLICE_DIR)/6_1_global.odb flow/route.t
 $(SLICE_DIR)/6_route.odb: $(SLICE_DIR)/stamps/detail_route
 	$(call run_stage,6_route,ROUTE_STEP=detail $(OPENROAD) -exit -no_splash flow/route.tcl)
 
-$(SLICE_DIR)/stamps/repair: FORCE $(SLICE_DIR)/6_route.odb flow/route_repair.tcl flow/extract.tcl $(FLOW_COMMON) $(SLICE_SDC)
+$(SLICE_DIR)/stamps/repair: FORCE $(SLICE_DIR)/6_route.odb flow/route_repair.tcl flow/extract.tcl flow/hold.tcl $(FLOW_COMMON) \
+                            $(SLICE_SDC) constraints/hdisp_slice.shift.sdc
 	$(call stamp,repair)
 
+# The shift mode's crossings into the ring registers are read in a session
+# of their own, and repaired with the functional mode's repairs
 $(SLICE_DIR)/6_2_repair.odb: $(SLICE_DIR)/stamps/repair
+	$(call run_stage,6_2_shift_list,SDC_FILE=constraints/hdisp_slice.shift.sdc REPAIR_STEP=shift_list \
+	    $(OPENROAD) -exit -no_splash flow/route_repair.tcl)
 	$(call run_stage,6_2_repair,$(OPENROAD) -exit -no_splash flow/route_repair.tcl)
 
 $(SLICE_DIR)/stamps/swap: FORCE $(SLICE_DIR)/6_2_repair.odb flow/route_swap.tcl flow/extract.tcl $(FLOW_COMMON) $(SLICE_SDC)

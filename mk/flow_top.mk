@@ -128,7 +128,7 @@ $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/stamps/cts
 
 top-global-route: $(TOP_BUILD)/6_1_global.odb
 
-$(TOP_BUILD)/stamps/global_route: FORCE $(TOP_BUILD)/5_cts.odb $(TOP_COMMON) flow/hdisp_top/route.tcl flow/hdisp_top/hold.tcl flow/views.tcl \
+$(TOP_BUILD)/stamps/global_route: FORCE $(TOP_BUILD)/5_cts.odb $(TOP_COMMON) flow/hdisp_top/route.tcl flow/hold.tcl flow/views.tcl \
                                   constraints/hdisp_top.func.sdc constraints/hdisp_top.shift.sdc
 	$(call stamp,top global route)
 
@@ -152,7 +152,7 @@ $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/stamps/detail_route
 top-repair: $(TOP_BUILD)/6_2_repair.odb
 
 $(TOP_BUILD)/stamps/repair: FORCE $(TOP_BUILD)/6_route.odb $(TOP_COMMON) flow/hdisp_top/route_eco.tcl \
-                            flow/hdisp_top/tree_guides.tcl flow/hdisp_top/hold.tcl flow/extract.tcl flow/views.tcl constraints/hdisp_top.func.sdc \
+                            flow/hdisp_top/tree_guides.tcl flow/hold.tcl flow/extract.tcl flow/views.tcl constraints/hdisp_top.func.sdc \
                             constraints/hdisp_top.shift.sdc
 	$(call stamp,top repair)
 

@@ -6,7 +6,7 @@ source [file dirname [file dirname [file normalize [info script]]]]/open.tcl
 source $flow_dir/views.tcl
 source $flow_dir/extract.tcl
 source $level_dir/config.tcl
-source $level_dir/hold.tcl
+source $flow_dir/hold.tcl
 source $level_dir/tree_guides.tcl
 
 set ::clock_tree_built 1

@@ -1,11 +1,14 @@
 # ============================================================================
-# hold.tcl  Hold delay cells placed by script at the top
+# hold.tcl  Hold delay cells placed by script
 # ============================================================================
 
 # The resizer's hold repair did not finish on the top in either parasitics
 # mode, since it re-times the whole design for each buffer. Here every
 # failing endpoint gets delay cells in front of its pin in one pass, sized
 # from its slack, and only where its setup slack at SS can pay for them.
+# The slice uses the same cells for the shift mode's crossings into its
+# ring_clk registers (route_repair.tcl), which the resizer's repair in the
+# functional mode does not see.
 # Delay cells with their delays at FF and SS (ps), driving one flop input
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_ff    {15 21 28 35}
@@ -90,8 +93,24 @@ proc insert_hold_cells {hold_margin setup_margin prefix {extra {}}} {
         puts [format "hold round %s: %d misses of the other mode, %d of them on pins that this mode passes" \
             $prefix [llength $extra] $joined]
     }
+    return [place_hold_cells $endpoints $hold_margin $setup_margin $prefix $skipped]
+}
+
+# Delay cells in front of the listed endpoints (pin and hold slack), each
+# needing the margin less its slack, while setup at SS keeps its own margin
+proc place_hold_cells {endpoints hold_margin setup_margin prefix {skipped 0}} {
+    set seen [dict create]
+    foreach endpoint $endpoints {
+        dict set seen [get_full_name [lindex $endpoint 0]] 1
+    }
+    # A pin that no setup path reaches (a scan input in the functional
+    # mode) has all the room there is
     set endpoints [lmap endpoint $endpoints {
-        list {*}$endpoint [get_property [lindex $endpoint 0] slack_max]
+        set setup [get_property [lindex $endpoint 0] slack_max]
+        if {![string is double -strict $setup] || $setup > 1e6} {
+            set setup 1e6
+        }
+        list {*}$endpoint $setup
     }]
 
     # With global route parasitics, every insert_buffer routed its nets
