@@ -119,7 +119,7 @@ TOP_SLICE_VIEWS := $(TOP_VIEWS)/hdisp_slice_ss.lib $(TOP_VIEWS)/hdisp_slice_ff.l
 
 top-cts: $(TOP_BUILD)/5_cts.odb
 
-$(TOP_BUILD)/stamps/cts: FORCE $(TOP_BUILD)/4_place.odb $(TOP_SLICE_VIEWS) $(TOP_COMMON) flow/hdisp_top/cts.tcl flow/hdisp_top/enable_tree.tcl \
+$(TOP_BUILD)/stamps/cts: FORCE $(TOP_BUILD)/4_place.odb $(TOP_SLICE_VIEWS) $(TOP_COMMON) flow/hdisp_top/cts.tcl flow/hdisp_top/enable_tree.tcl flow/views.tcl \
                          constraints/hdisp_top.func.sdc
 	$(call stamp,top cts)
 

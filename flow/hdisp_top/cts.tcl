@@ -4,6 +4,7 @@
 
 source [file dirname [file dirname [file normalize [info script]]]]/open.tcl
 source $level_dir/config.tcl
+source $flow_dir/views.tcl
 
 open_stage $build_dir/4_place.odb
 foreach corner {ss ff} {
@@ -79,21 +80,6 @@ proc register_clock_pins {clock} {
 
 proc mean_arrival {clock corner} {
     return [mean [lmap pin [register_clock_pins $clock] {pin_arrival $pin $corner}]]
-}
-
-# Mean insertion inside the slice, between the clock tree path arcs of its view
-proc view_insertion {port corner {which mean}} {
-    set file [open $::env(VIEWS_DIR)/hdisp_slice_$corner.lib]
-    set text [read $file]
-    close $file
-    set start [string first "pin(\"$port\")" $text]
-    set pattern {_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
-    if {$start < 0 ||
-        ![regexp -start $start "min$pattern" $text -> early] ||
-        ![regexp -start $start "max$pattern" $text -> late]} {
-        error "no clock tree path arcs for $port in the $corner view"
-    }
-    return [dict get [dict create early $early late $late mean [expr {($early + $late) / 2.0}]] $which]
 }
 
 # Setup misses by kind of endpoint: clock gate enables and registers

@@ -215,17 +215,7 @@ proc nominal_pin_arrival {pin corner} {
 # The earliest and latest sink inside the slice, from the clock tree path
 # arcs of its view, made nominal like the arrivals
 proc view_sinks {port corner} {
-    set file [open $::env(VIEWS_DIR)/hdisp_slice_$corner.lib]
-    set text [read $file]
-    close $file
-    set start [string first "pin(\"$port\")" $text]
-    set pattern {_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
-    if {$start < 0 ||
-        ![regexp -start $start "min$pattern" $text -> early] ||
-        ![regexp -start $start "max$pattern" $text -> late]} {
-        error "eco: no clock tree path arcs for $port in the $corner view"
-    }
-    return [list [expr {$early / 0.95}] [expr {$late / 1.05}]]
+    return [list [expr {[view_insertion $port $corner early] / 0.95}] [expr {[view_insertion $port $corner late] / 1.05}]]
 }
 
 proc choose_slice_clk {file} {
