@@ -51,29 +51,39 @@ The clock periods and uncertainties are in the sign-off limits of both
 levels. The reset synchronizers and their distribution are in the RTL.
 
 The match engines balance their clock trees against the block's insertion.
-The insertion measured on the routed top of run clean_2 is listed below.
+The insertion measured on the routed top of run top_u is listed below.
 The ``clk`` figures are from flat timing of both levels over every register
-and macro clock pin (``make flat-timing``), the ``ring_clk`` figures from
-the tree stage's estimate of run top_f over the top's own ring registers,
-and they will change with the next top.
+and macro clock pin (``make flat-timing``, with the slice of that top's
+views), the ``ring_clk`` figures from the tree stage's estimate of run top_f
+over the top's own ring registers, and they will change with the next top.
 
 ==============  ======  ==========================  =====================
 Pin             Corner  Insertion, min to max (ps)  Mean (ps)
 ==============  ======  ==========================  =====================
-``clk``         SS      472.4 to 581.2              510.6
-``clk``         FF      299.3 to 401.7              332.7
+``clk``         SS      473.7 to 573.8              512.3
+``clk``         FF      300.6 to 394.2              334.6
 ``ring_clk``    SS      594.4 to 630.1              605.3, estimate
 ``ring_clk``    FF      306.5 to 334.8              314.9, estimate
 ==============  ======  ==========================  =====================
 
 The limits are 595 ps of insertion and 100 ps of skew at SS. This top meets
-the insertion and misses the skew, 108.8 ps at SS and 102.5 ps at FF
-(top_f: 122.1 and 114.7 ps); the latest registers are the top's (581.2 ps
-at SS), the earliest the slices' (472.4 ps). On the routed top of clean_2
-the slices' ring_clk pins arrive within 6 ps of their clk pins at FF, but
-shift hold inside the slices still fails by up to 55.7 ps in flat timing:
-the slice's own constraints drive its clk port from a BUFx2, and its tree
-balanced the ring_clk branch against that late clock (section 10).
+the insertion and misses the skew by 0.1 ps, 100.1 ps at SS and 93.5 ps at
+FF (clean_2: 108.8 and 102.5 ps); with the slice of the shift crossing
+repair in its place the same top gives 98.7 and 93.6 ps. The slices' sinks
+alone span 98.1 ps at SS, most of it the slice's own tree, whose two latest
+register file clock pins come 29 ps after its latest register.
+
+The slice keeps 65 ps of hold margin at FF, in its own analysis, on the
+shift mode's crossings from its clk registers into its ring_clk registers
+(the repair stage from commit ``3297dc7`` on). The top must deliver the
+ring_clk pins in phase with the clk pins: on top_u they came 15.2 ps after
+them at FF, and flat timing with that slice found no hold miss inside the
+slices; the slice's own analysis drives its clk port from the
+specification's BUFx2, about 29 ps slower at FF than the top's H-tree, and
+the derates of the top's two separate trees take about 20 ps more, so
+about 15 ps is left for the pins. The slices of the delivered hand-off
+views (run handoff_2) predate that repair, and with them shift hold inside
+the slices misses by up to 55.7 ps in flat timing (section 10).
 
 In shift mode the test clock controller drives both clock ports at 100 MHz
 with one clock. No scan chain crosses between the domains, but the capture cycle
