@@ -332,7 +332,8 @@ in ``build/signoff``:
 ======================  =================================================  =========
 Check                   Result                                             Verdict
 ======================  =================================================  =========
-scan-shift-slice        5 chains (4 of 1,094 flops, 1 of 74), 0 mismatches PASS
+scan-shift-slice        5 chains (4 of 1,094 flops, 1 of 74),              PASS
+                        0 mismatches
 scan-shift-bad          fails on the damaged chains 1 and 3 (trace and     PASS
                         testbench)
 slice-check             chains, coverage (0 of 4,450 flops on no chain),   PASS
@@ -380,7 +381,8 @@ SLVT share              28,287 of 318,407 cells, 8.9%                      PASS
 latency                 10 cycles                                          PASS
 targets-check-bad       every check fails its damaged input                PASS
 ir-spread               VDD 1.24%, VSS 1.25% (at most 2.0%)                PASS
-ir-spread-bad           fails with each slice's current at one point a pin PASS
+ir-spread-bad           fails with each slice's current at one point of    PASS
+                        each pin
 ======================  =================================================  =========
 
 The cell count that ``targets-check`` reports is 318,407 (top 62,967 and 8
@@ -393,3 +395,74 @@ driver in its own constraints, is given in Top Closure, section 26. The
 functional misses at FF are the parser's header input registers, and the
 skew is the top's latest registers against the slices' earliest sinks, as
 on top_t.
+
+8 Results of Runs shift_ring_1 and top_u
+========================================
+
+The slice of run shift_ring_1 (the shift crossing repair, Top Closure,
+section 28) and its revision B, in a checkout of commit ``3297dc7`` beside
+this one, one check after the other (``THREADS=1``, 07:45 to 07:48), with
+their logs in that checkout's ``build/signoff``:
+
+======================  =================================================  =========
+Check                   Result                                             Verdict
+======================  =================================================  =========
+scan-shift-slice        5 chains (4 of 1,094 flops, 1 of 74),              PASS
+                        0 mismatches
+scan-shift-bad          fails on the damaged chains 1 and 3 (trace and     PASS
+                        testbench)
+rev-b-count             44 logic cells added, removed or moved (40 added,  PASS
+                        4 removed, 0 moved; 95 resized in place)
+rev-b-count-bad         344 on the damaged database                        PASS
+rev-b-scan              5 chains of revision B, 0 mismatches               PASS
+======================  =================================================  =========
+
+slice-check, slice-check-bad, sim-x and sim-x-bad read the placed slice
+and the RTL, which this run does not change; their figures are clean_2's
+(section 7) and they were not run again.
+
+The top's checks ran on the top of run top_u (main's build folder, with
+clean_2's slice) after its finish stage, beside its sign-off run, one after
+the other: ``flat-timing`` (four sessions, two at a time, two threads
+each, 08:00 to 08:08), ``flat-timing-bad``, ``scan-shift-top``,
+``targets-check`` and ``targets-check-bad`` (to 08:24). Flat timing then
+ran once more with the slice of shift_ring_1 in place of clean_2's (its
+netlist and SPEF; the same pins and views), 08:24 to 08:33:
+
+===================  ==============  ==============  ===============  =========
+Session              Setup WNS (ps)  Hold WNS (ps)   Insertion (ps)   Skew (ps)
+===================  ==============  ==============  ===============  =========
+func SS              -110.9 (560)    -9.3 (7)        473.7 to 573.8   100.1
+func FF              +185.5          -34.7 (3,971)   300.6 to 394.2   93.5
+shift SS             +855.4          -64.1 (304)     473.7 to 573.8   100.1
+shift FF             +901.4          -67.1 (4,609)   300.6 to 394.2   93.5
+func SS, new slice   -112.0 (571)    -10.1 (7)       473.5 to 572.2   98.7
+func FF, new slice   +189.0          -34.9 (3,990)   300.6 to 394.2   93.6
+shift SS, new slice  +855.4          -13.6 (59)      473.5 to 572.2   98.7
+shift FF, new slice  +901.4          -35.0 (4,389)   300.6 to 394.2   93.6
+===================  ==============  ==============  ===============  =========
+
+Insertion and skew are judged in the functional session at SS: with
+clean_2's slice the skew fails by 0.1 ps, with the new slice it passes.
+The flat verdict fails in every session either way. The worst setup path is
+the spine bit ``sp_vec[106]`` behind a detoured net (Top Closure, section
+28), the functional hold misses at FF are the parser's header input
+registers, and the shift misses are inside the slices with clean_2's slice
+(``reg_wdata``, the ring pins 15.2 ps after the clk pins at FF) and at the
+parser's scan enable and header input registers with the new one.
+
+======================  =================================================  =========
+Check                   Result                                             Verdict
+======================  =================================================  =========
+flat-timing             see the table above                                FAIL
+flat-timing-bad         each damaged input fails (missing SPEF, unlinked   PASS
+                        netlist, an unannotated driver, setup)
+scan-shift-top          10 chains, 0 mismatches                            PASS
+utilization             52.0% at floorplan, 60.0% routed                   PASS
+channels                11.664 um between slices, 10.248 um between rows   PASS
+channel_cells           repeaters, clock buffers, taps and fill only       PASS
+outline                 die 605.664 x 241.920 um, 2.50:1                   PASS
+SLVT share              28,269 of 318,590 cells, 8.9%                      PASS
+latency                 10 cycles                                          PASS
+targets-check-bad       every check fails its damaged input                PASS
+======================  =================================================  =========

@@ -111,6 +111,12 @@ clean_2         top    DR pass 2  -88.7     -20,368   -14.2      220       5,019
 clean_2         top    GDS        -89.4     -15,183   -10.7      n/a       63      603.5 x 239.8  top_closure.rst
 sclk_drv_1      slice  GR         +0.2      0         +20.1      n/a       n/a     52.0%          top_closure.rst
 sclk_drv_1      slice  GDS        -33.3     -627      +3.8       n/a       n/a     52.0%          top_closure.rst
+shift_ring_1    slice  GDS        -2.7      -3.3      +5.4       n/a       0       61%            top_closure.rst
+record_slice_11 slice  sign-off   +0.4      0         +5.0       0         0       61%            top_closure.rst
+record_b_5      slice  sign-off   +0.8      0         +4.8       n/a       0       61%            top_closure.rst
+top_u           top    GR         -44.6     -5,724    +1.9       69        n/a     603.5 x 239.8  top_closure.rst
+top_u           top    DR pass 2  -78.4     -17,520   -1.5       69        4,977   603.5 x 239.8  top_closure.rst
+top_u           top    GDS        -82.5     -14,843   -4.8       n/a       39      603.5 x 239.8  top_closure.rst
 irprobe_1       top    IR only    n/a       n/a       n/a        n/a       n/a     603.5 x 239.8  top_closure.rst
 irprobe_2       top    IR only    n/a       n/a       n/a        n/a       n/a     603.5 x 239.8  top_closure.rst
 ==============  =====  =========  ========  ========  =========  ========  ======  =============  =========================
@@ -204,6 +210,16 @@ route after pass 5.
 Run sclk_drv_1 is a trial of the slice with its clock ports driven by a
 BUFx12f in its constraints, in a checkout beside this one; its rows give
 the global route stage's estimate after repair and the finish stage's
-estimate on the extracted slice; it was not signed off. record_top_10, the sign-off run of clean_2's top, had not
+estimate on the extracted slice; it was not signed off. Run
+shift_ring_1 took clean_2's slice from its detailed route through the
+repair stage with the shift crossing repair (commit ``3297dc7``) to GDS,
+in a checkout beside this one; record_slice_11 and record_b_5 are the
+sign-off runs of it and of its revision B (the whole command with
+``--record``), whose hold is the worst over both modes. Run top_u took
+clean_2's top again from its global route with the flow of commit
+``e08849f``; its GR row gives the global route stage's functional
+figures and the overflow after its shift hold round, its DR pass 2 row the ECO's extracted figures on the first
+route, and its GDS row the finish stage's estimate, with the markers of
+the ECO's whole route after pass 5. record_top_10, the sign-off run of clean_2's top, had not
 ended either and has no row; its ended checks are in Top Closure, section
 26.
