@@ -329,3 +329,12 @@ project's pending list with its figure.
 - The top's timing views were written with revision A's slice views only.
 - The register file's timing is typical only, so every path through it is
   an estimate.
+- The delivered views are those of run clean_2. Since then the slice's
+  flow gives the shift mode's crossings into its ring registers 65 ps of
+  hold margin (signed off as record_slice_11 and record_b_5), which removes
+  the flat shift misses inside the slices, and run top_u, not delivered,
+  took clean_2's top again from its global route: setup -92.7 ps at SS
+  behind a spine net that its ECO's route detoured, hold -4.8 ps
+  (functional) and -27.9 ps (shift) at FF, 39 router markers, flat skew
+  100.1 ps (98.7 ps with the new slice). The views are built again with
+  the next top.
