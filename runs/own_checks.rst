@@ -465,4 +465,8 @@ outline                 die 605.664 x 241.920 um, 2.50:1                   PASS
 SLVT share              28,269 of 318,590 cells, 8.9%                      PASS
 latency                 10 cycles                                          PASS
 targets-check-bad       every check fails its damaged input                PASS
+ir-spread               VDD 1.23%, VSS 1.25% (at most 2.0%), with the      PASS
+                        power of record_top_11 and record_slice_10
+ir-spread-bad           fails with each slice's current at one point of    PASS
+                        each pin (VDD 3.05%)
 ======================  =================================================  =========
