@@ -451,6 +451,28 @@ proc open_eco {odb {bypass 1}} {
 # larger size of their own function and threshold, up to slew_rounds times,
 # where the driver is neither a register, a block, nor marked dont_touch.
 set slew_rounds 4
+# The rounds judge pins against the limit less a guard, since the ECO's
+# whole route draws every changed net again
+set slew_limit 320.0
+set slew_guard 50.0
+
+# Nets into the spine and hop repeaters, which repair_design leaves alone
+# in the ECO: in run top_u it put a BUFx2 on sp_vec[106] between the merge
+# logic and the first spine repeater, and the ECO's route drew the new net
+# over 317 um for 45 um, round the crowded mouth of the middle channel
+# (472 ps of slew at the repeater, the worst flat setup path). Their
+# drivers are resized by the rounds below instead.
+proc repeated_nets {} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(spine|hop)_repeater_} [$inst getName]]} continue
+        set net [[$inst findITerm A] getNet]
+        if {$net ne "NULL" && ![$net isDoNotTouch]} {
+            lappend nets $net
+        }
+    }
+    return [lsort -unique $nets]
+}
 proc next_size {master} {
     if {![regexp {^([A-Z0-9]+)x(p?)([0-9]+)(f?)_ASAP7_75t_(L|R|SL)$} [$master getName] -> base point size suffix flavour]} {
         return ""
@@ -475,6 +497,7 @@ proc next_size {master} {
 proc upsize_slew_drivers {report} {
     set block [ord::get_db_block]
     set total 0
+    set_max_transition [expr {$::slew_limit - $::slew_guard}] [current_design]
     for {set round 0} {$round < $::slew_rounds} {incr round} {
         report_check_types -max_slew -violators > $report
         set handle [open $report]
@@ -510,7 +533,9 @@ proc upsize_slew_drivers {report} {
         incr total $resized
         if {$resized == 0} break
     }
-    puts "eco: slew drivers resized: $total, slew violations left [sta::max_slew_violation_count]"
+    puts "eco: slew drivers resized: $total, slew violations left [sta::max_slew_violation_count] against [expr {$::slew_limit - $::slew_guard}] ps"
+    set_max_transition $::slew_limit [current_design]
+    puts "eco: slew violations left [sta::max_slew_violation_count] against $::slew_limit ps"
 }
 
 # HOLD_ECO = 0 leaves the routed top as it is, with its names mended
@@ -647,7 +672,15 @@ if {$step eq "repair" && $hold_eco} {
     unset_dont_use $delay_cells
     insert_hold_cells $hold_margin 20.0 hold_eco $shift_misses
     set_dont_use $delay_cells
+    set repeated [repeated_nets]
+    foreach net $repeated {
+        $net setDoNotTouch 1
+    }
+    puts "eco: [llength $repeated] nets into the spine and hop repeaters left to the driver resizing"
     repair_design -slew_margin 25
+    foreach net $repeated {
+        $net setDoNotTouch 0
+    }
     upsize_slew_drivers $::reports/6_2_eco_slew.rpt
 
     # Only new and resized cells move while the legalizer runs
