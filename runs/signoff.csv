@@ -3,53 +3,53 @@ hdisp_slice-a,bench_cycles_per_vector,2
 hdisp_slice-a,bench_latency_cycles,10
 hdisp_slice-a,bench_recirc_cycles_per_vector,2
 hdisp_slice-a,bench_recirc_shared_cycles_per_vector,4
-hdisp_slice-a,cell_area_um2,4302.89
+hdisp_slice-a,cell_area_um2,4312.4
 hdisp_slice-a,core_area_um2,11065.9
 hdisp_slice-a,die_area_um2,11525.2
 hdisp_slice-a,excepted_endpoints,1218
 hdisp_slice-a,exceptions,5
-hdisp_slice-a,hold_slack_ns,0.001706
+hdisp_slice-a,hold_slack_ns,0.004989
 hdisp_slice-a,max_delays_ns,4.943
 hdisp_slice-a,period_ns,0.943
-hdisp_slice-a,power_mw,87.0661
-hdisp_slice-a,setup_slack_ns,0.002432
+hdisp_slice-a,power_mw,87.0638
+hdisp_slice-a,setup_slack_ns,0.00045
 hdisp_slice-a,synth_cells,25364
 hdisp_slice-a,timed_endpoints,24596
-hdisp_slice-a,wire_length_um,254382
+hdisp_slice-a,wire_length_um,254479
 hdisp_slice-b,bench_cycles_per_vector,2
 hdisp_slice-b,bench_latency_cycles,10
 hdisp_slice-b,bench_recirc_cycles_per_vector,2
 hdisp_slice-b,bench_recirc_shared_cycles_per_vector,4
-hdisp_slice-b,cell_area_um2,4307.17
+hdisp_slice-b,cell_area_um2,4316.67
 hdisp_slice-b,core_area_um2,11065.9
 hdisp_slice-b,die_area_um2,11525.2
 hdisp_slice-b,excepted_endpoints,1218
 hdisp_slice-b,exceptions,5
-hdisp_slice-b,hold_slack_ns,0.002074
+hdisp_slice-b,hold_slack_ns,0.004804
 hdisp_slice-b,max_delays_ns,4.943
 hdisp_slice-b,period_ns,0.943
-hdisp_slice-b,power_mw,87.0762
-hdisp_slice-b,setup_slack_ns,0.002131
+hdisp_slice-b,power_mw,87.0758
+hdisp_slice-b,setup_slack_ns,0.00081
 hdisp_slice-b,synth_cells,25368
 hdisp_slice-b,timed_endpoints,24606
-hdisp_slice-b,wire_length_um,255555
+hdisp_slice-b,wire_length_um,255650
 hdisp_top-a,bench_cycles_per_vector,2
 hdisp_top-a,bench_latency_cycles,10
 hdisp_top-a,bench_recirc_cycles_per_vector,2
 hdisp_top-a,bench_recirc_shared_cycles_per_vector,4
-hdisp_top-a,cell_area_um2,10518.4
+hdisp_top-a,cell_area_um2,10513.8
 hdisp_top-a,core_area_um2,144696
 hdisp_top-a,die_area_um2,146522
 hdisp_top-a,excepted_endpoints,3548
 hdisp_top-a,exceptions,13
-hdisp_top-a,hold_slack_ns,-0.039196
+hdisp_top-a,hold_slack_ns,-0.027939
 hdisp_top-a,max_delays_ns,4.943
 hdisp_top-a,period_ns,0.943
-hdisp_top-a,power_mw,711.587
-hdisp_top-a,setup_slack_ns,-0.088745
+hdisp_top-a,power_mw,711.576
+hdisp_top-a,setup_slack_ns,-0.092746
 hdisp_top-a,synth_cells,33475
 hdisp_top-a,timed_endpoints,76156
-hdisp_top-a,wire_length_um,1.21771e+06
+hdisp_top-a,wire_length_um,1.21326e+06
 hdisp_top-b,bench_cycles_per_vector,2
 hdisp_top-b,bench_latency_cycles,10
 hdisp_top-b,bench_recirc_cycles_per_vector,2

@@ -71,18 +71,12 @@ clean_2); the finish stage reads setup -82.5 ps and hold -4.8 ps (-89.4 and
 -10.7 on clean_2).
 
 Its sign-off run `record_top_11` (the whole command with `--record`,
-started at 08:00): lock, size, design, structure, equivalence,
-bench, coverage, placement, rtl, gatesim, mutants, crossings, grid,
-parasitics, corners, macros and power passed; DRC fails (4 rules, 16
-markers in the middle channel, against 6 rules and 29 markers on clean_2).
-Its timing reports read setup -92.7 ps at SS, hold -4.8 ps functional and
--27.9 ps in shift mode at FF, and 12, 5 and 6 slew pins at SS, TT and FF.
-Its constraint audit ran on one thread for about an hour a mode, and its
-routing, LVS, ir and timing verdicts (slack, clocks, electrical, sdc,
-constrained, exceptions) had not ended when this was written; the
-session's stop ends the run without a row in `runs/signoff.csv`.
-`record_top_9` on `top_t` (SIGNOFF OPEN, 23 passed) stays the last whole
-verdict of the top.
+08:00 to 11:12): SIGNOFF OPEN, 23 passed (clocks, sdc, constrained and
+exceptions among them); open: slack (setup -92.7 ps at SS, 526 endpoints;
+hold -4.8 ps functional and -27.9 ps in shift mode at FF), electrical (12,
+5 and 6 slew pins at SS, TT and FF), routing (39 markers, 7 of them
+shorts), DRC (4 rules, 16 markers, against 6 and 29 on clean_2), LVS (6
+shorts, against 10) and ir (the tool item, 3.05% again).
 
 Flat timing of `top_u` (`make flat-timing`, its own slice): setup -110.9 ps
 at SS (a spine bit behind a net that the ECO's route drew over 317 um for
@@ -95,7 +89,11 @@ the slices (clean_2's slice); insertion 573.8 ps, skew 100.1 ps at SS and
 ps at the parser's scan enable and header input registers, skew 98.7 ps.
 
 A trial ECO on `top_u`'s first route leaves the nets into the spine and hop
-repeaters to driver resizing only (run `eco_spine_1`, section 28): ECO_TRIAL
+repeaters to driver resizing only (run `eco_spine_1`, section 28): the
+detoured spine net is gone, flat setup reads -85.4 ps (the walkers), the
+finish stage counts 6 slew pins at SS (12 on `top_u`), and the route left
+63 markers (39); it is in the flow (commit `747af1d`) for the next top and
+was not signed off.
 
 The figures below come from the RTL frozen at `c915493` with the later
 changes listed in the specification's section 12. Figures that rest on the
@@ -107,9 +105,9 @@ below. Figures are the sign-off command's unless the source is an own check.
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Core clock, slice | 943 ps | setup +0.4 ps at SS, hold +5.0 ps (shift, FF); revision B +0.8 ps and +4.8 ps | record_slice_11, record_b_5 (shift_ring_1) | met |
-| Core clock, top | 943 ps | setup -92.7 ps at SS (sp_vec[106]_reg into u_slice7 behind the detoured spine net; the walkers at -82.5 ps); hold -4.8 ps at FF functional (walker word_pick registers), -27.9 ps in shift mode at FF (the top's ring registers into the parse table) | record_top_11 on top_u, timing reports | missed |
+| Core clock, top | 943 ps | setup -92.7 ps at SS (sp_vec[106]_reg into u_slice7 behind the detoured spine net; the walkers at -82.5 ps); hold -4.8 ps at FF functional (walker word_pick registers), -27.9 ps in shift mode at FF (the top's ring registers into the parse table) | record_top_11 on top_u | missed |
 | Routing, DRC, LVS, slice | clean | 0 router markers, DRC no class beyond stock blocks, LVS pass, both revisions | record_slice_11, record_b_5 | met |
-| Routing, DRC, LVS, top | clean | 39 router markers after pass 5; DRC 4 rules, 16 markers in the 305 windows drawn (M4.S.1 6, M6.S.1 4, M6.AUX.3 4, M4.S.2 2); LVS not reached by record_top_11 (clean_2: 63 markers, 6 rules and 29 markers, 10 LVS shorts) | top_u route, record_top_11 | open |
+| Routing, DRC, LVS, top | clean | 39 router markers after pass 5; DRC 4 rules, 16 markers in the 305 windows drawn (M4.S.1 6, M6.S.1 4, M6.AUX.3 4, M4.S.2 2); LVS 6 shorts, all in the middle channel (clean_2: 63 markers, 6 rules and 29 markers, 10 shorts) | top_u route, record_top_11 | open |
 | Sustained rate | 2.0 cycles per vector | 2.000, recirculated alone 2.000 | bench, test=workload, test=recirc_rate | met |
 | Write latency | 11 cycles | 10 | bench, test=latency; targets-check | met |
 | Insertion delay | 595 ps flat | 473.7 to 573.8 ps at SS, 300.6 to 394.2 ps at FF over 46,221 clock pins | flat-timing on top_u | met |
@@ -121,14 +119,14 @@ below. Figures are the sign-off command's unless the source is an own check.
 | Channels | 12 um, nothing but repeaters, drops, clock buffers and taps | 11.664 um between slices, 10.248 um between rows; no other cell in a channel | targets-check on top_u | met |
 | Slice routing layers | M1 to M5 | M2 to M5 | record_slice_11 | met |
 | Top supply | M7 at most | grid and supply pins on M7 | record_top_11 (grid) | met |
-| IR drop | 1.0% slice, 2.0% top | slice 0.55%; top by the sign-off analysis 3.05% on VDD and 2.60% on VSS (record_top_10 on clean_2; record_top_11 did not reach it), by `ir-spread` with the slices' current spread along their pins 1.23% on VDD and 1.25% on VSS | record_slice_10, record_top_11, ir-spread on top_u | slice met; top open as a tool item |
+| IR drop | 1.0% slice, 2.0% top | slice 0.55%; top by the sign-off analysis 3.05% on VDD and 2.60% on VSS (record_top_11, tried again: the same as in every run since record_top_8), by `ir-spread` with the slices' current spread along their pins 1.23% on VDD and 1.25% on VSS | record_slice_10, record_top_11, ir-spread on top_u | slice met; top open as a tool item |
 | SLVT share | 32% | 8.9% of the whole block (28,269 of 318,590) | targets-check on top_u | met |
 | Cells, whole block | about 177,000 | 318,590 (63,150 + 8 x 31,930) as targets-check counts them | targets-check on top_u | above plan, NUM_CONTAINERS 12 |
 | Revision B ECO | fewer than 300 cells | 40 added, 4 removed, 0 moved, 95 resized in place | rev-b-count on shift_ring_1 | met |
 | Mutants | 26 of 30, 14 of 20 | slice 30 of 30 and 18 of 20, the two control survivors proved equivalent; revision B 29 of 30 and 18 of 20, its survivor proved equivalent; top 29 of 30 and 20 of 20 | record_slice_9, record_b_3, record_top_4, mutant-proofs | met |
 | Coverage | 90% lines and branches | slice 100% and 100% (270 lines, 152 branches); revision B 100% and 100% | record_slice_9, record_b_3 | met |
 | Scan shift | every chain | 0 mismatches through every chain of the slice, revision B and the top | scan-shift-slice, rev-b-scan on shift_ring_1, scan-shift-top on top_u | met |
-| Sign-off | SIGNOFF PASS | slice A and B: SIGNOFF PASS (record_slice_11 and record_b_5 on shift_ring_1, as record_slice_10 and record_b_4 on clean_2); top: record_top_11 on top_u not ended (DRC fails; slack, electrical, routing, LVS and ir not judged); the last whole verdict is record_top_9 on top_t, SIGNOFF OPEN, 23 passed | record_slice_11, record_b_5, record_top_11, record_top_9 | slice met, top open |
+| Sign-off | SIGNOFF PASS | slice A and B: SIGNOFF PASS (record_slice_11 and record_b_5 on shift_ring_1, as record_slice_10 and record_b_4 on clean_2); top: SIGNOFF OPEN, 23 passed on top_u (record_top_11): routing, ir, DRC, LVS, slack and electrical open | record_slice_11, record_b_5, record_top_11 | slice met, top open |
 
 What is closed: the RTL of both levels at full size, the testbench (18 runs
 at revision A and 21 at revision B, all passing, with coverage and mutants
