@@ -13,10 +13,10 @@ module hdisp_merge
   input  logic [NUM_SLICES-1:0]        crd_new,
   input  logic [NUM_SLICES-1:0]        crd_rec,
 
-  // New vectors from the parser
+  // New vectors from the parser, whose output register a take empties
   input  logic                         new_done,
   input  logic [VEC_BITS-1:0]          new_vec,
-  output logic                         new_space,
+  output logic                         new_pop,
 
   // Recirculated vectors from the west buffer, emptied by a take
   input  logic                         rec_valid,
@@ -155,8 +155,9 @@ module hdisp_merge
     assign sp_vec[GROUP_BITS*g +: GROUP_BITS] = spine_word;
   end
 
-  // The parser extracts when its result is done and this side holds no vector.
-  assign new_space = ~new_pending[0];
+  // The parser keeps its own copy of its output register's state, which this
+  // take empties.
+  assign new_pop = new_take[0];
 
   // Credit pulses cross the middle channel over one registered hop. The
   // slices hold crd_new and crd_rec low in reset, so the hop needs no reset.

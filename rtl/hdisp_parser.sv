@@ -19,10 +19,11 @@ module hdisp_parser
   input  logic [BEAT_BITS-1:0]            hdr_data,
   input  logic [SIDE_BITS-1:0]            hdr_side,
 
-  // Header vectors to the merge arbiter
+  // Header vectors to the merge arbiter, which takes the output register's
+  // vector with out_take
   output logic                            out_done,
   output logic [VEC_BITS-1:0]             out_vec,
-  input  logic                            out_space,
+  input  logic                            out_take,
 
   // Status events
   output logic                            discard_event,
@@ -211,6 +212,8 @@ module hdisp_parser
   logic [1:0][3:0]                                  walker_class;
   logic [1:0]                                       walker_no_accept;
   logic [1:0]                                       walker_past_end;
+  logic                                             out_full;
+  logic                                             out_space;
 
   for (genvar b = 0; b < NUM_BUFFERS; b++) begin : g_header
     assign header[b] = {buffer_high[b], buffer_low[b]};
@@ -226,6 +229,7 @@ module hdisp_parser
       .two_beats      ({two_beats[w + 2], two_beats[w]}),
       .header         ({header[w + 2], header[w]}),
       .turn           (walker_turn[w]),
+      .space          (out_space),
       .release_result (walker_release[w]),
       .done           (walker_done[w]),
       .containers     (walker_containers[w]),
@@ -242,10 +246,12 @@ module hdisp_parser
   // Extraction register
   // ==========================================================================
 
-  // Results leave in buffer order, which is arrival order. The merge arbiter
-  // keeps the state of the output register and grants the space (out_space).
-  // Each container has its own copy of the walker select, so that no flop
-  // drives the whole vector.
+  // Results leave in buffer order, which is arrival order. The output
+  // register is full from an extraction until the merge arbiter's take
+  // (out_take). out_full holds that state here, as the merge arbiter's
+  // new_pending does on its side, so that the extraction and the walkers'
+  // starts are formed from registers beside them. Each container has its own
+  // copy of the walker select, so that no flop drives the whole vector.
   logic [NUM_BUFFERS-1:0]         extract_onehot;
   logic                           extract_walker;
   logic [NUM_CONTAINERS:0][1:0]   walker_pick;
@@ -256,6 +262,7 @@ module hdisp_parser
   logic                           out_clk;
 
   assign extract_walker = extract_buffer[0];
+  assign out_space      = ~out_full;
   assign out_done       = walker_done[extract_walker];
   assign extract        = out_done & out_space;
 
@@ -300,6 +307,13 @@ module hdisp_parser
     extract_meta[META_BITS-1 -: FIELD_BITS] = extract_side;
     extract_meta[10]                        = extract_two_beats;
     extract_vec                             = {extract_meta, extract_containers};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      out_full <= 1'b0;
+    else
+      out_full <= extract | (out_full & ~out_take);
   end
 
   always_ff @(posedge clk) begin

@@ -17,8 +17,10 @@ module hdisp_parser_walker
   input  logic [1:0][2*BEAT_BITS-1:0]              header,
 
   // Result, held until the extraction takes it. turn marks this walker's
-  // result as the next to leave, and release_result is its extraction.
+  // result as the next to leave, space the parser's output register as free
+  // at the next edge, and release_result is the extraction.
   input  logic                                     turn,
+  input  logic                                     space,
   input  logic                                     release_result,
   output logic                                     done,
   output logic [NUM_CONTAINERS*CONTAINER_BITS-1:0] containers,
@@ -56,24 +58,19 @@ module hdisp_parser_walker
   logic [7:0]            fill_offset;
 
   logic                  start;
-  logic                  start_ahead;
-  logic                  retry;
   logic                  load_step;
   logic                  step_on;
   logic                  last_step;
   logic                  ends;
 
-  // release_result comes from the merge arbiter's side of the die, too late
-  // to select every walk register. Those load the first step whenever this
-  // walker's result is next to leave (start_ahead). If the result was not
-  // taken after all, the walk has not started, and the walker waits one cycle
-  // (retry) while the registers reload step 0. That happens only while the
-  // merge arbiter holds a vector back.
-  assign start       = ~walking & complete[buffer_sel] & ~retry & (~done | release_result);
-  assign start_ahead = ~walking & complete[buffer_sel] & ~retry & (~done | turn);
+  // A walk starts at the edge that extracts the walker's result, or at once
+  // when it holds none. space comes from the parser's own copy of the output
+  // register's state, so the start and the walk registers' select are formed
+  // from registers beside the walker.
+  assign start       = ~walking & complete[buffer_sel] & (~done | (turn & space));
   assign step_on     = start | walking;
   assign last_step   = (step == 2'(LAST_STEP));
-  assign load_step   = walking ? ~last_step : start_ahead;
+  assign load_step   = walking ? ~last_step : start;
   assign ends        = accept | last_step;
 
   // ==========================================================================
@@ -281,11 +278,9 @@ module hdisp_parser_walker
       step          <= 2'd0;
       ended         <= 1'b0;
       done          <= 1'b0;
-      retry         <= 1'b0;
       buffer_sel    <= 1'b0;
       buffer_onehot <= 2'b01;
     end else begin
-      retry <= start_ahead & ~start;
       if (release_result)
         done <= 1'b0;
       if (last_step) begin

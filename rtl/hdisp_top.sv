@@ -254,7 +254,7 @@ module hdisp_top
 
   logic                new_done;
   logic [VEC_BITS-1:0] new_vec;
-  logic                new_space;
+  logic                new_pop;
 
   hdisp_parser u_parser (
     .clk            (clk),
@@ -269,7 +269,7 @@ module hdisp_top
     .hdr_side       (hdr_side),
     .out_done       (new_done),
     .out_vec        (new_vec),
-    .out_space      (new_space),
+    .out_take       (new_pop),
     .discard_event  (discard_event),
     .protocol_event (protocol_event)
   );
@@ -335,7 +335,7 @@ module hdisp_top
     .crd_rec   (crd_rec),
     .new_done  (new_done),
     .new_vec   (new_vec),
-    .new_space (new_space),
+    .new_pop   (new_pop),
     .rec_valid (rec_valid),
     .rec_vec   (rec_vec),
     .rec_pop   (rec_pop),
