@@ -141,16 +141,18 @@ They must be written before ``run`` is set. The order is:
 5. Read back, and clear the status registers of all nodes.
 6. Set ``run`` in node 0.
 
-Check the status byte of each frame. A frame answered busy had no effect and
-is sent again. After a core reset alone the configuration is kept, and only
-step 6 is repeated. Tables are best rewritten with ``run`` clear and the
-pipeline drained, because a write takes effect at one edge and vectors in
-flight on either side of it use the old and the new values. Clearing ``run``
-stops acceptance at ``hdr_ready`` and ``recirc_ready`` only, and vectors
-already accepted are still issued. Since a packet that must recirculate
-waits at the last stage while ``run`` is clear, the packet buffer is stopped
-first, and ``run`` is cleared only when the last stage holds no packet that
-is to recirculate and every slice's credits have returned.
+Check the status byte of each frame. Keep ``clk`` running while frames are
+on the ring. A frame answered busy had no effect and is sent again. After a
+core reset alone the configuration is kept, and only step 6 is repeated.
+Tables are best rewritten with ``run`` clear and the pipeline drained,
+because a header whose walk meets a parse-table write may use any mix of the
+old and new fields of the states it reads, and vectors on either side of a
+class-table write use the old and the new selects. Clearing ``run`` stops
+acceptance at ``hdr_ready`` and ``recirc_ready`` only, and vectors already
+accepted are still issued. Since a packet that must recirculate waits at the
+last stage while ``run`` is clear, the packet buffer is stopped first, and
+``run`` is cleared only when the last stage holds no packet that is to
+recirculate and every slice's credits have returned.
 
 5 Port Budgets
 ==============

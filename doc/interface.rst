@@ -137,8 +137,11 @@ the walk goes on from that step.
 The walk always takes four cycles, also when it accepts in an earlier step,
 so the latency does not depend on the parse path.
 
-The walk is pipelined: one header is accepted every two cycles, and headers
-leave the parser in arrival order.
+The walk is pipelined. One header is accepted every two cycles, and headers
+leave the parser in arrival order. ``hdr_ready`` is a register output. It is
+high when ``run`` is set, the core is out of reset and one of the four header
+buffers, each held from a packet's first beat until its vector is extracted,
+will be free at the next edge.
 
 4 Timing of the Data Path
 =========================
@@ -329,7 +332,11 @@ spine slot is queued for read first.
 The spine has priority on a bank's write port. A write-back that needs the
 same bank's write port in the same cycle as a spine vector waits exactly one
 cycle. Because spine vectors are at least two cycles apart, it then goes
-ahead. ``me_wb_ready`` falls only while the two-entry skid buffer is full.
+ahead. A write-back accepted at edge w with the skid buffer empty is at its
+head in the next cycle and, with data, writes its slot at edge w + 2, or
+w + 3 when it waits for the spine, so with the read queue empty
+``me_rd_valid`` is first sampled high at edge w + 5. ``me_wb_ready`` falls
+only while the two-entry skid buffer is full.
 
 7.5 Order where requests meet
 -----------------------------
@@ -352,6 +359,8 @@ ring write and core use of one register             the write takes effect at on
                                                     sees the old value before it and the new after
 class table write and a spine vector                a vector registered at the slice input at the
                                                     write edge uses the old selects
+parse-table write during a header's walk            the vector may use any mix of the old and new
+                                                    fields of the states it reads
 ==================================================  ================================================
 
 8 Merge Arbiter
@@ -363,7 +372,9 @@ eight counters of its class are non-zero, and issuing decrements all eight.
 The arbiter issues at most one vector every two cycles. When a new and a
 recirculated vector are both eligible, it alternates between them, starting
 with the recirculated one. The preference changes only in a cycle in which
-both were eligible. While the ``run`` bit is clear nothing is
+both were eligible. A vector is eligible at an edge when it waits at the
+arbiter, every counter of its class is non-zero and no vector was issued at
+the edge before. While the ``run`` bit is clear nothing is
 accepted: ``hdr_ready`` and ``recirc_ready`` stay low.
 
 The recirculation port has a two-entry skid buffer at the east edge.
@@ -420,9 +431,10 @@ no effect), and error for an unknown command or address (no effect). An
 unknown address during a core reset is answered busy, an unknown command
 always error. A write to a read-only register is answered done and has no
 effect. On a frame answered busy or error, bytes 11 to 14 pass unchanged.
-Each frame gets exactly one answer, and an access answered busy never takes
-effect later. The one exception needs a stopped ``clk``: an access still
-unanswered when byte 15 passes is answered busy and may take effect later.
+``clk`` must run while a frame is on the ring. Each frame then gets exactly
+one answer, and an access answered busy never takes effect later. A frame
+that meets a stopped ``clk`` may be answered busy and take effect later, and
+a read may be answered done with bytes 11 to 14 as sent.
 At the specified clocks the answer returns about four ring cycles after the
 request, so frames one idle cycle apart to one node are all answered.
 
@@ -467,6 +479,9 @@ flight is lost.
 11 Registers
 ============
 
+A status bit is set within two ``clk`` edges of the edge that accepts the
+beat or write-back that causes it.
+
 11.1 Top (node 0)
 -----------------
 
@@ -506,6 +521,8 @@ Address        Access  Contents
                        hold select k for NC = 12, the rest read as zero)
 0x0100+2c+1    RW      class c: selects 4 to 7, likewise
 =============  ======  =========================================================
+
+Unused bits read as zero.
 
 A select names a container, 0 to NC-1, in the low log2(NC) bits of its byte,
 rounded up. A select of NC or more gives a zero container. Any other address
