@@ -868,4 +868,12 @@ The RTL changes after freeze are listed below with their reasons.
     (sections 5.1 and 5.3)            the die center made the skid buffer's entry select
                                       fan out to 578 muxes 230 um away (global-route
                                       overflow 2,177, setup -266.6 ps).
+2   Parser output register's state    With one-beat headers back to back the walkers
+    kept in the parser as well        loaded their walk registers ahead of the extraction
+    (``out_full``, cleared by the     and lost a cycle whenever the merge arbiter's copy
+    merge arbiter's take), so a       of the output register still held the previous
+    walker starts its next walk at    vector. That happened on every third header, 2.333
+    the edge that extracts its        cycles per vector against the limit of 2.0. The
+    result (section 5.2)              start now comes from registers beside the walkers,
+                                      and the write latency stays at 10 cycles.
 ==  ================================  ====================================================
