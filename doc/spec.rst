@@ -355,8 +355,12 @@ before it releases it still fits.
 The credit loop is about 8 cycles (grant, two return hops, counter, issue,
 spine, slice input, allocation). At one vector every two cycles a slice needs
 4 credits of a class in flight, against 16 allowed, so credits do not limit
-the rate. The workload run measures the rate with new headers only as
-``bench_cycles_per_vector`` (limit 2.0).
+the rate.
+
+The workload run measures the rate as ``bench_cycles_per_vector`` (limit
+2.0), the worst over three streams of new headers with ``hdr_valid`` held
+high and every slot released in the cycle after it arrives: one-beat headers
+back to back, two-beat headers back to back, and a mix.
 
 5.3 Recirculation Hop
 ---------------------
@@ -751,8 +755,8 @@ below.
 ============================  ==================================================================
 Run                           Content
 ============================  ==================================================================
-``test=workload``             new headers only, measures ``bench_cycles_per_vector`` and
-                              gives the activity for power
+``test=workload``             the three streams of new headers of section 5.2, measures
+                              ``bench_cycles_per_vector`` and gives the activity for power
 ``test=mixed``                recirculation, re-reads and ``me_rd_ready`` back-pressure,
                               no credit lost
 ``test=latency``              latency from the last beat to the farthest slice's write
