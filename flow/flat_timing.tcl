@@ -63,6 +63,7 @@ proc ps {value} {
 }
 
 note "flat timing, mode $mode, corner $corner, constraints $sdc_file"
+note "slice netlist $slice_netlist, slice SPEF $slice_spef"
 
 # ----------------------------------------------------------------------------
 # Inputs

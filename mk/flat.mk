@@ -13,6 +13,10 @@ SLICE_NETLIST ?= $(BUILD)/hdisp_slice/6_final.v
 TOP_SPEF      ?= $(BUILD)/hdisp_top/6_final.spef
 SLICE_SPEF    ?= $(BUILD)/hdisp_slice/6_final.spef
 
+# Revision B's slice, from the ECO's routed database
+REV_B_SLICE_NETLIST ?= $(REV_B_DIR)/6_final.v
+REV_B_SLICE_SPEF    ?= $(REV_B_DIR)/6_final.spef
+
 # Only for runs before the top is routed: TOP_SPEF empty and this set to 1.
 # The top's nets are then timed without parasitics and every verdict fails.
 FLAT_TOP_UNEXTRACTED ?= 0
@@ -22,7 +26,7 @@ FLAT_SESSIONS := func_ss func_ff shift_ss shift_ff
 FLAT_ENV = TOP_NETLIST=$(TOP_NETLIST) SLICE_NETLIST=$(SLICE_NETLIST) \
            TOP_SPEF=$(TOP_SPEF) SLICE_SPEF=$(SLICE_SPEF) TOP_UNEXTRACTED=$(FLAT_TOP_UNEXTRACTED)
 
-.PHONY: flat-timing flat-timing-bad $(addprefix flat-session-,$(FLAT_SESSIONS))
+.PHONY: flat-timing flat-timing-b flat-timing-bad $(addprefix flat-session-,$(FLAT_SESSIONS))
 
 # ----------------------------------------------------------------------------
 # Sessions
@@ -64,6 +68,12 @@ flat-timing:
 	    grep -qx "FLAT PASS .*" $(FLAT_DIR)/$$session/verdict || failed=1; \
 	done; \
 	exit $$failed
+
+# Revision B's slice netlist and parasitics in the same top and sessions,
+# with a folder of its own. A missing file fails every session.
+flat-timing-b:
+	@$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(FLAT_DIR)/rev_b \
+	    SLICE_NETLIST=$(REV_B_SLICE_NETLIST) SLICE_SPEF=$(REV_B_SLICE_SPEF)
 
 # Each damaged input must fail its session, and fail on the item it breaks
 define flat_expect_fail

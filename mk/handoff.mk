@@ -15,7 +15,8 @@ HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func shift
 HANDOFF_SCRIPTS := flow/handoff.tcl flow/extract.tcl flow/open.tcl flow/platform.tcl flow/view_limits.tcl
 
-.PHONY: handoff handoff-rev-a handoff-rev-b handoff-slice handoff-top handoff-sdc-check-bad handoff-pins-check-bad
+.PHONY: handoff handoff-rev-a handoff-rev-b handoff-slice handoff-top handoff-top-rev-b handoff-sdc-check-bad \
+        handoff-pins-check-bad
 
 define handoff_stage
 	@mkdir -p $(HANDOFF_WORK)/logs
@@ -30,9 +31,10 @@ endef
 # Arguments: a short name, the design, its folder under the hand-off, its
 # routed build folder, and the Liberty of the block inside it with % for the
 # corner. The database, GDS and netlist are copies. The LEF comes from one
-# session, and each corner's SPEF and Liberty from a session of its own. The
-# constraints of each mode are written on the routed database and copied in
-# only once they pass flow/check_sdc.tcl.
+# session, and each corner's SPEF and Liberty from a session of its own, each
+# redone when the content stamp of its inputs changes. The constraints of
+# each mode are written on the routed database and copied in only once they
+# pass flow/check_sdc.tcl.
 define handoff_level
 HANDOFF_$(1)_FILES := $(addprefix $(HANDOFF_DIR)/$(3)/,$(2).odb $(2).gds $(2).v $(2).lef $(2).pins.csv \
                 $(foreach corner,$(HANDOFF_CORNERS),$(2)_$(corner).lib $(2)_$(corner).spef) \
@@ -44,11 +46,17 @@ $(addprefix $(HANDOFF_DIR)/$(3)/$(2).,odb gds v): $(HANDOFF_DIR)/$(3)/$(2).%: $(
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(3)/$(2).lef: $(4)/6_final.odb $(HANDOFF_SCRIPTS)
+$(HANDOFF_WORK)/$(3)/stamps/lef: FORCE $(4)/6_final.odb $(HANDOFF_SCRIPTS)
+	$$(call stamp,$(1) lef)
+
+$(HANDOFF_DIR)/$(3)/$(2).lef: $(HANDOFF_WORK)/$(3)/stamps/lef
 	$$(call handoff_stage,$(1)_lef,$$(HANDOFF_$(1)_ENV) HANDOFF_VIEW=lef openroad -no_init -exit flow/handoff.tcl)
 
-$(HANDOFF_DIR)/$(3)/$(2)_%.lib $(HANDOFF_DIR)/$(3)/$(2)_%.spef: $(4)/6_final.odb $(HANDOFF_SCRIPTS) \
-                                                              constraints/$(2).func.sdc $(5)
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(3)/stamps/$(corner)): $(HANDOFF_WORK)/$(3)/stamps/%: \
+        FORCE $(4)/6_final.odb $(HANDOFF_SCRIPTS) constraints/$(2).func.sdc $(5)
+	$$(call stamp,$(1) $$*)
+
+$(HANDOFF_DIR)/$(3)/$(2)_%.lib $(HANDOFF_DIR)/$(3)/$(2)_%.spef: $(HANDOFF_WORK)/$(3)/stamps/%
 	$$(call handoff_stage,$(1)_$$*,$$(HANDOFF_$(1)_ENV) SDC_FILE=constraints/$(2).func.sdc HANDOFF_VIEW=$$* $(if $(5),BLOCK_LIB=$$(subst %,$$*,$(5))) \
 	    openroad -no_init -exit flow/handoff.tcl)
 
@@ -86,11 +94,18 @@ HANDOFF_TOP_REV_B_GDS := $(HANDOFF_DIR)/hdisp_top/hdisp_top_rev_b.gds
 
 HANDOFF_REV_B_VIAS    := $(HANDOFF_WORK)/hdisp_slice_rev_b.gds
 
-$(HANDOFF_REV_B_VIAS): $(HANDOFF_REV_B)/6_final.gds flow/gds_prefix.py
-	@mkdir -p $(@D)
-	$(call handoff_stage,hdisp_slice_rev_b_vias,$(PYTHON_EXE) flow/gds_prefix.py $< $@ hdisp_slice_)
+$(HANDOFF_WORK)/stamps/rev_b_vias: FORCE $(HANDOFF_REV_B)/6_final.gds flow/gds_prefix.py
+	$(call stamp,rev_b vias)
 
-$(HANDOFF_TOP_REV_B_GDS): $(HANDOFF_TOP)/6_final.def $(HANDOFF_TOP)/klayout.lyt $(SLICE_GDS_FILES) $(HANDOFF_REV_B_VIAS)
+$(HANDOFF_REV_B_VIAS): $(HANDOFF_WORK)/stamps/rev_b_vias
+	@mkdir -p $(@D)
+	$(call handoff_stage,hdisp_slice_rev_b_vias,$(PYTHON_EXE) flow/gds_prefix.py $(HANDOFF_REV_B)/6_final.gds $@ hdisp_slice_)
+
+$(HANDOFF_WORK)/stamps/top_rev_b_stream: FORCE $(HANDOFF_TOP)/6_final.def $(HANDOFF_TOP)/klayout.lyt \
+                                         $(SLICE_GDS_FILES) $(HANDOFF_REV_B_VIAS)
+	$(call stamp,top rev_b stream)
+
+$(HANDOFF_TOP_REV_B_GDS): $(HANDOFF_WORK)/stamps/top_rev_b_stream
 	@mkdir -p $(@D)
 	$(call handoff_stage,hdisp_top_rev_b_stream,GDS_ALLOW_EMPTY='$(SLICE_GDS_EMPTY)' $(KLAYOUT) -zz \
 	    -rd design_name=hdisp_top -rd in_def=$(HANDOFF_TOP)/6_final.def \
@@ -143,6 +158,12 @@ handoff-rev-b: $(HANDOFF_rev_b_FILES)
 handoff-slice: $(HANDOFF_SLICE_FILES) $(HANDOFF_WORK)/pins_frozen
 
 handoff-top: $(HANDOFF_TOP_FILES)
+
+# What the top's revision B sign-off reads from the hand-off
+HANDOFF_TOP_REV_B_VIEWS := $(HANDOFF_TOP_REV_B_GDS) $(HANDOFF_DIR)/hdisp_slice/rev_b/hdisp_slice.lef \
+                           $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/hdisp_slice/rev_b/hdisp_slice_$(corner).lib)
+
+handoff-top-rev-b: $(HANDOFF_TOP_REV_B_VIEWS)
 
 # The flow's own constraints source the sign-off helpers, so they must fail,
 # and so must constraints that read the environment, name a lost port or

@@ -3,8 +3,9 @@
 # ============================================================================
 # Revision B changes nothing outside the slice, so the top's database and
 # netlist are those of revision A; the RTL and bench are revision B's patched
-# copies, the stream holds revision B's slice layout (make handoff), and the
-# slice's views are revision B's hand-off views, written one session a corner.
+# copies, the stream holds revision B's slice layout (make handoff-top-rev-b),
+# and the slice's views are revision B's hand-off views, written one session
+# a corner.
 
 design = "designs/hdisp_top.rev_b.json"
 
