@@ -1653,21 +1653,52 @@ module hdisp_tb;
       finish_run();
     endtask
 
-    // Sustained new headers; cycles per vector over the steady part of every slice
+    // Sustained new headers in three streams: one-beat, two-beat and mixed
     task automatic test_workload();
-      int  count = 400;
-      int  warm = 40;
-      real worst = 0.0;
-      queue_packets(count, 50);
-      wait_sources_empty(20000);
-      wait_all_read(5000);
+      string names [3] = '{"one_beat", "two_beat", "mixed"};
+      int    two_beat_percent [3] = '{0, 100, 50};
+      int    count = 200;
+      int    warm = 40;
+      real   worst = 0.0;
+
+      // Match engines release each slot a cycle after taking it
       for (int s = 0; s < NUM_SLICES; s++) begin
-        int  n = first_read_cycle[s].size();
-        real rate;
-        if (n < count) continue;
-        rate = real'(first_read_cycle[s][n-1] - first_read_cycle[s][warm]) / real'(n - 1 - warm);
-        if (rate > worst) worst = rate;
+        rd_ready_rate[s] = 100;
+        release_rate[s] = 100;
+        wb_delay_min[s] = 1;
+        wb_delay_max[s] = 1;
       end
+
+      foreach (names[k]) begin
+        int  base [NUM_SLICES];
+        real stream_worst = 0.0;
+
+        // Empty pipeline before each stream
+        wait_all_read(2000);
+        wait_cycles(40);
+        for (int s = 0; s < NUM_SLICES; s++) base[s] = first_read_cycle[s].size();
+
+        // Every beat is queued ahead, which holds hdr_valid high from one acceptance to the next
+        queue_packets(count, two_beat_percent[k]);
+        wait_sources_empty(5000);
+        wait_all_read(2000);
+
+        // Steady part of every read link
+        for (int s = 0; s < NUM_SLICES; s++) begin
+          int  n = first_read_cycle[s].size() - base[s];
+          int  last = first_read_cycle[s].size() - 1;
+          real rate;
+          if (n != count) begin
+            fail($sformatf("%s stream: slice %0d delivered %0d of %0d vectors", names[k], s, n, count));
+            continue;
+          end
+          rate = real'(first_read_cycle[s][last] - first_read_cycle[s][base[s] + warm]) / real'(n - 1 - warm);
+          if (rate > stream_worst) stream_worst = rate;
+        end
+        $display("FIGURE cycles_per_vector_%s %0.3f", names[k], stream_worst);
+        if (stream_worst > worst) worst = stream_worst;
+      end
+
       $display("FIGURE cycles_per_vector %0.3f", worst);
       if (worst > RATE_LIMIT) fail($sformatf("cycles per vector %0.3f above %0.1f", worst, RATE_LIMIT));
       finish_run();
