@@ -226,7 +226,8 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS, revision B by its ECO, the sign-off command on each, and the own checks below |
+| `make signoff` | both levels from a clean checkout to GDS, revision B by its ECO, the sign-off command four times (`hdisp_slice-a`, `hdisp_slice-b`, `hdisp_top-a`, `hdisp_top-b`), and the own checks below; it passes only when all four runs end in SIGNOFF PASS and every own check passes, a missing log or verdict counting as a failure |
+| `make signoff-top-b`, `handoff-top-rev-b` | the top with revision B slices: the same top database streamed with revision B's slice layout and timed on revision B's hand-off LEF and Liberty (one session a corner), with revision B's RTL and bench |
 | `make sim` | the testbench's runs on the RTL (Verilator) |
 | `make rev-b-final`, `rev-b-sim`, `rev-b-count`, `rev-b-count-bad`, `rev-b-scan` | revision B: patched RTL and bench, the ECO on the routed slice, its bench, its cell count (and the count failing on a damaged database) and its scan shift |
 | `make mutant-proofs` | equivalence proofs of the surviving mutants, each with a mutant that must fail |
@@ -238,7 +239,7 @@ Other targets:
 | `make top-final` | top synthesis to GDS on the slice views, hold cells before the detailed route (`TOP_DR_PASSES` bounds the detailed route); the ECO after it balances the slices' clk and ring_clk roots on the extracted route and repairs hold of both modes and slew (`TOP_HOLD_ECO=0` skips it, `TOP_ECO_DR_PASSES` bounds its route) |
 | `make cell-counts` | cells of both levels at synthesis and as placed, by kind |
 | `make handoff`, `handoff-sdc-check-bad`, `handoff-pins-check-bad` | hand-off views of the top and both slice revisions in `build/handoff`, with a manifest: database, GDS, LEF, Liberty and SPEF at SS, TT and FF (one session a corner), netlist, stand-alone SDC of both modes and pin order; the SDC check seen failing on constraints that source the sign-off helpers, read the environment or name a lost port; and the comparison of both revisions' pin orders seen failing on a moved pin |
-| `make flat-timing`, `flat-timing-bad` | both levels timed flat at SS and FF in both modes, with insertion and skew over every clock pin |
+| `make flat-timing`, `flat-timing-b`, `flat-timing-bad` | both levels timed flat at SS and FF in both modes, with insertion and skew over every clock pin, with revision A's slice netlist and SPEF and again with revision B's |
 | `make scan-shift-slice`, `scan-shift-top`, `scan-shift-bad` | a pattern shifted through every traced chain of the gate netlists |
 | `make ir-spread`, `ir-spread-bad` | the top's static drop by the sign-off analysis's resistances, sources and power, with each slice's current spread along its supply pins (stands in for the sign-off drop analysis of the top); and the same with the pins whole, which must fail |
 | `make targets-check`, `targets-check-bad` | utilization, channel widths and contents, outline, SLVT share, cell count and write latency |
