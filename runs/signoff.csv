@@ -1,5 +1,8 @@
 name,figure,value
 hdisp_slice-a,bench_cycles_per_vector,2
+hdisp_slice-a,bench_cycles_per_vector_mixed,2
+hdisp_slice-a,bench_cycles_per_vector_one_beat,2
+hdisp_slice-a,bench_cycles_per_vector_two_beat,2
 hdisp_slice-a,bench_latency_cycles,10
 hdisp_slice-a,bench_recirc_cycles_per_vector,2
 hdisp_slice-a,bench_recirc_shared_cycles_per_vector,4
@@ -11,12 +14,15 @@ hdisp_slice-a,exceptions,5
 hdisp_slice-a,hold_slack_ns,0.004989
 hdisp_slice-a,max_delays_ns,4.943
 hdisp_slice-a,period_ns,0.943
-hdisp_slice-a,power_mw,87.0638
+hdisp_slice-a,power_mw,87.2655
 hdisp_slice-a,setup_slack_ns,0.00045
 hdisp_slice-a,synth_cells,25364
 hdisp_slice-a,timed_endpoints,24596
 hdisp_slice-a,wire_length_um,254479
 hdisp_slice-b,bench_cycles_per_vector,2
+hdisp_slice-b,bench_cycles_per_vector_mixed,2
+hdisp_slice-b,bench_cycles_per_vector_one_beat,2
+hdisp_slice-b,bench_cycles_per_vector_two_beat,2
 hdisp_slice-b,bench_latency_cycles,10
 hdisp_slice-b,bench_recirc_cycles_per_vector,2
 hdisp_slice-b,bench_recirc_shared_cycles_per_vector,4
@@ -28,7 +34,7 @@ hdisp_slice-b,exceptions,5
 hdisp_slice-b,hold_slack_ns,0.004804
 hdisp_slice-b,max_delays_ns,4.943
 hdisp_slice-b,period_ns,0.943
-hdisp_slice-b,power_mw,87.0758
+hdisp_slice-b,power_mw,87.2784
 hdisp_slice-b,setup_slack_ns,0.00081
 hdisp_slice-b,synth_cells,25368
 hdisp_slice-b,timed_endpoints,24606
