@@ -266,7 +266,9 @@ proc choose_slice_clk {file} {
     }
     # Candidates: up to clk_shift_cells cells more of the chain's own kind,
     # or middle cells of the chain taken out, first to last. A change must
-    # keep the limit where no change does not, or gain more than 0.5 ps
+    # keep the limit where no change does not, or gain more than 0.5 ps. Where
+    # no candidate keeps the limit, a later latest sink loses before skew
+    # counts, since the insertion limit is as binding as the skew limit.
     set best ""
     for {set count -[llength $middle]} {$count <= $::clk_shift_cells} {incr count} {
         set removed [expr {$count < 0 ? [lrange $middle 0 [expr {-$count - 1}]] : {}}]
@@ -290,13 +292,20 @@ proc choose_slice_clk {file} {
         set fits [expr {$latest <= $::insertion_limit - $::insertion_guard}]
         puts [format "eco: slice clk %+d cells: %s; %s" $count [join $figures ", "] \
             [expr {$fits ? "inside the limit" : "over the limit less its guard"}]]
-        set candidate($count) [list $fits $worst $count $removed $shift(ss) $shift(ff)]
+        set candidate($count) [list $fits $worst $count $removed $shift(ss) $shift(ff) $latest]
     }
     set best $candidate(0)
     foreach count [lsort -integer [array names candidate]] {
-        lassign $candidate($count) fits worst
-        lassign $best best_fits best_worst
-        if {($fits && !$best_fits) || ($fits == $best_fits && $worst < $best_worst - 0.5)} {
+        lassign $candidate($count) fits worst - - - - latest
+        lassign $best best_fits best_worst - - - - best_latest
+        if {$fits != $best_fits} {
+            set better $fits
+        } elseif {!$fits && abs($latest - $best_latest) > 0.5} {
+            set better [expr {$latest < $best_latest}]
+        } else {
+            set better [expr {$worst < $best_worst - 0.5}]
+        }
+        if {$better} {
             set best $candidate($count)
         }
     }
