@@ -629,6 +629,13 @@ if {$step eq "repair" && $hold_eco} {
     foreach inst [$block getInsts] {
         set master_before([$inst getName]) [[$inst getMaster] getName]
     }
+    # open_eco put the slices' new clk root delay cells in on top of the
+    # chain's last cell, so they are legalized as new cells
+    foreach inst [$block getInsts] {
+        if {[string match clk_slices_eco_delay_* [$inst getName]]} {
+            unset master_before([$inst getName])
+        }
+    }
     set shift_misses {}
     set handle [open $shift_file]
     while {[gets $handle line] >= 0} {
