@@ -121,6 +121,14 @@ record_top_11    top    sign-off   -92.7     -15,340   -27.9      n/a       39  
 eco_spine_1      top    GDS        -85.4     -14,443   -2.2       n/a       63      603.5 x 239.8  top_closure.rst
 irprobe_1        top    IR only    n/a       n/a       n/a        n/a       n/a     603.5 x 239.8  top_closure.rst
 irprobe_2        top    IR only    n/a       n/a       n/a        n/a       n/a     603.5 x 239.8  top_closure.rst
+clean_3          slice  GDS        -2.7      -3.3      +5.4       n/a       0       61%            top_closure.rst
+record_slice_12  slice  sign-off   +0.5      0         +5.0       0         0       61%            top_closure.rst
+record_b_6       slice  sign-off   +0.8      0         +4.8       n/a       0       61%            top_closure.rst
+clean_3          top    placement  -0.7      -1.2      n/a        n/a       n/a     603.5 x 239.8  top_closure.rst
+clean_3          top    CTS        -49.9     -2,971    -50.4      n/a       n/a     603.5 x 239.8  top_closure.rst
+clean_3          top    GR         -49.0     -3,766    -3.5       24        n/a     603.5 x 239.8  top_closure.rst
+clean_3          top    DR pass 2  -89.4     n/a       -4.1       24        4,824   603.5 x 239.8  top_closure.rst
+clean_3          top    GDS        -87.1     -8,949    -7.2       n/a       71      603.5 x 239.8  top_closure.rst
 ===============  =====  =========  ========  ========  =========  ========  ======  =============  =========================
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/hdisp_slice.toml
@@ -229,3 +237,11 @@ top_u (the whole command with ``--record``); its hold is the worst over
 both modes and its DRC column gives the router check's markers. record_top_10, the sign-off run of clean_2's top, had not
 ended either and has no row; its ended checks are in Top Closure, section
 26.
+Run clean_3 rebuilt both levels and revision B from an empty build folder
+on the RTL of commit ``cf94617`` (the parser's own copy of its output
+register's state); the top's ECO ran with the two fixes of commits
+``00c18e0`` and ``eea5e80``. Its slice row gives the finish stage's
+estimate, record_slice_12 and record_b_6 are the sign-off runs of the
+two slice revisions (the whole command with ``--record``), and its top rows
+are as for clean_2, with the ECO's extracted figures on the first route in
+the DR pass 2 row (Top Closure, section 29).
