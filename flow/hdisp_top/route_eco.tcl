@@ -375,6 +375,9 @@ proc apply_slice_clk {file} {
                     error "eco: no new delay cell in front of the slices' clk H-tree"
                 }
                 $new rename clk_slices_eco_delay_$added
+                # global_connect passes over dont_touch cells, here and in the
+                # finish stage, so the supply pins are tied before the mark
+                global_connect
                 $new setDoNotTouch 1
                 [[$new findITerm A] getNet] setDoNotTouch $net_touch
                 foreach inst $touched {
