@@ -129,6 +129,7 @@ clean_3          top    CTS        -49.9     -2,971    -50.4      n/a       n/a 
 clean_3          top    GR         -49.0     -3,766    -3.5       24        n/a     603.5 x 239.8  top_closure.rst
 clean_3          top    DR pass 2  -89.4     n/a       -4.1       24        4,824   603.5 x 239.8  top_closure.rst
 clean_3          top    GDS        -87.1     -8,949    -7.2       n/a       71      603.5 x 239.8  top_closure.rst
+record_top_12    top    sign-off   -87.1     n/a       -25.2      n/a       71      603.5 x 239.8  top_closure.rst
 ===============  =====  =========  ========  ========  =========  ========  ======  =============  =========================
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/hdisp_slice.toml
@@ -244,4 +245,7 @@ register's state); the top's ECO ran with the two fixes of commits
 estimate, record_slice_12 and record_b_6 are the sign-off runs of the
 two slice revisions (the whole command with ``--record``), and its top rows
 are as for clean_2, with the ECO's extracted figures on the first route in
-the DR pass 2 row (Top Closure, section 29).
+the DR pass 2 row (Top Closure, section 29). record_top_12 is the sign-off
+run of clean_3's top (the whole command with ``--record``), which had not
+ended when the session's runs stopped; its row gives its timing reports,
+hold the worst over both modes, and the router's markers.
