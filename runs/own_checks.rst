@@ -470,3 +470,45 @@ ir-spread               VDD 1.23%, VSS 1.25% (at most 2.0%), with the      PASS
 ir-spread-bad           fails with each slice's current at one point of    PASS
                         each pin (VDD 3.05%)
 ======================  =================================================  =========
+
+9 Results of Run clean_3
+========================
+
+Run clean_3 rebuilt both levels and revision B from an empty build folder
+(Top Closure, section 29). The own checks were run one by one, the slice's
+while the top was being built and the top's after its finish stage, each
+with the logs in the sign-off folder. Their results are listed below.
+
+======================  =================================================  =========
+Check                   Result                                             Verdict
+======================  =================================================  =========
+sim-x                   no control output unknown after reset              PASS
+sim-x-bad               fails with hdr_ready forced unknown                PASS
+slice-check             floorplan and scan targets of the placed slice     PASS
+slice-check-bad         fails the damaged slice                            PASS
+rev-b-count             44 cells added or removed, 95 resized              PASS
+rev-b-count-bad         fails at 344                                       PASS
+rev-b-scan              every chain of revision B, 0 mismatches            PASS
+scan-shift-slice        every chain of the slice, 0 mismatches             PASS
+scan-shift-bad          fails on the damaged chains 1 and 3                PASS
+flat-timing             setup -87.1 ps, hold -37.0 ps functional and       FAIL
+                        -41.6 ps shift at FF, insertion 603.3 ps, skew
+                        102.2 ps at SS
+flat-timing-b           setup -87.1 ps, hold -37.8 ps and -40.9 ps at      FAIL
+                        FF, insertion 603.6 ps, skew 102.4 ps at SS
+flat-timing-bad         each damaged input fails                           PASS
+utilization             52.0% at floorplan, 60.1% routed                   PASS
+channels                11.664 um between slices, 10.248 um between rows   PASS
+channel_cells           repeaters, clock buffers, taps and fill only       PASS
+outline                 die 605.664 x 241.920 um, 2.50:1                   PASS
+SLVT share              29,506 of 318,817 cells, 9.3%                      PASS
+latency                 10 cycles                                          PASS
+targets-check-bad       every check fails its damaged input                PASS
+scan-shift-top          every chain of the top, 0 mismatches               PASS
+ir-spread               VDD 1.21%, VSS 1.26% (at most 2.0%), with the      PASS
+                        power of record_top_12 and record_slice_12
+ir-spread-bad           fails with each slice's current at one point of    PASS
+                        each pin
+======================  =================================================  =========
+
+No flat session has a failing endpoint inside a slice.
