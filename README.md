@@ -73,10 +73,11 @@ clk root delay cell that the ECO added (the ECO now ties them, commit
 SS (the walkers), hold -25.2 ps in shift mode at FF (the top's ring
 registers) and -7.2 ps functional, and 6, 3 and 3 slew pins at SS, TT and
 FF, all of them open. LVS found 10 shorts at the router's markers in the
-middle channel, and the drop analysis stopped on the unconnected cell. The
-run of the top with revision B slices had passed the same checks that it
-had reached. Routing, DRC and the constraint audits were still running at
-the release, and are not recorded for `clean_3`.
+middle channel, DRC 5 rules and 40 markers there, and the drop analysis
+stopped on the unconnected cell. The run of the top with revision B
+slices had passed the same checks that it had reached before it was
+stopped. Routing and the constraint audits were still running at the
+release, and are not recorded for `clean_3`.
 
 The figures below come from the RTL frozen at `c915493` with the later
 changes listed in the specification's section 12. Figures that rest on the
@@ -90,7 +91,7 @@ below. Figures are the sign-off command's unless the source is an own check.
 | Core clock, slice | 943 ps | setup +0.45 ps at SS, hold +5.0 ps (shift, FF); revision B +0.81 ps and +4.8 ps | record_slice_12, record_b_6 (clean_3) | met |
 | Core clock, top | 943 ps | setup -87.1 ps at SS (the parser walkers); hold -7.2 ps at SS and -6.1 ps at FF functional (walker word_pick registers into the header buffers' scan inputs), -25.2 ps in shift mode at FF (the top's ring register reg_addr[1] into the ring node's status_hold); 6, 3 and 3 slew pins at SS, TT and FF, worst 406.1 ps | record_top_12 timing reports on clean_3 | missed |
 | Routing, DRC, LVS, slice | clean | 0 router markers, DRC no class beyond stock blocks, LVS pass, both revisions | record_slice_12, record_b_6 | met |
-| Routing, DRC, LVS, top | clean | 71 router markers after pass 5 (17 shorts), all in the middle channel; LVS 10 shorts at them (record_top_12); DRC not yet read on clean_3 (top_u: 39 markers, DRC 4 rules and 16 markers, LVS 6 shorts, record_top_11) | clean_3 route | open |
+| Routing, DRC, LVS, top | clean | 71 router markers after pass 5 (17 shorts), all in the middle channel; LVS 10 shorts and DRC 5 rules, 40 markers at them (M6.S.1 18, M4.S.1 8, M6.AUX.3 8, M4.S.2 4, M4.AUX.3 2) in the 305 windows drawn (record_top_12; top_u: 39 markers, DRC 4 rules and 16 markers, LVS 6 shorts, record_top_11) | clean_3 route | open |
 | Sustained rate | 2.0 cycles per vector | 2.000, the worst of one-beat, two-beat and mixed headers back to back with `hdr_valid` held high (2.000 each); recirculated alone 2.000 | bench, test=workload, test=recirc_rate (record_slice_12) | met |
 | Write latency | 11 cycles | 10 | bench, test=latency; targets-check | met |
 | Insertion delay | 595 ps flat | 501.0 to 603.3 ps at SS (the slices' `u_bank1_col1` register file clock pins latest, the top's registers to 595.5 ps), 317.0 to 417.3 ps at FF over 46,220 clock pins | flat-timing on clean_3 | missed |
@@ -109,7 +110,7 @@ below. Figures are the sign-off command's unless the source is an own check.
 | Mutants | 26 of 30, 14 of 20 | slice 30 of 30 and 18 of 20, the two control survivors proved equivalent; revision B 29 of 30 and 18 of 20, its survivor proved equivalent; top 29 of 30 and 20 of 20 | record_slice_9, record_b_3, record_top_4, mutant-proofs | met |
 | Coverage | 90% lines and branches | slice 100% and 100% (270 lines, 152 branches); revision B 100% and 100% | record_slice_9, record_b_3 | met |
 | Scan shift | every chain | 0 mismatches through every chain of the slice, revision B and the top | scan-shift-slice, rev-b-scan and scan-shift-top on clean_3 | met |
-| Sign-off | SIGNOFF PASS | slice A and B: SIGNOFF PASS (record_slice_12 and record_b_6 on clean_3); top with revision A and with revision B slices: the whole runs on clean_3 had not ended (`record_top_12`: grid failed; slack, electrical, LVS and ir open; routing and DRC not reached); on top_u SIGNOFF OPEN, 23 passed (record_top_11) | record_slice_12, record_b_6, record_top_12 | slice met, top open |
+| Sign-off | SIGNOFF PASS | slice A and B: SIGNOFF PASS (record_slice_12 and record_b_6 on clean_3); top with revision A and with revision B slices: the whole runs on clean_3 had not ended (`record_top_12`: grid failed; slack, electrical, DRC, LVS and ir open; routing not reached); on top_u SIGNOFF OPEN, 23 passed (record_top_11) | record_slice_12, record_b_6, record_top_12 | slice met, top open |
 
 What is closed: the RTL of both levels at full size, with the parser's
 start at full rate mended (2.000 cycles per vector with one-beat headers
