@@ -175,28 +175,60 @@ proc bypass_ring_delays {file} {
 }
 
 # ----------------------------------------------------------------------------
-# Slice clk pins against the top's registers on the routed wires
+# Clock trims on the routed wires: the top's register branches, the slices'
+# clk H-tree leaves and its root
 # ----------------------------------------------------------------------------
-# Flat skew over every clk sink of both levels missed its 100 ps in run
-# clean_2: 108.8 ps at SS and 102.5 ps at FF, between the slices' earliest
-# sinks (u_alloc.spine_word registers, 472.4 ps at SS) and the top's latest
-# (the parser's header buffer, 581.2 ps). The tree stage sets the slices'
-# clk pins to the top registers' mean less the slice's mean insertion on the
-# placement estimate; routed, the top's registers came 14 to 20 ps later
-# than that estimate and the pins about 13 ps earlier. The extract step
-# therefore reads, at SS and FF on the extracted top, the top's register
-# clock pins and the slices' clk pins, adds the slice's earliest and latest
-# sink from its timing view, and picks how many root delay cells of the
-# slices' clk H-tree (clk_slices_delay_*) to add or take out, so that the
-# worse corner's skew is the smallest while the latest sink keeps the
-# insertion limit less a guard. Arrivals are taken midway between early and
-# late, as flat timing takes them: the constraints derate every delay of a
-# clock path alike (0.95 early, 1.05 late), so the late arrival at SS over
-# 1.05 and the early one at FF over 0.95.
+# The tree stage balances the top's register branches and sets the slices'
+# clk pins on the placement estimate. Routed, run clean_3's top registers
+# spread over 532.0 to 598.6 ps at SS (516.1 to 557.5 ps on the estimate):
+# latest were the parser's header buffers behind the west region's cluster
+# taps, with one to three delay cells in front of each, earliest the east
+# regions' gates, with six to ten. The slices' clk pins came in two groups
+# 7 ps apart (334.9 and 336.2 ps against 341.6 and 343.1 ps), one for each
+# leaf of the H-tree's west and east halves, and a slice spans about 90 ps
+# from its earliest sink to its latest. Flat timing then read 603.3 ps of
+# insertion and 102.2 ps of skew, over both limits.
+#
+# The extract step therefore reads, at SS and FF on the extracted top and
+# midway between early and late as flat timing takes it (the constraints
+# derate every clock path delay alike, 0.95 early and 1.05 late, so the late
+# arrival at SS over 1.05 and the early one at FF over 0.95):
+# - each top register's clock arrival, grouped by the branch that the tree
+#   stage balanced (the tap above it), and the delay of each delay cell in
+#   front of each tap;
+# - the slices' clk pins, each H-tree leaf tried at the three thresholds of
+#   its cell (the footprint stays), and the leaves' thresholds set so that
+#   the pins come closest together;
+# - the root delay chain of the slices' H-tree, tried with cells taken out or
+#   added and with other sizes and thresholds of its last cell.
+# It then takes a common target for the branches' means at SS, and for each
+# branch the count of delay cells to take out or add that lands its mean
+# nearest the target, and picks the target and the root change together so
+# that the tightest of the three limits (insertion at SS, skew at SS and at
+# FF) keeps the most room, the slices' sinks counted from the earliest and
+# latest sink of their view widened by what flat timing read beyond the
+# view on clean_3. Of two choices within 1 ps of that room, the one with
+# fewer cells changed wins.
 set slice_clk_file  $build_dir/6_2_slice_clk.txt
+set top_trim_file   $build_dir/6_2_top_trim.txt
+set clock_trim_report $build_dir/reports/6_2_clock_trim.rpt
 set insertion_limit 595.0
-set insertion_guard 8.0
+set skew_limit      100.0
 set clk_shift_cells 2
+set trim_buffer     BUFx4_ASAP7_75t_L
+set trim_max_add    3
+# Flat timing on clean_3 against the slice's view, from the clk pins: the
+# earliest sinks 6.6 ps earlier at SS and 1.6 ps later at FF (not counted),
+# the latest 3.6 ps and 7.8 ps later
+set slice_widen {ss {6.6 3.6} ff {0.0 7.8}}
+# The top's registers moved on the ECO's whole route of clean_3: the earliest
+# 5.9 ps earlier at SS and 6.4 ps later at FF, the latest 3.1 ps earlier and
+# 18.6 ps later. The choice keeps that much room round the top's range.
+set top_widen {ss {6.0 3.0} ff {0.0 18.0}}
+# Sizes and thresholds tried for the last cell of the root chain
+set root_variants {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_L
+                   BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_L
+                   BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_SL}
 set derate {ss 1.05 ff 0.95}
 
 proc nominal_arrival {pin corner} {
@@ -218,8 +250,306 @@ proc view_sinks {port corner} {
     return [list [expr {[view_insertion $port $corner early] / 0.95}] [expr {[view_insertion $port $corner late] / 1.05}]]
 }
 
-proc choose_slice_clk {file} {
+proc mean_of {values} {
+    return [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
+}
+
+# A master's name with another threshold
+proc flavour {master vt} {
+    regsub {_ASAP7_75t_(L|R|SL)$} $master "_ASAP7_75t_$vt" name
+    return $name
+}
+
+# A dont_touch cell takes another master: the marks are lifted for the swap
+proc swap_held {inst master} {
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set target [[ord::get_db] findMaster $master]
+    if {$target eq "NULL"} {
+        error "eco: no master $master"
+    }
+    if {![$inst swapMaster $target]} {
+        error "eco: [$inst getName] cannot take $master"
+    }
+    $inst setDoNotTouch $held
+}
+
+# The tap that a top register hangs on, the feed of its branch
+proc branch_tap {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[regexp {^clk_tap_(register|gate)_[0-9_]+$} [$inst getName]]} {
+            return [$inst getName]
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm CLK]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+}
+
+# The delay cells in front of a tap, nearest the tap first
+proc tap_chain {tap} {
     set block [ord::get_db_block]
+    set chain {}
+    set net [[[$block findInst $tap] findITerm A] getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![regexp {^clk_(delay|trim)_[0-9]+$} [$inst getName]]} break
+        lappend chain [$inst getName]
+        set net [[$inst findITerm A] getNet]
+    }
+    return $chain
+}
+
+# Branches of the top's registers: tap -> clock pins
+proc top_branches {} {
+    set taps     [dict create]
+    set branches [dict create]
+    foreach clock_pin [all_registers -edge_triggered -clock_pins -clock clk] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $clock_pin]]
+        if {[[$inst getMaster] isBlock]} continue
+        set net [[sta::sta_to_db_pin $clock_pin] getNet]
+        set key [$net getName]
+        if {![dict exists $taps $key]} {
+            dict set taps $key [branch_tap $net]
+        }
+        set tap [dict get $taps $key]
+        if {$tap eq ""} {
+            error "eco: no tap above the clock pin [get_full_name $clock_pin]"
+        }
+        dict lappend branches $tap $clock_pin
+    }
+    return $branches
+}
+
+# Arrivals of the slices' clk pins: corner -> slice -> arrival
+proc slice_pin_arrivals {} {
+    set arrivals [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::slice_master} continue
+        foreach corner {ss ff} {
+            dict set arrivals $corner [$inst getName] [nominal_arrival [$inst getName]/clk $corner]
+        }
+    }
+    return $arrivals
+}
+
+proc choose_clock_trims {slice_file top_file report_file} {
+    set block  [ord::get_db_block]
+    set report [open $report_file w]
+
+    # ---- Top register branches
+    set branches [top_branches]
+    set chain_delays {ss {} ff {}}
+    dict for {tap pins} $branches {
+        foreach corner {ss ff} {
+            set values [lmap pin $pins {nominal_pin_arrival $pin $corner}]
+            set br_low($tap,$corner)  [tcl::mathfunc::min {*}$values]
+            set br_high($tap,$corner) [tcl::mathfunc::max {*}$values]
+            set br_mid($tap,$corner)  [mean_of $values]
+        }
+        set chain($tap) [tap_chain $tap]
+        foreach cell $chain($tap) {
+            foreach corner {ss ff} {
+                set delay($cell,$corner) [expr {[nominal_arrival $cell/Y $corner] - [nominal_arrival $cell/A $corner]}]
+                dict lappend chain_delays $corner $delay($cell,$corner)
+            }
+        }
+    }
+    foreach corner {ss ff} {
+        if {![llength [dict get $chain_delays $corner]]} {
+            error "eco: no delay cell in front of any tap of the top's registers"
+        }
+        set step($corner) [mean_of [dict get $chain_delays $corner]]
+    }
+    puts [format "eco: top trim: %d branches, %d registers, a delay cell %.1f ps at SS and %.1f ps at FF" \
+        [dict size $branches] [tcl::mathop::+ {*}[lmap {tap pins} $branches {llength $pins}]] $step(ss) $step(ff)]
+
+    # A delay cell of the trim kind at another threshold: measured on the
+    # cell nearest the tap of the first branches that have one, as the
+    # change of their registers' mean
+    set probes 0
+    foreach vt {R SL} {
+        foreach corner {ss ff} {
+            set vt_delta($vt,$corner) {}
+        }
+    }
+    dict for {tap pins} $branches {
+        if {$probes >= 3} break
+        if {![llength $chain($tap)]} continue
+        set cell [$block findInst [lindex $chain($tap) 0]]
+        if {[[$cell getMaster] getName] ne $::trim_buffer} continue
+        foreach vt {R SL} {
+            swap_held $cell [flavour $::trim_buffer $vt]
+            foreach corner {ss ff} {
+                lappend vt_delta($vt,$corner) [expr {[mean_of [lmap pin $pins {nominal_pin_arrival $pin $corner}]] - $br_mid($tap,$corner)}]
+            }
+        }
+        swap_held $cell $::trim_buffer
+        incr probes
+    }
+    if {!$probes} {
+        error "eco: no delay cell of the trim kind in front of a tap to measure"
+    }
+    set vt_shift(L,ss) 0.0
+    set vt_shift(L,ff) 0.0
+    foreach vt {R SL} {
+        foreach corner {ss ff} {
+            set vt_shift($vt,$corner) [mean_of $vt_delta($vt,$corner)]
+        }
+    }
+    puts [format "eco: top trim: a delay cell at R %+.1f ps at SS and %+.1f ps at FF, at SL %+.1f and %+.1f ps" \
+        $vt_shift(R,ss) $vt_shift(R,ff) $vt_shift(SL,ss) $vt_shift(SL,ff)]
+
+    # A branch's options: count cells taken out nearest the tap first, or
+    # added of the trim kind; and the cell then nearest the tap at another
+    # threshold, where it is of the trim kind
+    dict for {tap pins} $branches {
+        set options($tap) {}
+        set length [llength $chain($tap)]
+        for {set count -$length} {$count <= $::trim_max_add} {incr count} {
+            foreach corner {ss ff} {
+                set base($corner) [expr {$count * $step($corner)}]
+                if {$count < 0} {
+                    set base($corner) 0.0
+                    foreach cell [lrange $chain($tap) 0 [expr {-$count - 1}]] {
+                        set base($corner) [expr {$base($corner) - $delay($cell,$corner)}]
+                    }
+                }
+            }
+            set nearest ""
+            if {$count > 0} {
+                set nearest added
+            } elseif {$length + $count > 0} {
+                set cell [lindex $chain($tap) [expr {-$count}]]
+                if {[[[$block findInst $cell] getMaster] getName] eq $::trim_buffer} {
+                    set nearest $cell
+                }
+            }
+            foreach vt {L R SL} {
+                if {$vt ne "L" && $nearest eq ""} continue
+                lappend options($tap) [list $count $vt $nearest \
+                    [expr {$base(ss) + $vt_shift($vt,ss)}] [expr {$base(ff) + $vt_shift($vt,ff)}] \
+                    [expr {abs($count) + ($vt ne "L")}]]
+            }
+        }
+    }
+
+    # For a target, each branch's option that lands its mean at SS nearest,
+    # the one with fewer changes on a tie, and the top's range at both corners
+    set means [lmap tap [dict keys $branches] {set br_mid($tap,ss)}]
+    set targets {}
+    for {set target [expr {floor([tcl::mathfunc::min {*}$means]) - 20.0}]} \
+        {$target <= [tcl::mathfunc::max {*}$means] + 0.01} {set target [expr {$target + 0.5}]} {
+        lappend targets $target
+    }
+    foreach target $targets {
+        set changes 0
+        set picks {}
+        foreach corner {ss ff} {
+            set top_low($target,$corner)  1e9
+            set top_high($target,$corner) -1e9
+        }
+        foreach tap [dict keys $branches] {
+            set best ""
+            set best_error 0.0
+            foreach option $options($tap) {
+                set error [expr {abs($br_mid($tap,ss) + [lindex $option 3] - $target)}]
+                if {$best eq "" || $error < $best_error - 0.5 ||
+                    ($error < $best_error + 0.5 && [lindex $option 5] < [lindex $best 5])} {
+                    set best $option
+                    set best_error $error
+                }
+            }
+            lappend picks $best
+            incr changes [lindex $best 5]
+            set top_low($target,ss)  [expr {min($top_low($target,ss), $br_low($tap,ss) + [lindex $best 3])}]
+            set top_high($target,ss) [expr {max($top_high($target,ss), $br_high($tap,ss) + [lindex $best 3])}]
+            set top_low($target,ff)  [expr {min($top_low($target,ff), $br_low($tap,ff) + [lindex $best 4])}]
+            set top_high($target,ff) [expr {max($top_high($target,ff), $br_high($tap,ff) + [lindex $best 4])}]
+        }
+        set top_picks($target)   $picks
+        set top_changes($target) $changes
+    }
+
+    # ---- Slices' clk H-tree leaves
+    set leaves [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::slice_master} continue
+        set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "eco: the clk pin of [$inst getName] has no driver"
+        }
+        dict lappend leaves [[$driver getInst] getName] [$inst getName]
+    }
+    set leaf_names [dict keys $leaves]
+    foreach leaf $leaf_names {
+        set inst   [$block findInst $leaf]
+        set master [[$inst getMaster] getName]
+        set options($leaf) {}
+        foreach vt {SL L R} {
+            set candidate [flavour $master $vt]
+            swap_held $inst $candidate
+            set arrivals [slice_pin_arrivals]
+            foreach corner {ss ff} {
+                set leaf_mean($leaf,$candidate,$corner) [mean_of [lmap slice [dict get $leaves $leaf] {dict get $arrivals $corner $slice}]]
+            }
+            lappend options($leaf) $candidate
+            puts $report [format "leaf %-24s %-22s slices %-20s pins %.1f ps at SS, %.1f ps at FF" $leaf $candidate \
+                [join [dict get $leaves $leaf] ,] $leaf_mean($leaf,$candidate,ss) $leaf_mean($leaf,$candidate,ff)]
+        }
+        swap_held $inst $master
+        set leaf_master($leaf) $master
+    }
+    # Every combination of the leaves' thresholds; the smallest spread of the
+    # leaves' means at the worse corner wins, the present one on a tie
+    set combos [list {}]
+    foreach leaf $leaf_names {
+        set next {}
+        foreach combo $combos {
+            foreach candidate $options($leaf) {
+                lappend next [concat $combo [list $candidate]]
+            }
+        }
+        set combos $next
+    }
+    set best ""
+    foreach combo $combos {
+        set worst 0.0
+        foreach corner {ss ff} {
+            set values {}
+            foreach leaf $leaf_names candidate $combo {
+                lappend values $leaf_mean($leaf,$candidate,$corner)
+            }
+            set worst [expr {max($worst, [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values])}]
+        }
+        set same [expr {$combo eq [lmap leaf $leaf_names {set leaf_master($leaf)}]}]
+        if {$best eq "" || $worst < [lindex $best 1] - 0.2 || (abs($worst - [lindex $best 1]) <= 0.2 && $same)} {
+            set best [list $combo $worst]
+        }
+    }
+    set swaps {}
+    foreach leaf $leaf_names candidate [lindex $best 0] {
+        if {$candidate ne $leaf_master($leaf)} {
+            swap_held [$block findInst $leaf] $candidate
+            lappend swaps [list $leaf $candidate]
+        }
+    }
+    puts [format "eco: slice clk leaves: %d of %d take another threshold, pins within %.1f ps at the worse corner" \
+        [llength $swaps] [llength $leaf_names] [lindex $best 1]]
+
+    # ---- Slices' clk root chain
     set last ""
     set middle {}
     foreach inst [$block getInsts] {
@@ -234,87 +564,122 @@ proc choose_slice_clk {file} {
     if {$last eq "" || ![llength $middle]} {
         error "eco: the slices' clk H-tree has no root delay chain to balance with"
     }
+    set arrivals [slice_pin_arrivals]
     foreach corner {ss ff} {
-        set top {}
-        foreach clock_pin [all_registers -edge_triggered -clock_pins -clock clk] {
-            set inst [sta::sta_to_db_inst [get_cells -of_objects $clock_pin]]
-            if {[[$inst getMaster] isBlock]} continue
-            lappend top [nominal_pin_arrival $clock_pin $corner]
-        }
-        set pins {}
-        foreach inst [$block getInsts] {
-            if {[[$inst getMaster] getName] ne $::slice_master} continue
-            lappend pins [nominal_arrival [$inst getName]/clk $corner]
-        }
-        if {![llength $top] || ![llength $pins]} {
-            error "eco: no top register or slice clk pin to balance at $corner"
-        }
+        set pins [dict values [dict get $arrivals $corner]]
         lassign [view_sinks clk $corner] early late
-        set top_min($corner)   [tcl::mathfunc::min {*}$top]
-        set top_max($corner)   [tcl::mathfunc::max {*}$top]
-        set slice_min($corner) [expr {[tcl::mathfunc::min {*}$pins] + $early}]
-        set slice_max($corner) [expr {[tcl::mathfunc::max {*}$pins] + $late}]
-        set step($corner) 0.0
+        lassign [dict get $::slice_widen $corner] widen_early widen_late
+        set slice_low($corner)  [expr {[tcl::mathfunc::min {*}$pins] + $early - $widen_early}]
+        set slice_high($corner) [expr {[tcl::mathfunc::max {*}$pins] + $late + $widen_late}]
+        set pin_mean($corner)   [mean_of $pins]
+        set root_step($corner) 0.0
         foreach inst $middle {
             set name [$inst getName]
-            set delay($name,$corner) [expr {[nominal_arrival $name/Y $corner] - [nominal_arrival $name/A $corner]}]
-            set step($corner) [expr {$step($corner) + $delay($name,$corner) / [llength $middle]}]
+            set cell_delay($name,$corner) [expr {[nominal_arrival $name/Y $corner] - [nominal_arrival $name/A $corner]}]
+            set root_step($corner) [expr {$root_step($corner) + $cell_delay($name,$corner) / [llength $middle]}]
         }
-        puts [format "eco: slice clk %s: top registers %.1f to %.1f ps (%d), slice sinks %.1f to %.1f ps (pins %.1f to %.1f), a root delay cell %.1f ps" \
-            $corner $top_min($corner) $top_max($corner) [llength $top] $slice_min($corner) $slice_max($corner) \
-            [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] $step($corner)]
+        puts [format "eco: slice clk %s: pins %.1f to %.1f ps, sinks %.1f to %.1f ps with the view widened, a root delay cell %.1f ps" \
+            $corner [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] $slice_low($corner) $slice_high($corner) $root_step($corner)]
     }
-    # Candidates: up to clk_shift_cells cells more of the chain's own kind,
-    # or middle cells of the chain taken out, first to last. A change must
-    # keep the limit where no change does not, or gain more than 0.5 ps. Where
-    # no candidate keeps the limit, a later latest sink loses before skew
-    # counts, since the insertion limit is as binding as the skew limit.
-    set best ""
-    for {set count -[llength $middle]} {$count <= $::clk_shift_cells} {incr count} {
-        set removed [expr {$count < 0 ? [lrange $middle 0 [expr {-$count - 1}]] : {}}]
-        set worst 0.0
-        set latest 0.0
-        set figures {}
+    set last_master [[$last getMaster] getName]
+    foreach variant $::root_variants {
+        swap_held $last $variant
+        set arrivals [slice_pin_arrivals]
         foreach corner {ss ff} {
-            if {$count >= 0} {
-                set shift($corner) [expr {$count * $step($corner)}]
-            } else {
-                set shift($corner) [expr {-[tcl::mathop::+ 0.0 {*}[lmap inst $removed {set delay([$inst getName],$corner)}]]}]
-            }
-            set high [expr {max($top_max($corner), $slice_max($corner) + $shift($corner))}]
-            set low  [expr {min($top_min($corner), $slice_min($corner) + $shift($corner))}]
-            set worst [expr {max($worst, $high - $low)}]
-            if {$corner eq "ss"} {
-                set latest $high
-            }
-            lappend figures [format "%s skew %.1f ps, latest %.1f ps" $corner [expr {$high - $low}] $high]
+            set variant_shift($variant,$corner) [expr {[mean_of [dict values [dict get $arrivals $corner]]] - $pin_mean($corner)}]
         }
-        set fits [expr {$latest <= $::insertion_limit - $::insertion_guard}]
-        puts [format "eco: slice clk %+d cells: %s; %s" $count [join $figures ", "] \
-            [expr {$fits ? "inside the limit" : "over the limit less its guard"}]]
-        set candidate($count) [list $fits $worst $count $removed $shift(ss) $shift(ff) $latest]
+        puts $report [format "root %-22s pins %+.1f ps at SS, %+.1f ps at FF" $variant $variant_shift($variant,ss) $variant_shift($variant,ff)]
     }
-    set best $candidate(0)
-    foreach count [lsort -integer [array names candidate]] {
-        lassign $candidate($count) fits worst - - - - latest
-        lassign $best best_fits best_worst - - - - best_latest
-        if {$fits != $best_fits} {
-            set better $fits
-        } elseif {!$fits && abs($latest - $best_latest) > 0.5} {
-            set better [expr {$latest < $best_latest}]
-        } else {
-            set better [expr {$worst < $best_worst - 0.5}]
-        }
-        if {$better} {
-            set best $candidate($count)
+    swap_held $last $last_master
+    if {$last_master ni $::root_variants} {
+        set variant_shift($last_master,ss) 0.0
+        set variant_shift($last_master,ff) 0.0
+    }
+    set variants [lsort -unique [concat [list $last_master] $::root_variants]]
+
+    # ---- Both together
+    set best ""
+    foreach target $targets {
+        for {set count -[llength $middle]} {$count <= $::clk_shift_cells} {incr count} {
+            set removed [expr {$count < 0 ? [lrange $middle 0 [expr {-$count - 1}]] : {}}]
+            foreach variant $variants {
+                set room 1e9
+                set figures {}
+                foreach corner {ss ff} {
+                    if {$count >= 0} {
+                        set shift($corner) [expr {$count * $root_step($corner)}]
+                    } else {
+                        set shift($corner) [expr {-[tcl::mathop::+ 0.0 {*}[lmap inst $removed {set cell_delay([$inst getName],$corner)}]]}]
+                    }
+                    set shift($corner) [expr {$shift($corner) + $variant_shift($variant,$corner)}]
+                    lassign [dict get $::top_widen $corner] widen_low widen_high
+                    set high [expr {max($top_high($target,$corner) + $widen_high, $slice_high($corner) + $shift($corner))}]
+                    set low  [expr {min($top_low($target,$corner) - $widen_low, $slice_low($corner) + $shift($corner))}]
+                    set room [expr {min($room, $::skew_limit - ($high - $low))}]
+                    if {$corner eq "ss"} {
+                        set room [expr {min($room, $::insertion_limit - $high)}]
+                        set latest $high
+                    }
+                    lappend figures [expr {$high - $low}]
+                }
+                set changes [expr {$top_changes($target) + abs($count) + ($variant ne $last_master)}]
+                set candidate [list $room $changes $target $count $variant $shift(ss) $shift(ff) $latest {*}$figures]
+                if {$best eq "" || $room > [lindex $best 0] + 1.0 ||
+                    ($room > [lindex $best 0] - 1.0 && $changes < [lindex $best 1])} {
+                    set best $candidate
+                }
+            }
         }
     }
-    lassign $best fits worst count removed shift_ss shift_ff
-    puts [format "eco: slice clk: %+d root delay cells, pins %+.1f ps at SS and %+.1f ps at FF, skew %.1f ps at the worse corner%s" \
-        $count $shift_ss $shift_ff $worst [expr {$fits ? "" : ", over the insertion limit less its guard"}]]
-    set handle [open $file w]
-    puts $handle "master [[$last getMaster] getName]"
+    lassign $best room changes target count variant shift_ss shift_ff latest skew_ss skew_ff
+    puts [format "eco: clock trims: branch target %.1f ps at SS, %d changes at the top's taps, slice clk root %+d cells with %s last (pins %+.1f ps at SS, %+.1f ps at FF)" \
+        $target $top_changes($target) $count $variant $shift_ss $shift_ff]
+    puts [format "eco: clock trims: top registers %.1f to %.1f ps at SS and %.1f to %.1f ps at FF; with the guards latest sink %.1f ps, skew %.1f ps at SS and %.1f ps at FF; %.1f ps left under the tightest limit" \
+        $top_low($target,ss) $top_high($target,ss) $top_low($target,ff) $top_high($target,ff) $latest $skew_ss $skew_ff $room]
+    puts $report [format "choice: target %.1f, root %+d cells, last %s, latest %.1f, skew %.1f / %.1f, room %.1f" \
+        $target $count $variant $latest $skew_ss $skew_ff $room]
+
+    # ---- Files for the sessions that edit
+    set handle [open $top_file w]
+    set added 0
+    set taken 0
+    set swapped 0
+    foreach tap [dict keys $branches] pick $top_picks($target) {
+        lassign $pick moves vt nearest shift_tap
+        puts $report [format "branch %-28s %4d registers, mean %.1f ps at SS, %d delay cells, %+d, nearest at %s, %+.1f ps" \
+            $tap [llength [dict get $branches $tap]] $br_mid($tap,ss) [llength $chain($tap)] $moves $vt $shift_tap]
+        if {$moves < 0} {
+            foreach cell [lrange $chain($tap) 0 [expr {-$moves - 1}]] {
+                puts $handle "remove $cell"
+                incr taken
+            }
+        }
+        for {set index 0} {$index < $moves} {incr index} {
+            set master $::trim_buffer
+            if {$index == $moves - 1 && $vt ne "L"} {
+                set master [flavour $::trim_buffer $vt]
+            }
+            puts $handle "add $tap $master"
+            incr added
+        }
+        if {$moves <= 0 && $vt ne "L"} {
+            puts $handle "swap $nearest [flavour $::trim_buffer $vt]"
+            incr swapped
+        }
+    }
+    close $handle
+    puts "eco: top trim: $taken delay cells taken out, $added added, $swapped at another threshold"
+
+    set removed [expr {$count < 0 ? [lrange $middle 0 [expr {-$count - 1}]] : {}}]
+    set handle [open $slice_file w]
+    puts $handle "master $last_master"
     puts $handle "after [$last getName]"
+    foreach swap $swaps {
+        puts $handle "swap [lindex $swap 0] [lindex $swap 1]"
+    }
+    if {$variant ne $last_master} {
+        puts $handle "swap [$last getName] $variant"
+    }
     for {set index 0} {$index < $count} {incr index} {
         puts $handle "add"
     }
@@ -322,23 +687,81 @@ proc choose_slice_clk {file} {
         puts $handle "remove [$inst getName]"
     }
     close $handle
-    # The shift as the ring balance reads arrivals: late at SS, early at FF
+    close $report
+    # The leaves' swaps stay in this session; the ring balance reads the
+    # pins with them, and the root's shift as it reads arrivals: late at SS,
+    # early at FF
     return [list ss [expr {$shift_ss * 1.05}] ff [expr {$shift_ff * 0.95}]]
 }
 
+# Cells that the clock edits add or resize, which the repair step legalizes
+# as new cells
+set ::clock_edit_cells {}
+
+# A delay cell of the given kind in front of a load pin of a clock tree. The
+# tree's cells and nets are dont_touch; the marks are lifted for the edit,
+# and the new cell is tied to the supplies and marked like the tree's
+proc insert_clock_delay {inst_name pin master name} {
+    set block [ord::get_db_block]
+    set load  [$block findInst $inst_name]
+    if {$load eq "NULL"} {
+        error "eco: no instance $inst_name for a clock delay cell"
+    }
+    set net [[$load findITerm $pin] getNet]
+    set touched {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst isDoNotTouch]} {
+            lappend touched $inst
+            $inst setDoNotTouch 0
+        }
+    }
+    set net_touch [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    lassign [$load getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $master -load_pins [get_pins $inst_name/$pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name
+    set new_net [[$load findITerm $pin] getNet]
+    if {$new_net eq $net || [$new_net getFirstOutput] eq "NULL"} {
+        error "eco: no new delay cell in front of $inst_name/$pin"
+    }
+    set new [[$new_net getFirstOutput] getInst]
+    $new rename $name
+    $new setDoNotTouch 1
+    $new_net setDoNotTouch $net_touch
+    foreach inst $touched {
+        $inst setDoNotTouch 1
+    }
+    $net setDoNotTouch $net_touch
+    lappend ::clock_edit_cells $new
+    return $new
+}
+
 # The chosen cells go in behind the chain's last cell, of its kind and
-# beside it, or are taken out; new cells are dont_touch like the tree's
+# beside it, or are taken out, and the leaves and the last cell take their
+# masters; new cells are dont_touch like the tree's
 proc apply_slice_clk {file} {
     set block [ord::get_db_block]
     set added 0
     set removed 0
+    set swapped 0
     set master ""
     set after ""
     foreach line [read_names $file "slice clk balance"] {
-        lassign $line word name
+        lassign $line word name other
         switch -- $word {
             master { set master $name }
             after  { set after [$block findInst $name] }
+            swap {
+                set inst [$block findInst $name]
+                if {$inst eq "NULL"} {
+                    error "eco: slice clk cell $name not found"
+                }
+                swap_held $inst $other
+                lappend ::clock_edit_cells $inst
+                incr swapped
+            }
             remove {
                 set inst [$block findInst $name]
                 if {$inst eq "NULL"} {
@@ -375,22 +798,83 @@ proc apply_slice_clk {file} {
                     error "eco: no new delay cell in front of the slices' clk H-tree"
                 }
                 $new rename clk_slices_eco_delay_$added
-                # global_connect passes over dont_touch cells, here and in the
-                # finish stage, so the supply pins are tied before the mark
-                global_connect
                 $new setDoNotTouch 1
                 [[$new findITerm A] getNet] setDoNotTouch $net_touch
                 foreach inst $touched {
                     $inst setDoNotTouch 1
                 }
                 $net setDoNotTouch $net_touch
+                lappend ::clock_edit_cells $new
                 set after $new
                 incr added
             }
             default { error "eco: unread line in $file: $line" }
         }
     }
-    puts "eco: slices' clk H-tree root: $added delay cells added, $removed taken out"
+    puts "eco: slices' clk H-tree: $swapped cells swapped, root $added delay cells added, $removed taken out"
+}
+
+proc apply_top_trim {file} {
+    set block [ord::get_db_block]
+    set added 0
+    set removed 0
+    set swapped 0
+    foreach line [read_names $file "top trim"] {
+        lassign $line word name master
+        switch -- $word {
+            remove {
+                set inst [$block findInst $name]
+                if {$inst eq "NULL"} {
+                    error "eco: top delay cell $name not found"
+                }
+                bypass_cell $inst
+                incr removed
+            }
+            add {
+                insert_clock_delay $name A $master clk_trim_$added
+                incr added
+            }
+            swap {
+                set inst [$block findInst $name]
+                if {$inst eq "NULL"} {
+                    error "eco: top delay cell $name not found"
+                }
+                swap_held $inst $master
+                incr swapped
+            }
+            default { error "eco: unread line in $file: $line" }
+        }
+    }
+    puts "eco: top's taps: $added delay cells added, $removed taken out, $swapped at another threshold"
+}
+
+# New cells are tied to the supplies before the finish stage, whose
+# global_connect passes over dont_touch cells: the ECO's new slices' clk root
+# cell of clean_3 reached the sign-off run with both supply pins on no net
+# (record_top_12, grid)
+proc tie_clock_edits {} {
+    set held {}
+    foreach inst $::clock_edit_cells {
+        if {[$inst isDoNotTouch]} {
+            lappend held $inst
+            $inst setDoNotTouch 0
+        }
+    }
+    global_connect
+    foreach inst $::clock_edit_cells {
+        $inst setDoNotTouch 1
+    }
+    set unconnected 0
+    foreach inst $::clock_edit_cells {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                incr unconnected
+            }
+        }
+    }
+    if {$unconnected} {
+        error "eco: $unconnected supply pins of the clock edits' cells on no net"
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -422,7 +906,7 @@ if {$step eq "extract"} {
     write_stage 6_2_named
     extract_routed $build_dir/6_2_named.spef
     report_eco_timing 6_2_before_eco
-    choose_ring_bypass $::ring_bypass_file [choose_slice_clk $::slice_clk_file]
+    choose_ring_bypass $::ring_bypass_file [choose_clock_trims $::slice_clk_file $::top_trim_file $::clock_trim_report]
 }
 
 # ----------------------------------------------------------------------------
@@ -448,6 +932,8 @@ proc open_eco {odb {bypass 1}} {
     if {$bypass} {
         bypass_ring_delays $::ring_bypass_file
         apply_slice_clk $::slice_clk_file
+        apply_top_trim $::top_trim_file
+        tie_clock_edits
     }
 }
 
@@ -632,12 +1118,11 @@ if {$step eq "repair" && $hold_eco} {
     foreach inst [$block getInsts] {
         set master_before([$inst getName]) [[$inst getMaster] getName]
     }
-    # open_eco put the slices' new clk root delay cells in on top of the
-    # chain's last cell, so they are legalized as new cells
-    foreach inst [$block getInsts] {
-        if {[string match clk_slices_eco_delay_* [$inst getName]]} {
-            unset master_before([$inst getName])
-        }
+    # open_eco put the clock edits' new cells in on top of the cells that
+    # they follow, and resized the slices' clk root cell, so they are
+    # legalized as new cells
+    foreach inst $::clock_edit_cells {
+        unset -nocomplain master_before([$inst getName])
     }
     set shift_misses {}
     set handle [open $shift_file]
