@@ -174,8 +174,17 @@ top-tree-route: $(TOP_BUILD)/6_2_eco_edit.odb flow/hdisp_top/tree_route.tcl flow
 	$(call top_stage,6_2_trees,TREE_IN=$(TOP_BUILD)/6_2_eco_edit.odb TREE_OUT=6_2_repair TREE_DR_PASSES=$(TOP_ECO_DR_PASSES) \
 	    openroad -no_init -exit flow/hdisp_top/tree_route.tcl)
 
-$(TOP_BUILD)/6_3_swap.odb: $(TOP_BUILD)/6_2_repair.odb
-	cp $< $@
+# Thresholds of the slices' clk H-tree set on the routed wires, one corner a
+# session (clock_swap.tcl); the flavours share one layout, so no wire changes
+$(TOP_BUILD)/stamps/swap: FORCE $(TOP_BUILD)/6_2_repair.odb $(TOP_SLICE_VIEWS) $(TOP_COMMON) flow/hdisp_top/clock_swap.tcl \
+                          flow/extract.tcl flow/views.tcl constraints/hdisp_top.func.sdc
+	$(call stamp,top swap)
+
+$(TOP_BUILD)/6_3_swap.odb: $(TOP_BUILD)/stamps/swap
+	$(call top_stage,6_3_extract,SWAP_STEP=extract openroad -no_init -exit flow/hdisp_top/clock_swap.tcl)
+	$(call top_stage,6_3_measure_ss,SWAP_STEP=measure CORNER=ss openroad -no_init -exit flow/hdisp_top/clock_swap.tcl)
+	$(call top_stage,6_3_measure_ff,SWAP_STEP=measure CORNER=ff openroad -no_init -exit flow/hdisp_top/clock_swap.tcl)
+	$(call top_stage,6_3_swap,SWAP_STEP=apply openroad -no_init -exit flow/hdisp_top/clock_swap.tcl)
 
 $(TOP_BUILD)/stamps/finish: FORCE $(TOP_BUILD)/6_3_swap.odb $(TOP_COMMON) flow/finish.tcl flow/extract.tcl \
                             flow/views.tcl $(TOP_VIEWS)/hdisp_slice.lef
