@@ -512,3 +512,42 @@ ir-spread-bad           fails with each slice's current at one point of    PASS
 ======================  =================================================  =========
 
 No flat session has a failing endpoint inside a slice.
+
+
+10 Results of Run top_v
+=======================
+
+Run top_v took clean_3's routed top through the ECO, the threshold swap
+stage and the finish stage again (Top Closure, section 30). The top's own
+checks were run on its final database; the slice's and revision B's
+checks of section 9 stand, since neither changed.
+
+======================  =================================================  =========
+Check                   Result                                             Verdict
+======================  =================================================  =========
+flat-timing             insertion 589.8 ps, skew 94.9 and 89.2 ps (pass);  FAIL
+                        setup -60.0 ps; hold -13.1 and -30.2 ps
+                        functional, -16.4 and -38.3 ps shift, at SS and
+                        FF, all on input ports' paths
+flat-timing-b           insertion 590.1 ps, skew 95.1 and 89.2 ps (pass);  FAIL
+                        setup -60.0 ps; hold -12.9 and -30.2 ps
+                        functional, -16.6 and -38.3 ps shift
+flat-timing-bad         each damaged input fails                           PASS
+utilization             52.0% at floorplan, 60.1% routed                   PASS
+channels                11.664 um between slices, 10.248 um between rows   PASS
+channel_cells           repeaters, clock buffers, taps and fill only       PASS
+outline                 die 605.664 x 241.920 um, 2.50:1                   PASS
+SLVT share              29,632 of 319,073 cells, 9.3%                      PASS
+latency                 10 cycles                                          PASS
+targets-check-bad       every check fails its damaged input                PASS
+scan-shift-top          every chain of the top, 0 mismatches               PASS
+ir-spread               VDD 1.18%, VSS 1.22% (at most 2.0%), with the      PASS
+                        power of record_top_13 and record_slice_12
+ir-spread-bad           fails with each slice's current at one point of    PASS
+                        each pin
+======================  =================================================  =========
+
+The first ir-spread of this run read the power table while the sign-off
+run was still writing it, stopped on an unparsed line and failed on VDD;
+the run above came after the table was written. No flat session has a
+failing endpoint inside a slice.

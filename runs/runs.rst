@@ -130,6 +130,9 @@ clean_3          top    GR         -49.0     -3,766    -3.5       24        n/a 
 clean_3          top    DR pass 2  -89.4     n/a       -4.1       24        4,824   603.5 x 239.8  top_closure.rst
 clean_3          top    GDS        -87.1     -8,949    -7.2       n/a       71      603.5 x 239.8  top_closure.rst
 record_top_12    top    sign-off   -87.1     n/a       -25.2      n/a       71      603.5 x 239.8  top_closure.rst
+top_v            top    GDS        -60.0     -5,599    -1.9       n/a       59      603.5 x 239.8  top_closure.rst
+record_top_13    top    sign-off   -60.0     n/a       -25.2      n/a       59      603.5 x 239.8  top_closure.rst
+top_b_2          top    sign-off   -60.0     n/a       -25.2      n/a       59      603.5 x 239.8  top_closure.rst
 ===============  =====  =========  ========  ========  =========  ========  ======  =============  =========================
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/hdisp_slice.toml
@@ -249,3 +252,14 @@ the DR pass 2 row (Top Closure, section 29). record_top_12 is the sign-off
 run of clean_3's top (the whole command with ``--record``), which had not
 ended when the session's runs stopped; its row gives its timing reports,
 hold the worst over both modes, and the router's markers.
+Run top_v took clean_3's top from its first detailed route (the same
+database) through the ECO with its clock trims (commit ``be04d10``), the
+threshold swap stage (commit ``2ed9d83``, whose message calls the run
+clean_4) and the finish stage again; its GDS row gives the finish stage's
+estimate and the markers of the ECO's whole route after pass 5 (Top
+Closure, section 30). record_top_13 is its sign-off run with revision A
+slices (the whole command with ``--record``, which wrote the hdisp_top-a
+rows of ``runs/signoff.csv``), and top_b_2 the run with revision B slices
+(the whole command with ``-D rev=b``; its first try, top_b_1, started
+beside record_top_13 and was stopped by the machine's memory limit after
+five minutes); their hold is the worst over both modes.

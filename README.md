@@ -28,9 +28,9 @@ and `top_p` are in `runs/top_f_routed.png` and `runs/top_p_routed.png`
 (written by `flow/picture.tcl` from their final databases), that of run
 `top_r` and `top_t` in `runs/top_r_routed.png` and `runs/top_t_routed.png`
 (written by `flow/picture.py`, which `flow/picture.tcl` calls, from their
-final DEFs), those of runs `clean_2`, `top_u` and `clean_3` in
-`runs/clean_2_routed.png`, `runs/top_u_routed.png` and
-`runs/clean_3_routed.png` (written by
+final DEFs), those of runs `clean_2`, `top_u`, `clean_3` and `top_v` in
+`runs/clean_2_routed.png`, `runs/top_u_routed.png`,
+`runs/clean_3_routed.png` and `runs/top_v_routed.png` (written by
 `flow/picture.tcl` from their routed databases ahead of the finish
 stage's fill, whose cell outlines would cover the picture), and the 63 router markers of
 `top_p` in `runs/top_p_markers.png` (written by `flow/marker_map.py`).
@@ -38,46 +38,52 @@ stage's fill, whose cell outlines would cover the picture), and the 63 router ma
 ## Status
 
 The design as a whole is **not signed off**. Both revisions of the slice
-partition are. The figures below come from run `clean_3`, which rebuilt
+partition are. The slice figures come from run `clean_3`, which rebuilt
 both levels and revision B from an empty build folder on the RTL of
-commit `cf94617` and the flow of commit `eea5e80` (runs/top_closure.rst,
-section 29), unless a row names another run.
+commit `cf94617`. The top's figures come from run `top_v`: `clean_3`'s
+routed top (its first detailed route) taken through the ECO, the new
+threshold swap stage and the finish stage again with the flow of commit
+`2ed9d83` (runs/top_closure.rst, section 30). A row that names another run
+gives that run's figure.
 
-The parser keeps its own copy of its output register's state, so a walker
-whose next header is complete starts its walk at the edge that extracts its
-result. One-beat headers back to back now run at 2.000 cycles per vector
-(2.333 before), and the workload run takes its figure as the worst of three
-streams with `hdr_valid` held high: one-beat, two-beat and mixed headers.
+Both slice revisions are signed off: `record_slice_12`, SIGNOFF PASS, 28
+passed (setup +0.45 ps at SS, hold +5.0 ps), and `record_b_6`, SIGNOFF
+PASS, 29 passed (+0.81 and +4.8 ps), with the slice's own checks passing.
 
-Both slice revisions of `clean_3` are signed off: `record_slice_12`,
-SIGNOFF PASS, 28 passed (setup +0.45 ps at SS, hold +5.0 ps), and
-`record_b_6`, SIGNOFF PASS, 29 passed (+0.81 and +4.8 ps), with the slice's
-own checks passing.
+The top's clock trees are trimmed on the routed wires: the route ECO moves
+each of the top's 306 register branches toward a common target by taking
+out, adding or changing the threshold of the delay cells in front of its
+tap, and sets the slices' clk H-tree; the swap stage then reads the routed
+clocks one corner a session, as flat timing does, and sets the thresholds
+of the H-tree's root chain so that the slices' latest sink keeps the
+insertion limit. Flat timing meets both clock targets: insertion 589.8 ps
+at SS (limit 595) and skew 94.9 ps at SS and 89.2 ps at FF (limit 100),
+with revision B's slice 590.1 ps and 95.1 and 89.2 ps. The top's registers
+lie within 540.2 to 568.9 ps at SS.
 
-The top of `clean_3` was laid out on the mended RTL and the new slice's
-views. Its finish stage reads setup -87.1 ps and hold -7.2 ps, 6 slew pins
-at SS, and its ECO's whole route left 71 router markers after pass 5, all
-in the middle channel. Flat timing (`make flat-timing`) has no failing
-endpoint inside a slice; it fails setup at -87.1 ps (the walkers), hold at
-the parser's header input registers (-37.0 ps functional and -41.6 ps in
-shift mode at FF), insertion (603.3 ps at SS, limit 595) and skew (102.2
-ps, limit 100).
+The top's sign-off runs on `top_v` ended. With revision A slices,
+`record_top_13` (the whole command with `--record`, 148 minutes): SIGNOFF
+FAIL, 21 passed; failed: grid, only on its row in `signoff/pending`, which
+named the unconnected cell of `clean_3` that the ECO now ties (nothing
+under it failed, and the row is removed), and clocks (clock slew 63.0 ps at
+TT against 60 at 7 register clock pins of the header buffer behind one
+cluster gate copy); open: routing (59 markers), DRC (4 rules, 20 markers),
+LVS (9 shorts), slack (setup -60.0 ps, the walkers; hold -1.9 ps functional
+at FF, -4.7 ps at TT and -25.2 ps at FF in shift mode), electrical (3 slew
+pins, worst 395.8 ps) and ir (the tool item). The constraint audits (sdc,
+constrained, exceptions), levels and goals passed. With revision B slices,
+`top_b_2` (the whole command with `-D rev=b`, started at 08:33 after a
+first try was stopped by the machine's memory limit) had ended every check
+but the constraint audits, clocks, routing, ir, levels and goals when this
+commit was made, with the same figures as `record_top_13` in each: grid
+failed on the same row only, and LVS, DRC, slack and electrical are open.
 
-The top's sign-off run `record_top_12` (the whole command with
-`--record` on `clean_3`, from 03:12) had not ended when this release was
-made. Lock, size, design, structure, equiv, bench, coverage, rtl,
-crossings, gatesim, mutants, power, placement, parasitics, corners and
-macros had passed. Grid had failed on the two supply pins of the slices'
-clk root delay cell that the ECO added (the ECO now ties them, commit
-`3f1ee5f`, not yet rebuilt), and its timing sessions read setup -87.1 ps at
-SS (the walkers), hold -25.2 ps in shift mode at FF (the top's ring
-registers) and -7.2 ps functional, and 6, 3 and 3 slew pins at SS, TT and
-FF, all of them open. LVS found 10 shorts at the router's markers in the
-middle channel, DRC 5 rules and 40 markers there, and the drop analysis
-stopped on the unconnected cell. The run of the top with revision B
-slices had passed the same checks that it had reached before it was
-stopped. Routing and the constraint audits were still running at the
-release, and are not recorded for `clean_3`.
+Flat timing fails on setup (-60.0 ps, the walkers) and on hold at input
+ports' paths into the top's registers, which it times from the mean of all
+46,220 sinks, earlier than the top's own registers: -30.2 ps functional at
+FF (header data), -13.1 ps functional at SS (recirculation inputs), and
+-16.4 ps and -38.3 ps in shift mode at SS and FF (the scan enable into the
+header buffers). No failing endpoint lies inside a slice.
 
 The figures below come from the RTL frozen at `c915493` with the later
 changes listed in the specification's section 12. Figures that rest on the
@@ -89,28 +95,28 @@ below. Figures are the sign-off command's unless the source is an own check.
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Core clock, slice | 943 ps | setup +0.45 ps at SS, hold +5.0 ps (shift, FF); revision B +0.81 ps and +4.8 ps | record_slice_12, record_b_6 (clean_3) | met |
-| Core clock, top | 943 ps | setup -87.1 ps at SS (the parser walkers); hold -7.2 ps at SS and -6.1 ps at FF functional (walker word_pick registers into the header buffers' scan inputs), -25.2 ps in shift mode at FF (the top's ring register reg_addr[1] into the ring node's status_hold); 6, 3 and 3 slew pins at SS, TT and FF, worst 406.1 ps | record_top_12 timing reports on clean_3 | missed |
+| Core clock, top | 943 ps | setup -60.0 ps at SS (the parser walkers); hold -1.9 ps at FF functional (walker word_pick registers into the header buffers' scan inputs), -4.7 ps at TT (scan_en into the header buffers' scan enables) and -25.2 ps at FF in shift mode (the top's ring registers into the ring register file), output hold -2.0 ps in shift mode at FF; 3 slew pins at each corner, worst 395.8 ps; clock slew 63.0 ps at TT at 7 pins (limit 60) | record_top_13 on top_v | missed |
 | Routing, DRC, LVS, slice | clean | 0 router markers, DRC no class beyond stock blocks, LVS pass, both revisions | record_slice_12, record_b_6 | met |
-| Routing, DRC, LVS, top | clean | 71 router markers after pass 5 (17 shorts), all in the middle channel; LVS 10 shorts and DRC 5 rules, 40 markers at them (M6.S.1 18, M4.S.1 8, M6.AUX.3 8, M4.S.2 4, M4.AUX.3 2) in the 305 windows drawn (record_top_12; top_u: 39 markers, DRC 4 rules and 16 markers, LVS 6 shorts, record_top_11) | clean_3 route | open |
+| Routing, DRC, LVS, top | clean | 59 router markers after pass 5 (17 shorts), 58 of them in the middle channel; LVS 9 shorts and DRC 4 rules, 20 markers at them (M6.AUX.3 10, M6.S.1 6, M4.AUX.3 2, M4.S.1 2) (record_top_13; clean_3: 71 markers, 10 shorts, 5 rules and 40 markers; top_u: 39, 6, 4 rules and 16 markers) | record_top_13 on top_v | open |
 | Sustained rate | 2.0 cycles per vector | 2.000, the worst of one-beat, two-beat and mixed headers back to back with `hdr_valid` held high (2.000 each); recirculated alone 2.000 | bench, test=workload, test=recirc_rate (record_slice_12) | met |
 | Write latency | 11 cycles | 10 | bench, test=latency; targets-check | met |
-| Insertion delay | 595 ps flat | 501.0 to 603.3 ps at SS (the slices' `u_bank1_col1` register file clock pins latest, the top's registers to 595.5 ps), 317.0 to 417.3 ps at FF over 46,220 clock pins | flat-timing on clean_3 | missed |
-| Clock skew | 100 ps flat | 102.2 ps at SS, 100.3 ps at FF (top_u: 100.1 and 93.5 ps) | flat-timing on clean_3 | missed |
-| Flat timing | met at SS and FF in both modes | setup -87.1 ps (func, SS, the walkers); hold -7.2 ps (func, SS), -37.0 ps (func, FF), -17.3 ps (shift, SS) and -41.6 ps (shift, FF), all at the parser's header input registers against the flat mean; none inside a slice | flat-timing on clean_3 | missed |
-| Outline | about 5:2 | die 605.664 x 241.920 um, 2.50:1 | targets-check on clean_3 | met |
+| Insertion delay | 595 ps flat | 494.8 to 589.8 ps at SS over 46,220 clock pins (the top's registers 540.2 to 568.9 ps, the slices' register file clock pins latest), 316.7 to 405.9 ps at FF; 590.1 ps with revision B's slice | flat-timing and flat-timing-b on top_v | met |
+| Clock skew | 100 ps flat | 94.9 ps at SS, 89.2 ps at FF; 95.1 and 89.2 ps with revision B's slice | flat-timing and flat-timing-b on top_v | met |
+| Flat timing | met at SS and FF in both modes | setup -60.0 ps (func, SS, the walkers); hold -13.1 ps (func, SS, recirculation inputs), -30.2 ps (func, FF, header data inputs), -16.4 ps (shift, SS) and -38.3 ps (shift, FF, scan_en into the header buffers' scan enables), all on input ports' paths, timed from the mean of all sinks; none inside a slice | flat-timing on top_v | missed |
+| Outline | about 5:2 | die 605.664 x 241.920 um, 2.50:1 | targets-check on top_v | met |
 | Die area | goals 11,526 and 147,000 um2 | slice 11,525 um2, top 146,522 um2 | record_slice_12, targets-check | met |
-| Partition utilization | 52% | 52.0% at floorplan, 60.1% routed | targets-check on clean_3 | met at floorplan |
-| Channels | 12 um, nothing but repeaters, drops, clock buffers and taps | 11.664 um between slices, 10.248 um between rows; no other cell in a channel | targets-check on clean_3 | met |
+| Partition utilization | 52% | 52.0% at floorplan, 60.1% routed | targets-check on top_v | met at floorplan |
+| Channels | 12 um, nothing but repeaters, drops, clock buffers and taps | 11.664 um between slices, 10.248 um between rows; no other cell in a channel | targets-check on top_v | met |
 | Slice routing layers | M1 to M5 | M2 to M5 | record_slice_12 | met |
-| Top supply | M7 at most | grid and supply pins on M7 | record_top_11 (grid) | met |
-| IR drop | 1.0% slice, 2.0% top | slice 0.55%; top by the sign-off analysis 3.05% on VDD and 2.60% on VSS (record_top_11 on top_u, the same as in every run since record_top_8; on clean_3 it stopped on the unconnected cell of the grid row), by `ir-spread` with the slices' current spread along their pins 1.21% on VDD and 1.26% on VSS | record_slice_10, record_top_11, record_top_12, ir-spread on clean_3 | slice met; top open as a tool item |
-| SLVT share | 32% | 9.3% of the whole block (29,506 of 318,817) | targets-check on clean_3 | met |
-| Cells, whole block | about 177,000 | 318,817 (62,537 + 8 x 32,035) as targets-check counts them | targets-check on clean_3 | above plan, NUM_CONTAINERS 12 |
+| Top supply | M7 at most | grid and supply pins on M7, every supply pin connected | record_top_13 (grid) | met |
+| IR drop | 1.0% slice, 2.0% top | slice 0.55%; top by the sign-off analysis 3.05% on VDD and 2.60% on VSS (record_top_13 on top_v, the same as in every run since record_top_8), by `ir-spread` with the slices' current spread along their pins 1.18% on VDD and 1.22% on VSS | record_slice_10, record_top_13, ir-spread on top_v | slice met; top open as a tool item |
+| SLVT share | 32% | 9.3% of the whole block (29,632 of 319,073) | targets-check on top_v | met |
+| Cells, whole block | about 177,000 | 319,073 (62,793 + 8 x 32,035) as targets-check counts them | targets-check on top_v | above plan, NUM_CONTAINERS 12 |
 | Revision B ECO | fewer than 300 cells | 40 added, 4 removed, 0 moved, 95 resized in place | rev-b-count on clean_3 | met |
 | Mutants | 26 of 30, 14 of 20 | slice 30 of 30 and 18 of 20, the two control survivors proved equivalent; revision B 29 of 30 and 18 of 20, its survivor proved equivalent; top 29 of 30 and 20 of 20 | record_slice_9, record_b_3, record_top_4, mutant-proofs | met |
 | Coverage | 90% lines and branches | slice 100% and 100% (270 lines, 152 branches); revision B 100% and 100% | record_slice_9, record_b_3 | met |
 | Scan shift | every chain | 0 mismatches through every chain of the slice, revision B and the top | scan-shift-slice, rev-b-scan and scan-shift-top on clean_3 | met |
-| Sign-off | SIGNOFF PASS | slice A and B: SIGNOFF PASS (record_slice_12 and record_b_6 on clean_3); top with revision A and with revision B slices: the whole runs on clean_3 had not ended (`record_top_12`: grid failed; slack, electrical, DRC, LVS and ir open; routing not reached); on top_u SIGNOFF OPEN, 23 passed (record_top_11) | record_slice_12, record_b_6, record_top_12 | slice met, top open |
+| Sign-off | SIGNOFF PASS | slice A and B: SIGNOFF PASS (record_slice_12 and record_b_6 on clean_3); top with revision A slices: SIGNOFF FAIL, 21 passed, failed grid (its stale pending row only) and clocks (record_top_13 on top_v); with revision B slices: the run `top_b_2` had not ended at this commit; its ended checks read as record_top_13's, grid failing on the same row only | record_slice_12, record_b_6, record_top_13, top_b_2 | slice met, top open |
 
 What is closed: the RTL of both levels at full size, with the parser's
 start at full rate mended (2.000 cycles per vector with one-beat headers
@@ -213,7 +219,7 @@ Other targets:
 | `make slice-place`, `slice-check` | slice through placement; placed slice against the floorplan and scan targets |
 | `make slice-final` | slice clock tree, routing, repair (with delay cells on the shift mode's crossings into the ring registers, read in a session of their own), threshold swaps, fill, final database, netlist, SPEF and GDS |
 | `make top-abstract` | slice LEF and timing views for the top, one session a corner |
-| `make top-final` | top synthesis to GDS on the slice views, hold cells before the detailed route (`TOP_DR_PASSES` bounds the detailed route); the ECO after it balances the slices' clk and ring_clk roots on the extracted route and repairs hold of both modes and slew (`TOP_HOLD_ECO=0` skips it, `TOP_ECO_DR_PASSES` bounds its route) |
+| `make top-final` | top synthesis to GDS on the slice views, hold cells before the detailed route (`TOP_DR_PASSES` bounds the detailed route); the ECO after it trims the top's register branches and sets the slices' clk H-tree and the ring_clk root on the extracted route, repairs hold of both modes and slew, and routes the whole top again (`TOP_HOLD_ECO=0` skips its edits, `TOP_ECO_DR_PASSES` bounds its route); the swap stage then sets the thresholds of the slices' clk H-tree root chain and leaves on the routed clocks, read one corner a session |
 | `make cell-counts` | cells of both levels at synthesis and as placed, by kind |
 | `make handoff`, `handoff-sdc-check-bad`, `handoff-pins-check-bad` | hand-off views of the top and both slice revisions in `build/handoff`, with a manifest: database, GDS, LEF, Liberty and SPEF at SS, TT and FF (one session a corner), netlist, stand-alone SDC of both modes and pin order; the SDC check seen failing on constraints that source the sign-off helpers, read the environment or name a lost port; and the comparison of both revisions' pin orders seen failing on a moved pin |
 | `make flat-timing`, `flat-timing-b`, `flat-timing-bad` | both levels timed flat at SS and FF in both modes, with insertion and skew over every clock pin, with revision A's slice netlist and SPEF and again with revision B's |
