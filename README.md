@@ -182,7 +182,12 @@ draw leaves one survivor in a slice's scoreboard (`state_taken[1]` of slot
 credit mutant assumes that a release hits only an occupied slot. The drop
 that `ir-spread` reports rests on its model of a slice's draw, spread evenly
 along each supply pin in pieces of 2.7 um, and is an estimate; the flat drop
-through a slice's own grid is not computed.
+through a slice's own grid is not computed. The ECO's clock trims read the
+clocks with both corners loaded, which on `top_v` read the top's registers
+9 to 11 ps later at SS than flat timing; the swap stage, which reads one
+corner a session, corrects the slices' clk pins only. The route ECO lifts
+and restores the tree's dont_touch marks around an inserted delay cell in
+two places with the same lines (`duplicates` lists the pair).
 
 ## Building
 
@@ -203,7 +208,7 @@ coverage and mutants at both levels, lock, design and bench of revision B,
 the slice flow through placement with the floorplan and scan check (and that
 check failing on a damaged copy), the early sign-off of the placed slice, and
 the top's synthesis and slice views with the top's early sign-off. On a clean
-checkout with an empty HOME it took 16 min 56 s with the layout runs beside it (commit `eea5e80`).
+checkout with an empty HOME it took 12 min 18 s with the sign-off run of the top beside it (commit `2ed9d83`).
 
 Other targets:
 
