@@ -4,7 +4,7 @@
 
 # The route ECO sets the slices' clk H-tree and the top's register branches
 # from the wires of the first route, read in a session with both corners
-# loaded. On the routed result of run clean_4, flat timing read the slices'
+# loaded. On the routed result of run top_v, flat timing read the slices'
 # latest sinks at 600.6 ps against 595, and a session with both corners
 # loaded read the top's registers 9.0 to 11.1 ps later at SS and 5.7 to 8.3
 # ps earlier at FF than a session of one corner, which reads them as flat
@@ -34,7 +34,7 @@ set skew_limit      100.0
 # Room kept under each limit for the finish stage's extraction
 set swap_guard      2.0
 # The slice's sinks from its clk pin, against its view's clock tree path
-# arcs made nominal: flat timing on clean_4 read the earliest 1.4 ps earlier
+# arcs made nominal: flat timing on top_v read the earliest 1.4 ps earlier
 # at SS and 1.2 ps at FF, and the latest (the register file macros' clock
 # pins, which the arcs leave out) 8.9 ps and 4.9 ps later
 set slice_widen {ss {1.4 8.9} ff {1.2 4.9}}
