@@ -255,7 +255,7 @@ hold the worst over both modes, and the router's markers.
 Run top_v took clean_3's top from its first detailed route (the same
 database) through the ECO with its clock trims (commit ``be04d10``), the
 threshold swap stage (commit ``2ed9d83``, whose message and comments
-call the run clean_4; commit ``COMMIT_X`` renames it in the comments only) and the finish stage again; its GDS row gives the finish stage's
+call the run clean_4; commit ``92d01e3`` renames it in the comments only) and the finish stage again; its GDS row gives the finish stage's
 estimate and the markers of the ECO's whole route after pass 5 (Top
 Closure, section 30). record_top_13 is its sign-off run with revision A
 slices (the whole command with ``--record``, which wrote the hdisp_top-a
