@@ -61,7 +61,7 @@ at SS (limit 595) and skew 94.9 ps at SS and 89.2 ps at FF (limit 100),
 with revision B's slice 590.1 ps and 95.1 and 89.2 ps. The top's registers
 lie within 540.2 to 568.9 ps at SS.
 
-The top's sign-off runs on `top_v` ended. With revision A slices,
+Both sign-off runs of the top on `top_v` ended. With revision A slices,
 `record_top_13` (the whole command with `--record`, 148 minutes): SIGNOFF
 FAIL, 21 passed; failed: grid, only on its row in `signoff/pending`, which
 named the unconnected cell of `clean_3` that the ECO now ties (nothing
@@ -72,11 +72,15 @@ LVS (9 shorts), slack (setup -60.0 ps, the walkers; hold -1.9 ps functional
 at FF, -4.7 ps at TT and -25.2 ps at FF in shift mode), electrical (3 slew
 pins, worst 395.8 ps) and ir (the tool item). The constraint audits (sdc,
 constrained, exceptions), levels and goals passed. With revision B slices,
-`top_b_2` (the whole command with `-D rev=b`, started at 08:33 after a
-first try was stopped by the machine's memory limit) had ended every check
-but the constraint audits, clocks, routing, ir, levels and goals when this
-commit was made, with the same figures as `record_top_13` in each: grid
-failed on the same row only, and LVS, DRC, slack and electrical are open.
+`top_b_2` (the whole command with `-D rev=b`, 187 minutes, started at 08:33
+after a first try was stopped by the machine's memory limit): SIGNOFF FAIL
+hdisp_top-b (not signed off): 21 passed; failed: grid, clocks, record;
+open: routing, ir, drc, lvs, slack, electrical; not applicable: frozen,
+antenna, rebuilt, faults. It read as record_top_13 in every check they
+share, and failed record as well: it ran without `--record`, and the
+hdisp_top-b rows of `runs/signoff.csv`, written by record_top_b_1 on an
+earlier top, lack the three stream figures and hold that top's setup slack
+(-88.7 ps) and excepted endpoint count (3,548 against 3,560).
 
 Flat timing fails on setup (-60.0 ps, the walkers) and on hold at input
 ports' paths into the top's registers, which it times from the mean of all
@@ -116,7 +120,7 @@ below. Figures are the sign-off command's unless the source is an own check.
 | Mutants | 26 of 30, 14 of 20 | slice 30 of 30 and 18 of 20, the two control survivors proved equivalent; revision B 29 of 30 and 18 of 20, its survivor proved equivalent; top 29 of 30 and 20 of 20 | record_slice_9, record_b_3, record_top_4, mutant-proofs | met |
 | Coverage | 90% lines and branches | slice 100% and 100% (270 lines, 152 branches); revision B 100% and 100% | record_slice_9, record_b_3 | met |
 | Scan shift | every chain | 0 mismatches through every chain of the slice, revision B and the top | scan-shift-slice, rev-b-scan and scan-shift-top on clean_3 | met |
-| Sign-off | SIGNOFF PASS | slice A and B: SIGNOFF PASS (record_slice_12 and record_b_6 on clean_3); top with revision A slices: SIGNOFF FAIL, 21 passed, failed grid (its stale pending row only) and clocks (record_top_13 on top_v); with revision B slices: the run `top_b_2` had not ended at this commit; its ended checks read as record_top_13's, grid failing on the same row only | record_slice_12, record_b_6, record_top_13, top_b_2 | slice met, top open |
+| Sign-off | SIGNOFF PASS | slice A and B: SIGNOFF PASS (record_slice_12 and record_b_6 on clean_3); top with revision A slices: SIGNOFF FAIL, 21 passed, failed grid (its stale pending row only) and clocks (record_top_13 on top_v); with revision B slices: SIGNOFF FAIL, 21 passed, failed grid and clocks as above and record (it ran without `--record`, and the hdisp_top-b rows of `runs/signoff.csv` are an earlier top's) (top_b_2 on top_v) | record_slice_12, record_b_6, record_top_13, top_b_2 | slice met, top open |
 
 What is closed: the RTL of both levels at full size, with the parser's
 start at full rate mended (2.000 cycles per vector with one-beat headers
