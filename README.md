@@ -122,53 +122,58 @@ below. Figures are the sign-off command's unless the source is an own check.
 | Scan shift | every chain | 0 mismatches through every chain of the slice, revision B and the top | scan-shift-slice, rev-b-scan and scan-shift-top on clean_3 | met |
 | Sign-off | SIGNOFF PASS | slice A and B: SIGNOFF PASS (record_slice_12 and record_b_6 on clean_3); top with revision A slices: SIGNOFF FAIL, 21 passed, failed grid (its stale pending row only) and clocks (record_top_13 on top_v); with revision B slices: SIGNOFF FAIL, 21 passed, failed grid and clocks as above and record (it ran without `--record`, and the hdisp_top-b rows of `runs/signoff.csv` are an earlier top's) (top_b_2 on top_v) | record_slice_12, record_b_6, record_top_13, top_b_2 | slice met, top open |
 
-What is closed: the RTL of both levels at full size, with the parser's
-start at full rate mended (2.000 cycles per vector with one-beat headers
-back to back), the testbench (18 runs at revision A and 21 at revision B,
-all passing, with coverage and mutants in CI), the two Murphi models, the
-constraints of both modes, the slice of both revisions from RTL to GDS with
-SIGNOFF PASS (rebuilt from an empty build folder in `clean_1`, `clean_2`
-and `clean_3`), revision B's ECO (44 cells added or removed, equivalence
-proved, frozen check passed), the top from RTL to GDS on the 5:2 floorplan
-with its scan chains through the slices, its outline, channels and SLVT
-share within their limits, the shift hold of the slices' crossings in flat
-timing (no miss inside a slice), `make signoff` extended to the top with
-revision B slices and to flat timing with revision B's slice, and the test
-of a new and a recirculated vector meeting at the arbiter (`test=hop_meet`,
-design review T3). The four slice mutants that survived the first sign-off
-have tests that kill them, and the two that remain are proved equivalent
-(`make mutant-proofs`), as is revision B's one survivor. The hand-off views
-of `make handoff` were last written in `clean_2` (run handoff_2) and were
-not written again for `clean_3`.
+What is closed: the RTL of both levels at full size, the testbench (18
+runs at revision A and 21 at revision B, all passing, with coverage and
+mutants in CI), the two Murphi models, the constraints of both modes, the
+slice of both revisions from RTL to GDS with SIGNOFF PASS (rebuilt from an
+empty build folder in `clean_1`, `clean_2` and `clean_3`), revision B's ECO
+(44 cells added or removed, equivalence proved, frozen check passed), the
+top from RTL to GDS on the 5:2 floorplan with its scan chains through the
+slices, its outline, channels and SLVT share within their limits, flat
+insertion and skew at both corners with both slice revisions (`top_v`),
+the grid with every supply pin connected (record_top_13, whose grid check
+failed only on the stale pending row, now removed), the constraint audits
+of the top, the shift hold of the slices' crossings in flat timing
+(no miss inside a slice), `make signoff` covering the top with revision B
+slices and flat timing with revision B's slice, and the test of a new and a
+recirculated vector meeting at the arbiter (`test=hop_meet`, design review
+T3). The four slice mutants that survived the first sign-off have tests
+that kill them, and the two that remain are proved equivalent (`make
+mutant-proofs`), as is revision B's one survivor. The hand-off views of
+`make handoff` were last written in `clean_2` (run handoff_2) and were not
+written again since; `make handoff-top-rev-b` was run on `top_v`.
 
 What is open, each with its figure in `signoff/pending` and its cause in
-`runs/top_closure.rst` (sections 18 to 29):
+`runs/top_closure.rst` (sections 18 to 30):
 
-- setup at the top: the parser walkers (-87.1 ps at SS in the finish stage
-  and flat), whose logic would miss by about 48 ps with equal clocks and
-  whose launch and capture branches part at `clk_spine_1` with different
-  numbers of balancing delay cells;
-- hold at the top: the parser's header input registers in flat timing
-  (-37.0 ps functional and -41.6 ps in shift mode at FF), which flat timing
-  times from the mean of all sinks, earlier than the top's own registers;
-- flat insertion and skew (603.3 and 102.2 ps at SS on `clean_3`): the
-  top's tree of this build spreads its registers over 69.4 ps up to 595.5
-  ps, and the slice's two latest register file clock pins come 29 ps after
-  its latest register; both need the top's tree built again, and the
-  second the slice signed off again;
-- slew pins at spine and hop repeater inputs (6 at SS at the finish stage
-  of `clean_3`, worst 406.1 ps);
-- the router markers in the middle channel (71 after pass 5 on `clean_3`),
-  with the DRC markers and LVS shorts at them; the router's later guide
-  tiles pass runs on one thread without an end, so the route stops after
-  pass 5;
+- setup at the top: the parser walkers (-60.0 ps at SS, record_top_13 and
+  flat), whose logic misses by about 48 ps with equal clocks;
+- hold at the top: -25.2 ps in shift mode at FF from the top's ring
+  registers into the ring register file (345 endpoints), whose ring_clk
+  tree of balancing delay cells comes earlier at FF than the core tree with
+  its long trunk wires, and which the ECO repaired to 10 ps on the first
+  route's wires; -4.7 ps at TT from `scan_en`; -1.9 ps functional at FF;
+- hold in flat timing on input ports' paths (-30.2 ps functional at FF,
+  -16.4 and -38.3 ps in shift mode at SS and FF), which flat timing times
+  from the mean of all sinks, earlier than the top's own registers; the two
+  shift figures are 2.8 and 3.3 ps worse than on `top_u`, since the slices
+  came earlier to keep the insertion limit; delay cells behind the scan
+  enable's port buffer could lift the shift misses, and were not run to a
+  result;
+- clock slew at one leaf of the header buffer's cluster gates (63.0 ps at
+  TT, limit 60, 7 pins), new on `top_v`;
+- slew pins at hop repeater inputs (3 at each corner, worst 395.8 ps);
+- the router markers (59 after pass 5 on `top_v`, 58 in the middle channel,
+  against 39 on `top_u`), with the DRC markers (20) and LVS shorts (9) at
+  them; the router's later guide tiles pass runs on one thread without an
+  end, so the route stops after pass 5;
 - the top's drop by the sign-off analysis, a tool item (3.05% from its
   one-point feed of each slice supply pin in every run since record_top_8),
-  with `make ir-spread` standing in (1.21% and 1.26% on `clean_3`);
-- `make signoff` as one command: `clean_3` ran its targets and sign-off
-  commands side by side from an empty build folder, and the whole run of
-  the top at both revisions had not ended when this release was made
-  (`record_top_12` and the revision B run);
+  with `make ir-spread` standing in (1.18% and 1.22% on `top_v`);
+- `make signoff` as one command: `top_v` ran the top's stages and both
+  sign-off runs side by side by hand, not through the one target;
+- the record check of the top with revision B slices, whose rows in
+  `runs/signoff.csv` are an earlier top's (top_b_2 ran without `--record`);
 - release 1.0, which waits for the top's sign-off.
 
 Weaknesses that are known and listed: the Murphi models are cut to two rows
@@ -212,7 +217,7 @@ coverage and mutants at both levels, lock, design and bench of revision B,
 the slice flow through placement with the floorplan and scan check (and that
 check failing on a damaged copy), the early sign-off of the placed slice, and
 the top's synthesis and slice views with the top's early sign-off. On a clean
-checkout with an empty HOME it took 12 min 18 s with the sign-off run of the top beside it (commit `2ed9d83`).
+checkout with an empty HOME it took 13 min 31 s with the sign-off run of the top beside it (commit `0b1b549`).
 
 Other targets:
 
