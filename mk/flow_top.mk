@@ -33,7 +33,7 @@ TOP_ENV = DESIGN=hdisp_top BUILD_DIR=$(TOP_BUILD) THREADS=$(TOP_THREADS) \
           ECO_DR_PASSES=$(TOP_ECO_DR_PASSES)
 
 .PHONY: top-tree-route top-synth top-abstract top-scan top-floorplan top-pdn top-place top-picture \
-        top-cts top-global-route top-route top-repair top-final
+        top-cts top-global-route top-route top-repair top-mend top-final
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -174,9 +174,34 @@ top-tree-route: $(TOP_BUILD)/6_2_eco_edit.odb flow/hdisp_top/tree_route.tcl flow
 	$(call top_stage,6_2_trees,TREE_IN=$(TOP_BUILD)/6_2_eco_edit.odb TREE_OUT=6_2_repair TREE_DR_PASSES=$(TOP_ECO_DR_PASSES) \
 	    openroad -no_init -exit flow/hdisp_top/tree_route.tcl)
 
+# Input hold against the flat reference and the ECO route's markers, mended
+# on the routed ECO result by an incremental route (mend.tcl)
+top-mend: $(TOP_BUILD)/6_2_mend.odb
+
+$(TOP_BUILD)/stamps/mend: FORCE $(TOP_BUILD)/6_2_repair.odb $(TOP_SLICE_VIEWS) $(TOP_COMMON) flow/hdisp_top/mend.tcl flow/hold.tcl \
+                          flow/extract.tcl flow/views.tcl constraints/hdisp_top.func.sdc constraints/hdisp_top.shift.sdc
+	$(call stamp,top mend)
+
+$(TOP_BUILD)/6_2_mend.odb: $(TOP_BUILD)/stamps/mend
+	$(call top_stage,6_2_mend_extract,MEND_STEP=extract openroad -no_init -exit flow/hdisp_top/mend.tcl)
+	$(call top_stage,6_2_mend_shift,MEND_STEP=shift_list SDC_FILE=constraints/hdisp_top.shift.sdc \
+	    openroad -no_init -exit flow/hdisp_top/mend.tcl)
+	$(call top_stage,6_2_mend,MEND_STEP=edit openroad -no_init -exit flow/hdisp_top/mend.tcl)
+	$(call top_stage,6_2_mend_reroute_1,MEND_STEP=reroute MEND_ATTEMPT=1 openroad -no_init -exit flow/hdisp_top/mend.tcl)
+	$(call top_stage,6_2_mend_reroute_2,MEND_STEP=reroute MEND_ATTEMPT=2 openroad -no_init -exit flow/hdisp_top/mend.tcl)
+	$(call top_stage,6_2_mend_reroute_3,MEND_STEP=reroute MEND_ATTEMPT=3 openroad -no_init -exit flow/hdisp_top/mend.tcl)
+	$(call top_stage,6_2_mend_check,MEND_STEP=check openroad -no_init -exit flow/hdisp_top/mend.tcl)
+
+# The marker round (MEND_STEP=markers) is not part of the stage: in run
+# top_w it freed the 29 nets at the 39 markers that the stage's route left
+# and read 328, 90 and 87 markers after its passes 0 to 2, and its pass 3
+# was the router's guide tiles pass, which ran on one thread for over two
+# minutes and was stopped
+
 # Thresholds of the slices' clk H-tree set on the routed wires, one corner a
-# session (clock_swap.tcl); the flavours share one layout, so no wire changes
-$(TOP_BUILD)/stamps/swap: FORCE $(TOP_BUILD)/6_2_repair.odb $(TOP_SLICE_VIEWS) $(TOP_COMMON) flow/hdisp_top/clock_swap.tcl \
+# session, and of the clock drivers over the slew limit at TT
+# (clock_swap.tcl); the flavours share one layout, so no wire changes
+$(TOP_BUILD)/stamps/swap: FORCE $(TOP_BUILD)/6_2_mend.odb $(TOP_SLICE_VIEWS) $(TOP_VIEWS)/hdisp_slice_tt.lib $(TOP_COMMON) flow/hdisp_top/clock_swap.tcl \
                           flow/extract.tcl flow/views.tcl constraints/hdisp_top.func.sdc
 	$(call stamp,top swap)
 
@@ -184,6 +209,7 @@ $(TOP_BUILD)/6_3_swap.odb: $(TOP_BUILD)/stamps/swap
 	$(call top_stage,6_3_extract,SWAP_STEP=extract openroad -no_init -exit flow/hdisp_top/clock_swap.tcl)
 	$(call top_stage,6_3_measure_ss,SWAP_STEP=measure CORNER=ss openroad -no_init -exit flow/hdisp_top/clock_swap.tcl)
 	$(call top_stage,6_3_measure_ff,SWAP_STEP=measure CORNER=ff openroad -no_init -exit flow/hdisp_top/clock_swap.tcl)
+	$(call top_stage,6_3_slew,SWAP_STEP=slew openroad -no_init -exit flow/hdisp_top/clock_swap.tcl)
 	$(call top_stage,6_3_swap,SWAP_STEP=apply openroad -no_init -exit flow/hdisp_top/clock_swap.tcl)
 
 $(TOP_BUILD)/stamps/finish: FORCE $(TOP_BUILD)/6_3_swap.odb $(TOP_COMMON) flow/finish.tcl flow/extract.tcl \

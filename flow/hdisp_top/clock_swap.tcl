@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_swap.tcl  Threshold swaps on the slices' clk H-tree of the routed top
+# clock_swap.tcl  Threshold swaps on the clock trees of the routed top
 # ============================================================================
 
 # The route ECO sets the slices' clk H-tree and the top's register branches
@@ -12,13 +12,18 @@
 # later and 2.7 ps earlier. This stage therefore reads the routed top's
 # clocks one corner a session, and sets the threshold of the cells that
 # every slice's clk pin shares (the H-tree's root delay chain) and of the
-# H-tree's leaves, each of which drives two slices' pins. The flavours
-# share one layout, so no wire changes.
+# H-tree's leaves, each of which drives two slices' pins, and of the clock
+# drivers whose pins sign-off would read over the slew limit at TT. The
+# flavours share one layout, so no wire changes. It reads the routed top as
+# the mend stage left it (mend.tcl).
 #
 # SWAP_STEP = extract   extracts the routed top to 6_3_swap_in.spef;
 #             measure   (CORNER ss or ff) reads the top's register arrivals,
 #                       the slices' clk pins, and the pins' shift for each
 #                       candidate cell at each threshold;
+#             slew      reads the clock pins' slew at TT, and sets each driver
+#                       of a pin over the limit less its guard to the faster
+#                       threshold that brings its pins under it;
 #             apply     picks the thresholds and writes 6_3_swap.odb.
 source [file dirname [file dirname [file normalize [info script]]]]/open.tcl
 source $flow_dir/views.tcl
@@ -29,6 +34,9 @@ set reports $build_dir/reports
 set spef    $build_dir/6_3_swap_in.spef
 set measure_file(ss) $build_dir/6_3_swap_ss.tcl
 set measure_file(ff) $build_dir/6_3_swap_ff.tcl
+set slew_file        $build_dir/6_3_swap_slew.tcl
+# The routed top after the mend stage (mend.tcl)
+set swap_in          $build_dir/6_2_mend.odb
 set insertion_limit 595.0
 set skew_limit      100.0
 # Room kept under each limit for the finish stage's extraction
@@ -112,7 +120,7 @@ proc swap_held {inst master} {
 # Extraction drops the router's patches from the database in memory, so this
 # session writes only the parasitics
 if {$step eq "extract"} {
-    read_db $build_dir/6_2_repair.odb
+    read_db $swap_in
     set tech [ord::get_db_tech]
     source $flow_dir/extract.tcl
     foreach {via ohms} $via_ohms {
@@ -128,7 +136,7 @@ if {$step eq "extract"} {
 # ----------------------------------------------------------------------------
 if {$step eq "measure"} {
     set corner $::env(CORNER)
-    read_db $build_dir/6_2_repair.odb
+    read_db $swap_in
     foreach lib [concat [corner_libs $corner] $macro_libs] {
         read_liberty $lib
     }
@@ -176,6 +184,105 @@ if {$step eq "measure"} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock slew at TT
+# ----------------------------------------------------------------------------
+# Sign-off judges the slew at every clock pin at TT against 60 ps. On the
+# routed result of run top_v it read 63.0 ps at 7 header buffer registers,
+# behind the cluster gate copy u_parser.g_buffer[1].u_high_gate.u_icg_bin17
+# (an ICGx5 at RVT driving 15 registers straight), since the route ECO
+# changes only the cells in front of the taps. A driver of a pin over the
+# limit less the guard takes the next faster threshold of the same layout,
+# as long as one is left; its pins come a few ps earlier, which the apply
+# step's choice then reads as it reads the top's registers.
+set slew_limit 60.0
+set slew_guard 6.0
+set faster {R {L SL} L {SL} SL {}}
+
+proc clock_pin_slews {} {
+    set slews [dict create]
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[[$inst getMaster] isBlock]} continue
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+            error "swap: no slew at [get_full_name $pin]"
+        }
+        dict set slews [get_full_name $pin] $slew
+    }
+    return $slews
+}
+
+proc driver_of {pin_name} {
+    set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        error "swap: the clock pin $pin_name has no driver"
+    }
+    return [$driver getInst]
+}
+
+proc worst_load_slew {inst} {
+    set worst 0.0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            set pin [get_pins -quiet [[$load getInst] getName]/[[$load getMTerm] getName]]
+            if {![llength $pin]} continue
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    return $worst
+}
+
+if {$step eq "slew"} {
+    read_db $swap_in
+    foreach lib [concat [corner_libs tt] $macro_libs] {
+        read_liberty $lib
+    }
+    read_liberty $::env(VIEWS_DIR)/hdisp_slice_tt.lib
+    read_spef $spef
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+    set target [expr {$slew_limit - $slew_guard}]
+    set slews [clock_pin_slews]
+    set drivers [dict create]
+    set over 0
+    dict for {pin slew} $slews {
+        if {$slew <= $target} continue
+        incr over
+        set inst [driver_of $pin]
+        dict set drivers [$inst getName] $inst
+    }
+    puts [format "swap slew: %d of %d clock pins over %.1f ps at TT (worst %.1f ps), %d drivers" \
+        $over [dict size $slews] $target [tcl::mathfunc::max 0.0 {*}[dict values $slews]] [dict size $drivers]]
+    set handle [open $slew_file w]
+    dict for {name inst} $drivers {
+        set master [[$inst getMaster] getName]
+        if {![regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt]} {
+            error "swap: $name ($master) has no threshold flavour"
+        }
+        set before [worst_load_slew $inst]
+        set chosen $master
+        set after $before
+        foreach other [dict get $faster $vt] {
+            set candidate [flavour $master $other]
+            swap_held $inst $candidate
+            set after [worst_load_slew $inst]
+            set chosen $candidate
+            if {$after <= $target} break
+        }
+        swap_held $inst $master
+        puts [format "swap slew: %s %s %.1f ps -> %s %.1f ps" $name $master $before $chosen $after]
+        if {$after > $target} {
+            puts "swap slew: $name stays over [format %.1f $target] ps at its fastest threshold"
+        }
+        puts $handle [list set slew_swap($name) $chosen]
+    }
+    close $handle
+}
+
+# ----------------------------------------------------------------------------
 # Choice and swaps
 # ----------------------------------------------------------------------------
 # Every combination of thresholds over the candidates, their shifts taken as
@@ -190,7 +297,11 @@ if {$step eq "apply"} {
         }
         source $measure_file($corner)
     }
-    read_db $build_dir/6_2_repair.odb
+    if {![file exists $slew_file]} {
+        error "swap: no slew choices ($slew_file)"
+    }
+    source $slew_file
+    read_db $swap_in
     set block [ord::get_db_block]
     set names [candidates]
     foreach name $names {
@@ -247,6 +358,17 @@ if {$step eq "apply"} {
         puts $report [format "%-28s %-22s -> %s" $name $master($name) $target]
         if {$target ne $master($name)} {
             swap_held [$block findInst $name] $target
+        }
+    }
+    foreach name [lsort [array names slew_swap]] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "swap: no cell $name of the slew choices"
+        }
+        puts $report [format "%-28s %-22s -> %s (clock slew at TT)" $name [[$inst getMaster] getName] $slew_swap($name)]
+        if {$slew_swap($name) ne [[$inst getMaster] getName]} {
+            swap_held $inst $slew_swap($name)
+            incr swaps
         }
     }
     puts $report [format "latest sink %.1f ps at SS, skew %.1f ps at SS and %.1f ps at FF, %.1f ps of room under the tightest limit less its guard" \
