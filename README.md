@@ -28,9 +28,10 @@ and `top_p` are in `runs/top_f_routed.png` and `runs/top_p_routed.png`
 (written by `flow/picture.tcl` from their final databases), that of run
 `top_r` and `top_t` in `runs/top_r_routed.png` and `runs/top_t_routed.png`
 (written by `flow/picture.py`, which `flow/picture.tcl` calls, from their
-final DEFs), those of runs `clean_2`, `top_u`, `clean_3` and `top_v` in
+final DEFs), those of runs `clean_2`, `top_u`, `clean_3`, `top_v` and `top_w` in
 `runs/clean_2_routed.png`, `runs/top_u_routed.png`,
-`runs/clean_3_routed.png` and `runs/top_v_routed.png` (written by
+`runs/clean_3_routed.png`, `runs/top_v_routed.png` and
+`runs/top_w_routed.png` (written by
 `flow/picture.tcl` from their routed databases ahead of the finish
 stage's fill, whose cell outlines would cover the picture), and the 63 router markers of
 `top_p` in `runs/top_p_markers.png` (written by `flow/marker_map.py`).
@@ -233,7 +234,7 @@ Other targets:
 | `make slice-place`, `slice-check` | slice through placement; placed slice against the floorplan and scan targets |
 | `make slice-final` | slice clock tree, routing, repair (with delay cells on the shift mode's crossings into the ring registers, read in a session of their own), threshold swaps, fill, final database, netlist, SPEF and GDS |
 | `make top-abstract` | slice LEF and timing views for the top, one session a corner |
-| `make top-final` | top synthesis to GDS on the slice views, hold cells before the detailed route (`TOP_DR_PASSES` bounds the detailed route); the ECO after it trims the top's register branches and sets the slices' clk H-tree and the ring_clk root on the extracted route, repairs hold of both modes and slew, and routes the whole top again (`TOP_HOLD_ECO=0` skips its edits, `TOP_ECO_DR_PASSES` bounds its route); the swap stage then sets the thresholds of the slices' clk H-tree root chain and leaves on the routed clocks, read one corner a session |
+| `make top-final` | top synthesis to GDS on the slice views, hold cells before the detailed route (`TOP_DR_PASSES` bounds the detailed route); the ECO after it trims the top's register branches and sets the slices' clk H-tree and the ring_clk root on the extracted route, repairs hold of both modes and slew, and routes the whole top again (`TOP_HOLD_ECO=0` skips its edits, `TOP_ECO_DR_PASSES` bounds its route); the mend stage then places delay cells behind the scan enable's port buffer and repairs hold of both modes on the routed wires (the recirculation inputs against flat timing's reference), frees the nets at the ECO route's markers and routes only what it changed; the swap stage then sets the thresholds of the slices' clk H-tree root chain and leaves on the routed clocks, read one corner a session, and of the clock drivers over the slew limit at TT |
 | `make cell-counts` | cells of both levels at synthesis and as placed, by kind |
 | `make handoff`, `handoff-sdc-check-bad`, `handoff-pins-check-bad` | hand-off views of the top and both slice revisions in `build/handoff`, with a manifest: database, GDS, LEF, Liberty and SPEF at SS, TT and FF (one session a corner), netlist, stand-alone SDC of both modes and pin order; the SDC check seen failing on constraints that source the sign-off helpers, read the environment or name a lost port; and the comparison of both revisions' pin orders seen failing on a moved pin |
 | `make flat-timing`, `flat-timing-b`, `flat-timing-bad` | both levels timed flat at SS and FF in both modes, with insertion and skew over every clock pin, with revision A's slice netlist and SPEF and again with revision B's |
