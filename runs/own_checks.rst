@@ -551,3 +551,45 @@ The first ir-spread of this run read the power table while the sign-off
 run was still writing it, stopped on an unparsed line and failed on VDD;
 the run above came after the table was written. No flat session has a
 failing endpoint inside a slice.
+
+
+11 Results of Run top_w
+=======================
+
+Run top_w took top_v's routed ECO result through the mend, swap and finish
+stages (Top Closure, section 31). The top's own checks were run on its
+final database, ir-spread with the power of record_top_14; the slice's and
+revision B's checks of section 9 stand, since neither changed.
+
+======================  =================================================  =========
+Check                   Result                                             Verdict
+======================  =================================================  =========
+flat-timing             insertion 588.3 ps, skew 93.3 and 86.3 ps (pass);  FAIL
+                        hold at SS +2.7 ps functional and +3.4 ps shift
+                        (pass); setup -58.7 ps; hold at FF -28.0 ps
+                        functional and -27.7 ps shift, on the header data
+                        inputs' paths
+flat-timing-b           insertion 588.6 ps, skew 93.5 and 86.3 ps (pass);  FAIL
+                        hold at SS +2.8 and +3.1 ps (pass); setup -58.7
+                        ps; hold at FF -27.9 and -27.7 ps
+flat-timing-bad         each damaged input fails                           PASS
+utilization             52.0% at floorplan, 60.1% routed                   PASS
+channels                11.664 um between slices, 10.248 um between rows   PASS
+channel_cells           repeaters, clock buffers, taps and fill only       PASS
+outline                 die 605.664 x 241.920 um, 2.50:1                   PASS
+SLVT share              29,633 of 319,455 cells, 9.3%                      PASS
+latency                 10 cycles                                          PASS
+targets-check-bad       every check fails its damaged input                PASS
+scan-shift-top          every chain of the top, 0 mismatches               PASS
+ir-spread               VDD 1.20%, VSS 1.22% (at most 2.0%), with the      PASS
+                        power of record_top_14 and record_slice_12
+ir-spread-bad           fails with each slice's current at one point of    PASS
+                        each pin
+======================  =================================================  =========
+
+The first scan-shift-top of this run stopped in its build: the netlist names
+ICGx5 clock gates at LVT and SLVT, which the swap stage set for clock slew,
+and the clock gate's model covered only ICGx1 and ICGx5 at RVT (the check
+failed, as it must on a missing module). With the models of commit
+``72ed9c0`` it passed. No flat session has a failing endpoint inside a
+slice.

@@ -133,6 +133,9 @@ record_top_12    top    sign-off   -87.1     n/a       -25.2      n/a       71  
 top_v            top    GDS        -60.0     -5,599    -1.9       n/a       59      603.5 x 239.8  top_closure.rst
 record_top_13    top    sign-off   -60.0     n/a       -25.2      n/a       59      603.5 x 239.8  top_closure.rst
 top_b_2          top    sign-off   -60.0     n/a       -25.2      n/a       59      603.5 x 239.8  top_closure.rst
+top_w            top    GDS        -58.7     -5,528    +3.8       n/a       39      603.5 x 239.8  top_closure.rst
+record_top_14    top    sign-off   -58.7     n/a       -11.1      n/a       39      603.5 x 239.8  top_closure.rst
+record_top_b_2   top    sign-off   -58.7     n/a       -11.1      n/a       39      603.5 x 239.8  top_closure.rst
 ===============  =====  =========  ========  ========  =========  ========  ======  =============  =========================
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/hdisp_slice.toml
@@ -263,3 +266,11 @@ rows of ``runs/signoff.csv``), and top_b_2 the run with revision B slices
 (the whole command with ``-D rev=b``; its first try, top_b_1, started
 beside record_top_13 and was stopped by the machine's memory limit after
 five minutes); their hold is the worst over both modes.
+Run top_w took top_v's routed ECO result through the mend stage (commit
+``d96b85c``), the swap stage with its clock slew step and the finish stage;
+its GDS row gives the finish stage's estimate and the markers of the mend
+stage's route after pass 3 (Top Closure, section 31). record_top_14 and
+record_top_b_2 are its sign-off runs with revision A and revision B slices
+(the whole command with ``--record``, which wrote the hdisp_top-a and
+hdisp_top-b rows of ``runs/signoff.csv``); their hold is the worst over
+both modes and their DRC column gives the router check's markers.

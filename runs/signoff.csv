@@ -46,33 +46,36 @@ hdisp_top-a,bench_cycles_per_vector_two_beat,2
 hdisp_top-a,bench_latency_cycles,10
 hdisp_top-a,bench_recirc_cycles_per_vector,2
 hdisp_top-a,bench_recirc_shared_cycles_per_vector,4
-hdisp_top-a,cell_area_um2,10500
+hdisp_top-a,cell_area_um2,10523.5
 hdisp_top-a,core_area_um2,144696
 hdisp_top-a,die_area_um2,146522
 hdisp_top-a,excepted_endpoints,3560
 hdisp_top-a,exceptions,13
-hdisp_top-a,hold_slack_ns,-0.025158
+hdisp_top-a,hold_slack_ns,-0.011113
 hdisp_top-a,max_delays_ns,4.943
 hdisp_top-a,period_ns,0.943
 hdisp_top-a,power_mw,713.605
-hdisp_top-a,setup_slack_ns,-0.060042
+hdisp_top-a,setup_slack_ns,-0.058664
 hdisp_top-a,synth_cells,33517
 hdisp_top-a,timed_endpoints,76145
-hdisp_top-a,wire_length_um,1.20208e+06
+hdisp_top-a,wire_length_um,1.20274e+06
 hdisp_top-b,bench_cycles_per_vector,2
+hdisp_top-b,bench_cycles_per_vector_mixed,2
+hdisp_top-b,bench_cycles_per_vector_one_beat,2
+hdisp_top-b,bench_cycles_per_vector_two_beat,2
 hdisp_top-b,bench_latency_cycles,10
 hdisp_top-b,bench_recirc_cycles_per_vector,2
 hdisp_top-b,bench_recirc_shared_cycles_per_vector,4
-hdisp_top-b,cell_area_um2,10518.4
+hdisp_top-b,cell_area_um2,10523.5
 hdisp_top-b,core_area_um2,144696
 hdisp_top-b,die_area_um2,146522
-hdisp_top-b,excepted_endpoints,3548
+hdisp_top-b,excepted_endpoints,3560
 hdisp_top-b,exceptions,13
-hdisp_top-b,hold_slack_ns,-0.039196
+hdisp_top-b,hold_slack_ns,-0.011113
 hdisp_top-b,max_delays_ns,4.943
 hdisp_top-b,period_ns,0.943
-hdisp_top-b,power_mw,711.669
-hdisp_top-b,setup_slack_ns,-0.088745
-hdisp_top-b,synth_cells,33475
-hdisp_top-b,timed_endpoints,76156
-hdisp_top-b,wire_length_um,1.21771e+06
+hdisp_top-b,power_mw,713.708
+hdisp_top-b,setup_slack_ns,-0.058664
+hdisp_top-b,synth_cells,33517
+hdisp_top-b,timed_endpoints,76145
+hdisp_top-b,wire_length_um,1.20274e+06

@@ -41,54 +41,48 @@ stage's fill, whose cell outlines would cover the picture), and the 63 router ma
 The design as a whole is **not signed off**. Both revisions of the slice
 partition are. The slice figures come from run `clean_3`, which rebuilt
 both levels and revision B from an empty build folder on the RTL of
-commit `cf94617`. The top's figures come from run `top_v`: `clean_3`'s
-routed top (its first detailed route) taken through the ECO, the new
-threshold swap stage and the finish stage again with the flow of commit
-`2ed9d83` (runs/top_closure.rst, section 30). A row that names another run
-gives that run's figure.
+commit `cf94617`. The top's figures come from run `top_w`: `top_v`'s
+routed ECO result taken through the new mend stage, the swap stage with
+its clock slew step, and the finish stage with the flow of commit
+`d96b85c` (runs/top_closure.rst, section 31); scan-shift-top ran with the
+clock gate models of commit `72ed9c0`. A row that names another run gives
+that run's figure.
 
 Both slice revisions are signed off: `record_slice_12`, SIGNOFF PASS, 28
 passed (setup +0.45 ps at SS, hold +5.0 ps), and `record_b_6`, SIGNOFF
 PASS, 29 passed (+0.81 and +4.8 ps), with the slice's own checks passing.
 
 The top's clock trees are trimmed on the routed wires: the route ECO moves
-each of the top's 306 register branches toward a common target by taking
-out, adding or changing the threshold of the delay cells in front of its
-tap, and sets the slices' clk H-tree; the swap stage then reads the routed
-clocks one corner a session, as flat timing does, and sets the thresholds
-of the H-tree's root chain so that the slices' latest sink keeps the
-insertion limit. Flat timing meets both clock targets: insertion 589.8 ps
-at SS (limit 595) and skew 94.9 ps at SS and 89.2 ps at FF (limit 100),
-with revision B's slice 590.1 ps and 95.1 and 89.2 ps. The top's registers
-lie within 540.2 to 568.9 ps at SS.
+each of the top's 306 register branches toward a common target, and sets
+the slices' clk H-tree; the mend stage then repairs hold of both modes on
+the ECO's routed wires (the recirculation inputs as flat timing references
+them, the scan enable behind two delay cells) and routes again the nets at
+the ECO route's markers; the swap stage reads the routed clocks one corner
+a session and sets the thresholds of the H-tree's root chain, and of the
+two cluster gate copies whose clock pins read over 54 ps of slew at TT.
+Flat timing meets both clock targets: insertion 588.3 ps at SS (limit 595)
+and skew 93.3 ps at SS and 86.3 ps at FF (limit 100), with revision B's
+slice 588.6 ps and 93.5 and 86.3 ps.
 
-Both sign-off runs of the top on `top_v` ended. With revision A slices,
-`record_top_13` (the whole command with `--record`, 148 minutes): SIGNOFF
-FAIL, 21 passed; failed: grid, only on its row in `signoff/pending`, which
-named the unconnected cell of `clean_3` that the ECO now ties (nothing
-under it failed, and the row is removed), and clocks (clock slew 63.0 ps at
-TT against 60 at 7 register clock pins of the header buffer behind one
-cluster gate copy); open: routing (59 markers), DRC (4 rules, 20 markers),
-LVS (9 shorts), slack (setup -60.0 ps, the walkers; hold -1.9 ps functional
-at FF, -4.7 ps at TT and -25.2 ps at FF in shift mode), electrical (3 slew
-pins, worst 395.8 ps) and ir (the tool item). The constraint audits (sdc,
-constrained, exceptions), levels and goals passed. With revision B slices,
-`top_b_2` (the whole command with `-D rev=b`, 187 minutes, started at 08:33
-after a first try was stopped by the machine's memory limit): SIGNOFF FAIL
-hdisp_top-b (not signed off): 21 passed; failed: grid, clocks, record;
-open: routing, ir, drc, lvs, slack, electrical; not applicable: frozen,
-antenna, rebuilt, faults. It read as record_top_13 in every check they
-share, and failed record as well: it ran without `--record`, and the
-hdisp_top-b rows of `runs/signoff.csv`, written by record_top_b_1 on an
-earlier top, lack the three stream figures and hold that top's setup slack
-(-88.7 ps) and excepted endpoint count (3,548 against 3,560).
+Both sign-off runs of the top on `top_w` ended, each the whole command
+with `--record`. With revision A slices, `record_top_14` (`-j 4`, 177
+minutes): SIGNOFF FAIL, 22 passed; failed: clocks and record, each only on
+its row in `signoff/pending` (every clock item passed, clock slew 54.0 ps
+at TT against 60, and the run wrote its 20 figures to `runs/signoff.csv`;
+both rows are removed); open: routing (39 markers), DRC (3 rules, 18
+markers), LVS (4 shorts), slack (setup -58.7 ps, the walkers; hold -11.1 ps
+in shift mode at FF, every other hold item passing), electrical (3 slew
+pins, worst 396.7 ps) and ir (the tool item). The constraint audits (sdc,
+constrained, exceptions), grid, levels, goals and the function checks
+passed. With revision B slices, `record_top_b_2` (`-D rev=b -j 7`, 179
+minutes): SIGNOFF FAIL, 22 passed, failed and open on the same checks with
+the same figures.
 
-Flat timing fails on setup (-60.0 ps, the walkers) and on hold at input
-ports' paths into the top's registers, which it times from the mean of all
-46,220 sinks, earlier than the top's own registers: -30.2 ps functional at
-FF (header data), -13.1 ps functional at SS (recirculation inputs), and
--16.4 ps and -38.3 ps in shift mode at SS and FF (the scan enable into the
-header buffers). No failing endpoint lies inside a slice.
+Flat timing passes hold at SS in both modes (+2.7 ps functional, +3.4 ps
+shift) and fails setup (-58.7 ps, the walkers) and hold at FF (-28.0 ps
+functional, -27.7 ps shift), on the header data inputs' paths into the
+header buffers, which it times from the mean of all 46,220 sinks, earlier
+than the top's own registers. No failing endpoint lies inside a slice.
 
 The figures below come from the RTL frozen at `c915493` with the later
 changes listed in the specification's section 12. Figures that rest on the
@@ -100,28 +94,28 @@ below. Figures are the sign-off command's unless the source is an own check.
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Core clock, slice | 943 ps | setup +0.45 ps at SS, hold +5.0 ps (shift, FF); revision B +0.81 ps and +4.8 ps | record_slice_12, record_b_6 (clean_3) | met |
-| Core clock, top | 943 ps | setup -60.0 ps at SS (the parser walkers); hold -1.9 ps at FF functional (walker word_pick registers into the header buffers' scan inputs), -4.7 ps at TT (scan_en into the header buffers' scan enables) and -25.2 ps at FF in shift mode (the top's ring registers into the ring register file), output hold -2.0 ps in shift mode at FF; 3 slew pins at each corner, worst 395.8 ps; clock slew 63.0 ps at TT at 7 pins (limit 60) | record_top_13 on top_v | missed |
+| Core clock, top | 943 ps | setup -58.7 ps at SS (the parser walkers, 358 endpoints); hold -11.1 ps at FF in shift mode (the top's ring registers into the ring register file, 39 endpoints); every other hold and output item passes (functional +8.8, +8.6 and +0.5 ps at SS, TT and FF; shift +8.8 and +8.6 ps at SS and TT); 3 slew pins at each corner, worst 396.7 ps; clock slew 54.0 ps at TT (limit 60), every clock item passed | record_top_14 on top_w | missed |
 | Routing, DRC, LVS, slice | clean | 0 router markers, DRC no class beyond stock blocks, LVS pass, both revisions | record_slice_12, record_b_6 | met |
-| Routing, DRC, LVS, top | clean | 59 router markers after pass 5 (17 shorts), 58 of them in the middle channel; LVS 9 shorts and DRC 4 rules, 20 markers at them (M6.AUX.3 10, M6.S.1 6, M4.AUX.3 2, M4.S.1 2) (record_top_13; clean_3: 71 markers, 10 shorts, 5 rules and 40 markers; top_u: 39, 6, 4 rules and 16 markers) | record_top_13 on top_v | open |
+| Routing, DRC, LVS, top | clean | 39 router markers after the mend stage's pass 3 (12 shorts), all in the middle channel; LVS 4 shorts and DRC 3 rules, 18 markers at them (M6.AUX.3 10, M6.S.1 6, M4.AUX.3 2) | record_top_14 on top_w | open |
 | Sustained rate | 2.0 cycles per vector | 2.000, the worst of one-beat, two-beat and mixed headers back to back with `hdr_valid` held high (2.000 each); recirculated alone 2.000 | bench, test=workload, test=recirc_rate (record_slice_12) | met |
 | Write latency | 11 cycles | 10 | bench, test=latency; targets-check | met |
-| Insertion delay | 595 ps flat | 494.8 to 589.8 ps at SS over 46,220 clock pins (the top's registers 540.2 to 568.9 ps, the slices' register file clock pins latest), 316.7 to 405.9 ps at FF; 590.1 ps with revision B's slice | flat-timing and flat-timing-b on top_v | met |
-| Clock skew | 100 ps flat | 94.9 ps at SS, 89.2 ps at FF; 95.1 and 89.2 ps with revision B's slice | flat-timing and flat-timing-b on top_v | met |
-| Flat timing | met at SS and FF in both modes | setup -60.0 ps (func, SS, the walkers); hold -13.1 ps (func, SS, recirculation inputs), -30.2 ps (func, FF, header data inputs), -16.4 ps (shift, SS) and -38.3 ps (shift, FF, scan_en into the header buffers' scan enables), all on input ports' paths, timed from the mean of all sinks; none inside a slice | flat-timing on top_v | missed |
-| Outline | about 5:2 | die 605.664 x 241.920 um, 2.50:1 | targets-check on top_v | met |
+| Insertion delay | 595 ps flat | 495.0 to 588.3 ps at SS over 46,220 clock pins (the slices' register file clock pins latest), 316.8 to 403.1 ps at FF; 588.6 ps with revision B's slice | flat-timing and flat-timing-b on top_w | met |
+| Clock skew | 100 ps flat | 93.3 ps at SS, 86.3 ps at FF; 93.5 and 86.3 ps with revision B's slice | flat-timing and flat-timing-b on top_w | met |
+| Flat timing | met at SS and FF in both modes | hold at SS met (+2.7 ps functional, +3.4 ps shift); setup -58.7 ps (func, SS, the walkers); hold at FF -28.0 ps (func) and -27.7 ps (shift), header data inputs into the header buffers' D pins, timed from the mean of all sinks; none inside a slice | flat-timing on top_w | missed |
+| Outline | about 5:2 | die 605.664 x 241.920 um, 2.50:1 | targets-check on top_w | met |
 | Die area | goals 11,526 and 147,000 um2 | slice 11,525 um2, top 146,522 um2 | record_slice_12, targets-check | met |
-| Partition utilization | 52% | 52.0% at floorplan, 60.1% routed | targets-check on top_v | met at floorplan |
-| Channels | 12 um, nothing but repeaters, drops, clock buffers and taps | 11.664 um between slices, 10.248 um between rows; no other cell in a channel | targets-check on top_v | met |
+| Partition utilization | 52% | 52.0% at floorplan, 60.1% routed | targets-check on top_w | met at floorplan |
+| Channels | 12 um, nothing but repeaters, drops, clock buffers and taps | 11.664 um between slices, 10.248 um between rows; no other cell in a channel | targets-check on top_w | met |
 | Slice routing layers | M1 to M5 | M2 to M5 | record_slice_12 | met |
-| Top supply | M7 at most | grid and supply pins on M7, every supply pin connected | record_top_13 (grid) | met |
-| IR drop | 1.0% slice, 2.0% top | slice 0.55%; top by the sign-off analysis 3.05% on VDD and 2.60% on VSS (record_top_13 on top_v, the same as in every run since record_top_8), by `ir-spread` with the slices' current spread along their pins 1.18% on VDD and 1.22% on VSS | record_slice_10, record_top_13, ir-spread on top_v | slice met; top open as a tool item |
-| SLVT share | 32% | 9.3% of the whole block (29,632 of 319,073) | targets-check on top_v | met |
-| Cells, whole block | about 177,000 | 319,073 (62,793 + 8 x 32,035) as targets-check counts them | targets-check on top_v | above plan, NUM_CONTAINERS 12 |
+| Top supply | M7 at most | grid and supply pins on M7, every supply pin connected | record_top_14 (grid) | met |
+| IR drop | 1.0% slice, 2.0% top | slice 0.55%; top by the sign-off analysis 3.05% on VDD and 2.60% on VSS (record_top_14 on top_w, the same in every run since record_top_8), by `ir-spread` with the slices' current spread along their pins 1.20% on VDD and 1.22% on VSS | record_slice_10, record_top_14, ir-spread on top_w | slice met; top open as a tool item |
+| SLVT share | 32% | 9.3% of the whole block (29,633 of 319,455) | targets-check on top_w | met |
+| Cells, whole block | about 177,000 | 319,455 (63,175 + 8 x 32,035) as targets-check counts them | targets-check on top_w | above plan, NUM_CONTAINERS 12 |
 | Revision B ECO | fewer than 300 cells | 40 added, 4 removed, 0 moved, 95 resized in place | rev-b-count on clean_3 | met |
 | Mutants | 26 of 30, 14 of 20 | slice 30 of 30 and 18 of 20, the two control survivors proved equivalent; revision B 29 of 30 and 18 of 20, its survivor proved equivalent; top 29 of 30 and 20 of 20 | record_slice_9, record_b_3, record_top_4, mutant-proofs | met |
 | Coverage | 90% lines and branches | slice 100% and 100% (270 lines, 152 branches); revision B 100% and 100% | record_slice_9, record_b_3 | met |
-| Scan shift | every chain | 0 mismatches through every chain of the slice, revision B and the top | scan-shift-slice, rev-b-scan and scan-shift-top on clean_3 | met |
-| Sign-off | SIGNOFF PASS | slice A and B: SIGNOFF PASS (record_slice_12 and record_b_6 on clean_3); top with revision A slices: SIGNOFF FAIL, 21 passed, failed grid (its stale pending row only) and clocks (record_top_13 on top_v); with revision B slices: SIGNOFF FAIL, 21 passed, failed grid and clocks as above and record (it ran without `--record`, and the hdisp_top-b rows of `runs/signoff.csv` are an earlier top's) (top_b_2 on top_v) | record_slice_12, record_b_6, record_top_13, top_b_2 | slice met, top open |
+| Scan shift | every chain | 0 mismatches through every chain of the slice, revision B and the top | scan-shift-slice and rev-b-scan on clean_3, scan-shift-top on top_w | met |
+| Sign-off | SIGNOFF PASS | slice A and B: SIGNOFF PASS (record_slice_12 and record_b_6 on clean_3); top with revision A slices: SIGNOFF FAIL, 22 passed, failed clocks and record only on their stale pending rows (every clock and record item passed) (record_top_14 on top_w); with revision B slices: SIGNOFF FAIL, 22 passed, the same (record_top_b_2 on top_w) | record_slice_12, record_b_6, record_top_14, record_top_b_2 | slice met, top open |
 
 What is closed: the RTL of both levels at full size, the testbench (18
 runs at revision A and 21 at revision B, all passing, with coverage and
@@ -131,50 +125,52 @@ empty build folder in `clean_1`, `clean_2` and `clean_3`), revision B's ECO
 (44 cells added or removed, equivalence proved, frozen check passed), the
 top from RTL to GDS on the 5:2 floorplan with its scan chains through the
 slices, its outline, channels and SLVT share within their limits, flat
-insertion and skew at both corners with both slice revisions (`top_v`),
-the grid with every supply pin connected (record_top_13, whose grid check
-failed only on the stale pending row, now removed), the constraint audits
-of the top, the shift hold of the slices' crossings in flat timing
-(no miss inside a slice), `make signoff` covering the top with revision B
-slices and flat timing with revision B's slice, and the test of a new and a
-recirculated vector meeting at the arbiter (`test=hop_meet`, design review
-T3). The four slice mutants that survived the first sign-off have tests
-that kill them, and the two that remain are proved equivalent (`make
-mutant-proofs`), as is revision B's one survivor. The hand-off views of
-`make handoff` were last written in `clean_2` (run handoff_2) and were not
-written again since; `make handoff-top-rev-b` was run on `top_v`.
+insertion and skew at both corners with both slice revisions (`top_w`),
+the clock slew at every clock pin (record_top_14 and record_top_b_2, whose
+clocks checks failed only on the stale pending row, now removed), flat hold
+at SS in both modes and the top's hold at SS and TT in both modes and at FF
+in functional mode (`top_w`), the grid with every supply pin connected,
+the constraint audits of the top, the shift hold of the slices' crossings
+in flat timing (no miss inside a slice), the record of both sign-off runs
+of the top in `runs/signoff.csv`, `make signoff` covering the top with
+revision B slices and flat timing with revision B's slice, and the test of
+a new and a recirculated vector meeting at the arbiter (`test=hop_meet`,
+design review T3). The four slice mutants that survived the first sign-off
+have tests that kill them, and the two that remain are proved equivalent
+(`make mutant-proofs`), as is revision B's one survivor. The hand-off views
+of `make handoff` were last written in `clean_2` (run handoff_2) and were
+not written again since; `make handoff-top-rev-b` was run on `top_w`.
 
 What is open, each with its figure in `signoff/pending` and its cause in
-`runs/top_closure.rst` (sections 18 to 30):
+`runs/top_closure.rst` (sections 18 to 31):
 
-- setup at the top: the parser walkers (-60.0 ps at SS, record_top_13 and
+- setup at the top: the parser walkers (-58.7 ps at SS, record_top_14 and
   flat), whose logic misses by about 48 ps with equal clocks;
-- hold at the top: -25.2 ps in shift mode at FF from the top's ring
-  registers into the ring register file (345 endpoints), whose ring_clk
+- hold at the top: -11.1 ps in shift mode at FF from the top's ring
+  registers into the ring register file (39 endpoints), whose ring_clk
   tree of balancing delay cells comes earlier at FF than the core tree with
-  its long trunk wires, and which the ECO repaired to 10 ps on the first
-  route's wires; -4.7 ps at TT from `scan_en`; -1.9 ps functional at FF;
-- hold in flat timing on input ports' paths (-30.2 ps functional at FF,
-  -16.4 and -38.3 ps in shift mode at SS and FF), which flat timing times
-  from the mean of all sinks, earlier than the top's own registers; the two
-  shift figures are 2.8 and 3.3 ps worse than on `top_u`, since the slices
-  came earlier to keep the insertion limit; delay cells behind the scan
-  enable's port buffer could lift the shift misses, and were not run to a
-  result;
-- clock slew at one leaf of the header buffer's cluster gates (63.0 ps at
-  TT, limit 60, 7 pins), new on `top_v`;
-- slew pins at hop repeater inputs (3 at each corner, worst 395.8 ps);
-- the router markers (59 after pass 5 on `top_v`, 58 in the middle channel,
-  against 39 on `top_u`), with the DRC markers (20) and LVS shorts (9) at
-  them; the router's later guide tiles pass runs on one thread without an
-  end, so the route stops after pass 5;
+  its long trunk wires;
+- hold in flat timing at FF (-28.0 ps functional, -27.7 ps shift) on the
+  header data inputs' paths into the header buffers, which flat timing
+  times from the mean of all sinks, earlier than the top's own registers;
+  the mend stage repairs only the recirculation inputs against that
+  reference;
+- slew pins at hop repeater inputs (3 at each corner, worst 396.7 ps, 0.9
+  ps above `top_v`'s);
+- the router markers (39 after the mend stage's pass 3, all in the middle
+  channel, as many as on `top_u`), with the DRC markers (3 rules, 18
+  markers, two more than `top_u`'s 16 in 4 rules) and LVS shorts (4) at
+  them; the router's guide tiles pass after pass 3 runs on one thread
+  without an end, and a marker round that freed the nets at the 39 markers
+  read 87 markers after its pass 2 and is left out of the stage;
 - the top's drop by the sign-off analysis, a tool item (3.05% from its
   one-point feed of each slice supply pin in every run since record_top_8),
-  with `make ir-spread` standing in (1.18% and 1.22% on `top_v`);
-- `make signoff` as one command: `top_v` ran the top's stages and both
+  with `make ir-spread` standing in (1.20% and 1.22% on `top_w`);
+- the verdicts of both sign-off runs of the top, FAIL, since clocks and
+  record failed on their stale pending rows (now removed), and open on the
+  items above;
+- `make signoff` as one command: `top_w` ran the top's stages and both
   sign-off runs side by side by hand, not through the one target;
-- the record check of the top with revision B slices, whose rows in
-  `runs/signoff.csv` are an earlier top's (top_b_2 ran without `--record`);
 - release 1.0, which waits for the top's sign-off.
 
 Weaknesses that are known and listed: the Murphi models are cut to two rows
@@ -197,7 +193,13 @@ clocks with both corners loaded, which on `top_v` read the top's registers
 9 to 11 ps later at SS than flat timing; the swap stage, which reads one
 corner a session, corrects the slices' clk pins only. The route ECO lifts
 and restores the tree's dont_touch marks around an inserted delay cell in
-two places with the same lines (`duplicates` lists the pair).
+two places with the same lines (`duplicates` lists the pair). The mend
+stage reads hold with both corners loaded too, and takes one flat offset
+(32 ps, the larger of top_v's two corners) for the recirculation inputs at
+both corners; it repeats the route ECO's incremental route and its
+sessions that route again in lines of its own, and keeps its marker round
+(`MEND_STEP=markers`), which the stage no longer runs, as a step that no
+target calls.
 
 ## Building
 
